@@ -1,0 +1,172 @@
+=========
+Interface
+=========
+
+This document specifies what is seen at the ports and in the registers of
+``txfb``, fully enough to verify the block from. The processing itself is
+specified in :doc:`spec`.
+
+Ports
+=====
+
+=============================  =====  ==========  =========  ======  ======================
+port                           dir    clock       edge       reset   budget (``func``)
+=============================  =====  ==========  =========  ======  ======================
+``clk``                        in                 west
+``rst_n``                      in     async       west
+``s_axis_tdata[31:0]``         in     ``clk``     west               input 3.3 ns
+``s_axis_tvalid``              in     ``clk``     west               input 3.3 ns
+``s_axis_tlast``               in     ``clk``     west               input 3.3 ns
+``s_axis_tuser``               in     ``clk``     west               input 3.3 ns
+``s_axis_tready``              out    ``clk``     west       0       output 3.3 ns
+``m_axis_tdata[7:0]``          out    ``clk``     west               output 3.6 ns
+``m_axis_tvalid``              out    ``clk``     west       0       output 3.6 ns
+``m_axis_tlast``               out    ``clk``     west               output 3.6 ns
+``m_axis_tready``              in     ``clk``     west               input 3.6 ns
+``dac_clk``                    in                 east
+``dac_rst_n``                  in     async       east
+``dac_sample[11:0]``           out    ``dac_clk`` east       0       output 25.6 ns at the pin
+``dac_sample_valid``           out    ``dac_clk`` east       0       output 25.6 ns at the pin
+``scan_in[7:0]``               in     ``clk``     south              input 8 ns (``scan_shift``)
+``scan_enable``                in     static      south
+``test_mode``                  in     static      south
+``scan_out[7:0]``              out    ``clk``     south      0       output 8 ns (``scan_shift``)
+=============================  =====  ==========  =========  ======  ======================
+
+``scan_enable`` and ``test_mode`` are low in functional operation. Before
+scan insertion ``scan_out`` is driven low.
+
+Symbol stream
+=============
+
+The symbol stream is AXI4-Stream: a beat transfers when ``s_axis_tvalid``
+and ``s_axis_tready`` are high at a rising edge of ``clk``. A beat with
+``s_axis_tuser`` low is a data beat. A symbol is 16 data beats, each
+carrying eight 4-bit PAM indices, subband ``8*b + j`` in bits ``4j+3:4j``
+of beat b. A burst is a sequence of symbols whose last beat has
+``s_axis_tlast`` high.
+
+After the last beat of a burst the block appends three flush symbols. A
+burst whose TLAST falls within a symbol, or a TUSER-high beat that arrives
+within a symbol, ends that symbol there: its missing subbands are zero,
+``STREAM_ERRORS`` counts the event, and the flush follows. A TUSER-high beat
+that ends a symbol so is then taken as the header of a configuration
+packet.
+
+The block accepts a symbol's beats while its raw-symbol buffer is free.
+``s_axis_tready`` is low during a core reset and in the cycles after it
+until the synchronized reset is released.
+
+Configuration packets
+=====================
+
+A configuration packet is a run of beats with ``s_axis_tuser`` high, ended
+by ``s_axis_tlast``. Its first beat is the header.
+
+==========  ===========================================
+header bits meaning
+==========  ===========================================
+31:28       operation: 1 write, 2 read, 3 page switch
+27:24       target: 0 registers, 1 tone map, 2 coefficients
+23:16       zero
+15:0        first address
+==========  ===========================================
+
+A write carries one or more data beats after the header, each written to
+the next address in turn: one 32-bit register, one tone-map entry
+(``tdata[15:0]``) or one coefficient tap (``tdata[15:0]``). A read and a
+page switch are a header alone, with TLAST set. A packet with another
+operation or target, an address out of range, or extra beats after a read
+or a page switch, is counted in ``CONFIG_ERRORS``. Its remaining beats are
+taken and dropped.
+
+Every packet but a register read waits, with ``s_axis_tready`` low on its
+header, until no symbol is buffered, mapped or in the loop and the flush
+has ended. A register read is served at once, so status can be read
+during a burst. Packets take effect in arrival order.
+
+The tone map has two pages of 128 entries. Tone-map addresses 0 to 127
+name the entries of the inactive page, for writes and reads alike. A page
+switch makes the inactive page active. The first symbol after a switch is
+mapped with the new page. Writes to coefficient taps 0 to 511 replace one
+Q1.15 tap each. The tone map and the coefficients keep their contents
+across a core reset and are undefined after power-up.
+
+Response stream
+===============
+
+The response stream is AXI4-Stream with 8-bit beats. Each packet starts
+with a type byte and ends with ``m_axis_tlast``.
+
+==============  =====  ==========================================================
+packet          type   bytes after the type
+==============  =====  ==========================================================
+read response   0x01   four, the 32-bit read data, least significant byte first
+notch flag      0x02   one, bits 3:0 the bands whose depth fell below threshold
+==============  =====  ==========================================================
+
+Read responses return in request order, one for each read packet. A
+notch flag (``txfb_monitor`` only) is sent between packets, never within
+one. ``m_axis_tvalid`` is low during a core reset. A read request waits
+while the previous response is still being sent.
+
+Registers
+=========
+
+Register addresses are word addresses. A read of an unlisted address
+returns zero. Writes to read-only or unlisted addresses are ignored.
+
+=======  ==================  ======  ==========  ===============================================
+address  name                access  reset       fields
+=======  ==================  ======  ==========  ===============================================
+0x00     ``ID``              RO      see text    0x54460001 (``txfb``), 0x54460101 (``txfb_monitor``)
+0x01     ``CTRL``            RW      0x00000001  bit 0 ``CORR_EN``: apply the clip correction
+0x02     ``CLIP_LEVEL``      RW      0x00007FFF  bits 14:0, clip level C
+0x03     ``BAND``            RW      0x00007F00  bits 6:0 low edge, bits 14:8 high edge (subbands)
+0x04     ``STATUS``          RO      0           bit 0 loop busy, bit 1 active page, bit 2 drain busy
+0x05     ``STREAM_ERRORS``   RO      0           bits 15:0, saturating
+0x06     ``CONFIG_ERRORS``   RO      0           bits 15:0, saturating
+0x07     ``SYMBOL_CYCLES``   RO      0           bits 15:0, largest step 1 to step 5 count
+0x08     ``SYMBOL_COUNT``    RO      0           bits 31:0, symbols through the loop, flush included
+0x10     ``MON_CTRL``        RW      0           ``txfb_monitor``: bits 3:0 band enables,
+                                                 bits 15:8 window in symbols
+0x11     ``MON_BAND0``       RW      0           ``txfb_monitor``: bits 6:0 subband,
+ to                                              bits 31:16 depth threshold (unsigned 8.8, in dB)
+0x14     ``MON_BAND3``
+0x15     ``MON_FAILS0``      RO      0           ``txfb_monitor``: bits 15:0, windows failed
+ to
+0x18     ``MON_FAILS3``
+=======  ==================  ======  ==========  ===============================================
+
+In ``txfb`` the addresses 0x10 to 0x18 are unlisted. A write of
+``MON_CTRL`` whose window is not a multiple of four symbols, or is zero,
+is refused, counted in ``CONFIG_ERRORS``, and leaves the register
+unchanged.
+
+DAC port
+========
+
+``dac_sample`` is a two's complement 12-bit sample, presented for one
+``dac_clk`` cycle with ``dac_sample_valid`` high. With the FIFO empty,
+``dac_sample`` is zero and ``dac_sample_valid`` is low. Samples leave in
+the order of the symbols, 128 a symbol. Within a sustained burst
+``dac_sample_valid`` stays high from the first sample of the burst to the
+last one of its flush.
+
+Resets
+======
+
+==============  ==================================================================
+event           outcome
+==============  ==================================================================
+``rst_n`` low   core state, registers, counters and tails cleared; tone map and
+                coefficients kept; FIFO flushed; ``dac_sample_valid`` low within
+                three ``dac_clk`` cycles; the DAC domain keeps its clock
+``dac_rst_n``   FIFO emptied; the loop stalls on a full FIFO until the reset ends;
+low             the core keeps running and accepts configuration
+==============  ==================================================================
+
+Each reset must stay low for at least 8 ``dac_clk`` periods (512 ns) with
+both clocks running. A transfer may start in the first cycle after the
+synchronized reset is released, which is the third rising edge of the
+domain's clock after the reset port rises.

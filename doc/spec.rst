@@ -1,0 +1,324 @@
+===========================================
+bridgton-txfb transmit filter bank
+===========================================
+
+bridgton-txfb is the transmit filter bank of an HD-PLC IoT modem. It takes
+PAM symbols from the MAC on a 32-bit AXI4-Stream, maps every subband through
+a tone map, synthesizes a real 15.625 Msps line signal over 128 subbands with
+a cosine-modulated filter bank, reduces its peaks by one clip-and-refilter
+pass per symbol, and hands 12-bit samples to the DAC through an asynchronous
+FIFO. Configuration arrives in-band on the same stream, marked by TUSER, and
+read data and monitor flags return on an 8-bit AXI4-Stream. The block is
+built in IHP SG13G2 with a 137.5 MHz core clock.
+
+Two revisions are built from one RTL tree. ``txfb`` is the base revision.
+``txfb_monitor`` adds the notch-depth monitor through the define
+``TXFB_NOTCH_MONITOR`` in the same outline, pins and macro placement. Both
+have the top module ``txfb``.
+
+What is seen at the ports and registers is specified in :doc:`interface`.
+The bit-exact reference model is ``model/txfb_model.py``. Where this document
+and the model disagree, the disagreement is a fault in one of them and is
+fixed in both.
+
+Units
+=====
+
+=====================  ===============  ===============================================
+unit                   instance         memories
+=====================  ===============  ===============================================
+stream unit            ``u_stream``     ``u_tonemap`` (RM_IHPSG13_1P_256x16_c2_bm_bist)
+transform engine       ``u_transform``  ``u_bank0`` to ``u_bank3`` (RM_IHPSG13_1P_64x64_c2_bm_bist)
+polyphase MAC array    ``u_polyphase``  ``u_coef0``, ``u_coef1`` (RM_IHPSG13_1P_64x64_c2_bm_bist),
+                                        ``u_tail0``, ``u_tail1`` (RM_IHPSG13_2P_256x32_c2_bm_bist)
+peak-reduction unit    ``u_peak``       none
+DAC FIFO               ``u_dac_fifo``   none
+notch-depth monitor    ``u_notch_monitor``  none (``txfb_monitor`` only)
+=====================  ===============  ===============================================
+
+Every SRAM, clock gate and synchronizer is instantiated through a wrapper
+module (``txfb_sram_1p64x64``, ``txfb_sram_1p256x16``, ``txfb_sram_2p256x32``,
+``txfb_clock_gate``, ``txfb_sync``, ``txfb_reset_sync``). The wrapper of an
+SRAM ties every bit-mask input high, every BIST input inactive and ``A_DLY``
+and ``B_DLY`` high.
+
+Number formats
+==============
+
+All datapath values are two's complement. ``rnd(v, s)`` is
+``(v + 2**(s-1)) >> s`` with an arithmetic (floor) shift. ``sat16(v)`` clamps
+``v`` to -32768 to 32767. Coefficients and twiddle factors are Q1.15.
+
+=================  ======  ==================================================
+quantity           bits    format
+=================  ======  ==================================================
+PAM index          4       unsigned, subband 0 in bits 3:0 of the first beat
+gain               12      unsigned integer, 0 to 4095
+mapped value X     16      signed, ``(gain * level) >> 1``
+prototype tap h    16      signed Q1.15
+transform output   16      signed, DCT-IV / 32
+tail sample        16      signed, output scale
+clip level C       15      unsigned, output scale
+DAC sample         12      signed, output sample ``>> 4``
+=================  ======  ==================================================
+
+Subband mapping
+===============
+
+A tone-map entry holds a 12-bit gain (bits 11:0), a 3-bit PAM code (bits
+14:12) and the notch bit (bit 15). PAM code c from 1 to 4 gives
+``L = 2**c`` levels. Code 0 and codes 5 to 7 switch the subband off. The
+index i is taken modulo L, and the level is
+``(2*i - (L - 1)) << (4 - c)``, so every order spans about the same range
+(plus or minus 15 at 16 levels, plus or minus 8 at 2 levels). The mapped
+value is ``X[k] = (gain * level) >> 1``. It is zero where the notch bit is
+set or the subband is off.
+
+Transform
+=========
+
+The engine computes ``u = DCT-IV(x) / 32``, where
+``DCT-IV(x)[m] = sum_k x[k] cos(pi/128 (m + 1/2)(k + 1/2))``, through a
+64-point complex FFT. Three passes are defined exactly, so that every
+implementation gives the same bits. ``cmul(a, w, s)`` is the complex product
+with each part rounded: ``(rnd(ar*wr - ai*wi, s), rnd(ar*wi + ai*wr, s))``.
+Twiddle factors are ``tw(theta) = (q(cos theta), q(-sin theta))`` with
+``q(v) = min(32767, round_half_away(32768 * v))``.
+
+1. Pre-twiddle, n = 0 to 63:
+   ``z[n] = sat16(cmul((x[2n], x[127-2n]), tw(pi (n + 1/4) / 128), 16))``.
+2. Six radix-2 stages of constant geometry, s = 0 to 5 and i = 0 to 31, from
+   ``a = z[i]`` and ``b = z[i+32]``:
+   ``y[2i] = sat16(rnd(a + b, 1))`` for each part, and
+   ``y[2i+1] = sat16(cmul(a - b, tw(2 pi e / 64), 16))`` with
+   ``e = (i >> s) << s``. The result of one stage is the input of the next.
+   After the last stage the value of frequency k stands at index ``br(k)``,
+   the 6-bit reversal of k.
+3. Post-twiddle, k = 0 to 63: ``y = cmul(Z[k], tw(pi k / 128), 13)``,
+   ``u[2k] = sat16(yr)`` and ``u[127-2k] = sat16(-yi)``.
+
+The pre-twiddle and every stage halve, so the FFT itself never saturates.
+The post-twiddle gains four, which puts the output of a full-scale random
+symbol about 18 dB below full scale, and it saturates on the rare coherent
+symbol that would exceed 16 bits.
+
+Synthesis
+=========
+
+A symbol's waveform is 512 samples long and overlaps four symbols. Its
+sample n, with ``n = 128 q + r``, is ``p[n] = sat16(sign(q) * rnd(h[n] *
+u[j], 15))`` with ``j = r`` and sign +1 for q = 0, ``j = 127 - r`` and -1
+for q = 1, ``j = r`` and -1 for q = 2, and ``j = 127 - r`` and +1 for q = 3.
+This is the periodic extension of the DCT-IV basis, so each pair
+``(u[r], u[127-r])`` serves all four products of one position r.
+
+The tails T1, T2 and T3 hold the partial sums of the three earlier symbols
+that still overlap the current one, 128 samples each. A tail sample whose
+slot has not been written since the core reset reads as zero.
+
+Symbol loop
+===========
+
+With X the mapped symbol, one symbol runs through five steps. No step of
+the next symbol starts before step 5 of the current one ends, because the
+next symbol's peak search reads the tail that this symbol's correction
+rewrote.
+
+==== ==================================================================  ============
+step work                                                                 cycles (L=4)
+==== ==================================================================  ============
+1    u = DCT-IV(X) / 32                                                   at most 220
+2    pass A: blocks 0 and 1, clip error, window, fold                    at most 140
+3    A = DCT-IV(f) / 32, masked correction, X' = X + E                    at most 220
+4    u' = DCT-IV(X') / 32                                                 at most 220
+5    pass B: 512 products, output block, new T1 to T3                    at most 140
+     hand-offs                                                            at most 40
+==== ==================================================================  ============
+
+The sum is 980 cycles against the 1,126 that the DAC allows per symbol.
+
+Pass A searches the output block and the next one for peaks. For r = 0 to
+127, ``b[r] = sat16(T1[r] + p[r])`` and ``b[128+r] = sat16(T2[r] +
+p[128+r])`` from u. With C the clip level, the clip error is
+``e[n] = b[n] - clamp(b[n], -C, C)``, windowed as
+``w[n] = rnd(h[n] * e[n], 15)`` for n = 0 to 255, and folded onto the
+transform's input as ``f[m] = sat16((w[m] - w[255-m]) << 4)`` for m = 0 to
+127, which is the adjoint of the synthesis extension with a gain of 16.
+
+Step 3 transforms f into A. The correction is
+``E[k] = -sat16(A[k] << 2)``, or zero where the correction mask bit k is
+set, and ``X'[k] = sat16(X[k] + E[k])``. The correction mask of a symbol is
+set for every notched subband, every subband below the low band edge or
+above the high band edge, and every subband of a symbol without correction
+(a flush symbol, or any symbol while ``CTRL.CORR_EN`` is low).
+
+Pass B forms, for r = 0 to 127 and from u':
+``out[r] = sat16(T1[r] + p[r])``, ``T1'[r] = sat16(T2[r] + p[128+r])``,
+``T2'[r] = sat16(T3[r] + p[256+r])`` and ``T3'[r] = p[384+r]``. The DAC
+receives ``out[r] >> 4`` in the order r = 0 to 127.
+
+The symbol's mapping, its 128 notch bits and its correction mask are
+latched when it is mapped and travel with it, so a later tone-map change
+never reaches a symbol that is already mapped.
+
+A burst ends with three flush symbols (X = 0, no correction), after which
+T1 to T3 are exactly zero. A burst that ends off a symbol boundary (TLAST
+or a TUSER-high beat within a symbol) completes that symbol with zero
+indices, then flushes.
+
+The block counts, for every symbol, the cycles from the start of step 1 to
+the end of step 5 and keeps the largest count in ``SYMBOL_CYCLES``. The
+loop starts step 1 only when an output buffer is free, so the wait for a
+buffer is never counted.
+
+Unit interfaces
+===============
+
+All interfaces run on ``clk``. Unit-internal timing is free as long as each
+rule below holds.
+
+Stream unit to transform engine (symbol load)
+---------------------------------------------
+
+=================  =====  ===============================================
+signal             bits   meaning
+=================  =====  ===============================================
+``xl_ready``       1      engine to stream: the next symbol may be loaded
+``xl_valid``       1      one mapped value this cycle
+``xl_index``       7      subband k, 0 to 127 in ascending order
+``xl_data``        16     X[k]
+=================  =====  ===============================================
+
+Once ``xl_ready`` is high it stays high until the value of index 127 has
+been taken. The stream unit may pause between values. The engine raises
+``xl_ready`` no later than the end of step 4 of the symbol in the loop, so
+that mapping overlaps pass B.
+
+Stream unit to peak-reduction unit (symbol descriptor)
+------------------------------------------------------
+
+=================  =====  ===============================================
+signal             bits   meaning
+=================  =====  ===============================================
+``sym_valid``      1      a loaded symbol waits; held until taken
+``sym_take``       1      peak to stream: the loop starts it (one cycle)
+``sym_flush``      1      the symbol is a flush symbol
+``sym_mask``       128    correction mask, bit k for subband k
+=================  =====  ===============================================
+
+``sym_valid`` rises only after the last value of the symbol was loaded.
+
+Peak-reduction unit to transform engine (commands)
+--------------------------------------------------
+
+=================  =====  ===============================================
+signal             bits   meaning
+=================  =====  ===============================================
+``tf_start``       1      start one transform (one cycle)
+``tf_op``          2      0: u = T(X), 1: A = T(f) then X' = X + E,
+                          2: u' = T(X')
+``tf_mask``        128    correction mask of the symbol, held during op 1
+``tf_done``        1      engine to peak: the transform finished (one cycle)
+=================  =====  ===============================================
+
+Result read port (polyphase to transform engine)
+------------------------------------------------
+
+``u_rd_en`` and ``u_rd_index`` (7 bits, r) request the pair; exactly two
+cycles later ``u_rd_data`` (32 bits) holds ``{u[127-r], u[r]}`` of the last
+forward transform. One request per cycle is served while the engine is not
+transforming.
+
+Fold write port (peak-reduction unit to transform engine)
+---------------------------------------------------------
+
+``f_wr_en``, ``f_wr_index`` (6 bits, m from 0 to 63) and ``f_wr_data``
+(32 bits, ``{f[127-m], f[m]}``) write one pair per cycle. All 64 pairs are
+written before op 1 starts.
+
+Polyphase MAC array and peak-reduction unit
+-------------------------------------------
+
+These two units are one datapath in two instances. The polyphase array
+holds the coefficient and tail memories, the lanes and the tail sums. The
+peak-reduction unit holds the loop sequencer, the clip and error stage, the
+fold, the cycle counter and the drain. Their signals are listed in the
+source of ``txfb_polyphase`` and ``txfb_peak``.
+
+Configuration port (stream unit to polyphase MAC array)
+--------------------------------------------------------
+
+``cf_valid``, ``cf_write``, ``cf_addr`` (9 bits, tap index) and
+``cf_wdata`` (16 bits) request one coefficient access, held until
+``cf_done`` (one cycle), which returns ``cf_rdata`` (16 bits) for a read.
+
+Clocks and resets
+=================
+
+=========  =========  ==========  =========  =======================================
+clock      port       frequency   period     domain
+=========  =========  ==========  =========  =======================================
+core       ``clk``    137.5 MHz   7.2727 ns  every unit and the FIFO write side
+DAC        ``dac_clk``  15.625 MHz  64 ns    FIFO read side, from the AFE
+scan       both       25 MHz      40 ns      mode ``scan_shift``
+=========  =========  ==========  =========  =======================================
+
+``clk`` and ``dac_clk`` are asynchronous. The only crossings are the FIFO's
+Gray pointers, the two resets and the FIFO's flush handshake.
+
+``rst_n`` resets the core domain and ``dac_rst_n`` the DAC domain. Each is
+asserted asynchronously and released through a two-stage synchronizer of
+its own domain. Both clocks must run during either reset. The minimum low
+time of each reset is 8 ``dac_clk`` periods (512 ns), which covers the
+synchronizers of both domains and the flush handshake, whose longest path
+is two ``dac_clk`` stages and two ``clk`` stages there and back.
+
+Registers that drive clock-gate enables or SRAM controls are reset
+synchronously by the synchronized reset, and every unit clock gate is held
+open while the synchronized reset is asserted. An asynchronous assertion
+of ``rst_n`` can therefore neither shorten a gated clock pulse nor cut an
+SRAM access short, and the tone map and the coefficients survive a core
+reset. Only the port handshakes ``s_axis_tready`` and ``m_axis_tvalid`` are
+forced low asynchronously.
+
+A core reset alone flushes the FIFO on both sides. ``dac_sample_valid``
+falls within three ``dac_clk`` cycles of the assertion of ``rst_n``. A DAC
+reset alone empties the FIFO, and its write side then shows full until the
+DAC reset has ended and the flush is acknowledged, so the drain and the
+loop stall while the core keeps running.
+
+Clock gating
+============
+
+A clock gate (``sg13g2_slgcp_1`` in ``txfb_clock_gate``) sits at the root
+of the transform engine, the polyphase MAC array, the peak-reduction unit
+and the notch-depth monitor. The stream unit and the FIFO write side are
+never gated at their root. Synthesis adds gates on enable-loaded registers.
+
+=================  ===============================================================
+gate               open while
+=================  ===============================================================
+transform          core reset, a burst or its flush in flight (symbol buffered,
+                   mapping, or in the loop)
+polyphase          core reset, a burst or its flush in flight, a coefficient
+                   access pending, output blocks not yet drained
+peak               core reset, a burst or its flush in flight, output blocks not
+                   yet drained
+monitor            core reset, a burst or its flush in flight, output blocks
+                   not yet drained, a window-end calculation running, a flag
+                   waiting on the response stream, a monitor register access
+=================  ===============================================================
+
+Each enable is registered and rises at least a cycle before its unit is
+used, since the gate holds it in a latch. ``scan_enable`` drives every
+gate's test enable.
+
+Test
+====
+
+Full scan uses eight chains of mux-D flip-flops, balanced within 10%.
+``scan_enable`` drives every scan enable and the test enable of every clock
+gate. ``test_mode`` takes both resets from their ports, bypassing the
+synchronizers. In scan shift both clocks run at 25 MHz. A chain that passes
+from ``dac_clk`` flip-flops to ``clk`` flip-flops has a lockup latch
+(``sg13g2_dllrq_1``). No chain ends on a synchronizer's first stage.
