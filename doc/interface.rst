@@ -48,7 +48,7 @@ of beat b. A burst is a sequence of symbols whose last beat has
 
 After the last beat of a burst the block appends three flush symbols. A
 burst whose TLAST falls within a symbol, or a TUSER-high beat that arrives
-within a symbol, ends that symbol there: its missing subbands are zero,
+within a symbol, ends that symbol there: its missing subbands are mapped to zero (X = 0),
 ``STREAM_ERRORS`` counts the event, and the flush follows. A TUSER-high beat
 that ends a symbol so is then taken as the header of a configuration
 packet.
@@ -131,7 +131,7 @@ address  name                access  reset       fields
 0x10     ``MON_CTRL``        RW      0           ``txfb_monitor``: bits 3:0 band enables,
                                                  bits 15:8 window in symbols
 0x11     ``MON_BAND0``       RW      0           ``txfb_monitor``: bits 6:0 subband,
- to                                              bits 31:16 depth threshold (unsigned 8.8, in dB)
+ to                                              bits 31:16 depth threshold, a linear power ratio
 0x14     ``MON_BAND3``
 0x15     ``MON_FAILS0``      RO      0           ``txfb_monitor``: bits 15:0, windows failed
  to

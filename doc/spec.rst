@@ -163,13 +163,40 @@ never reaches a symbol that is already mapped.
 
 A burst ends with three flush symbols (X = 0, no correction), after which
 T1 to T3 are exactly zero. A burst that ends off a symbol boundary (TLAST
-or a TUSER-high beat within a symbol) completes that symbol with zero
-indices, then flushes.
+or a TUSER-high beat within a symbol) completes that symbol with X = 0 in
+its missing subbands, then flushes.
 
 The block counts, for every symbol, the cycles from the start of step 1 to
 the end of step 5 and keeps the largest count in ``SYMBOL_CYCLES``. The
 loop starts step 1 only when an output buffer is free, so the wait for a
 buffer is never counted.
+
+Notch-depth monitor
+===================
+
+The monitor (``txfb_monitor`` only) taps the samples that the drain writes
+into the FIFO. For each of up to four enabled bands b with centre subband
+k, it accumulates over a window of W symbols (``128 W`` samples)
+``C = sum s[n] cos(2 pi (2k+1) n / 512)`` and
+``S = sum s[n] sin(2 pi (2k+1) n / 512)``, and once for all bands
+``P = sum s[n]**2``. W must be a multiple of four, so that the band centre
+falls on bin ``(2k+1) W / 4`` of the window with no leakage from a window
+function. The depth of band b is the mean bin power of the window over the
+power in its centre bin, ``P / (C**2 + S**2)`` by Parseval's theorem. A band
+whose depth is below its threshold (``MON_BANDb`` bits 31:16) is counted in
+``MON_FAILSb``, and a notch flag packet naming the failing bands is sent at
+the end of the window.
+
+Two 12x16 multipliers form ``s cos`` and ``s sin`` for the four bands in
+four cycles a sample, and a 12x12 squarer forms ``s**2``, so the monitor
+keeps up with one sample in eight cycles and never holds back the drain.
+The window-end products use the idle cycles between samples.
+
+A window starts with the first sample of a burst and with every W symbols
+after it. A window that the last flush sample of a burst leaves incomplete
+is discarded without a flag, so the next burst always starts a whole
+window. The monitor's gate stays open until both output blocks have
+drained and any window-end calculation has finished.
 
 Unit interfaces
 ===============

@@ -1,0 +1,26 @@
+PYTHON ?= python3
+SIGNOFF ?= signoff
+REVISION ?= txfb
+
+.PHONY: all cases lint bench mutants ci early check-floorplan signoff clean
+
+all: bench
+
+cases:
+	$(PYTHON) model/gen_cases.py tests/cases
+
+lint:
+	verilator --lint-only -Wno-fatal -Wall --top-module txfb -Irtl \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	  rtl/*.v
+
+bench:
+	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench --out build/signoff-bench
+
+mutants:
+	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench,mutants --out build/signoff-mutants
+
+include flow/flow.mk
+
+clean:
+	rm -rf build/*
