@@ -80,10 +80,24 @@ operation or target, an address out of range, or extra beats after a read
 or a page switch, is counted in ``CONFIG_ERRORS``. Its remaining beats are
 taken and dropped.
 
-Every packet but a register read waits, with ``s_axis_tready`` low on its
-header, until no symbol is buffered, mapped or in the loop and the flush
-has ended. A register read is served at once, so status can be read
-during a burst. Packets take effect in arrival order.
+Every packet but a register read waits until no symbol is buffered,
+mapped or in the loop and any flush has ended. Its header is taken into
+the two-beat input buffer, and ``s_axis_tready`` then stays low until the
+packet can proceed. A register read is served at once, so status can be
+read during a burst, but it waits while the previous response is still
+being sent. Packets take effect in arrival order.
+
+A TUSER-high beat at a symbol boundary does not end the burst. A
+configuration packet there waits until the symbols before it have left the
+loop, then takes effect for the symbols after it.
+
+A packet whose header is in error has no effect and gets no response.
+Beats before an error take effect. A read or page switch with extra beats
+is carried out and counted once. A write header with TLAST and no data
+beats has no effect and is not counted. Bits 23:16 of the header are
+ignored, every register address from 0 to 0xFFFF is in range, and a page
+switch needs target 1 and ignores the address. Tone-map and coefficient
+read data are zero-extended to 32 bits.
 
 The tone map has two pages of 128 entries. Tone-map addresses 0 to 127
 name the entries of the inactive page, for writes and reads alike. A page
@@ -167,6 +181,7 @@ low             the core keeps running and accepts configuration
 ==============  ==================================================================
 
 Each reset must stay low for at least 8 ``dac_clk`` periods (512 ns) with
-both clocks running. A transfer may start in the first cycle after the
+both clocks running. After a core reset the FIFO's write side shows full
+for up to four ``dac_clk`` cycles while the flush is acknowledged. A transfer may start in the first cycle after the
 synchronized reset is released, which is the third rising edge of the
 domain's clock after the reset port rises.

@@ -291,7 +291,9 @@ scan       both       25 MHz      40 ns      mode ``scan_shift``
 =========  =========  ==========  =========  =======================================
 
 ``clk`` and ``dac_clk`` are asynchronous. The only crossings are the FIFO's
-Gray pointers, the two resets and the FIFO's flush handshake.
+Gray pointers, the FIFO's storage, which the ``dac_clk`` output register
+reads under the synchronized write pointer, the two resets and the FIFO's
+flush handshake.
 
 ``rst_n`` resets the core domain and ``dac_rst_n`` the DAC domain. Each is
 asserted asynchronously and released through a two-stage synchronizer of
