@@ -97,9 +97,13 @@ is carried out and counted once. A write header with TLAST and no data
 beats has no effect and is not counted. Bits 23:16 of the header are
 ignored, every register address from 0 to 0xFFFF is in range, and a page
 switch needs target 1 and ignores the address. Tone-map and coefficient
-read data are zero-extended to 32 bits.
+read data are zero-extended to 32 bits. A multi-beat write that runs past
+the last address writes the beats up to it, and the first beat beyond it
+is counted as the error. The subbands that a partial symbol misses take
+the usual correction-mask rule.
 
-The tone map has two pages of 128 entries. Tone-map addresses 0 to 127
+The tone map has two pages of 128 entries. A core reset makes page 0
+active. Tone-map addresses 0 to 127
 name the entries of the inactive page, for writes and reads alike. A page
 switch makes the inactive page active. The first symbol after a switch is
 mapped with the new page. Writes to coefficient taps 0 to 511 replace one
@@ -160,7 +164,7 @@ unchanged.
 DAC port
 ========
 
-``dac_sample`` is a two's complement 12-bit sample, presented for one
+The FIFO holds 16 samples. ``dac_sample`` is a two's complement 12-bit sample, presented for one
 ``dac_clk`` cycle with ``dac_sample_valid`` high. With the FIFO empty,
 ``dac_sample`` is zero and ``dac_sample_valid`` is low. Samples leave in
 the order of the symbols, 128 a symbol. Within a sustained burst
@@ -176,8 +180,9 @@ event           outcome
 ``rst_n`` low   core state, registers, counters and tails cleared; tone map and
                 coefficients kept; FIFO flushed; ``dac_sample_valid`` low within
                 three ``dac_clk`` cycles; the DAC domain keeps its clock
-``dac_rst_n``   FIFO emptied; the loop stalls on a full FIFO until the reset ends;
-low             the core keeps running and accepts configuration
+``dac_rst_n``   FIFO emptied; ``dac_sample_valid`` low within three ``dac_clk``
+low             cycles; the loop stalls on a full FIFO until the reset ends;
+                the core keeps running and accepts configuration
 ==============  ==================================================================
 
 Each reset must stay low for at least 8 ``dac_clk`` periods (512 ns) with
