@@ -1,0 +1,489 @@
+module txfb_polyphase #(
+  parameter MAC_LANES = 4
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+
+  // engine result port
+  output wire        u_rd_en,
+  output wire [6:0]  u_rd_index,
+  input  wire [31:0] u_rd_data,
+
+  // coefficient access
+  input  wire        cf_valid,
+  input  wire        cf_write,
+  input  wire [8:0]  cf_addr,
+  input  wire [15:0] cf_wdata,
+  output wire        cf_done,
+  output wire [15:0] cf_rdata,
+
+  // passes, from and to u_peak; b_data, e_data and w_data carry n = r, 127-r,
+  // 128+r and 255-r of pair r in their four fields, lowest first
+  input  wire        pass_start,
+  input  wire        pass_b,
+  input  wire        out_buffer,
+  output wire        pass_b_done,
+  output wire [63:0] b_data,
+  input  wire [63:0] e_data,
+  output wire        w_valid,
+  output wire [67:0] w_data,
+
+  // drain, from and to u_peak; drain_data follows drain_rd_en by two cycles
+  input  wire        drain_rd_en,
+  input  wire        drain_buffer,
+  input  wire [6:0]  drain_index,
+  output wire [15:0] drain_data
+);
+
+  // a step carries four products and the memories deliver at most one step a cycle,
+  // so lanes beyond four would stay idle and are not built
+  localparam LANES = (MAC_LANES < 4) ? 3 : 4;
+  localparam PERIOD = (LANES == 3) ? 3 : 2;
+  localparam STAGES = 9;
+
+  // step kinds: pass A products h*u and window h*e, pass B quarters 0/3 and 1/2
+  localparam KIND_SEARCH = 2'd0;
+  localparam KIND_WINDOW = 2'd1;
+  localparam KIND_OUTER = 2'd2;
+  localparam KIND_INNER = 2'd3;
+
+  // step issue, one pair of steps a period
+  reg        issuing;
+  reg        pass_is_b;
+  reg        buffer_sel;
+  reg  [5:0] issue_pair;
+  reg  [1:0] phase;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      pass_is_b <= 1'b0;
+      buffer_sel <= 1'b0;
+      issue_pair <= 6'd0;
+      phase <= 2'd0;
+    end else if (pass_start) begin
+      issuing <= 1'b1;
+      pass_is_b <= pass_b;
+      buffer_sel <= out_buffer;
+      issue_pair <= 6'd0;
+      phase <= 2'd1;
+    end else if (issuing) begin
+      if (phase == PERIOD - 1) begin
+        phase <= 2'd0;
+        issue_pair <= issue_pair + 6'd1;
+        if (issue_pair == 6'd63) begin
+          issuing <= 1'b0;
+        end
+      end else begin
+        phase <= phase + 2'd1;
+      end
+    end
+  end
+
+  // step pipeline, stage k of a step runs k cycles after its coefficient read
+  reg  [STAGES-1:0]   stage_valid;
+  reg  [2*STAGES-1:0] stage_kind;
+  reg  [6*STAGES-1:0] stage_pair;
+
+  wire [1:0] kind0 = stage_kind[1:0];
+  wire [1:0] kind2 = stage_kind[5:4];
+  wire [1:0] kind3 = stage_kind[7:6];
+  wire [1:0] kind4 = stage_kind[9:8];
+  wire [1:0] kind5 = stage_kind[11:10];
+  wire [1:0] kind6 = stage_kind[13:12];
+  wire [1:0] kind8 = stage_kind[17:16];
+  wire [5:0] pair0 = stage_pair[5:0];
+  wire [5:0] pair2 = stage_pair[17:12];
+  wire [5:0] pair3 = stage_pair[23:18];
+  wire [5:0] pair6 = stage_pair[41:36];
+  wire [5:0] pair8 = stage_pair[53:48];
+
+  // the window step of a pair enters once its clip error is back from u_peak
+  localparam INJECT = (LANES == 3) ? 6 : 4;
+  wire       inject_window = stage_valid[INJECT] && (stage_kind[2*INJECT +: 2] == KIND_SEARCH);
+  wire [5:0] inject_pair = stage_pair[6*INJECT +: 6];
+  reg        next_valid;
+  reg  [1:0] next_kind;
+  reg  [5:0] next_pair;
+
+  always @(*) begin
+    next_valid = 1'b1;
+    next_kind = KIND_SEARCH;
+    next_pair = issue_pair;
+    if (inject_window) begin
+      next_kind = KIND_WINDOW;
+      next_pair = inject_pair;
+    end else if (issuing && (phase == 2'd0)) begin
+      next_kind = pass_is_b ? KIND_OUTER : KIND_SEARCH;
+    end else if (issuing && (phase == 2'd1) && pass_is_b) begin
+      next_kind = KIND_INNER;
+    end else if (pass_start) begin
+      next_kind = pass_b ? KIND_OUTER : KIND_SEARCH;
+      next_pair = 6'd0;
+    end else begin
+      next_valid = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= {STAGES{1'b0}};
+      stage_kind <= {2*STAGES{1'b0}};
+      stage_pair <= {6*STAGES{1'b0}};
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], next_valid};
+      stage_kind <= {stage_kind[2*STAGES-3:0], next_kind};
+      stage_pair <= {stage_pair[6*STAGES-7:0], next_pair};
+    end
+  end
+
+  assign u_rd_en = stage_valid[0] && ((kind0 == KIND_SEARCH) || (kind0 == KIND_OUTER));
+  assign u_rd_index = {1'b0, pair0};
+
+  // coefficient access, read-modify-write since the bit masks are tied high
+  localparam CF_IDLE = 2'd0;
+  localparam CF_READ = 2'd1;
+  localparam CF_HOLD = 2'd2;
+  localparam CF_DONE = 2'd3;
+
+  reg  [1:0] cf_state;
+  wire       loop_active = issuing || pass_start || (|stage_valid);
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      cf_state <= CF_IDLE;
+    end else begin
+      case (cf_state)
+        CF_IDLE: begin
+          if (cf_valid && !loop_active) begin
+            cf_state <= CF_READ;
+          end
+        end
+        CF_READ: cf_state <= CF_HOLD;
+        CF_HOLD: cf_state <= CF_DONE;
+        default: cf_state <= CF_IDLE;
+      endcase
+    end
+  end
+
+  assign cf_done = (cf_state == CF_DONE);
+
+  // tap n is field n[7:6] of word n[5:0] in u_coef0 or u_coef1 (n[8]), with the word
+  // number inverted when n[6] is set, so that word r holds every tap that pair r needs
+  wire [5:0]  cf_word = cf_addr[6] ? ~cf_addr[5:0] : cf_addr[5:0];
+  wire [1:0]  cf_slot = cf_addr[7:6];
+  wire        cf_read_now = (cf_state == CF_READ);
+  wire        cf_write_now = (cf_state == CF_DONE) && cf_write;
+
+  wire        coef0_loop = stage_valid[0] && (kind0 != KIND_INNER);
+  wire        coef1_loop = stage_valid[0] && (kind0 == KIND_OUTER);
+  wire        coef0_cf = (cf_read_now || cf_write_now) && !cf_addr[8];
+  wire        coef1_cf = (cf_read_now || cf_write_now) && cf_addr[8];
+  wire [5:0]  coef_addr = loop_active ? pair0 : cf_word;
+
+  wire [63:0] coef0_dout;
+  wire [63:0] coef1_dout;
+  reg  [63:0] coef0_q;
+  reg  [63:0] coef1_q;
+
+  always @(posedge clk) begin
+    coef0_q <= coef0_dout;
+    coef1_q <= coef1_dout;
+  end
+
+  wire [63:0] cf_word_q = cf_addr[8] ? coef1_q : coef0_q;
+  reg  [63:0] cf_merged;
+
+  always @(*) begin
+    cf_merged = cf_word_q;
+    cf_merged[cf_slot*16 +: 16] = cf_wdata;
+  end
+
+  assign cf_rdata = cf_word_q[cf_slot*16 +: 16];
+
+  txfb_sram_1p64x64 u_coef0 (
+    .clk(clk),
+    .men(coef0_loop || coef0_cf),
+    .wen(cf_write_now && !cf_addr[8]),
+    .ren(coef0_loop || (cf_read_now && !cf_addr[8])),
+    .addr(coef_addr),
+    .din(cf_merged),
+    .dout(coef0_dout)
+  );
+
+  txfb_sram_1p64x64 u_coef1 (
+    .clk(clk),
+    .men(coef1_loop || coef1_cf),
+    .wen(cf_write_now && cf_addr[8]),
+    .ren(coef1_loop || (cf_read_now && cf_addr[8])),
+    .addr(coef_addr),
+    .din(cf_merged),
+    .dout(coef1_dout)
+  );
+
+  // tail memories: u_tail0 holds T1 and T3, u_tail1 holds T2 and both output blocks
+  reg  [2:0]  tail_valid;
+  wire [31:0] tail0_dout;
+  wire [31:0] tail1_dout;
+  reg  [31:0] tail0_q;
+  reg  [31:0] tail1_q;
+  reg  [31:0] drain_q;
+  reg         t2_late;
+  reg         t2_read_d;
+  reg  [1:0]  drain_half;
+
+  wire        tail0_rd = stage_valid[3] && (kind3 != KIND_WINDOW);
+  wire [7:0]  tail0_rd_addr = {1'b0, kind3 == KIND_INNER, pair3};
+
+  // T2 is read in stage 2, or in stage 3 when the drain holds port A
+  wire        t2_wanted = stage_valid[2] && ((kind2 == KIND_SEARCH) || (kind2 == KIND_INNER));
+  wire        t2_read = (t2_wanted && !drain_rd_en) || t2_late;
+  wire [5:0]  t2_pair = t2_late ? pair3 : pair2;
+  wire [5:0]  drain_word = drain_index[6] ? ~drain_index[5:0] : drain_index[5:0];
+  wire [7:0]  tail1_rd_addr = drain_rd_en ? {drain_buffer, !drain_buffer, drain_word} : {2'b00, t2_pair};
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      t2_late <= 1'b0;
+      t2_read_d <= 1'b0;
+    end else begin
+      t2_late <= t2_wanted && drain_rd_en;
+      t2_read_d <= t2_read;
+    end
+  end
+
+  always @(posedge clk) begin
+    tail0_q <= tail0_dout;
+    drain_q <= tail1_dout;
+    drain_half <= {drain_half[0], drain_index[6]};
+    if (t2_read_d) begin
+      tail1_q <= tail1_dout;
+    end
+  end
+
+  assign drain_data = drain_half[1] ? drain_q[31:16] : drain_q[15:0];
+
+  // pass B writes in place, so the tails need no rotation
+  wire        tail0_wr_en;
+  wire [7:0]  tail0_wr_addr;
+  wire [31:0] tail0_wr_data;
+  wire        tail1_wr_en;
+  wire [7:0]  tail1_wr_addr;
+  wire [31:0] tail1_wr_data;
+
+  txfb_sram_2p256x32 u_tail0 (
+    .clk(clk),
+    .rd_en(tail0_rd),
+    .rd_addr(tail0_rd_addr),
+    .rd_data(tail0_dout),
+    .wr_en(tail0_wr_en),
+    .wr_addr(tail0_wr_addr),
+    .wr_data(tail0_wr_data)
+  );
+
+  txfb_sram_2p256x32 u_tail1 (
+    .clk(clk),
+    .rd_en(drain_rd_en || t2_read),
+    .rd_addr(tail1_rd_addr),
+    .rd_data(tail1_dout),
+    .wr_en(tail1_wr_en),
+    .wr_addr(tail1_wr_addr),
+    .wr_data(tail1_wr_data)
+  );
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      tail_valid <= 3'b000;
+    end else if (pass_b_done) begin
+      tail_valid <= 3'b111;
+    end
+  end
+
+  // tail addends in stage 5, zero until pass B has written a tail; the selects are
+  // decoded in stage 4 to keep the decode out of the tail adders
+  reg         a_from_t1;
+  reg         a_from_t2;
+  reg         b_from_t2;
+  reg         b_from_t3;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      a_from_t1 <= 1'b0;
+      a_from_t2 <= 1'b0;
+      b_from_t2 <= 1'b0;
+      b_from_t3 <= 1'b0;
+    end else begin
+      a_from_t1 <= (kind4 != KIND_INNER) && tail_valid[0];
+      a_from_t2 <= (kind4 == KIND_INNER) && tail_valid[1];
+      b_from_t2 <= (kind4 == KIND_SEARCH) && tail_valid[1];
+      b_from_t3 <= (kind4 == KIND_INNER) && tail_valid[2];
+    end
+  end
+
+  wire [31:0] addend_a = ({32{a_from_t1}} & tail0_q) | ({32{a_from_t2}} & tail1_q);
+  wire [31:0] addend_b = ({32{b_from_t3}} & tail0_q) | ({32{b_from_t2}} & tail1_q);
+
+  // operands in stage 2; slots 0 and 1 take positions r and 127-r of quarter qa, slots 2 and 3 of qb
+  reg  [31:0] u_hold;
+
+  always @(posedge clk) begin
+    u_hold <= u_rd_data;
+  end
+
+  wire [1:0]  quarter_a = (kind2 == KIND_INNER) ? 2'd1 : 2'd0;
+  wire [1:0]  quarter_b = (kind2 == KIND_OUTER) ? 2'd3 : ((kind2 == KIND_INNER) ? 2'd2 : 2'd1);
+  wire [31:0] u_pair = (kind2 == KIND_INNER) ? u_hold : u_rd_data;
+  wire [15:0] slot_tap [0:3];
+  wire [15:0] slot_operand [0:3];
+  wire        slot_negate [0:3];
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < 4; slot = slot + 1) begin : g_slot
+      localparam POSITION = slot % 2;
+      wire [1:0]  quarter = (slot < 2) ? quarter_a : quarter_b;
+      wire [63:0] taps = quarter[1] ? coef1_q : coef0_q;
+      wire        mirror = (POSITION == 1) ^ quarter[0];
+      wire [15:0] u_value = mirror ? u_pair[31:16] : u_pair[15:0];
+
+      assign slot_tap[slot] = taps[(quarter[0]*2 + POSITION)*16 +: 16];
+      assign slot_operand[slot] = (kind2 == KIND_WINDOW) ? e_data[slot*16 +: 16] : u_value;
+      assign slot_negate[slot] = (kind2 != KIND_WINDOW) && (quarter[0] ^ quarter[1]);
+    end
+  endgenerate
+
+  // lanes
+  wire [15:0] lane_tap [0:LANES-1];
+  wire [15:0] lane_operand [0:LANES-1];
+  wire        lane_negate [0:LANES-1];
+  wire [15:0] lane_addend [0:LANES-1];
+  wire [16:0] lane_rounded [0:LANES-1];
+  wire [15:0] lane_sum [0:LANES-1];
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+      txfb_mac_lane u_mac (
+        .clk(clk),
+        .tap(lane_tap[lane]),
+        .operand(lane_operand[lane]),
+        .negate(lane_negate[lane]),
+        .addend(lane_addend[lane]),
+        .rounded(lane_rounded[lane]),
+        .sum(lane_sum[lane])
+      );
+    end
+  endgenerate
+
+  generate
+    if (LANES == 4) begin : g_four
+
+      // one lane a slot; B0 writes the output block and T3', B1 writes T1' and T2'
+      wire       write_step = stage_valid[6] && kind6[1];
+      wire       write_b0 = (kind6 == KIND_OUTER);
+      wire [31:0] word_a = {lane_sum[1], lane_sum[0]};
+      wire [31:0] word_b = {lane_sum[3], lane_sum[2]};
+      genvar k;
+
+      for (k = 0; k < 4; k = k + 1) begin : g_map
+        assign lane_tap[k] = slot_tap[k];
+        assign lane_operand[k] = slot_operand[k];
+        assign lane_negate[k] = slot_negate[k];
+        assign lane_addend[k] = (k < 2) ? addend_a[(k%2)*16 +: 16] : addend_b[(k%2)*16 +: 16];
+      end
+
+      assign tail0_wr_en = write_step;
+      assign tail0_wr_addr = {1'b0, write_b0, pair6};
+      assign tail0_wr_data = write_b0 ? word_b : word_a;
+      assign tail1_wr_en = write_step;
+      assign tail1_wr_addr = write_b0 ? {buffer_sel, !buffer_sel, pair6} : {2'b00, pair6};
+      assign tail1_wr_data = write_b0 ? word_a : word_b;
+      assign pass_b_done = write_step && (kind6 == KIND_INNER) && (pair6 == 6'd63);
+      assign b_data = {lane_sum[3], lane_sum[2], lane_sum[1], lane_sum[0]};
+      assign w_valid = stage_valid[5] && (kind5 == KIND_WINDOW);
+      assign w_data = {lane_rounded[3], lane_rounded[2], lane_rounded[1], lane_rounded[0]};
+
+    end else begin : g_three
+
+      // slots 0 to 2 of both steps run in the first two cycles of a period, and the
+      // two slot-3 products share lanes 0 and 1 in the third; word B of either step
+      // is complete in stage 8 of the first step
+      reg  [32:0] late_first;
+      reg  [32:0] late_second;
+      reg  [15:0] late_addend_first;
+      reg  [15:0] late_addend_second;
+      reg  [2:0]  late_shift;
+      reg  [15:0] slot2_first;
+      reg  [15:0] slot2_second;
+      reg  [31:0] slots01_first;
+      reg  [50:0] w_hold;
+
+      wire late_load = (stage_valid[4] && !kind4[0]) || (stage_valid[3] && kind3[0]);
+      wire late_sum = late_shift[2];
+      wire first_done = stage_valid[6] && !kind6[0];
+      wire second_done = stage_valid[6] && kind6[0];
+      wire word_b_out = stage_valid[8] && (kind8 == KIND_OUTER);
+
+      always @(posedge clk) begin
+        if (!rst_n) begin
+          late_shift <= 3'd0;
+        end else begin
+          late_shift <= {late_shift[1:0], late_load};
+        end
+      end
+
+      always @(posedge clk) begin
+        if (stage_valid[2] && !kind2[0]) begin
+          late_first <= {slot_negate[3], slot_operand[3], slot_tap[3]};
+        end
+        if (stage_valid[2] && kind2[0]) begin
+          late_second <= {slot_negate[3], slot_operand[3], slot_tap[3]};
+        end
+        if (stage_valid[5] && !kind5[0]) begin
+          late_addend_first <= addend_b[31:16];
+        end
+        if (stage_valid[5] && kind5[0]) begin
+          late_addend_second <= addend_b[31:16];
+        end
+        if (stage_valid[5] && (kind5 == KIND_WINDOW)) begin
+          w_hold <= {lane_rounded[2], lane_rounded[1], lane_rounded[0]};
+        end
+        if (first_done) begin
+          slot2_first <= lane_sum[2];
+          slots01_first <= {lane_sum[1], lane_sum[0]};
+        end
+        if (second_done) begin
+          slot2_second <= lane_sum[2];
+        end
+      end
+
+      assign lane_tap[0] = late_load ? late_first[15:0] : slot_tap[0];
+      assign lane_operand[0] = late_load ? late_first[31:16] : slot_operand[0];
+      assign lane_negate[0] = late_load ? late_first[32] : slot_negate[0];
+      assign lane_addend[0] = late_sum ? late_addend_first : addend_a[15:0];
+      assign lane_tap[1] = late_load ? late_second[15:0] : slot_tap[1];
+      assign lane_operand[1] = late_load ? late_second[31:16] : slot_operand[1];
+      assign lane_negate[1] = late_load ? late_second[32] : slot_negate[1];
+      assign lane_addend[1] = late_sum ? late_addend_second : addend_a[31:16];
+      assign lane_tap[2] = slot_tap[2];
+      assign lane_operand[2] = slot_operand[2];
+      assign lane_negate[2] = slot_negate[2];
+      assign lane_addend[2] = addend_b[15:0];
+
+      // B0 writes the output block in stage 6 and T3' in stage 8, B1 writes T1' in
+      // stage 6 and T2' in stage 8 of its B0
+      assign tail0_wr_en = (second_done && kind6[1]) || word_b_out;
+      assign tail0_wr_addr = word_b_out ? {2'b01, pair8} : {2'b00, pair6};
+      assign tail0_wr_data = word_b_out ? {lane_sum[0], slot2_first} : {lane_sum[1], lane_sum[0]};
+      assign tail1_wr_en = (first_done && kind6[1]) || word_b_out;
+      assign tail1_wr_addr = word_b_out ? {2'b00, pair8} : {buffer_sel, !buffer_sel, pair6};
+      assign tail1_wr_data = word_b_out ? {lane_sum[1], slot2_second} : {lane_sum[1], lane_sum[0]};
+      assign pass_b_done = word_b_out && (pair8 == 6'd63);
+      assign b_data = {lane_sum[0], slot2_first, slots01_first};
+      assign w_valid = stage_valid[6] && (kind6 == KIND_WINDOW);
+      assign w_data = {lane_rounded[1], w_hold};
+
+    end
+  endgenerate
+
+endmodule
