@@ -169,7 +169,12 @@ its missing subbands, then flushes.
 The block counts, for every symbol, the cycles from the start of step 1 to
 the end of step 5 and keeps the largest count in ``SYMBOL_CYCLES``. The
 loop starts step 1 only when an output buffer is free, so the wait for a
-buffer is never counted.
+buffer is never counted. The count starts with the cycle in which the
+step-1 transform is started and ends with the cycle of the last tail write
+of pass B, both included.
+
+Note that E can reach +32,768 before it is added, so the sum is formed
+in 17 bits and then saturated.
 
 Notch-depth monitor
 ===================

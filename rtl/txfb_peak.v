@@ -2,31 +2,34 @@ module txfb_peak (
   input  wire         clk,
   input  wire         rst_n,
 
+  // symbol descriptor
   input  wire         sym_valid,
   output reg          sym_take,
   input  wire         sym_flush,
   input  wire [127:0] sym_mask,
 
+  // engine commands and fold write
   output reg          tf_start,
   output reg  [1:0]   tf_op,
   output reg  [127:0] tf_mask,
   input  wire         tf_done,
-
   output reg          f_wr_en,
   output reg  [5:0]   f_wr_index,
   output reg  [31:0]  f_wr_data,
-
   input  wire [14:0]  clip_level,
 
+  // dac fifo
   output wire         fifo_wr_en,
   output wire [11:0]  fifo_wr_data,
   input  wire         fifo_full,
 
+  // status
   output reg          loop_busy,
   output reg          drain_busy,
   output reg  [15:0]  symbol_cycles,
   output reg  [31:0]  symbol_count,
 
+  // passes and drain, with u_polyphase
   output reg          pass_start,
   output reg          pass_b,
   output wire         out_buffer,
@@ -35,7 +38,6 @@ module txfb_peak (
   output reg  [63:0]  e_data,
   input  wire         w_valid,
   input  wire [67:0]  w_data,
-
   output reg          drain_rd_en,
   output wire         drain_buffer,
   output reg  [6:0]   drain_index,
@@ -52,14 +54,14 @@ module txfb_peak (
   reg  [2:0]  loop_state;
   reg  [15:0] cycle_count;
   reg  [1:0]  buffer_full;
-  reg         write_ptr;
-  reg         drain_ptr;
+  reg         write_block;
+  reg         drain_block;
 
   wire        fold_last = f_wr_en && (f_wr_index == 6'd63);
-  wire        take = (loop_state == LOOP_IDLE) && sym_valid && !buffer_full[write_ptr];
+  wire        take = (loop_state == LOOP_IDLE) && sym_valid && !buffer_full[write_block];
 
-  assign out_buffer = write_ptr;
-  assign drain_buffer = drain_ptr;
+  assign out_buffer = write_block;
+  assign drain_buffer = drain_block;
 
   // sequencer
   always @(posedge clk) begin
@@ -205,7 +207,7 @@ module txfb_peak (
     f_wr_data <= {fold_sat(fold_high), fold_sat(fold_low)};
   end
 
-  // drain, one read of the output block at most every eight cycles
+  // drain, one output block read at most every eight cycles
   reg  [2:0]  drain_gap;
   reg  [1:0]  drain_flight;
   reg         sample_valid;
@@ -214,7 +216,7 @@ module txfb_peak (
 
   wire        sample_sent = sample_valid && !fifo_full;
   wire        block_sent = sample_sent && sample_last;
-  wire        drain_issue = buffer_full[drain_ptr] && !fifo_full && (drain_gap == 3'd0)
+  wire        drain_issue = buffer_full[drain_block] && !fifo_full && (drain_gap == 3'd0)
                             && !sample_valid && (drain_flight == 2'd0) && !drain_rd_en;
   wire        block_written = pass_b_done && loop_busy;
   reg  [1:0]  buffer_full_next;
@@ -222,10 +224,10 @@ module txfb_peak (
   always @(*) begin
     buffer_full_next = buffer_full;
     if (block_sent) begin
-      buffer_full_next[drain_ptr] = 1'b0;
+      buffer_full_next[drain_block] = 1'b0;
     end
     if (block_written) begin
-      buffer_full_next[write_ptr] = 1'b1;
+      buffer_full_next[write_block] = 1'b1;
     end
   end
 
@@ -233,8 +235,8 @@ module txfb_peak (
     if (!rst_n) begin
       buffer_full <= 2'b00;
       drain_busy <= 1'b0;
-      write_ptr <= 1'b0;
-      drain_ptr <= 1'b0;
+      write_block <= 1'b0;
+      drain_block <= 1'b0;
       drain_rd_en <= 1'b0;
       drain_index <= 7'd0;
       drain_gap <= 3'd0;
@@ -244,10 +246,10 @@ module txfb_peak (
       buffer_full <= buffer_full_next;
       drain_busy <= |buffer_full_next;
       if (block_written) begin
-        write_ptr <= !write_ptr;
+        write_block <= !write_block;
       end
       if (block_sent) begin
-        drain_ptr <= !drain_ptr;
+        drain_block <= !drain_block;
       end
       drain_rd_en <= drain_issue;
       if (drain_rd_en) begin

@@ -26,6 +26,8 @@ iverilog -g2012 -DFUNCTIONAL -s txfb_transform_tb -o "$out/txfb_transform_tb.vvp
   "$root/tb/unit/txfb_transform_tb.sv" \
   "$root/rtl/txfb_transform.v" \
   "$root/rtl/txfb_transform_butterfly.v" \
+  "$root/rtl/txfb_transform_multiplier.v" \
+  "$root/rtl/txfb_transform_compressor.v" \
   "$root/rtl/txfb_twiddle_rom.v" \
   "$root/rtl/txfb_sram_1p64x64.v" \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \

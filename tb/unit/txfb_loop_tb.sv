@@ -480,6 +480,12 @@ module txfb_loop_tb;
              pass_a_max, pass_b_max, symbol_cycles);
     $display("lanes %0d: T2 reads moved by the drain %0d, cycles waiting for a buffer %0d, for the fifo %0d",
              MAC_LANES, late_t2_reads, buffer_waits, full_waits);
+    if (!engine_fast && symbol_cycles > 16'd1126) begin
+      fail("SYMBOL_CYCLES above the 1126 cycles of a symbol");
+    end
+    if (MAC_LANES >= 4 && (pass_a_max > 140 || pass_b_max > 140)) begin
+      fail("a pass above 140 cycles");
+    end
     if (late_t2_reads == 0 || buffer_waits == 0 || full_waits == 0) begin
       fail("a drain collision, a buffer wait or a full fifo was never seen");
     end
