@@ -17,6 +17,8 @@
     "rtl/txfb_sync.v",
     "rtl/txfb_transform.v",
     "rtl/txfb_transform_butterfly.v",
+    "rtl/txfb_transform_compressor.v",
+    "rtl/txfb_transform_multiplier.v",
     "rtl/txfb_twiddle_rom.v",
     "rtl/txfb.v"
   ],

@@ -249,7 +249,8 @@ signal             bits   meaning
 ``tf_start``       1      start one transform (one cycle)
 ``tf_op``          2      0: u = T(X), 1: A = T(f) then X' = X + E,
                           2: u' = T(X')
-``tf_mask``        128    correction mask of the symbol, held during op 1
+``tf_mask``        128    correction mask of the symbol, held from ``tf_start``
+                          of op 1 up to and including its ``tf_done``
 ``tf_done``        1      engine to peak: the transform finished (one cycle)
 =================  =====  ===============================================
 

@@ -21,25 +21,24 @@ module txfb_transform (
   input  wire [31:0]  f_wr_data
 );
 
-  // Bank map (word = 64 bits, two complex samples or four real ones)
-  //   FFT work area:   addresses 0-15 of every bank, a logical pair of banks per pass
-  //   X:               bank 0, addresses 32-63
-  //   X':              bank 1, addresses 32-63
-  //   f:               banks 0 and 1, addresses 0-31, one pair a word
-  //   u and u':        bank 3, addresses 32-63
-  //   load low pairs:  banks 1 and 2, addresses 16-31
-  // X, X', f and u use the pair-word order: word w holds sample pairs k = 2w and
-  // 2w+1, pair k being {v[127-2k], v[2k]}.
+  // bank map
+  //   fft work area     addresses 0-15 of every bank, two banks a pass
+  //   x                 bank 0, addresses 32-63
+  //   x'                bank 1, addresses 32-63
+  //   f                 banks 0 and 1, addresses 0-31, one pair a word
+  //   u and u'          bank 3, addresses 32-63
+  //   load low pairs    banks 1 and 2, addresses 16-31
+  // x, x', f and u are kept as pair words: word w holds pairs k = 2w and 2w+1,
+  // pair k being {v[127-2k], v[2k]}, which is exactly the pre-twiddle input
 
   localparam PASS_PRE  = 4'd0;
   localparam PASS_POST = 4'd7;
   localparam PASS_TAIL = 4'd8;
 
-  localparam SELECT_PAIR    = 3'd0;
-  localparam SELECT_BF0     = 3'd1;
-  localparam SELECT_BF1     = 3'd2;
-  localparam SELECT_COMBINE = 3'd3;
-  localparam SELECT_LOAD    = 3'd4;
+  localparam SELECT_PAIR    = 2'd0;
+  localparam SELECT_BF0     = 2'd1;
+  localparam SELECT_COMBINE = 2'd2;
+  localparam SELECT_LOAD    = 2'd3;
 
   integer bank;
   integer lane;
@@ -57,7 +56,7 @@ module txfb_transform (
   wire [2:0] stage = pass[2:0] - 3'd1;
 
   wire [5:0] elements = is_stage ? 6'd16 : 6'd32;
-  wire [5:0] latency = combine ? 6'd6 : 6'd5;
+  wire [5:0] latency = combine ? 6'd7 : 6'd6;
   wire [5:0] last_count = elements + latency - 6'd1;
 
   always @(posedge clk) begin
@@ -89,7 +88,7 @@ module txfb_transform (
     end
   end
 
-  // bank pairs: a = written by the pre-twiddle and read by the post-twiddle
+  // bank pairs, pair a is written by the pre-twiddle and read by the post-twiddle
   reg [1:0] pair_a0;
   reg [1:0] pair_a1;
   reg [1:0] pair_b0;
@@ -125,51 +124,63 @@ module txfb_transform (
 
   // element indices of the pipeline steps
   wire [5:0] read_element = count;
-  wire [5:0] select_element = count - 6'd2;
-  wire [5:0] x_element = count - 6'd4;
+  wire [1:0] select_element = count[1:0] - 2'd2;
+  wire [5:0] x_element = count - 6'd5;
+  wire [4:0] twiddle_element = count[4:0] - 5'd3;
   wire [5:0] write_element = count - latency;
 
   wire read_valid = busy && read_element < elements && !(is_post && read_element[0]) && pass != PASS_TAIL;
   wire x_valid = busy && combine && x_element < 6'd32;
   wire write_valid = busy && write_element < elements && pass != PASS_TAIL;
 
-  wire [3:0] write_index = write_element[3:0];
   wire [4:0] post_word = {write_element[0], write_element[1], write_element[2], write_element[3], write_element[4]};
   wire [4:0] x_word = {x_element[0], x_element[1], x_element[2], x_element[3], x_element[4]};
 
-  // operand selects, one cycle ahead of the operand stage
-  reg [1:0] side_a;
-  reg [1:0] side_b;
-  reg       slot0;
-  reg       slot1;
+  // operand selects; each names one of the eight 32-bit slots {bank, slot}
+  // of the registered bank outputs
+  reg [2:0] pick0_a;
+  reg [2:0] pick0_b;
+  reg [2:0] pick1_a;
+  reg [2:0] pick1_b;
+  reg       use0_b;
+  reg       use1_b;
   reg [6:0] twiddle_index;
 
-  wire [3:0] stage_mask = 4'b1111 << (stage - 3'd1);
-  wire [4:0] post_select_word = {select_element[0], select_element[1], select_element[2], select_element[3], select_element[4]};
+  wire [1:0] stage_a = select_element[0] ? in1 : in0;
+  wire [1:0] stage_b = select_element[0] ? in0 : in1;
+  wire [1:0] post_a = select_element[1] ? pair_a1 : pair_a0;
+  wire [1:0] post_b = select_element[1] ? pair_a0 : pair_a1;
 
   always @(posedge clk) begin
+    use0_b <= is_stage;
+    use1_b <= is_stage;
     if (is_pre) begin
-      side_a <= op == 2'd2 ? 2'd1 : 2'd0;
-      side_b <= op == 2'd0 ? 2'd0 : 2'd1;
-      slot0 <= 1'b0;
-      slot1 <= 1'b1;
-      twiddle_index <= {2'b00, select_element[4:0]};
+      pick0_a <= {op == 2'd2 ? 2'd1 : 2'd0, 1'b0};
+      pick1_a <= {op == 2'd0 ? 2'd0 : 2'd1, 1'b1};
     end else if (is_stage) begin
-      side_a <= select_element[0] ? in1 : in0;
-      side_b <= select_element[0] ? in0 : in1;
-      slot0 <= 1'b0;
-      slot1 <= 1'b1;
-      if (stage == 3'd0)
-        twiddle_index <= {3'b100, select_element[3:0]};
-      else
-        twiddle_index <= {3'b101, select_element[3:0] & stage_mask};
+      pick0_a <= {stage_a, 1'b0};
+      pick1_a <= {stage_a, 1'b1};
     end else begin
-      side_a <= select_element[1] ? pair_a1 : pair_a0;
-      side_b <= select_element[1] ? pair_a0 : pair_a1;
-      slot0 <= select_element[0];
-      slot1 <= select_element[0];
-      twiddle_index <= {2'b01, post_select_word};
+      pick0_a <= {post_a, select_element[0]};
+      pick1_a <= {post_b, select_element[0]};
     end
+    pick0_b <= {stage_b, 1'b0};
+    pick1_b <= {stage_b, 1'b1};
+  end
+
+  // twiddle index, one cycle later so that the table output meets the operands
+  wire [3:0] stage_mask = 4'b1111 << (stage - 3'd1);
+  wire [4:0] post_twiddle_word = {twiddle_element[0], twiddle_element[1], twiddle_element[2], twiddle_element[3], twiddle_element[4]};
+
+  always @(posedge clk) begin
+    if (is_pre)
+      twiddle_index <= {2'b00, twiddle_element};
+    else if (is_stage && stage == 3'd0)
+      twiddle_index <= {3'b100, twiddle_element[3:0]};
+    else if (is_stage)
+      twiddle_index <= {3'b101, twiddle_element[3:0] & stage_mask};
+    else
+      twiddle_index <= {2'b01, post_twiddle_word};
   end
 
   // banks
@@ -177,7 +188,8 @@ module txfb_transform (
   reg  [3:0]   bank_wen;
   reg  [3:0]   bank_ren;
   reg  [23:0]  bank_addr;
-  reg  [11:0]  bank_select;
+  reg  [1:0]   word_select;
+  reg  [3:0]   bank_second;
   wire [255:0] bank_din;
   wire [255:0] bank_dout;
   reg  [255:0] bank_q;
@@ -186,7 +198,8 @@ module txfb_transform (
   reg  [3:0]   next_wen;
   reg  [3:0]   next_ren;
   reg  [23:0]  next_addr;
-  reg  [11:0]  next_select;
+  reg  [1:0]   next_word_select;
+  reg  [3:0]   next_second;
 
   wire       port_men = busy ? bank_men[3] : u_rd_en;
   wire       port_wen = busy ? bank_wen[3] : 1'b0;
@@ -238,14 +251,18 @@ module txfb_transform (
     bank_q <= bank_dout;
   end
 
-  // butterflies
-  wire [63:0] side_a_word = bank_q[side_a * 64 +: 64];
-  wire [63:0] side_b_word = bank_q[side_b * 64 +: 64];
+  // butterfly operands
+  reg [31:0] bf0_a;
+  reg [31:0] bf0_b;
+  reg [31:0] bf1_a;
+  reg [31:0] bf1_b;
 
-  wire [31:0] bf0_a = slot0 ? side_a_word[63:32] : side_a_word[31:0];
-  wire [31:0] bf0_b = is_stage ? side_b_word[31:0] : 32'd0;
-  wire [31:0] bf1_a = is_stage ? side_a_word[63:32] : (slot1 ? side_b_word[63:32] : side_b_word[31:0]);
-  wire [31:0] bf1_b = is_stage ? side_b_word[63:32] : 32'd0;
+  always @(posedge clk) begin
+    bf0_a <= bank_q[32 * pick0_a +: 32];
+    bf0_b <= use0_b ? bank_q[32 * pick0_b +: 32] : 32'd0;
+    bf1_a <= bank_q[32 * pick1_a +: 32];
+    bf1_b <= use1_b ? bank_q[32 * pick1_b +: 32] : 32'd0;
+  end
 
   wire [31:0] twiddle0;
   wire [31:0] twiddle1;
@@ -254,10 +271,14 @@ module txfb_transform (
   wire [31:0] sum0;
   wire [31:0] sum1;
 
-  reg post_late;
+  // the pass changes right after its last accumulate, so the saturate step
+  // of that element must still see the old mode
+  reg post_add;
+  reg post_saturate;
 
   always @(posedge clk) begin
-    post_late <= is_post;
+    post_add <= is_post;
+    post_saturate <= post_add;
   end
 
   txfb_twiddle_rom u_twiddle (
@@ -267,8 +288,8 @@ module txfb_transform (
 
   txfb_transform_butterfly u_butterfly0 (
     .clk(clk),
-    .post_add(is_post),
-    .post_saturate(post_late),
+    .post_add(post_add),
+    .post_saturate(post_saturate),
     .a(bf0_a),
     .b(bf0_b),
     .twiddle(twiddle0),
@@ -278,8 +299,8 @@ module txfb_transform (
 
   txfb_transform_butterfly u_butterfly1 (
     .clk(clk),
-    .post_add(is_post),
-    .post_saturate(post_late),
+    .post_add(post_add),
+    .post_saturate(post_saturate),
     .a(bf1_a),
     .b(bf1_b),
     .twiddle(twiddle1),
@@ -287,7 +308,8 @@ module txfb_transform (
     .sum(sum1)
   );
 
-  // correction X' = sat16(X - sat16(A << 2)) unless masked
+  // correction x' = sat16(x - sat16(a << 2)) unless masked
+  // the mask lanes are picked by the x' word address held in bank 1's address register
   reg  [63:0] analysed;
   reg  [63:0] corrected;
   reg  [31:0] mask_lane0;
@@ -357,7 +379,7 @@ module txfb_transform (
   wire        prefetch_odd = take && take_high && xl_index[1:0] == 2'b00;
   wire [3:0]  prefetch_even_word = xl_index[5:2] + 4'd1;
 
-  // fold port: pair m is pair k = m or 127 - m halved, in bank k[0]
+  // fold port: pair m is pair k = m / 2 or (127 - m) / 2, stored alone in bank k[0]
   wire [5:0]  fold_pair = f_wr_index[0] ? {1'b1, ~f_wr_index[5:1]} : {1'b0, f_wr_index[5:1]};
   wire [1:0]  fold_bank = {1'b0, fold_pair[0]};
   wire [1:0]  load_bank = take_parity ? 2'd2 : 2'd1;
@@ -392,7 +414,7 @@ module txfb_transform (
   reg [5:0] read_addr;
   reg [1:0] write_a_bank;
   reg [5:0] write_a_addr;
-  reg [2:0] write_a_select;
+  reg [1:0] write_a_select;
   reg [1:0] write_b_bank;
 
   always @(*) begin
@@ -431,52 +453,50 @@ module txfb_transform (
     next_wen = 4'd0;
     next_ren = 4'd0;
     next_addr = bank_addr;
-    next_select = bank_select;
-    if (busy) begin
-      for (bank = 0; bank < 4; bank = bank + 1) begin
-        if (read_enable[bank]) begin
-          next_ren[bank] = 1'b1;
-          next_addr[6 * bank +: 6] = read_addr;
-        end
-        if (write_a_enable[bank]) begin
-          next_wen[bank] = 1'b1;
-          next_addr[6 * bank +: 6] = write_a_addr;
-          next_select[3 * bank +: 3] = write_a_select;
-        end
-        if (write_b_enable[bank]) begin
-          next_wen[bank] = 1'b1;
-          next_addr[6 * bank +: 6] = {2'b00, write_element[2:0], 1'b1};
-          next_select[3 * bank +: 3] = SELECT_BF1;
-        end
+    next_word_select = write_valid ? write_a_select : SELECT_LOAD;
+    next_second = 4'd0;
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      if (read_enable[bank]) begin
+        next_ren[bank] = 1'b1;
+        next_addr[6 * bank +: 6] = read_addr;
       end
-      if (x_valid) begin
-        next_ren[0] = 1'b1;
-        next_addr[5:0] = {1'b1, x_word};
+      if (write_a_enable[bank]) begin
+        next_wen[bank] = 1'b1;
+        next_addr[6 * bank +: 6] = write_a_addr;
       end
-    end else begin
-      if (f_wr_en) begin
-        next_wen[fold_bank] = 1'b1;
-        next_addr[6 * fold_bank +: 6] = {1'b0, fold_pair[5:1]};
-        next_select[3 * fold_bank +: 3] = SELECT_LOAD;
+      if (write_b_enable[bank]) begin
+        next_wen[bank] = 1'b1;
+        next_addr[6 * bank +: 6] = {2'b00, write_element[2:0], 1'b1};
+        next_second[bank] = 1'b1;
       end
-      if (load_low) begin
-        next_wen[load_bank] = 1'b1;
-        next_addr[6 * load_bank +: 6] = {2'b01, take_word[3:0]};
-        next_select[3 * load_bank +: 3] = SELECT_LOAD;
+    end
+    if (x_valid) begin
+      next_ren[0] = 1'b1;
+      next_addr[5:0] = {1'b1, x_word};
+    end
+
+    // fold writes and symbol loads never overlap a transform
+    for (bank = 0; bank < 4; bank = bank + 1) begin
+      if (f_wr_en && fold_bank == bank) begin
+        next_wen[bank] = 1'b1;
+        next_addr[6 * bank +: 6] = {1'b0, fold_pair[5:1]};
       end
-      if (load_final) begin
-        next_wen[0] = 1'b1;
-        next_addr[5:0] = {1'b1, take_word};
-        next_select[2:0] = SELECT_LOAD;
+      if (load_low && load_bank == bank) begin
+        next_wen[bank] = 1'b1;
+        next_addr[6 * bank +: 6] = {2'b01, take_word[3:0]};
       end
-      if (prefetch_even) begin
-        next_ren[2] = 1'b1;
-        next_addr[17:12] = {2'b01, prefetch_even_word};
-      end
-      if (prefetch_odd) begin
-        next_ren[1] = 1'b1;
-        next_addr[11:6] = {2'b01, ~xl_index[5:2]};
-      end
+    end
+    if (load_final) begin
+      next_wen[0] = 1'b1;
+      next_addr[5:0] = {1'b1, take_word};
+    end
+    if (prefetch_even) begin
+      next_ren[2] = 1'b1;
+      next_addr[17:12] = {2'b01, prefetch_even_word};
+    end
+    if (prefetch_odd) begin
+      next_ren[1] = 1'b1;
+      next_addr[11:6] = {2'b01, ~xl_index[5:2]};
     end
     next_men = next_wen | next_ren;
   end
@@ -496,24 +516,26 @@ module txfb_transform (
   end
 
   always @(posedge clk) begin
-    bank_select <= next_select;
+    word_select <= next_word_select;
+    bank_second <= next_second;
   end
 
-  // write data
+  // write data, a stage writes one word of each butterfly and every other pass one word
+  reg [63:0] write_word;
+
+  always @(*) begin
+    case (word_select)
+      SELECT_BF0:     write_word = {product0, sum0};
+      SELECT_COMBINE: write_word = corrected;
+      SELECT_LOAD:    write_word = load_word;
+      default:        write_word = {product1, product0};
+    endcase
+  end
+
   genvar din_bank;
   generate
     for (din_bank = 0; din_bank < 4; din_bank = din_bank + 1) begin : g_din
-      reg [63:0] word;
-      always @(*) begin
-        case (bank_select[3 * din_bank +: 3])
-          SELECT_BF0:     word = {product0, sum0};
-          SELECT_BF1:     word = {product1, sum1};
-          SELECT_COMBINE: word = din_bank == 1 ? corrected : load_word;
-          SELECT_LOAD:    word = din_bank == 3 ? {product1, product0} : load_word;
-          default:        word = {product1, product0};
-        endcase
-      end
-      assign bank_din[64 * din_bank +: 64] = word;
+      assign bank_din[64 * din_bank +: 64] = bank_second[din_bank] ? {product1, sum1} : write_word;
     end
   endgenerate
 

@@ -15,13 +15,24 @@ module txfb_transform_butterfly (
   wire signed [16:0] b_real = {b[15], b[15:0]};
   wire signed [16:0] b_imag = {b[31], b[31:16]};
 
-  wire signed [16:0] sum_real = a_real + b_real + 17'sd1;
-  wire signed [16:0] sum_imag = a_imag + b_imag + 17'sd1;
+  // rnd(a + b, 1) = (a >> 1) + (b >> 1) + (a[0] | b[0]), which never leaves 16 bits
+  wire [15:0] sum_real = {a[15], a[15:1]} + {b[15], b[15:1]} + {15'd0, a[0] | b[0]};
+  wire [15:0] sum_imag = {a[31], a[31:17]} + {b[31], b[31:17]} + {15'd0, a[16] | b[16]};
 
-  // the complex product uses three multipliers:
-  // real = wr (dr + di) - di (wr + wi), imag = wr (dr + di) + dr (wi - wr)
   wire signed [15:0] twiddle_real_in = twiddle[15:0];
   wire signed [15:0] twiddle_imag_in = twiddle[31:16];
+
+  // dr + di = ar + ai + ~br + ~bi + 2, one carry-save step ahead of the adder
+  wire [17:0] sum_x = {a_real[16], a_real};
+  wire [17:0] sum_y = {a_imag[16], a_imag};
+  wire [17:0] sum_z = ~{b_real[16], b_real};
+  wire [17:0] sum_w = ~{b_imag[16], b_imag};
+  wire [16:0] first_majority = (sum_x[16:0] & sum_y[16:0]) | (sum_x[16:0] & sum_z[16:0]) | (sum_y[16:0] & sum_z[16:0]);
+  wire [17:0] first_sum = sum_x ^ sum_y ^ sum_z;
+  wire [17:0] first_carry = {first_majority, 1'b1};
+  wire [16:0] second_majority = (first_sum[16:0] & first_carry[16:0]) | (first_sum[16:0] & sum_w[16:0]) | (first_carry[16:0] & sum_w[16:0]);
+  wire [17:0] diff_sum_partial = first_sum ^ first_carry ^ sum_w;
+  wire [17:0] diff_sum_carry = {second_majority, 1'b1};
 
   reg signed [16:0] diff_real;
   reg signed [16:0] diff_imag;
@@ -34,34 +45,140 @@ module txfb_transform_butterfly (
   always @(posedge clk) begin
     diff_real <= a_real - b_real;
     diff_imag <= a_imag - b_imag;
-    diff_sum <= {a_real[16], a_real} + {a_imag[16], a_imag} - {b_real[16], b_real} - {b_imag[16], b_imag};
+    diff_sum <= diff_sum_partial + diff_sum_carry;
     twiddle_real <= twiddle_real_in;
     twiddle_diff <= {twiddle_imag_in[15], twiddle_imag_in} - {twiddle_real_in[15], twiddle_real_in};
     twiddle_sum <= {twiddle_imag_in[15], twiddle_imag_in} + {twiddle_real_in[15], twiddle_real_in};
-    sum_operand <= {sum_imag[16:1], sum_real[16:1]};
+    sum_operand <= {sum_imag, sum_real};
   end
 
-  // multiplier stage
-  reg signed [33:0] product_shared;
-  reg signed [33:0] product_real;
-  reg signed [33:0] product_imag;
-  reg        [31:0] sum_product;
+  // multiplier stage, products left in carry-save form
+  // real = wr (dr + di) - di (wr + wi), imag = wr (dr + di) + dr (wi - wr)
+  wire [33:0] shared_sum;
+  wire [33:0] shared_carry;
+  wire [33:0] real_sum;
+  wire [33:0] real_carry;
+  wire [33:0] imag_sum;
+  wire [33:0] imag_carry;
+
+  txfb_transform_multiplier #(
+    .DATA_WIDTH(18),
+    .COEFFICIENT_WIDTH(16)
+  ) u_shared (
+    .data(diff_sum),
+    .coefficient(twiddle_real),
+    .sum(shared_sum),
+    .carry(shared_carry)
+  );
+
+  txfb_transform_multiplier #(
+    .DATA_WIDTH(17),
+    .COEFFICIENT_WIDTH(17)
+  ) u_real (
+    .data(diff_imag),
+    .coefficient(twiddle_sum),
+    .sum(real_sum),
+    .carry(real_carry)
+  );
+
+  txfb_transform_multiplier #(
+    .DATA_WIDTH(17),
+    .COEFFICIENT_WIDTH(17)
+  ) u_imag (
+    .data(diff_real),
+    .coefficient(twiddle_diff),
+    .sum(imag_sum),
+    .carry(imag_carry)
+  );
+
+  reg [33:0] shared_sum_q;
+  reg [33:0] shared_carry_q;
+  reg [33:0] real_sum_q;
+  reg [33:0] real_carry_q;
+  reg [33:0] imag_sum_q;
+  reg [33:0] imag_carry_q;
+  reg [31:0] sum_product;
 
   always @(posedge clk) begin
-    product_shared <= diff_sum * twiddle_real;
-    product_real <= diff_imag * twiddle_sum;
-    product_imag <= diff_real * twiddle_diff;
+    shared_sum_q <= shared_sum;
+    shared_carry_q <= shared_carry;
+    real_sum_q <= real_sum;
+    real_carry_q <= real_carry;
+    imag_sum_q <= imag_sum;
+    imag_carry_q <= imag_carry;
     sum_product <= sum_operand;
   end
 
   // accumulate stage
-  // the post-twiddle stores -yi; rounding ~p + ~q + 4097 >> 13 gives exactly -rnd(p + q, 13)
-  wire signed [33:0] shared_imag = product_shared ^ {34{post_add}};
-  wire signed [33:0] imag_term = product_imag ^ {34{post_add}};
-  wire signed [33:0] real_round = post_add ? 34'sd4096 : 34'sd32768;
-  wire signed [33:0] imag_round = post_add ? 34'sd4097 : 34'sd32768;
-  wire signed [33:0] real_total = product_shared - product_real + real_round;
-  wire signed [33:0] imag_total = shared_imag + imag_term + imag_round;
+  // the post-twiddle stores -yi: (4095 - imag) >> 13 equals -rnd(imag, 13), so
+  // the imag terms are inverted and the +1 of each negation joins the constant
+  wire [33:0] invert = {34{post_add}};
+  wire [33:0] real_constant = post_add ? 34'd4098 : 34'd32770;
+  wire [33:0] imag_constant = post_add ? 34'd4099 : 34'd32768;
+
+  wire [33:0] real_partial_sum;
+  wire [33:0] real_partial_carry;
+  wire [33:0] real_reduced_sum;
+  wire [33:0] real_reduced_carry;
+  wire [33:0] real_final_sum;
+  wire [33:0] real_final_carry;
+  wire [33:0] imag_partial_sum;
+  wire [33:0] imag_partial_carry;
+  wire [33:0] imag_reduced_sum;
+  wire [33:0] imag_reduced_carry;
+  wire [33:0] imag_final_sum;
+  wire [33:0] imag_final_carry;
+
+  txfb_transform_compressor u_real_partial (
+    .x(shared_sum_q),
+    .y(shared_carry_q),
+    .z(~real_sum_q),
+    .sum(real_partial_sum),
+    .carry(real_partial_carry)
+  );
+
+  txfb_transform_compressor u_real_reduced (
+    .x(real_partial_sum),
+    .y(real_partial_carry),
+    .z(~real_carry_q),
+    .sum(real_reduced_sum),
+    .carry(real_reduced_carry)
+  );
+
+  txfb_transform_compressor u_real_final (
+    .x(real_reduced_sum),
+    .y(real_reduced_carry),
+    .z(real_constant),
+    .sum(real_final_sum),
+    .carry(real_final_carry)
+  );
+
+  txfb_transform_compressor u_imag_partial (
+    .x(shared_sum_q ^ invert),
+    .y(shared_carry_q ^ invert),
+    .z(imag_sum_q ^ invert),
+    .sum(imag_partial_sum),
+    .carry(imag_partial_carry)
+  );
+
+  txfb_transform_compressor u_imag_reduced (
+    .x(imag_partial_sum),
+    .y(imag_partial_carry),
+    .z(imag_carry_q ^ invert),
+    .sum(imag_reduced_sum),
+    .carry(imag_reduced_carry)
+  );
+
+  txfb_transform_compressor u_imag_final (
+    .x(imag_reduced_sum),
+    .y(imag_reduced_carry),
+    .z(imag_constant),
+    .sum(imag_final_sum),
+    .carry(imag_final_carry)
+  );
+
+  wire [33:0] real_total = real_final_sum + real_final_carry;
+  wire [33:0] imag_total = imag_final_sum + imag_final_carry;
 
   reg [20:0] real_scaled;
   reg [20:0] imag_scaled;

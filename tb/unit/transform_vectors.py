@@ -2,6 +2,7 @@
 """Writes the transform engine's unit test vectors from the reference model."""
 
 import argparse
+import math
 import os
 import random
 import re
@@ -48,11 +49,16 @@ def symbols(count, rng):
     low = [-32768] * model.N
     alternating = [32767 if k % 2 else -32768 for k in range(model.N)]
     impulse = [32767] + [0] * (model.N - 1)
+    # full-scale basis functions drive the post-twiddle into saturation
+    rising = [round(32767 * math.cos(math.pi / model.N * (5.5) * (k + 0.5))) for k in range(model.N)]
+    falling = [round(-32768 * math.cos(math.pi / model.N * (100.5) * (k + 0.5))) for k in range(model.N)]
     fixed = [
         (full, full, 0),
         (low, alternating, 0),
         (alternating, low, (1 << 128) - 1),
         (impulse, full, 0x5555_5555_5555_5555_5555_5555_5555_5555),
+        (rising, falling, 0),
+        (falling, rising, 0x0F0F_0F0F_0F0F_0F0F_0F0F_0F0F_0F0F_0F0F),
     ]
     for index in range(count):
         if index < len(fixed):

@@ -114,12 +114,11 @@ module txfb_transform_tb;
         @(negedge clk);
       k = 0;
       while (k < 128) begin
-        @(negedge clk);
         if (!xl_ready) begin
           errors = errors + 1;
           $display("FAIL: xl_ready fell during the load at index %0d", k);
         end
-        if (($random(seed) & 3) != 0 || symbol == 1) begin
+        if (($random(seed) & 3) != 0 || symbol % 4 == 1) begin
           xl_valid = 1'b1;
           xl_index = k;
           xl_data = x_table[symbol * 128 + k];
@@ -129,8 +128,8 @@ module txfb_transform_tb;
           xl_index = $random(seed);
           xl_data = $random(seed);
         end
+        @(negedge clk);
       end
-      @(negedge clk);
       xl_valid = 1'b0;
       if (xl_ready) begin
         errors = errors + 1;
@@ -286,19 +285,19 @@ module txfb_transform_tb;
         write_fold(symbol);
       join
       run_op(1, mask_table[symbol]);
-      run_op(2, 128'd0);
-      if (!xl_ready) begin
-        errors = errors + 1;
-        $display("FAIL: xl_ready low after op 2");
-      end
-      if (symbol + 1 < symbol_count) begin
-        fork
+      // the next symbol loads as soon as xl_ready rises, while u' is read
+      fork
+        begin
+          run_op(2, 128'd0);
+          if (!xl_ready) begin
+            errors = errors + 1;
+            $display("FAIL: xl_ready low after op 2");
+          end
           read_results(symbol, 1, symbol % 2);
+        end
+        if (symbol + 1 < symbol_count)
           load_symbol(symbol + 1);
-        join
-      end else begin
-        read_results(symbol, 1, 1);
-      end
+      join
     end
 
     for (operation = 0; operation < 3; operation = operation + 1)
