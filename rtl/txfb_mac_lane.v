@@ -15,8 +15,9 @@ module txfb_mac_lane (
   reg        [23:0] product_low;
   reg               negate_p;
 
-  // the product stays split at operand bit 8, so the multiply stage has no 32-bit
-  // carry chain; -rnd(v, 15) = rnd(~v, 15) and ~(a + b) = ~a + ~b + 1
+  // The product is kept as two partial products, split at operand bit 8, so the
+  // multiply stage has no 32-bit carry chain. The sign is applied by inversion,
+  // because -rnd(v, 15) = rnd(~v, 15) and ~(a + b) = ~a + ~b + 1.
   wire signed [23:0] partial_high = $signed(operand_q[15:8]) * tap_q;
   wire signed [23:0] partial_low = $signed({1'b0, operand_q[7:0]}) * tap_q;
   wire [31:0] product_rounded = {product_high, {8{negate_p}}} + {{8{product_low[23]}}, product_low}

@@ -17,8 +17,8 @@ module txfb_polyphase #(
   output wire        cf_done,
   output wire [15:0] cf_rdata,
 
-  // passes, from and to u_peak; b_data, e_data and w_data carry n = r, 127-r,
-  // 128+r and 255-r of pair r in their four fields, lowest first
+  // passes, with u_peak (the fields of b_data, e_data and w_data hold n = r, 127-r,
+  // 128+r and 255-r of pair r, lowest first)
   input  wire        pass_start,
   input  wire        pass_b,
   input  wire        out_buffer,
@@ -28,7 +28,7 @@ module txfb_polyphase #(
   output wire        w_valid,
   output wire [67:0] w_data,
 
-  // drain, from and to u_peak; drain_data follows drain_rd_en by two cycles
+  // drain, with u_peak (drain_data follows drain_rd_en by two cycles)
   input  wire        drain_rd_en,
   input  wire        drain_buffer,
   input  wire [6:0]  drain_index,
@@ -41,7 +41,7 @@ module txfb_polyphase #(
   localparam PERIOD = (LANES == 3) ? 3 : 2;
   localparam STAGES = 9;
 
-  // step kinds: pass A products h*u and window h*e, pass B quarters 0/3 and 1/2
+  // step kinds, pass A h*u and h*e, pass B quarters 0 and 3 (outer) and 1 and 2 (inner)
   localparam KIND_SEARCH = 2'd0;
   localparam KIND_WINDOW = 2'd1;
   localparam KIND_OUTER = 2'd2;
@@ -196,7 +196,12 @@ module txfb_polyphase #(
 
   always @(*) begin
     cf_merged = cf_word_q;
-    cf_merged[cf_slot*16 +: 16] = cf_wdata;
+    case (cf_slot)
+      2'd0: cf_merged[15:0] = cf_wdata;
+      2'd1: cf_merged[31:16] = cf_wdata;
+      2'd2: cf_merged[47:32] = cf_wdata;
+      default: cf_merged[63:48] = cf_wdata;
+    endcase
   end
 
   assign cf_rdata = cf_word_q[cf_slot*16 +: 16];
@@ -235,7 +240,8 @@ module txfb_polyphase #(
   wire        tail0_rd = stage_valid[3] && (kind3 != KIND_WINDOW);
   wire [7:0]  tail0_rd_addr = {1'b0, kind3 == KIND_INNER, pair3};
 
-  // T2 is read in stage 2, or in stage 3 when the drain holds port A
+  // T2 is read in stage 2, or in stage 3 when the drain holds port A, which it cannot
+  // hold again then since drain reads are at least eight cycles apart
   wire        t2_wanted = stage_valid[2] && ((kind2 == KIND_SEARCH) || (kind2 == KIND_INNER));
   wire        t2_read = (t2_wanted && !drain_rd_en) || t2_late;
   wire [5:0]  t2_pair = t2_late ? pair3 : pair2;
@@ -299,8 +305,8 @@ module txfb_polyphase #(
     end
   end
 
-  // tail addends in stage 5, zero until pass B has written a tail; the selects are
-  // decoded in stage 4 to keep the decode out of the tail adders
+  // tail addends in stage 5, zero until pass B has written a tail
+  // the selects are decoded in stage 4, which keeps the decode out of the tail adders
   reg         a_from_t1;
   reg         a_from_t2;
   reg         b_from_t2;
@@ -323,7 +329,7 @@ module txfb_polyphase #(
   wire [31:0] addend_a = ({32{a_from_t1}} & tail0_q) | ({32{a_from_t2}} & tail1_q);
   wire [31:0] addend_b = ({32{b_from_t3}} & tail0_q) | ({32{b_from_t2}} & tail1_q);
 
-  // operands in stage 2; slots 0 and 1 take positions r and 127-r of quarter qa, slots 2 and 3 of qb
+  // operands in stage 2, slots 0 and 1 from quarter_a and slots 2 and 3 from quarter_b
   reg  [31:0] u_hold;
 
   always @(posedge clk) begin
@@ -378,7 +384,7 @@ module txfb_polyphase #(
   generate
     if (LANES == 4) begin : g_four
 
-      // one lane a slot; B0 writes the output block and T3', B1 writes T1' and T2'
+      // one lane a slot, outer steps write the output block and T3', inner steps T1' and T2'
       wire       write_step = stage_valid[6] && kind6[1];
       wire       write_b0 = (kind6 == KIND_OUTER);
       wire [31:0] word_a = {lane_sum[1], lane_sum[0]};
@@ -405,9 +411,9 @@ module txfb_polyphase #(
 
     end else begin : g_three
 
-      // slots 0 to 2 of both steps run in the first two cycles of a period, and the
-      // two slot-3 products share lanes 0 and 1 in the third; word B of either step
-      // is complete in stage 8 of the first step
+      // Slots 0 to 2 of both steps run in the first two cycles of a period, and the
+      // two slot-3 products share lanes 0 and 1 in the third. Word B of either step
+      // is complete in stage 8 of the first step.
       reg  [32:0] late_first;
       reg  [32:0] late_second;
       reg  [15:0] late_addend_first;
@@ -470,8 +476,8 @@ module txfb_polyphase #(
       assign lane_negate[2] = slot_negate[2];
       assign lane_addend[2] = addend_b[15:0];
 
-      // B0 writes the output block in stage 6 and T3' in stage 8, B1 writes T1' in
-      // stage 6 and T2' in stage 8 of its B0
+      // the outer step writes the output block in stage 6 and T3' in stage 8, the
+      // inner step T1' in stage 6 and T2' in stage 8 of the outer one
       assign tail0_wr_en = (second_done && kind6[1]) || word_b_out;
       assign tail0_wr_addr = word_b_out ? {2'b01, pair8} : {2'b00, pair6};
       assign tail0_wr_data = word_b_out ? {lane_sum[0], slot2_first} : {lane_sum[1], lane_sum[0]};
