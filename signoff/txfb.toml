@@ -30,3 +30,7 @@ vars = { MODE = "scan_shift" }
 scheme = "synchroniser"
 from = ["u_dac_fifo.*"]
 reason = "Gray-coded FIFO pointers and the flush handshake, each through a two-stage synchronizer"
+
+[[fault]]
+patch = "tests/faults/slow_loop.patch"
+fails = "bench"
