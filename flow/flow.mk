@@ -1,0 +1,56 @@
+FLOW_DESIGN ?= txfb
+FLOW_BUILD ?= build/$(FLOW_DESIGN)
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+export DESIGN_DIR := flow/$(FLOW_DESIGN)
+export BUILD := $(FLOW_BUILD)
+
+FLOW_SETUP := $(DESIGN_DIR)/setup.tcl
+FLOW_LOGS := $(FLOW_BUILD)/logs
+FLOW_OPENROAD = $(OPENROAD) -exit -no_init -threads 4
+
+.PHONY: synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_3_pins.odb
+pdn: $(FLOW_BUILD)/2_4_pdn.odb
+global-place: $(FLOW_BUILD)/3_1_global.odb
+place: $(FLOW_BUILD)/3_2_place.odb
+
+$(FLOW_BUILD)/1_synth.v: $(wildcard rtl/*.v) flow/scripts/synth.tcl $(FLOW_SETUP)
+	mkdir -p $(FLOW_LOGS)
+	$(YOSYS) -q -l $(FLOW_LOGS)/1_synth.log -c flow/scripts/synth.tcl
+
+$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/1_synth.v flow/scripts/floorplan.tcl $(DESIGN_DIR)/floorplan.tcl $(FLOW_SETUP)
+	$(FLOW_OPENROAD) flow/scripts/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1
+
+$(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb flow/scripts/pdn.tcl
+	$(FLOW_OPENROAD) flow/scripts/pdn.tcl > $(FLOW_LOGS)/2_4_pdn.log 2>&1
+
+$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb flow/scripts/global_place.tcl flow/sdc/txfb.sdc
+	$(FLOW_OPENROAD) flow/scripts/global_place.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1
+
+$(FLOW_BUILD)/3_2_place.odb: $(FLOW_BUILD)/3_1_global.odb flow/scripts/detail_place.tcl flow/scripts/region_cells.tcl
+	$(FLOW_OPENROAD) flow/scripts/detail_place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1
+
+report-place: $(FLOW_BUILD)/3_2_place.odb
+	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/scripts/report.tcl > $(FLOW_LOGS)/report_place.log 2>&1
+	grep -E "^(worst|tns|Design area)" $(FLOW_LOGS)/report_place.log
+
+CHECK_ODB ?= $(FLOW_BUILD)/3_2_place.odb
+check-floorplan:
+	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -exit -no_init flow/scripts/check_floorplan.tcl
+
+# the check must also fail on a database with a macro turned and a pin moved
+check-floorplan-fails: $(FLOW_BUILD)/3_2_place.odb
+	$(OPENROAD) -exit -no_init flow/scripts/spoil_floorplan.tcl > $(FLOW_LOGS)/spoil_floorplan.log 2>&1
+	CHECK_ODB=$(FLOW_BUILD)/spoiled.odb $(OPENROAD) -exit -no_init flow/scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_spoiled.log 2>&1; \
+	  status=$$?; cat $(FLOW_LOGS)/check_spoiled.log; \
+	  test $$status -eq 1 && grep -q "violation: pair A is MX over MX" $(FLOW_LOGS)/check_spoiled.log && \
+	  grep -q "violation: pin clk is not on the west edge" $(FLOW_LOGS)/check_spoiled.log
+
+ci-flow: $(FLOW_BUILD)/3_2_place.odb
+	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_BUILD)/3_2_place.odb
+
+ci-floorplan: ci-flow check-floorplan-fails

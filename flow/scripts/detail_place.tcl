@@ -1,0 +1,20 @@
+source flow/scripts/open.tcl
+read_db $build/3_1_global.odb
+set MODE flow
+read_sdc $sdc_file
+source $rc_script
+set_routing_layers -signal $min_signal_layer-$top_signal_layer
+
+# slew, capacitance and fanout before legalizing
+estimate_parasitics -placement
+repair_design
+
+source flow/scripts/region_cells.tcl
+adopt_region_cells
+
+# no padding here, since the legalizer fails on padded cells in a region
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db $build/3_2_place.odb

@@ -1,0 +1,98 @@
+# design
+set design txfb
+set top_module txfb
+set build build/txfb
+if {[info exists ::env(BUILD)] && $::env(BUILD) ne ""} {
+  set build $::env(BUILD)
+}
+set threads 4
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set rc_script $platform_dir/setRC.tcl
+set site CoreSite
+set sram_masters {
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+  RM_IHPSG13_1P_256x16_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set sram_lefs {}
+set sram_libs {}
+foreach master $sram_masters {
+  lappend sram_lefs $sram_dir/lef/$master.lef
+  lappend sram_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+# synthesis
+set rtl_files [lsort [glob rtl/*.v]]
+if {[info exists ::env(RTL)] && $::env(RTL) ne ""} {
+  set rtl_files $::env(RTL)
+}
+set rtl_defines {}
+if {[info exists ::env(DEFINES)]} {
+  set rtl_defines $::env(DEFINES)
+}
+set clock_period_ps 7272
+set synth_args {}
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_flops 4
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set sdc_file flow/sdc/txfb.sdc
+
+# floorplan
+set die_width 1070.0
+set aspect_ratio 1.6
+set core_margin 20.0
+set macro_halo 10.0
+set east_corridor 40.0
+set tonemap_gap 40.0
+# channel between the two strips of each pair, from the cells expected there
+set channel(A) 110.0
+set channel(B) 110.0
+set channel(C) 100.0
+set channel(D) 120.0
+set spine_units {u_stream u_peak u_dac_fifo u_notch_monitor}
+set spine_density 0.55
+set target_utilization 0.51
+set utilization_tolerance 0.05
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set west_pins {clk rst_n s_axis_* m_axis_*}
+set east_pins {dac_clk dac_rst_n dac_sample*}
+set south_pins {scan_* test_mode}
+set west_pin_span 300.0
+set pin_spacing 2.0
+
+# scan
+set scan_chain_count 8
+
+# power grid
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 2.2
+set strap_pitch 75.6
+set strap_offset 13.6
+set sram_strap_layer Metal5
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+set sram_strap_offset 3.0
+
+# routing
+set min_signal_layer Metal1
+set top_signal_layer Metal5
+set top_supply_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# placement
+set place_density 0.62
+set place_padding 1
