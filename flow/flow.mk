@@ -10,7 +10,7 @@ FLOW_SETUP := $(DESIGN_DIR)/setup.tcl
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_OPENROAD = $(OPENROAD) -exit -no_init -threads 4
 
-.PHONY: synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
+.PHONY: check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pins.odb
@@ -50,7 +50,22 @@ check-floorplan-fails: $(FLOW_BUILD)/3_2_place.odb
 	  test $$status -eq 1 && grep -q "violation: pair A is MX over MX" $(FLOW_LOGS)/check_spoiled.log && \
 	  grep -q "violation: pin clk is not on the west edge" $(FLOW_LOGS)/check_spoiled.log
 
+# the placed design holds no unconstrained endpoint, unmatched constraint,
+# illegal macro or open supply pin, and keeps to the floorplan
+check-stage: $(FLOW_BUILD)/3_2_place.odb
+	CHECK_ODB=$(FLOW_BUILD)/3_2_place.odb $(FLOW_OPENROAD) flow/scripts/check_stage.tcl > $(FLOW_LOGS)/check_stage.log 2>&1; \
+	  status=$$?; grep -E "violation|stage check|cannot run|Error|STA-[0-9]+" $(FLOW_LOGS)/check_stage.log; \
+	  test $$status -eq 0 && ! grep -qE "STA-[0-9]+" $(FLOW_LOGS)/check_stage.log
+
 ci-flow: $(FLOW_BUILD)/3_2_place.odb
+	$(MAKE) check-stage
 	$(MAKE) check-floorplan CHECK_ODB=$(FLOW_BUILD)/3_2_place.odb
 
-ci-floorplan: ci-flow check-floorplan-fails
+ci-floorplan: ci-flow check-floorplan-fails check-stage-fails
+
+# the stage check must also fail on the database before placement, whose
+# scan inputs are still open
+check-stage-fails: $(FLOW_BUILD)/2_4_pdn.odb
+	CHECK_ODB=$(FLOW_BUILD)/2_4_pdn.odb $(FLOW_OPENROAD) flow/scripts/check_stage.tcl > $(FLOW_LOGS)/check_stage_fails.log 2>&1; \
+	  status=$$?; grep -E "violation|stage check" $(FLOW_LOGS)/check_stage_fails.log | head -5; \
+	  test $$status -eq 1 && grep -q "unconstrained endpoints" $(FLOW_LOGS)/check_stage_fails.log

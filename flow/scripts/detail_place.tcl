@@ -17,4 +17,7 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# the resizer's buffers join the supply nets
+global_connect
 write_db $build/3_2_place.odb

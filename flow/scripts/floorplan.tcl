@@ -21,8 +21,36 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# one tie cell beside each tied pin, the SRAM wrappers tie hundreds
-repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
-repair_tie_fanout -separation 2 [lindex $tie_low 0]/[lindex $tie_low 1]
+# one tie cell for every eight tied pins of neighbouring names, so that a tie
+# serves one register bus or one stretch of an SRAM edge within the fanout limit
+set block [ord::get_db_block]
+set tie_count 0
+foreach {tie_master tie_pin} [concat $tie_high $tie_low] {
+  set master [[ord::get_db] findMaster $tie_master]
+  foreach tie [$block getInsts] {
+    if {[$tie getMaster] ne $master} continue
+    set net [[$tie findITerm $tie_pin] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load getInst] ne $tie} {
+        lappend loads [list "[[$load getInst] getName]/[[$load getMTerm] getName]" $load]
+      }
+    }
+    set loads [lsort -dictionary -index 0 $loads]
+    for {set first $tie_fanout} {$first < [llength $loads]} {incr first $tie_fanout} {
+      incr tie_count
+      set group_tie [odb::dbInst_create $block $master "tie_split_$tie_count"]
+      set group_net [odb::dbNet_create $block "tie_split_net_$tie_count"]
+      [$group_tie findITerm $tie_pin] connect $group_net
+      foreach load [lrange $loads $first [expr {$first + $tie_fanout - 1}]] {
+        set iterm [lindex $load 1]
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+    }
+  }
+}
+puts "tie cells added: $tie_count"
 
 source $::env(DESIGN_DIR)/floorplan.tcl

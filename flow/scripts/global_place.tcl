@@ -10,4 +10,8 @@ foreach {layer adjustment} $layer_adjustments {
 
 set_placement_padding -global -left $place_padding -right $place_padding
 global_placement -density $place_density -timing_driven -routability_driven
+
+# chains by location, now that the flops have places
+source flow/scripts/scan_stitch.tcl
+global_connect
 write_db $build/3_1_global.odb

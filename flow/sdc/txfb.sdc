@@ -61,13 +61,12 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {m_axis_tdata* m_axis_tvalid
 set_output_delay -clock dac_clk -max 25.6 [get_ports dac_sample*]
 set_output_delay -clock dac_clk -min 0.0 [get_ports dac_sample*]
 
-# scan ports
-if {$mode eq "scan_shift"} {
-  set_input_delay {*}$core_clock -max 8.0 [get_ports scan_in*]
-  set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
-  set_output_delay {*}$core_clock -max 8.0 [get_ports scan_out*]
-  set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
-}
+# scan ports keep their shift budget in every mode, so that no chain end goes
+# unconstrained while scan_enable holds the chains still
+set_input_delay {*}$core_clock -max 8.0 [get_ports scan_in*]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
+set_output_delay {*}$core_clock -max 8.0 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 
 # asynchronous resets
 set_input_delay -clock clk 0.0 [get_ports rst_n]

@@ -43,6 +43,7 @@ set clock_gate_min_flops 4
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
 set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
+set tie_fanout 8
 set sdc_file flow/sdc/txfb.sdc
 
 # floorplan
@@ -57,7 +58,7 @@ set channel(A) 110.0
 set channel(B) 110.0
 set channel(C) 100.0
 set channel(D) 120.0
-set spine_units {u_stream u_peak u_dac_fifo u_notch_monitor}
+set spine_units {u_stream u_dac_fifo u_notch_monitor}
 set spine_density 0.55
 set target_utilization 0.51
 set utilization_tolerance 0.05

@@ -1,0 +1,13 @@
+====
+Runs
+====
+
+Timing is at the slow corner (1.08 V, 125 C) in mode ``func``, with 5%
+derates and 0.22 ns of setup uncertainty. Before the clock tree the clocks
+are ideal, and parasitics are estimated from placement.
+
+===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================
+run  stage reached           commit  WNS (ns)    TNS (ns)     hold (ns) overflow    DRC    cell area um2 record
+===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================
+01   detailed placement      bdb9ca8 -2.721      -132.8       -0.459    not routed  n/a    593,773       :doc:`01_first_place`
+===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================
