@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 REVISION ?= txfb
 
-.PHONY: all cases lint bench mutants ci early check-floorplan signoff clean
+.PHONY: all cases lint bench mutants ci ci-bench ci-early signoff clean
 
 all: bench
 
@@ -30,3 +30,15 @@ ci-bench:
 
 ci-early: $(FLOW_BUILD)/3_2_place.odb
 	$(SIGNOFF) run signoff/$(REVISION).toml --early $(FLOW_BUILD)/3_2_place.odb --out build/signoff-ci-early
+
+CI_TARGETS := ci-bench ci-flow ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	  echo "=== make $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else echo "make $$target failed"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
