@@ -67,7 +67,8 @@
       "+test=tails +verilator+rand+reset+2 +verilator+seed+6",
       "+test=partial",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=stream"
+      "+test=stream",
+      "+test=fifo +verilator+rand+reset+0"
     ]
   },
   "spec": "doc/spec.rst",

@@ -89,7 +89,8 @@ being sent. Packets take effect in arrival order.
 
 A TUSER-high beat at a symbol boundary does not end the burst. A
 configuration packet there waits until the symbols before it have left the
-loop, then takes effect for the symbols after it.
+loop, then takes effect for the symbols after it, clip level, band edges
+and coefficients included.
 
 A packet whose header is in error has no effect and gets no response.
 Beats before an error take effect. A read or page switch with extra beats
@@ -167,7 +168,9 @@ DAC port
 The FIFO holds 16 samples. ``dac_sample`` is a two's complement 12-bit sample, presented for one
 ``dac_clk`` cycle with ``dac_sample_valid`` high. With the FIFO empty,
 ``dac_sample`` is zero and ``dac_sample_valid`` is low. Samples leave in
-the order of the symbols, 128 a symbol. Within a sustained burst
+the order of the symbols, 128 a symbol. ``dac_clk`` may run slower than
+15.625 MHz, and the FIFO then stays full and the loop stalls, with no
+sample lost or repeated. Within a sustained burst
 ``dac_sample_valid`` stays high from the first sample of the burst to the
 last one of its flush.
 

@@ -135,7 +135,9 @@ step work                                                                 cycles
      hand-offs                                                            at most 40
 ==== ==================================================================  ============
 
-The sum is 980 cycles against the 1,126 that the DAC allows per symbol.
+The sum is 980 cycles at four lanes against the 1,126 that the DAC allows
+per symbol. At three lanes, passes A and B take about 200 cycles each and
+the symbol about 1,070. The symbol must never take more than 1,126 cycles.
 
 Pass A searches the output block and the next one for peaks. For r = 0 to
 127, ``b[r] = sat16(T1[r] + p[r])`` and ``b[128+r] = sat16(T2[r] +

@@ -12,6 +12,10 @@ OPTIONAL = 0x01
 ID_VALUE = 0x02
 FIGURE_CYCLES = 0x04
 NONZERO = 0x08
+AT_MOST = 0x10
+
+# cycles that the DAC allows a symbol
+SYMBOL_CYCLES_LIMIT = 1126
 
 WRITABLE = {0x01: 0x00000001, 0x02: 0x00007FFF, 0x03: 0x00007F7F}
 RESET_VALUES = {0x01: 0x00000001, 0x02: 0x00007FFF, 0x03: 0x00007F00}
@@ -25,7 +29,8 @@ class Txfb:
     """Processes the beats of the symbol stream in arrival order.
 
     Configuration packets wait for the loop and the flush in the block, so
-    every packet takes effect between the symbols around it in the stream.
+    every packet takes effect between the symbols around it in the stream,
+    also at a symbol boundary within a burst.
     """
 
     def __init__(self):
@@ -121,7 +126,9 @@ class Txfb:
             mask = 0xFFFFFFFF
             if address == 0x00:
                 flags |= ID_VALUE
-            if address == 0x07:
+            if address == 0x07 and self.symbol_count != 0:
+                flags |= AT_MOST
+                value = SYMBOL_CYCLES_LIMIT
                 mask = 0
         elif target == 1 and address < N:
             value = self.pages[1 - self.page][address]
@@ -204,8 +211,6 @@ class Txfb:
         if user:
             if self.raw:
                 self._end_burst()
-            elif self.in_burst:
-                raise ModelError("configuration between the symbols of a burst")
             self._header(data, last)
             return
         self.in_burst = True

@@ -43,6 +43,7 @@ module txfb_tb;
   localparam logic [7:0] OP_RESET_LENGTH = 8'h26;
   localparam logic [7:0] OP_AWAIT_RESET = 8'h27;
   localparam logic [7:0] OP_REPORT_UNDERFLOW = 8'h29;
+  localparam logic [7:0] OP_DAC_PERIOD = 8'h2A;
   localparam logic [7:0] OP_HEADER = 8'hA5;
 
   localparam int RESET_CORE = 1;
@@ -54,6 +55,7 @@ module txfb_tb;
   localparam logic [7:0] FLAG_ID = 8'h02;
   localparam logic [7:0] FLAG_FIGURE_CYCLES = 8'h04;
   localparam logic [7:0] FLAG_NONZERO = 8'h08;
+  localparam logic [7:0] FLAG_AT_MOST = 8'h10;
   localparam logic [7:0] FLAG_SENTINEL = 8'hFF;
 
   logic clk = 1'b0;
@@ -191,13 +193,16 @@ module txfb_tb;
     end
   end
 
+  // the case files may slow the DAC clock for a stretch
+  realtime dac_half_period = DAC_HALF_PERIOD;
+
   initial begin
     #(DAC_PHASE);
     forever begin
       dac_clk = 1'b1;
-      #(DAC_HALF_PERIOD);
+      #(dac_half_period);
       dac_clk = 1'b0;
-      #(DAC_HALF_PERIOD);
+      #(dac_half_period);
     end
   end
 
@@ -269,6 +274,8 @@ module txfb_tb;
                      response_index, (flags & FLAG_ID) != 0 ? ID : entry[31:0], entry[63:32], value));
     if ((flags & FLAG_NONZERO) != 0 && value == 32'd0)
       fail($sformatf("response %0d: zero", response_index));
+    if ((flags & FLAG_AT_MOST) != 0 && value > entry[31:0])
+      fail($sformatf("response %0d: %0d exceeds the limit of %0d", response_index, value, entry[31:0]));
     if ((flags & FLAG_FIGURE_CYCLES) != 0)
       $display("FIGURE symbol_cycles %0d", value);
     response_index++;
@@ -612,6 +619,8 @@ module txfb_tb;
         OP_AWAIT_RESET:
           if (reset_busy)
             @(reset_done);
+        OP_DAC_PERIOD:
+          dac_half_period = argument / 2000.0;
         OP_REPORT_UNDERFLOW: begin
           if (measure_armed || measuring)
             fail("measured burst incomplete");
