@@ -308,6 +308,33 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# the next flop's scan input or a lockup latch, through the buffers that
+# repair put on the scan net
+proc next_scan_cell {net depth} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [$inst findITerm GATE_N] ne "NULL")} {
+      return $inst
+    }
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+    }
+  }
+  if {$depth == 0} {
+    return "NULL"
+  }
+  foreach buffer $buffers {
+    set found [next_scan_cell [[$buffer findITerm X] getNet] [expr {$depth - 1}]]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return "NULL"
+}
+
 # scan chains, once stitched
 set lengths {}
 set stitched 0
@@ -321,22 +348,16 @@ foreach flop $scan_flops {
 }
 if {$stitched} {
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set port [$block findBTerm "scan_in\[$chain\]"]
+    set port [$block findBTerm [format {scan_in\[%d\]} $chain]]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] in {SCD D} && [[$iterm getInst] findITerm Q] ne "NULL"} {
-          set inst [$iterm getInst]
-          if {[$inst findITerm SCE] ne "NULL"} {
-            incr length
-          }
-          set next [[$inst findITerm Q] getNet]
-          break
-        }
+      set inst [next_scan_cell $net 4]
+      if {$inst eq "NULL"} break
+      if {[$inst findITerm SCE] ne "NULL"} {
+        incr length
       }
-      set net $next
+      set net [[$inst findITerm Q] getNet]
     }
     lappend lengths $length
   }

@@ -9,7 +9,11 @@ foreach {layer adjustment} $layer_adjustments {
 }
 
 set_placement_padding -global -left $place_padding -right $place_padding
-global_placement -density $place_density -timing_driven -routability_driven
+if {$place_timing_driven} {
+  global_placement -density $place_density -timing_driven -routability_driven
+} else {
+  global_placement -density $place_density -routability_driven
+}
 
 # chains by location, now that the flops have places
 source flow/scripts/scan_stitch.tcl

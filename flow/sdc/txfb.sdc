@@ -61,11 +61,16 @@ set_output_delay {*}$core_clock -min 0.0 [get_ports {m_axis_tdata* m_axis_tvalid
 set_output_delay -clock dac_clk -max 25.6 [get_ports dac_sample*]
 set_output_delay -clock dac_clk -min 0.0 [get_ports dac_sample*]
 
-# scan ports keep their shift budget in every mode, so that no chain end goes
-# unconstrained while scan_enable holds the chains still
-set_input_delay {*}$core_clock -max 8.0 [get_ports scan_in*]
+# scan ports: the shift budget in scan_shift; outside it the chains stand
+# still, and half the period keeps the chain ends constrained
+if {$mode eq "scan_shift"} {
+  set scan_budget 8.0
+} else {
+  set scan_budget 3.6
+}
+set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_clock -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_clock -max 8.0 [get_ports scan_out*]
+set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0.0 [get_ports scan_out*]
 
 # asynchronous resets

@@ -96,4 +96,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # placement
 set place_density 0.62
+# timing-driven global placement stopped in its virtual buffering with
+# RSZ-2008 once the tie cells were shared, so timing is repaired after it
+set place_timing_driven 0
 set place_padding 1
