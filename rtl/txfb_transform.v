@@ -56,8 +56,8 @@ module txfb_transform (
   wire [2:0] stage = pass[2:0] - 3'd1;
 
   wire [5:0] elements = is_stage ? 6'd16 : 6'd32;
-  wire [5:0] latency = combine ? 6'd7 : 6'd6;
-  wire [5:0] last_count = elements + latency - 6'd1;
+  localparam LATENCY = 6'd7;
+  wire [5:0] last_count = elements + LATENCY - 6'd1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -126,8 +126,8 @@ module txfb_transform (
   wire [5:0] read_element = count;
   wire [1:0] select_element = count[1:0] - 2'd2;
   wire [5:0] x_element = count - 6'd5;
-  wire [4:0] twiddle_element = count[4:0] - 5'd3;
-  wire [5:0] write_element = count - latency;
+  wire [4:0] twiddle_element = count[4:0] - 5'd2;
+  wire [5:0] write_element = count - LATENCY;
 
   wire read_valid = busy && read_element < elements && !(is_post && read_element[0]) && pass != PASS_TAIL;
   wire x_valid = busy && combine && x_element < 6'd32;
@@ -168,7 +168,7 @@ module txfb_transform (
     pick1_b <= {stage_b, 1'b1};
   end
 
-  // twiddle index, one cycle later so that the table output meets the operands
+  // twiddle index, two cycles ahead of the operands; the table output is registered
   wire [3:0] stage_mask = 4'b1111 << (stage - 3'd1);
   wire [4:0] post_twiddle_word = {twiddle_element[0], twiddle_element[1], twiddle_element[2], twiddle_element[3], twiddle_element[4]};
 
@@ -281,10 +281,20 @@ module txfb_transform (
     post_saturate <= post_add;
   end
 
+  wire [63:0] twiddle_entry;
+  reg  [63:0] twiddle_word;
+
   txfb_twiddle_rom u_twiddle (
     .index(twiddle_index),
-    .twiddle({twiddle1, twiddle0})
+    .twiddle(twiddle_entry)
   );
+
+  always @(posedge clk) begin
+    twiddle_word <= twiddle_entry;
+  end
+
+  assign twiddle0 = twiddle_word[31:0];
+  assign twiddle1 = twiddle_word[63:32];
 
   txfb_transform_butterfly u_butterfly0 (
     .clk(clk),
@@ -310,7 +320,7 @@ module txfb_transform (
 
   // correction x' = sat16(x - sat16(a << 2)) unless masked
   // the mask lanes are picked by the x' word address held in bank 1's address register
-  reg  [63:0] analysed;
+  wire [63:0] analysed = {product1, product0};
   reg  [63:0] corrected;
   reg  [31:0] mask_lane0;
   reg  [31:0] mask_lane1;
@@ -321,10 +331,6 @@ module txfb_transform (
   reg  [15:0] correction;
   reg  [16:0] difference;
   reg  [15:0] sample;
-
-  always @(posedge clk) begin
-    analysed <= {product1, product0};
-  end
 
   always @(*) begin
     for (lane = 0; lane < 32; lane = lane + 1) begin
@@ -525,17 +531,24 @@ module txfb_transform (
 
   always @(*) begin
     case (word_select)
-      SELECT_BF0:     write_word = {product0, sum0};
-      SELECT_COMBINE: write_word = corrected;
-      SELECT_LOAD:    write_word = load_word;
-      default:        write_word = {product1, product0};
+      SELECT_BF0:  write_word = {product0, sum0};
+      SELECT_LOAD: write_word = load_word;
+      default:     write_word = {product1, product0};
     endcase
   end
+
+  // the corrected x' only ever goes to bank 1, so it is kept off the other
+  // banks' data inputs to shorten the combine path
+  wire [63:0] bank1_word = word_select == SELECT_COMBINE ? corrected : write_word;
 
   genvar din_bank;
   generate
     for (din_bank = 0; din_bank < 4; din_bank = din_bank + 1) begin : g_din
-      assign bank_din[64 * din_bank +: 64] = bank_second[din_bank] ? {product1, sum1} : write_word;
+      if (din_bank == 1) begin : g_combine
+        assign bank_din[127:64] = bank_second[1] ? {product1, sum1} : bank1_word;
+      end else begin : g_pass
+        assign bank_din[64 * din_bank +: 64] = bank_second[din_bank] ? {product1, sum1} : write_word;
+      end
     end
   endgenerate
 

@@ -177,18 +177,34 @@ module txfb_transform_butterfly (
     .carry(imag_final_carry)
   );
 
-  wire [33:0] real_total = real_final_sum + real_final_carry;
-  wire [33:0] imag_total = imag_final_sum + imag_final_carry;
+  // the final add is split at bit 20: the low part and its carry here, the
+  // high part in the next stage
+  wire [20:0] real_low = {1'b0, real_final_sum[19:0]} + {1'b0, real_final_carry[19:0]};
+  wire [20:0] imag_low = {1'b0, imag_final_sum[19:0]} + {1'b0, imag_final_carry[19:0]};
 
-  reg [20:0] real_scaled;
-  reg [20:0] imag_scaled;
+  reg [13:0] real_high_sum;
+  reg [13:0] real_high_carry;
+  reg [7:0]  real_low_q;
+  reg [13:0] imag_high_sum;
+  reg [13:0] imag_high_carry;
+  reg [7:0]  imag_low_q;
   reg [31:0] sum_result;
 
   always @(posedge clk) begin
-    real_scaled <= real_total[33:13];
-    imag_scaled <= imag_total[33:13];
+    real_high_sum <= real_final_sum[33:20];
+    real_high_carry <= real_final_carry[33:20];
+    real_low_q <= real_low[20:13];
+    imag_high_sum <= imag_final_sum[33:20];
+    imag_high_carry <= imag_final_carry[33:20];
+    imag_low_q <= imag_low[20:13];
     sum_result <= sum_product;
   end
+
+  // high add, the low carry enters through an extra bit below the operands
+  wire [14:0] real_high = {real_high_sum, 1'b1} + {real_high_carry, real_low_q[7]};
+  wire [14:0] imag_high = {imag_high_sum, 1'b1} + {imag_high_carry, imag_low_q[7]};
+  wire [20:0] real_scaled = {real_high[14:1], real_low_q[6:0]};
+  wire [20:0] imag_scaled = {imag_high[14:1], imag_low_q[6:0]};
 
   // saturate
   function [15:0] saturate;
@@ -204,7 +220,15 @@ module txfb_transform_butterfly (
   wire [20:0] real_shifted = post_saturate ? real_scaled : {{3{real_scaled[20]}}, real_scaled[20:3]};
   wire [20:0] imag_shifted = post_saturate ? imag_scaled : {{3{imag_scaled[20]}}, imag_scaled[20:3]};
 
-  assign product = {saturate(imag_shifted), saturate(real_shifted)};
-  assign sum = sum_result;
+  reg [31:0] product_q;
+  reg [31:0] sum_q;
+
+  always @(posedge clk) begin
+    product_q <= {saturate(imag_shifted), saturate(real_shifted)};
+    sum_q <= sum_result;
+  end
+
+  assign product = product_q;
+  assign sum = sum_q;
 
 endmodule
