@@ -1,0 +1,107 @@
+=========
+Floorplan
+=========
+
+The block is a portrait rectangle, 1.6 high to 1 wide, with its nine SRAMs
+stacked as facing strip pairs from north to south. The floorplan is built
+by ``flow/txfb/floorplan.tcl`` from the variables in
+``flow/txfb/setup.tcl``, and ``flow/scripts/check_floorplan.tcl`` holds the
+placed design to it.
+
+Outline
+=======
+
+The macros take 523,594 um2: six RM_IHPSG13_1P_64x64 strips of 784.48 by
+64.36 um, two RM_IHPSG13_2P_256x32 strips of 702.83 by 136.97 um and the
+RM_IHPSG13_1P_256x16 tone map of 236.8 by 118.78 um. The plan's placed
+standard-cell area of about 600,000 um2 at 51% needs about 1,180,000 um2
+of core beside the macros, so about 1,700,000 um2 of core.
+
+=======================  ================
+item                     value
+=======================  ================
+die                      1,069.92 x 1,711.08 um
+core margin              20 um (snapped to the track and row grid)
+core                     1,029.6 x 1,670.9 um
+west spine               205 um
+east corridor            40 um (pairs A to C)
+macro halo               10 um
+=======================  ================
+
+The width was set from the strips (784 um), the spine and the corridor.
+The outline is fixed at RTL freeze from the placed area of the first full
+pass. Until then it stays at the plan's size.
+
+Strip pairs
+===========
+
+Every macro carries its signal pins on one long edge, the lower one in R0.
+The upper strip of each pair therefore stands in R0 and the lower one in
+MX, so that both pin edges face the channel between them, which holds the
+SRAM interface registers and the datapath that reads them.
+
+====  ===========================  ==================  ==============================
+pair  strips                       channel height      channel contents
+====  ===========================  ==================  ==============================
+A     ``u_bank0``, ``u_bank1``     110 um              butterflies, twiddle table
+B     ``u_bank2``, ``u_bank3``     110 um              engine addressing, bank registers
+C     ``u_coef0``, ``u_coef1``     100 um              lanes, coefficient registers
+D     ``u_tail0``, ``u_tail1``     120 um              tail registers and sums
+====  ===========================  ==================  ==============================
+
+Pairs A to C stand 40 um from the east core edge, and pair D stands on it.
+The tone map sits west of pair D on the south edge, mirrored so that its
+pins face north. The stream unit, the DAC FIFO and the monitor's place are
+held in a region that starts west of pair D and runs up the spine as far
+as their area needs at 55% density. The peak-reduction unit is left free,
+because its clip and fold stages belong next to channel D and its
+sequencer next to the engine.
+
+Cuts between channels
+=====================
+
+Signals stop at Metal5, which runs east and west, so a strip cannot be
+crossed from north to south. Traffic between channels runs through the
+spine and the east corridor on Metal2 and Metal4, whose tracks are 0.48 um
+apart.
+
+=========  ==========================  ===============  ===================
+cut        path                        tracks           signals planned
+=========  ==========================  ===============  ===================
+A to B     spine and corridor          about 1,020      not counted yet  
+B to C     spine and corridor          about 1,020      not counted yet  
+C to D     spine only                  about 850        about 340        
+=========  ==========================  ===============  ===================
+
+The track counts are both vertical layers over the full width of each
+path, before power straps. The first global route will give the usage at
+each channel mouth.
+
+Pins
+====
+
+=============================================  =====  ==========================
+ports                                          edge   place
+=============================================  =====  ==========================
+``clk``, ``rst_n``, ``s_axis_*``, ``m_axis_*``  west   mid-height, 300 um span
+``dac_clk``, ``dac_rst_n``, ``dac_sample*``     east   beside channel D
+``scan_*``, ``test_mode``                       south  west end
+=============================================  =====  ==========================
+
+Power grid
+==========
+
+Metal1 rails follow the rows. Vertical TopMetal1 straps, 2.2 um wide at a
+75.6 um pitch, carry the block's supply pins. Horizontal Metal5 straps,
+2.0 um wide at a 12 um pitch, cross each SRAM's Metal4 supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``) and join the TopMetal1 straps.
+TopMetal2 is left to the chip.
+
+Scan
+====
+
+Scan flops are placed by the tools and then stitched by location into eight
+chains of 596 to 598 flops, in 40 um bands walked east and west in turn.
+The ``dac_clk`` flops lead the first chain, and a lockup latch
+(``sg13g2_dllrq_1``) hands it over to ``clk``. No chain ends on a
+synchronizer's first stage.
