@@ -136,8 +136,10 @@ step work                                                                 cycles
 ==== ==================================================================  ============
 
 The sum is 980 cycles at four lanes against the 1,126 that the DAC allows
-per symbol. At three lanes, passes A and B take about 200 cycles each and
-the symbol about 1,070. The symbol must never take more than 1,126 cycles.
+per symbol. The block is built with three lanes (``MAC_LANES``), which sets
+its size nearest the plan. Passes A and B then take at most 215 and 205
+cycles, each transform 217, and the symbol about 1,070. The symbol must
+never take more than 1,126 cycles.
 
 Pass A searches the output block and the next one for peaks. For r = 0 to
 127, ``b[r] = sat16(T1[r] + p[r])`` and ``b[128+r] = sat16(T2[r] +
@@ -286,6 +288,8 @@ Configuration port (stream unit to polyphase MAC array)
 ``cf_valid``, ``cf_write``, ``cf_addr`` (9 bits, tap index) and
 ``cf_wdata`` (16 bits) request one coefficient access, held until
 ``cf_done`` (one cycle), which returns ``cf_rdata`` (16 bits) for a read.
+The request may stay high for up to two cycles after ``cf_done``, and a new
+request starts only after ``cf_valid`` has been low for a cycle.
 
 Clocks and resets
 =================

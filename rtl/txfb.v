@@ -187,7 +187,7 @@ module txfb (
   );
 
   txfb_polyphase #(
-    .MAC_LANES(4)
+    .MAC_LANES(3)
   ) u_polyphase (
     .clk(polyphase_clk),
     .rst_n(core_rst_n),

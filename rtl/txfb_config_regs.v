@@ -38,6 +38,8 @@ module txfb_config_regs (
 
   reg [15:0] stream_errors;
   reg [15:0] config_errors;
+  reg        stream_error_q;
+  reg        config_error_q;
 
   // control registers
   always @(posedge clk) begin
@@ -60,16 +62,20 @@ module txfb_config_regs (
     end
   end
 
-  // saturating error counters
+  // saturating error counters, a cycle behind the decoder
   always @(posedge clk) begin
     if (!rst_n) begin
+      stream_error_q <= 1'b0;
+      config_error_q <= 1'b0;
       stream_errors <= 16'd0;
       config_errors <= 16'd0;
     end else begin
-      if (stream_error && stream_errors != 16'hffff) begin
+      stream_error_q <= stream_error;
+      config_error_q <= config_error;
+      if (stream_error_q && stream_errors != 16'hffff) begin
         stream_errors <= stream_errors + 16'd1;
       end
-      if (config_error && config_errors != 16'hffff) begin
+      if (config_error_q && config_errors != 16'hffff) begin
         config_errors <= config_errors + 16'd1;
       end
     end

@@ -51,6 +51,33 @@ module txfb_peak (
   localparam LOOP_RETRANSFORM = 3'd4;
   localparam LOOP_PASS_B = 3'd5;
 
+  // boundary registers, u_stream and u_polyphase are placed far away
+  reg         sym_valid_q;
+  reg         pass_b_done_q;
+  reg  [14:0] clip_q;
+  reg  [63:0] b_q;
+  reg  [67:0] w_q;
+  reg         w_valid_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sym_valid_q <= 1'b0;
+      pass_b_done_q <= 1'b0;
+      w_valid_q <= 1'b0;
+    end else begin
+      sym_valid_q <= sym_valid;
+      pass_b_done_q <= pass_b_done;
+      w_valid_q <= w_valid;
+    end
+  end
+
+  // clip_level is static during a burst
+  always @(posedge clk) begin
+    clip_q <= clip_level;
+    b_q <= b_data;
+    w_q <= w_data;
+  end
+
   reg  [2:0]  loop_state;
   reg  [15:0] cycle_count;
   reg  [1:0]  buffer_full;
@@ -58,7 +85,7 @@ module txfb_peak (
   reg         drain_block;
 
   wire        fold_last = f_wr_en && (f_wr_index == 6'd63);
-  wire        take = (loop_state == LOOP_IDLE) && sym_valid && !buffer_full[write_block];
+  wire        take = (loop_state == LOOP_IDLE) && sym_valid_q && !buffer_full[write_block];
 
   assign out_buffer = write_block;
   assign drain_buffer = drain_block;
@@ -116,7 +143,7 @@ module txfb_peak (
           end
         end
         default: begin
-          if (pass_b_done) begin
+          if (pass_b_done_q) begin
             loop_busy <= 1'b0;
             loop_state <= LOOP_IDLE;
           end
@@ -132,19 +159,29 @@ module txfb_peak (
   end
 
   // cycle counter and symbol count
+  // the upper half of the symbol count steps with the lower one when a registered
+  // all-ones flag says the lower half wraps, which keeps the increment at 16 bits
+  wire        symbol_done = pass_b_done_q && loop_busy;
+  reg         count_low_full;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       cycle_count <= 16'd0;
       symbol_cycles <= 16'd0;
       symbol_count <= 32'd0;
+      count_low_full <= 1'b0;
     end else begin
       if (take) begin
         cycle_count <= 16'd1;
       end else if (loop_busy) begin
         cycle_count <= cycle_count + 16'd1;
       end
-      if (pass_b_done && loop_busy) begin
-        symbol_count <= symbol_count + 32'd1;
+      if (symbol_done) begin
+        symbol_count[15:0] <= symbol_count[15:0] + 16'd1;
+        count_low_full <= (symbol_count[15:0] == 16'hfffe);
+        if (count_low_full) begin
+          symbol_count[31:16] <= symbol_count[31:16] + 16'd1;
+        end
         if (cycle_count > symbol_cycles) begin
           symbol_cycles <= cycle_count;
         end
@@ -152,21 +189,31 @@ module txfb_peak (
     end
   end
 
-  // clip error
-  wire [16:0] clip = {2'b00, clip_level};
+  // clip error, differences first and the selection a cycle later
+  wire [16:0] clip = {2'b00, clip_q};
   genvar slot;
   generate
     for (slot = 0; slot < 4; slot = slot + 1) begin : g_clip
-      wire [16:0] value = {b_data[slot*16+15], b_data[slot*16 +: 16]};
+      wire [16:0] value = {b_q[slot*16+15], b_q[slot*16 +: 16]};
       wire [16:0] above = value - clip;
       wire [16:0] below = value + clip;
-      wire        over = !above[16] && (above != 17'd0);
+      reg  [15:0] above_q;
+      reg  [15:0] below_q;
+      reg         over_q;
+      reg         under_q;
 
       always @(posedge clk) begin
-        if (over) begin
-          e_data[slot*16 +: 16] <= above[15:0];
-        end else if (below[16]) begin
-          e_data[slot*16 +: 16] <= below[15:0];
+        above_q <= above[15:0];
+        below_q <= below[15:0];
+        over_q <= !above[16] && (above != 17'd0);
+        under_q <= below[16];
+      end
+
+      always @(posedge clk) begin
+        if (over_q) begin
+          e_data[slot*16 +: 16] <= above_q;
+        end else if (under_q) begin
+          e_data[slot*16 +: 16] <= below_q;
         end else begin
           e_data[slot*16 +: 16] <= 16'd0;
         end
@@ -175,8 +222,14 @@ module txfb_peak (
   endgenerate
 
   // fold, f[r] from slots 0 and 3 and f[127-r] from slots 1 and 2
-  wire [17:0] fold_low = {w_data[16], w_data[16:0]} - {w_data[67], w_data[67:51]};
-  wire [17:0] fold_high = {w_data[33], w_data[33:17]} - {w_data[50], w_data[50:34]};
+  reg  [17:0] fold_low;
+  reg  [17:0] fold_high;
+  reg         fold_valid;
+
+  always @(posedge clk) begin
+    fold_low <= {w_q[16], w_q[16:0]} - {w_q[67], w_q[67:51]};
+    fold_high <= {w_q[33], w_q[33:17]} - {w_q[50], w_q[50:34]};
+  end
 
   function [15:0] fold_sat;
     input [17:0] value;
@@ -195,8 +248,10 @@ module txfb_peak (
     if (!rst_n) begin
       f_wr_en <= 1'b0;
       f_wr_index <= 6'd0;
+      fold_valid <= 1'b0;
     end else begin
-      f_wr_en <= w_valid;
+      fold_valid <= w_valid_q;
+      f_wr_en <= fold_valid;
       if (f_wr_en) begin
         f_wr_index <= f_wr_index + 6'd1;
       end
@@ -207,9 +262,9 @@ module txfb_peak (
     f_wr_data <= {fold_sat(fold_high), fold_sat(fold_low)};
   end
 
-  // drain, one output block read at most every eight cycles
+  // drain, one output block read at most every eight cycles, data four cycles later
   reg  [2:0]  drain_gap;
-  reg  [1:0]  drain_flight;
+  reg  [3:0]  drain_flight;
   reg         sample_valid;
   reg         sample_last;
   reg  [11:0] sample;
@@ -217,8 +272,8 @@ module txfb_peak (
   wire        sample_sent = sample_valid && !fifo_full;
   wire        block_sent = sample_sent && sample_last;
   wire        drain_issue = buffer_full[drain_block] && !fifo_full && (drain_gap == 3'd0)
-                            && !sample_valid && (drain_flight == 2'd0) && !drain_rd_en;
-  wire        block_written = pass_b_done && loop_busy;
+                            && !sample_valid && (drain_flight == 4'd0) && !drain_rd_en;
+  wire        block_written = symbol_done;
   reg  [1:0]  buffer_full_next;
 
   always @(*) begin
@@ -240,7 +295,7 @@ module txfb_peak (
       drain_rd_en <= 1'b0;
       drain_index <= 7'd0;
       drain_gap <= 3'd0;
-      drain_flight <= 2'd0;
+      drain_flight <= 4'd0;
       sample_valid <= 1'b0;
     end else begin
       buffer_full <= buffer_full_next;
@@ -260,8 +315,8 @@ module txfb_peak (
       end else if (drain_gap != 3'd0) begin
         drain_gap <= drain_gap - 3'd1;
       end
-      drain_flight <= {drain_flight[0], drain_rd_en};
-      if (drain_flight[1]) begin
+      drain_flight <= {drain_flight[2:0], drain_rd_en};
+      if (drain_flight[3]) begin
         sample_valid <= 1'b1;
       end else if (sample_sent) begin
         sample_valid <= 1'b0;
@@ -270,7 +325,7 @@ module txfb_peak (
   end
 
   always @(posedge clk) begin
-    if (drain_flight[1]) begin
+    if (drain_flight[3]) begin
       sample <= drain_data[15:4];
       sample_last <= (drain_index == 7'd0);
     end

@@ -15,6 +15,7 @@ module txfb_response (
   reg [39:0] packet;
   reg [2:0]  bytes_left;
   reg        packet_valid;
+  reg [7:0]  packet_byte;
 
   wire beat_sent = packet_valid & m_axis_tready;
 
@@ -35,17 +36,26 @@ module txfb_response (
     end
   end
 
-  // byte shifter
+  // the packet stays in place and the byte count picks the byte, which keeps
+  // m_axis_tready off the wide register
   always @(posedge clk) begin
     if (read_valid) begin
       packet <= {read_data, TYPE_READ};
-    end else if (beat_sent) begin
-      packet <= {8'd0, packet[39:8]};
     end
   end
 
+  always @(*) begin
+    case (bytes_left)
+      3'd5: packet_byte = packet[7:0];
+      3'd4: packet_byte = packet[15:8];
+      3'd3: packet_byte = packet[23:16];
+      3'd2: packet_byte = packet[31:24];
+      default: packet_byte = packet[39:32];
+    endcase
+  end
+
   assign busy = packet_valid;
-  assign m_axis_tdata = packet[7:0];
+  assign m_axis_tdata = packet_byte;
 
   // forced low at once by the asynchronously asserted core reset
   assign m_axis_tvalid = packet_valid & rst_n;

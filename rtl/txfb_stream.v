@@ -47,8 +47,57 @@ module txfb_stream (
   localparam [3:0] TARGET_TONEMAP      = 4'd1;
   localparam [3:0] TARGET_COEFFICIENTS = 4'd2;
 
+  // boundary registers, u_peak and u_polyphase are placed far away
+  reg         sym_take_q;
+  reg         loop_busy_q;
+  reg         drain_busy_q;
+  reg         cf_done_q;
+  reg  [15:0] cf_rdata_q;
+  reg  [15:0] symbol_cycles_q;
+  reg  [31:0] symbol_count_q;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      sym_take_q <= 1'b0;
+      loop_busy_q <= 1'b0;
+      drain_busy_q <= 1'b0;
+      cf_done_q <= 1'b0;
+    end else begin
+      sym_take_q <= sym_take;
+      loop_busy_q <= loop_busy;
+      drain_busy_q <= drain_busy;
+      cf_done_q <= cf_done;
+    end
+  end
+
+  always @(posedge clk) begin
+    cf_rdata_q <= cf_rdata;
+    symbol_cycles_q <= symbol_cycles;
+    symbol_count_q <= symbol_count;
+  end
+
+  // header decode on the way into the skid buffer, which keeps it out of the
+  // packet decoder
+  wire [3:0]  input_operation = s_axis_tdata[31:28];
+  wire [3:0]  input_target = s_axis_tdata[27:24];
+  wire        input_read = input_operation == OPERATION_READ;
+  wire        input_switch = input_operation == OPERATION_SWITCH;
+  wire        input_in_range = input_target == TARGET_REGISTERS
+                            || (input_target == TARGET_TONEMAP && s_axis_tdata[15:7] == 9'd0)
+                            || (input_target == TARGET_COEFFICIENTS && s_axis_tdata[15:9] == 7'd0);
+  wire        input_valid = ((input_operation == OPERATION_WRITE || input_read) && input_in_range)
+                         || (input_switch && input_target == TARGET_TONEMAP);
+  wire [7:0]  input_decode = {input_valid && input_operation == OPERATION_WRITE,
+                              input_valid && input_switch,
+                              input_valid && input_read && input_target == TARGET_COEFFICIENTS,
+                              input_valid && input_read && input_target == TARGET_TONEMAP,
+                              input_valid,
+                              input_read || input_switch,
+                              input_read && input_target == TARGET_REGISTERS,
+                              input_read};
+
   // input skid buffer
-  reg  [33:0] skid [0:1];
+  reg  [41:0] skid [0:1];
   reg         skid_write;
   reg         skid_read;
   reg  [1:0]  skid_count;
@@ -61,7 +110,7 @@ module txfb_stream (
   // the free slot is loaded whenever ready is high, so tvalid only steers the pointers
   always @(posedge clk) begin
     if (ready) begin
-      skid[skid_write] <= {s_axis_tuser, s_axis_tlast, s_axis_tdata};
+      skid[skid_write] <= {input_decode, s_axis_tuser, s_axis_tlast, s_axis_tdata};
     end
   end
 
@@ -86,25 +135,24 @@ module txfb_stream (
   // forced low at once by the asynchronously asserted core reset
   assign s_axis_tready = ready & rst_n;
 
-  wire [33:0] head = skid[skid_read];
+  wire [41:0] head = skid[skid_read];
   wire        head_valid = skid_count != 2'd0;
   wire        head_user = head[33];
   wire        head_last = head[32];
   wire [31:0] head_data = head[31:0];
 
   // header fields
-  wire [3:0]  header_operation = head_data[31:28];
   wire [3:0]  header_target = head_data[27:24];
   wire [15:0] header_address = head_data[15:0];
 
-  wire header_read = header_operation == OPERATION_READ;
-  wire header_register_read = header_read && header_target == TARGET_REGISTERS;
-  wire header_single = header_read || header_operation == OPERATION_SWITCH;
-  wire header_in_range = header_target == TARGET_REGISTERS
-                      || (header_target == TARGET_TONEMAP && header_address[15:7] == 9'd0)
-                      || (header_target == TARGET_COEFFICIENTS && header_address[15:9] == 7'd0);
-  wire header_valid = ((header_operation == OPERATION_WRITE || header_read) && header_in_range)
-                   || (header_operation == OPERATION_SWITCH && header_target == TARGET_TONEMAP);
+  wire header_read = head[34];
+  wire header_register_read = head[35];
+  wire header_single = head[36];
+  wire header_valid = head[37];
+  wire header_tonemap_read = head[38];
+  wire header_coefficient_read = head[39];
+  wire header_switch = head[40];
+  wire header_write = head[41];
 
   // packet state
   reg  [2:0]  state;
@@ -130,7 +178,7 @@ module txfb_stream (
   reg         active_page;
 
   wire response_busy;
-  wire loop_idle = !raw_full && flush_count == 2'd0 && !map_busy && !sym_valid && !loop_busy && !take_seen;
+  wire loop_idle = !raw_full && flush_count == 2'd0 && !map_busy && !sym_valid && !loop_busy_q && !take_seen;
   reg  register_read_pending;
   wire header_go = (!header_read || !(response_busy || register_read_pending)) && (header_register_read || loop_idle);
 
@@ -176,9 +224,9 @@ module txfb_stream (
   wire register_write = write_beat && packet_target == TARGET_REGISTERS[1:0];
   wire tonemap_write = write_beat && packet_target == TARGET_TONEMAP[1:0] && write_in_range;
   wire coefficient_write = write_beat && packet_target == TARGET_COEFFICIENTS[1:0] && write_in_range;
-  wire tonemap_read = header_accept && header_valid && header_read && header_target == TARGET_TONEMAP;
-  wire coefficient_read = header_accept && header_valid && header_read && header_target == TARGET_COEFFICIENTS;
-  wire page_switch = header_accept && header_valid && header_operation == OPERATION_SWITCH;
+  wire tonemap_read = header_accept && header_tonemap_read;
+  wire coefficient_read = header_accept && header_coefficient_read;
+  wire page_switch = header_accept && header_switch;
 
   wire stream_error = symbol_close || (data_accept && head_last && beat_count != 4'd15);
   wire config_error = (header_accept && (!header_valid || (header_single && !head_last)))
@@ -209,14 +257,14 @@ module txfb_stream (
   wire [31:0] register_data;
   wire        response_valid = register_read_pending
                             || (state == STATE_TONEMAP_READ && tonemap_loaded)
-                            || (state == STATE_COEFFICIENT && packet_read && cf_done);
+                            || (state == STATE_COEFFICIENT && packet_read && cf_done_q);
   reg  [31:0] response_data;
 
   always @* begin
     if (state == STATE_TONEMAP_READ) begin
       response_data = {16'd0, tonemap_entry};
     end else if (state == STATE_COEFFICIENT) begin
-      response_data = {16'd0, cf_rdata};
+      response_data = {16'd0, cf_rdata_q};
     end else begin
       response_data = register_data;
     end
@@ -238,10 +286,10 @@ module txfb_stream (
     .config_error(config_error),
     .active_page(active_page),
     .burst_active(burst_active),
-    .loop_busy(loop_busy),
-    .drain_busy(drain_busy),
-    .symbol_cycles(symbol_cycles),
-    .symbol_count(symbol_count),
+    .loop_busy(loop_busy_q),
+    .drain_busy(drain_busy_q),
+    .symbol_cycles(symbol_cycles_q),
+    .symbol_count(symbol_count_q),
     .corr_en(corr_en),
     .clip_level(clip_level),
     .band_low(band_low),
@@ -292,7 +340,7 @@ module txfb_stream (
               cf_valid <= 1'b1;
               cf_write <= 1'b0;
               cf_addr <= header_address[8:0];
-            end else if (!head_last && (header_operation == OPERATION_WRITE && header_valid)) begin
+            end else if (!head_last && header_write) begin
               state <= STATE_WRITE;
             end else if (!head_last) begin
               state <= STATE_DROP;
@@ -317,7 +365,7 @@ module txfb_stream (
         end
         STATE_COEFFICIENT: begin
           // one idle cycle follows every cf_done before the next request
-          if (cf_done) begin
+          if (cf_done_q) begin
             cf_valid <= 1'b0;
             if (packet_last) begin
               state <= STATE_IDLE;
@@ -367,6 +415,7 @@ module txfb_stream (
   reg        sym_end;
   reg        issue_valid;
   reg  [6:0] issue_index;
+  reg  [31:0] issue_word;
   reg        stage1_valid;
   reg  [6:0] stage1_index;
   reg  [3:0] stage1_pam;
@@ -445,13 +494,13 @@ module txfb_stream (
         sym_valid <= 1'b1;
         sym_flush <= map_flush;
         sym_end <= map_end;
-      end else if (sym_take) begin
+      end else if (sym_take_q) begin
         sym_valid <= 1'b0;
       end
 
       // the burst ends a cycle after its last flush symbol has entered the loop
-      take_seen <= sym_take;
-      end_taken <= sym_take && sym_end;
+      take_seen <= sym_take_q;
+      end_taken <= sym_take_q && sym_end;
       if (data_accept) begin
         burst_active <= 1'b1;
       end else if (end_taken && !raw_full && beat_count == 4'd0) begin
@@ -536,12 +585,14 @@ module txfb_stream (
   end
 
   always @(posedge clk) begin
+    // the beat is picked a cycle ahead of the nibble, which splits the wide select
     if (map_issue) begin
       issue_index <= map_count;
+      issue_word <= raw[map_count[6:3]];
     end
     if (issue_valid) begin
       stage1_index <= issue_index;
-      stage1_pam <= raw[issue_index[6:3]][{issue_index[2:0], 2'b00} +: 4];
+      stage1_pam <= issue_word[{issue_index[2:0], 2'b00} +: 4];
       stage1_present <= !map_flush && {1'b0, issue_index[6:3]} < map_beats;
     end
     if (stage1_valid) begin

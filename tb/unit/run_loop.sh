@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tb/unit/run_loop.sh [lanes ...]   (default: 4)
+# usage: tb/unit/run_loop.sh [lanes ...]   (default: 3, as in rtl/txfb.v)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -7,7 +7,7 @@ build=${BUILD_DIR:-$root/build/loop}
 sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 lanes=("$@")
 if [ ${#lanes[@]} -eq 0 ]; then
-  lanes=(4)
+  lanes=(3)
 fi
 
 for tool in python3 iverilog vvp timeout; do
@@ -29,7 +29,7 @@ for lane_count in "${lanes[@]}"; do
       -P txfb_loop_tb.MAC_LANES="$lane_count" \
       -P txfb_loop_tb.VECTOR_DIR="\"$build/vectors\"" \
       "$root/tb/unit/txfb_loop_tb.sv" \
-      "$root"/rtl/txfb_peak.v "$root"/rtl/txfb_polyphase.v "$root"/rtl/txfb_mac_lane.v \
+      "$root"/rtl/txfb_peak.v "$root"/rtl/txfb_polyphase.v "$root"/rtl/txfb_mac_lane.v "$root"/rtl/txfb_transform_multiplier.v "$root"/rtl/txfb_transform_compressor.v \
       "$root"/rtl/txfb_sram_1p64x64.v "$root"/rtl/txfb_sram_2p256x32.v \
       "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
       "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"

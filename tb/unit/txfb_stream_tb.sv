@@ -256,20 +256,26 @@ module txfb_stream_tb;
     end
   endtask
 
-  // polyphase stand-in: coefficient memory behind the configuration port
+  // polyphase stand-in: coefficient memory behind the configuration port, which
+  // waits for cf_valid to drop after cf_done as the polyphase unit does
   logic [15:0] taps [0:511];
   integer tap_wait = 0;
+  logic tap_release = 1'b0;
 
   always @(posedge polyphase_clk) begin
     if (!core_rst_n) begin
       cf_done <= 1'b0;
       tap_wait = 0;
+      tap_release <= 1'b0;
     end else begin
       cf_done <= 1'b0;
-      if (tap_wait > 0) begin
+      if (tap_release) begin
+        tap_release <= cf_valid;
+      end else if (tap_wait > 0) begin
         tap_wait = tap_wait - 1;
         if (tap_wait == 0) begin
           cf_done <= 1'b1;
+          tap_release <= 1'b1;
           if (cf_write) begin
             taps[cf_addr] <= cf_wdata;
           end
