@@ -25,7 +25,7 @@ A second reading of the plan, later, added the cases S1 to S5.
      - A gate's enable also covers a pending access to its unit and, for
        the polyphase array and the peak unit, undrained output blocks. Each
        enable is registered and rises before use.
-     - bench run ``test=coef``
+     - bench run ``test=coefficients``
    * - R2
      - After power-up or a core reset, pass A reads random tails and turns
        them into correction, so the first 384 samples are wrong. A clipped
@@ -33,7 +33,8 @@ A second reading of the plan, later, added the cases S1 to S5.
      - high
      - A valid bit for each tail slot, cleared by the core reset, and flush
        symbols without correction.
-     - bench run ``test=tails``; gate-level runs from random memory
+     - bench run ``test=tails``; gate-level runs from random memory (not run
+       yet)
    * - R3
      - Four bands with one multiplier need nine products a sample against
        eight cycles a sample, so the monitor either skips samples or stalls
@@ -48,7 +49,7 @@ A second reading of the plan, later, added the cases S1 to S5.
      - Each symbol latches its mask at mapping and carries it. Every
        configuration packet but a register read waits until the loop and
        the flush are idle.
-     - bench run ``test=pages``
+     - bench run ``test=tonemap``
    * - R5
      - A busy count that includes the wait for a free output buffer fails
        a correct design, and one without it misses a design that starves
@@ -70,14 +71,14 @@ A second reading of the plan, later, added the cases S1 to S5.
      - medium
      - The size is a placed count with the back end's 4,300 cells
        budgeted, and the outline is derived from the placed area.
-     - first placed run in ``runs/``
+     - placed runs 01 and 03 in ``runs/``
    * - R8
      - A TLAST within a symbol leaves the unit waiting for the rest of the
        symbol, and a following coefficient packet deadlocks behind it.
      - medium
      - TLAST or a TUSER-high beat ends the symbol, the missing subbands are
        zero, the flush starts and ``STREAM_ERRORS`` counts the event.
-     - bench run ``test=tlast``
+     - bench run ``test=partial``
    * - S1
      - Pass A clipped block 0 alone and windowed the error with taps 0 to
        127, where the prototype is small, so a peak at the block's centre
@@ -91,8 +92,8 @@ A second reading of the plan, later, added the cases S1 to S5.
        last symbol, still unmapped, and a clip-level write changed symbols
        partway through their loops.
      - high
-     - As for R4, every configuration write waits until the flush is idle.
-     - bench run ``test=pages``
+     - As for R4, every configuration write waits until the loop is idle.
+     - bench runs ``test=tonemap``, ``test=stream`` and ``test=fifo``
    * - S3
      - The monitor's gate closed at the end of the flush with about 240
        samples still to drain, so the last window never completed.
@@ -115,4 +116,4 @@ A second reading of the plan, later, added the cases S1 to S5.
      - medium
      - Every response-stream packet starts with a type byte, in both
        revisions.
-     - bench run ``test=regs``
+     - bench run ``test=registers``
