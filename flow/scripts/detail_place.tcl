@@ -15,6 +15,12 @@ adopt_region_cells
 # no padding here, since the legalizer fails on padded cells in a region
 set_placement_padding -global -left 0 -right 0
 detailed_placement
+
+# setup repair, mostly the long reset and enable nets across the die
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+adopt_region_cells
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 

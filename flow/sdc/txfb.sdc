@@ -102,3 +102,17 @@ set fifo_storage [get_cells u_dac_fifo.storage*]
 set_max_delay 7.0 -ignore_clock_latency -from $fifo_storage -to [get_pins u_dac_fifo.dac_sample*/D]
 # the slot is stable whenever the read side takes it, so hold does not apply
 set_false_path -hold -from $fifo_storage -to [get_pins u_dac_fifo.dac_sample*/D]
+
+set dac_scan_inputs {}
+foreach pin [all_registers -clock dac_clk -data_pins] {
+  if {[string match */SCD [get_full_name $pin]]} {
+    lappend dac_scan_inputs $pin
+  }
+}
+if {$mode ne "scan_shift" && [llength $dac_scan_inputs] > 0} {
+  # the chain enters its dac_clk flops from a clk port; outside shift the scan
+  # input is never selected, and the bound keeps the hand-over timed
+  set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to $dac_scan_inputs
+  # no hold relation exists between the two clocks outside shift
+  set_false_path -hold -from [get_clocks clk] -to $dac_scan_inputs
+}
