@@ -10,4 +10,6 @@ are ideal, and parasitics are estimated from placement.
 run  stage reached           commit  WNS (ns)    TNS (ns)     hold (ns) overflow    DRC    cell area um2 record
 ===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================
 01   detailed placement      bdb9ca8 -2.721      -132.8       -0.459    not routed  n/a    593,773       :doc:`01_first_place`
+02   global placement, stop  dc6c307 n/a         n/a          n/a       not routed  n/a    n/a           :doc:`02_global_place_stop`
+03   detailed placement      7d3382c +0.028      0            -0.438    not routed  n/a    571,953       :doc:`03_place`
 ===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================

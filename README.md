@@ -9,12 +9,12 @@ pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
-<img src="runs/01_first_place.png" width="220" alt="placed txfb">
+<img src="runs/03_place.png" width="220" alt="placed txfb, run 03">
 
 The design is **not signed off**. The RTL of `txfb` is complete and passes
-its bench; the flow reaches detailed placement. Clock tree, routing, GDS
-and the full sign-off run are still to come, and placed timing is not yet
-met (below).
+its bench, coverage and mutants; the flow reaches detailed placement with
+scan stitched, where setup timing is met with ideal clocks. Clock tree,
+hold repair, routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
@@ -23,16 +23,17 @@ Figures come from the run named in each row; runs are recorded in
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| symbol loop, `bench_symbol_cycles` | at most 1,126 | 905 | `signoff --only bench,coverage,mutants`, 0c11534 |
+| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 | `make ci-bench`, cc0288f |
 | DAC underflow, `bench_underflow_samples` | 0 | 0 | same run |
-| bench runs on the RTL | all pass | 9 of 9 | same run |
+| bench runs on the RTL | all pass | 10 of 10 | same run |
 | coverage, lines and branches | 90% | passed | same run |
-| mutants | 26 of 30, 14 of 20 | passed, 8 survivors listed | same run |
-| setup at the slow corner, placed | 0 ns (issue bar -0.36 ns) | -2.721 ns | run 01, bdb9ca8 |
-| hold, slow and fast corners | 0 ns | not run (no clock tree) | |
+| mutants | 26 of 30, 14 of 20 | passed, 8 survivors (below) | same run |
+| setup, slow corner, placed, ideal clocks | 0 ns | +0.028 ns, TNS 0 | run 03, 7d3382c |
+| hold, slow and fast corners | 0 ns | not repaired yet (-0.438 ns with ideal clocks) | run 03 |
 | clock insertion, skew | 2.7 ns, 0.6 ns | not run | |
-| utilization, cells over core less macros | 51% | 49.9% | run 01 |
-| placed cells | about 30,500 | 39,573 instances | run 01 |
+| utilization, cells over core less macros | 51% | 48.1% in the plan's outline | run 03 |
+| placed cells | about 30,500 | 30,517 standard cells before the tree | run 03 |
+| scan | 8 chains within 10% | 8 chains of 603 to 607 flops | run 03 |
 | idle power ratio | at most 15% | not run | |
 | static IR drop | 3% a rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -65,17 +66,26 @@ Yosys, OpenROAD, Verilator, KLayout and Python 3, and the IHP SG13G2 kit in
 
 ## Open items
 
-- Placed setup timing misses by 2.72 ns (run 01); the RTL fixes of the
-  failing groups are in progress.
-- The placed count (39,573 instances in run 01, about 5,350 of them tie
-  cells since reduced to about 700) is above the planned 30,500. The
-  transform engine synthesizes to about 14,500 cells against 9,000 in the
-  plan, because each of its eight pipelined multipliers costs 1,000 to
-  1,200 cells in this library.
-- The locked limits give no `[[timing.port]]` entry for the clock and
-  reset ports, nor for the functional ports in `scan_shift`, so the `sdc`
-  items in `signoff/pending` stay open until the limits are revised.
-- Clock tree, routing, GDS, the full `signoff run`, the own scripts of
-  scan shift, four-state simulation, clock insertion and idle power, and
-  the `txfb_monitor` revision are not done.
+- Clock tree, hold repair, routing, GDS and the full `signoff run`, with
+  the own scripts for scan shift, four-state simulation, clock insertion,
+  idle power and utilization, are not done. Neither is the
+  `txfb_monitor` revision, whose interface is specified.
+- The placed count equals the plan before the clock tree and hold repair,
+  which the plan counts in, so the final count will be above it. The
+  transform engine synthesizes to 14,706 cells against 9,000 in the plan,
+  because each of its pipelined multipliers costs 1,000 to 1,200 cells in
+  this library, and three lanes, the fewest allowed, are built.
+- The locked limits give no `[[timing.port]]` entry for the clock, reset
+  and test ports in `func`, nor for the functional ports in `scan_shift`,
+  so those `sdc` items stand in `signoff/pending` until the limits are
+  revised.
+- Timing-driven global placement stops with RSZ-2008 (run 02), so it is
+  off, and setup is repaired after legalization.
+- Mutants that survive the bench: the clock-gate test enable and the
+  transform gate enable held open (power only, not visible at the ports),
+  the tone-map capture enable held high (the SRAM output holds, so no port
+  sees it), the drain gap counter (the drain rate is not specified at the
+  ports), and four in the `SYMBOL_CYCLES` counter and its update, whose
+  exact value the specification leaves to the implementation within
+  1,126 cycles.
 - The design is flat, so there is no flat-timing script across levels.
