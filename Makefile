@@ -26,7 +26,7 @@ clean:
 	rm -rf build/*
 
 ci-bench:
-	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-bench
+	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff-ci-bench
 
 ci-early: $(FLOW_BUILD)/3_2_place.odb
 	$(SIGNOFF) run signoff/$(REVISION).toml --early $(FLOW_BUILD)/3_2_place.odb --out build/signoff-ci-early

@@ -28,6 +28,7 @@ Figures come from the run named in each row; runs are recorded in
 | bench runs on the RTL | all pass | 10 of 10 | same run |
 | coverage, lines and branches | 90% | passed | same run |
 | mutants | 26 of 30, 14 of 20 | passed, 8 survivors (below) | same run |
+| slowed-loop fault raises underflow | fails the bench | caught: `underflow_samples` 599, `symbol_cycles` 1,365 | `signoff --only faults`, cc0288f |
 | setup, slow corner, placed, ideal clocks | 0 ns | +0.028 ns, TNS 0 | run 03, 7d3382c |
 | hold, slow and fast corners | 0 ns | not repaired yet (-0.438 ns with ideal clocks) | run 03 |
 | clock insertion, skew | 2.7 ns, 0.6 ns | not run | |
@@ -46,7 +47,7 @@ Yosys, OpenROAD, Verilator, KLayout and Python 3, and the IHP SG13G2 kit in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants under `signoff`, the flow through placement with its stage and floorplan checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the flow through placement with its stage and floorplan checks, and `signoff --early` on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement and scan stitching in `build/txfb/` |
 | `make bench` | the bench alone under `signoff` |
