@@ -16,7 +16,9 @@ Two revisions are built from one RTL tree. ``txfb`` is the base revision.
 ``TXFB_NOTCH_MONITOR`` in the same outline, pins and macro placement. Both
 have the top module ``txfb``.
 
-What is seen at the ports and registers is specified in :doc:`interface`.
+What is seen at the ports and registers is specified in :doc:`interface`,
+the floorplan in :doc:`floorplan`, and what the chip must provide in
+:doc:`integration`.
 The bit-exact reference model is ``model/txfb_model.py``. Where this document
 and the model disagree, the disagreement is a fault in one of them and is
 fixed in both.
