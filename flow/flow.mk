@@ -10,7 +10,7 @@ FLOW_SETUP := $(DESIGN_DIR)/setup.tcl
 FLOW_LOGS := $(FLOW_BUILD)/logs
 FLOW_OPENROAD = $(OPENROAD) -exit -no_init -threads 4
 
-.PHONY: check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
+.PHONY: cts check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pins.odb
@@ -69,3 +69,8 @@ check-stage-fails: $(FLOW_BUILD)/2_4_pdn.odb
 	CHECK_ODB=$(FLOW_BUILD)/2_4_pdn.odb $(FLOW_OPENROAD) flow/scripts/check_stage.tcl > $(FLOW_LOGS)/check_stage_fails.log 2>&1; \
 	  status=$$?; grep -E "violation|stage check" $(FLOW_LOGS)/check_stage_fails.log | head -5; \
 	  test $$status -eq 1 && grep -q "unconstrained endpoints" $(FLOW_LOGS)/check_stage_fails.log
+
+cts: $(FLOW_BUILD)/4_cts.odb
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl $(DESIGN_DIR)/clock.tcl
+	$(FLOW_OPENROAD) flow/scripts/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1

@@ -12,4 +12,6 @@ run  stage reached           commit  WNS (ns)    TNS (ns)     hold (ns) overflow
 01   detailed placement      bdb9ca8 -2.721      -132.8       -0.459    not routed  n/a    593,773       :doc:`01_first_place`
 02   global placement, stop  dc6c307 n/a         n/a          n/a       not routed  n/a    n/a           :doc:`02_global_place_stop`
 03   detailed placement      7d3382c +0.028      0            -0.438    not routed  n/a    571,953       :doc:`03_place`
+04   clock tree, slow corner 7d3382c +0.006      0            +0.051    not routed  n/a    not taken     :doc:`04_cts_trial`
+05   clock tree, slow corner 7d3382c +0.001      0            +0.050    not routed  n/a    not taken     :doc:`05_cts_gates`
 ===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================

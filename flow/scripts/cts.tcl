@@ -1,0 +1,41 @@
+source flow/scripts/open.tcl
+source $::env(DESIGN_DIR)/clock.tcl
+read_db $build/3_2_place.odb
+set MODE flow
+read_sdc $sdc_file
+source $rc_script
+set_routing_layers -signal $min_signal_layer-$top_signal_layer
+
+# tree with the kit's fanout limit at the leaves
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance
+set_propagated_clock [all_clocks]
+
+# port budgets follow the built tree, so the SDC is read again
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+
+source flow/scripts/region_cells.tcl
+adopt_region_cells
+detailed_placement
+
+# hold after the tree, then setup that hold repair may have cost
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05
+repair_timing -setup -skip_pin_swap
+adopt_region_cells
+detailed_placement
+global_connect
+check_placement -verbose
+write_db $build/4_cts.odb
+
+report_clock_skew -digits 3
+report_clock_latency -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
