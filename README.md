@@ -13,13 +13,15 @@ revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
 The design is **not signed off**. The RTL of `txfb` is complete and passes
 its bench, coverage and mutants; the flow reaches detailed placement with
-scan stitched, where setup timing is met with ideal clocks. Clock tree,
-hold repair, routing, GDS and the full sign-off run are still to come.
+scan stitched, where setup timing is met with ideal clocks, and a trial
+clock tree (`make cts`, not in CI) that misses its insertion and skew
+limits. Routing, GDS and the full sign-off run are still to come.
 
 ## Targets and results
 
 Figures come from the run named in each row; runs are recorded in
-[runs/](runs/index.rst).
+[runs/](runs/index.rst). The README's figures were last brought up to date
+at the commit that adds this sentence.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
@@ -30,8 +32,8 @@ Figures come from the run named in each row; runs are recorded in
 | mutants | 26 of 30, 14 of 20 | passed, 8 survivors (below) | same run |
 | slowed-loop fault raises underflow | fails the bench | caught: `underflow_samples` 599, `symbol_cycles` 1,365 | `signoff --only faults`, cc0288f |
 | setup, slow corner, placed, ideal clocks | 0 ns | +0.028 ns, TNS 0 | run 03, 7d3382c |
-| hold, slow and fast corners | 0 ns | not repaired yet (-0.438 ns with ideal clocks) | run 03 |
-| clock insertion, skew | 2.7 ns, 0.6 ns | not run | |
+| hold, slow and fast corners | 0 ns | +0.051 ns at the slow corner after the trial tree; fast corner not run | run 04 |
+| clock insertion, skew | 2.7 ns, 0.6 ns | 3.129 ns, 0.864 ns (missed; first trial tree) | run 04, 7d3382c |
 | utilization, cells over core less macros | 51% | 48.1% in the plan's outline | run 03 |
 | placed cells | about 30,500 | 30,517 standard cells before the tree | run 03 |
 | scan | 8 chains within 10% | 8 chains of 603 to 607 flops | run 03 |
@@ -50,6 +52,7 @@ Yosys, OpenROAD, Verilator, KLayout and Python 3, and the IHP SG13G2 kit in
 | `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the flow through placement with its stage and floorplan checks, and `signoff --early` on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement and scan stitching in `build/txfb/` |
+| `make cts` | the trial clock tree with hold and setup repair at the slow corner |
 | `make bench` | the bench alone under `signoff` |
 
 ## Layout of the repository
@@ -67,7 +70,9 @@ Yosys, OpenROAD, Verilator, KLayout and Python 3, and the IHP SG13G2 kit in
 
 ## Open items
 
-- Clock tree, hold repair, routing, GDS and the full `signoff run`, with
+- The trial clock tree (runs 04 and 05) misses the insertion and skew
+  limits; the plan's tree structure is not built yet.
+- Routing, GDS and the full `signoff run`, with
   the own scripts for scan shift, four-state simulation, clock insertion,
   idle power and utilization, are not done. Neither is the
   `txfb_monitor` revision, whose interface is specified.
