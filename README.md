@@ -20,8 +20,7 @@ limits. Routing, GDS and the full sign-off run are still to come.
 ## Targets and results
 
 Figures come from the run named in each row; runs are recorded in
-[runs/](runs/index.rst). The README's figures were last brought up to date
-at the commit that adds this sentence.
+[runs/](runs/index.rst).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
