@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 REVISION ?= txfb
 
-.PHONY: all cases lint bench mutants ci ci-bench ci-early signoff clean
+.PHONY: all cases lint bench mutants ci ci-bench ci-early fourstate fourstate-fails signoff clean
 
 all: bench
 
@@ -31,7 +31,7 @@ ci-bench:
 ci-early: $(FLOW_BUILD)/3_2_place.odb
 	$(SIGNOFF) run signoff/$(REVISION).toml --early $(FLOW_BUILD)/3_2_place.odb --out build/signoff-ci-early
 
-CI_TARGETS := ci-bench ci-flow ci-early ci-floorplan
+CI_TARGETS := ci-bench fourstate fourstate-fails ci-flow ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -42,3 +42,14 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+fourstate:
+	sh tests/fourstate/run.sh rtl build/fourstate 2>/dev/null
+
+# the four-state check must fail on a copy whose response valid has no reset
+fourstate-fails:
+	rm -rf build/fourstate-bad
+	mkdir -p build/fourstate-bad
+	cp -r rtl build/fourstate-bad/rtl
+	patch -d build/fourstate-bad -p1 < tests/fourstate/unreset_tvalid.patch
+	! sh tests/fourstate/run.sh build/fourstate-bad/rtl build/fourstate-bad 2>/dev/null
