@@ -36,6 +36,7 @@ Figures come from the run named in each row; runs are recorded in
 | utilization, cells over core less macros | 51% | 48.1% in the plan's outline | run 03 |
 | placed cells | about 30,500 | 30,517 standard cells before the tree | run 03 |
 | scan | 8 chains within 10% | 8 chains of 603 to 607 flops | run 03 |
+| four-state simulation from reset (RTL) | no unknown control output | pass; fails on a copy without the response-valid reset | `make fourstate`, 096a8bd |
 | idle power ratio | at most 15% | not run | |
 | static IR drop | 3% a rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
@@ -48,7 +49,7 @@ Yosys, OpenROAD, Verilator, KLayout and Python 3, and the IHP SG13G2 kit in
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the flow through placement with its stage and floorplan checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the flow through placement with its stage and floorplan checks, and `signoff --early` on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place` | synthesis, scan replacement, floorplan, power grid, placement and scan stitching in `build/txfb/` |
 | `make cts` | the trial clock tree with hold and setup repair at the slow corner |
@@ -93,4 +94,7 @@ Yosys, OpenROAD, Verilator, KLayout and Python 3, and the IHP SG13G2 kit in
   ports), and four in the `SYMBOL_CYCLES` counter and its update, whose
   exact value the specification leaves to the implementation within
   1,126 cycles.
+- No check looks at the clock-gate enables for an asynchronous fall; the
+  design holds every gate open during reset and resets the enables
+  synchronously, which RTL simulation cannot show.
 - The design is flat, so there is no flat-timing script across levels.
