@@ -14,4 +14,5 @@ run  stage reached           commit  WNS (ns)    TNS (ns)     hold (ns) overflow
 03   detailed placement      7d3382c +0.028      0            -0.438    not routed  n/a    571,953       :doc:`03_place`
 04   clock tree, slow corner 7d3382c +0.006      0            +0.051    not routed  n/a    not taken     :doc:`04_cts_trial`
 05   clock tree, slow corner 7d3382c +0.001      0            +0.050    not routed  n/a    not taken     :doc:`05_cts_gates`
+06   global route, stopped   096a8bd n/a         n/a          n/a       not removed n/a    not taken     :doc:`06_global_route_trial`
 ===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================
