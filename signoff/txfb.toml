@@ -34,3 +34,26 @@ reason = "Gray-coded FIFO pointers and the flush handshake, each through a two-s
 [[fault]]
 patch = "tests/faults/slow_loop.patch"
 fails = "bench"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from dac_clk flops to clk flops"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "dac_rst_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "dac_rst_n"]
+modes = ["scan_shift"]
+reason = "test_mode takes both resets straight from their ports, which the tester holds deasserted during shift"

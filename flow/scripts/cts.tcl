@@ -1,3 +1,4 @@
+set both_corners 1
 source flow/scripts/open.tcl
 source $::env(DESIGN_DIR)/clock.tcl
 read_db $build/3_2_place.odb
@@ -10,6 +11,7 @@ set_routing_layers -signal $min_signal_layer-$top_signal_layer
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_levels $cts_cluster_levels -delay_buffer_derate $cts_delay_derate \
   -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
 
@@ -24,9 +26,9 @@ source flow/scripts/region_cells.tcl
 adopt_region_cells
 detailed_placement
 
-# hold after the tree, then setup that hold repair may have cost
+# hold at both corners, then setup that hold repair may have cost
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -skip_pin_swap
 adopt_region_cells
 detailed_placement
@@ -35,7 +37,8 @@ check_placement -verbose
 write_db $build/4_cts.odb
 
 report_clock_skew -digits 3
-report_clock_latency -digits 3
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
+report_checks -path_delay min -group_path_count 3 -format end -corner slow -digits 3
+report_checks -path_delay min -group_path_count 3 -format end -corner fast -digits 3

@@ -4,7 +4,7 @@ set MODE flow
 read_sdc $sdc_file
 source $rc_script
 set_routing_layers -signal $min_signal_layer-$top_signal_layer
-foreach {layer adjustment} $layer_adjustments {
+foreach {layer adjustment} $place_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

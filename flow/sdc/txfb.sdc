@@ -116,3 +116,12 @@ if {$mode ne "scan_shift" && [llength $dac_scan_inputs] > 0} {
   # no hold relation exists between the two clocks outside shift
   set_false_path -hold -from [get_clocks clk] -to $dac_scan_inputs
 }
+
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {$mode ne "scan_shift" && [llength $lockup_latches] > 0} {
+  # a chain leaves its dac_clk flops through a lockup latch into clk flops;
+  # outside shift the scan input is never selected, and the bound keeps the hand-over timed
+  set_max_delay 7.0 -ignore_clock_latency -from $lockup_latches
+  # no hold relation exists between the two clocks outside shift
+  set_false_path -hold -from $lockup_latches
+}

@@ -1,7 +1,15 @@
-# clock tree settings, read by the tree stage once it exists
+# clock tree settings
 set cts_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 # the kit's fanout limit of 8 binds the tree as well
 set cts_cluster_size 8
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+# a second clustering level and 200 um between buffers take four binary
+# levels out of the gated units' subtrees (insertion 3.13 to 2.67 ns)
+set cts_cluster_levels 2
+set cts_buffer_distance 200
+set hold_margin 0.05
+set cts_delay_derate 1.0
+if {[info exists ::env(CTS_DELAY_DERATE)]} {
+  set cts_delay_derate $::env(CTS_DELAY_DERATE)
+}

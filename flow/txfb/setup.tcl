@@ -6,6 +6,7 @@ if {[info exists ::env(BUILD)] && $::env(BUILD) ne ""} {
   set build $::env(BUILD)
 }
 set threads 4
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 
 # kit
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -13,6 +14,7 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 set sram_masters {
@@ -22,9 +24,11 @@ set sram_masters {
 }
 set sram_lefs {}
 set sram_libs {}
+set sram_libs_fast {}
 foreach master $sram_masters {
   lappend sram_lefs $sram_dir/lef/$master.lef
   lappend sram_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
+  lappend sram_libs_fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 
 # synthesis
@@ -92,11 +96,18 @@ set sram_strap_offset 3.0
 set min_signal_layer Metal1
 set top_signal_layer Metal5
 set top_supply_layer TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# vertical tracks are scarce in the corridors beside the SRAM strips, and
+# Metal4 carries no pin access
+set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2}
 
 # placement
 set place_density 0.62
+# the routability-driven placer inflates cells by these, apart from the router's own
+set place_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # timing-driven global placement stopped in its virtual buffering with
 # RSZ-2008 once the tie cells were shared, so timing is repaired after it
 set place_timing_driven 0
 set place_padding 1
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

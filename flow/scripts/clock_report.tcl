@@ -1,0 +1,148 @@
+# open.tcl sets the flow's own thread count, so the count given on the
+# command line is put back after it
+set requested_threads [thread_count]
+source flow/scripts/open.tcl
+set_thread_count $requested_threads
+
+set database $build/6_final.odb
+if {[info exists ::env(CHECK_ODB)] && $::env(CHECK_ODB) ne ""} {
+  set database $::env(CHECK_ODB)
+}
+read_db $database
+set MODE func
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+# insertion and skew are the tree's own, so the SDC's on-chip variation
+# derates are taken off
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late 1.0 $kind
+}
+
+# parasitics
+source $rc_script
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+  puts "parasitics: $::env(SPEF)"
+} else {
+  estimate_parasitics -placement
+  puts "parasitics: estimated from placement"
+}
+
+# insertion and skew limits (ns)
+set limits {clk {2.7 0.6}}
+set failures 0
+proc failure {message} {
+  global failures
+  puts "violation: $message"
+  incr failures
+}
+
+# buffers and gates that carry each clock
+set tree {}
+foreach cell [get_cells -filter "is_buffer == 1 || is_inverter == 1 || is_clock_gate == 1"] {
+  set kind [expr {[get_property $cell is_clock_gate] ? "gates" : "buffers"}]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    if {![sta::is_clock $pin]} continue
+    foreach clock [get_property $pin clocks] {
+      dict incr tree [get_name $clock],$kind
+    }
+  }
+}
+
+# every sram clock pin that a clock reaches must be counted as a sink
+set sram_clock_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "is_memory == 1"] -filter "direction == input"] {
+  if {[sta::is_clock $pin]} {
+    lappend sram_clock_pins [get_full_name $pin]
+  }
+}
+set sram_sinks {}
+
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  puts "\nclock $name"
+  set registers 0
+  set srams {}
+  set latest {}
+  set earliest {}
+  foreach pin [all_registers -clock $name -clock_pins] {
+    set pin_name [get_full_name $pin]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    lappend latest [list $late $pin_name]
+    lappend earliest [list $early $pin_name]
+    if {[get_property [get_cells -of_objects $pin] is_memory]} {
+      lappend srams [list $pin_name $late $early]
+      lappend sram_sinks $pin_name
+    } else {
+      incr registers
+    }
+  }
+  if {![llength $latest]} {
+    failure "$name reaches no register"
+    continue
+  }
+  set buffers [expr {[dict exists $tree $name,buffers] ? [dict get $tree $name,buffers] : 0}]
+  set gates [expr {[dict exists $tree $name,gates] ? [dict get $tree $name,gates] : 0}]
+
+  set latest [lsort -real -decreasing -index 0 $latest]
+  set earliest [lsort -real -increasing -index 0 $earliest]
+  set insertion [lindex $latest 0 0]
+  set first [lindex [lsort -real -index 0 $latest] 0 0]
+  set skew [expr {$insertion - $first}]
+  # a late arrival against an early one also holds the derate of both sides
+  set derated [expr {$insertion - [lindex $earliest 0 0]}]
+  set insertion_limit "-"
+  set skew_limit "-"
+  if {[dict exists $limits $name]} {
+    lassign [dict get $limits $name] insertion_limit skew_limit
+  }
+
+  puts [format "  %-28s %10s %10s" item "value" "limit"]
+  puts [format "  %-28s %10d" "register sinks" $registers]
+  puts [format "  %-28s %10d" "SRAM clock pins" [llength $srams]]
+  puts [format "  %-28s %10d" "tree buffers" $buffers]
+  puts [format "  %-28s %10d" "clock gates" $gates]
+  puts [format "  %-28s %10.3f %10s" "insertion (ns)" $insertion $insertion_limit]
+  puts [format "  %-28s %10.3f" "earliest (ns)" $first]
+  puts [format "  %-28s %10.3f %10s" "skew (ns)" $skew $skew_limit]
+  puts [format "  %-28s %10.3f" "late minus early (ns)" $derated]
+  puts "  latest sinks"
+  foreach sink [lrange $latest 0 4] {
+    puts [format "    %7.3f  %s" {*}$sink]
+  }
+  puts "  earliest sinks"
+  foreach sink [lrange [lsort -real -index 0 $latest] 0 4] {
+    puts [format "    %7.3f  %s" {*}$sink]
+  }
+  if {[llength $srams]} {
+    puts "  SRAM clock pins, latest and earliest"
+    foreach sram [lsort -index 0 $srams] {
+      puts [format "    %7.3f %7.3f  %s" [lindex $sram 1] [lindex $sram 2] [lindex $sram 0]]
+    }
+  }
+
+  if {$buffers == 0} {
+    failure "$name has no clock tree, no buffer carries it"
+  }
+  if {$insertion_limit ne "-" && $insertion > $insertion_limit} {
+    failure [format "%s insertion %.3f ns is above %.1f ns" $name $insertion $insertion_limit]
+  }
+  if {$skew_limit ne "-" && $skew > $skew_limit} {
+    failure [format "%s skew %.3f ns is above %.1f ns" $name $skew $skew_limit]
+  }
+}
+
+foreach pin $sram_clock_pins {
+  if {$pin ni $sram_sinks} {
+    failure "SRAM clock pin $pin is no sink of any clock"
+  }
+}
+
+if {$failures} {
+  puts "clock report: FAIL"
+  exit 1
+}
+puts "clock report: PASS"
