@@ -21,9 +21,27 @@ mutants:
 	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench,mutants --out build/signoff-mutants
 
 include flow/flow.mk
+include flow/own.mk
+include tb/scan/scan.mk
 
 clean:
 	rm -rf build/*
+
+# the whole sign-off: the layout from a clean checkout, the command, and the
+# project's own checks on the final netlist and layout
+OWN_CHECKS := scan-shift fourstate clock-report idle-power utilization
+
+signoff: $(FLOW_BUILD)/6_final.gds
+	@status=0; \
+	$(SIGNOFF) run signoff/$(REVISION).toml || status=1; \
+	for target in $(OWN_CHECKS); do \
+	  echo "=== make $$target"; \
+	  if ! $(MAKE) --no-print-directory $$target SPEF=$(FLOW_BUILD)/6_final.spef \
+	    NETLIST=$(FLOW_BUILD)/6_final.v CHECK_ODB=$(FLOW_BUILD)/6_final.odb; then \
+	    echo "make $$target failed"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff-ci-bench

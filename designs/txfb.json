@@ -68,6 +68,7 @@
       "+test=partial",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+8",
       "+test=stream",
+      "+test=stream +status_reads",
       "+test=fifo +verilator+rand+reset+0"
     ]
   },

@@ -14,6 +14,7 @@ module txfb_tb;
   localparam int DAC_TIMEOUT = 4000;
   localparam int RESYNC_TIMEOUT = 400;
   localparam int RESPONSE_TIMEOUT = 20000;
+  localparam int SYMBOL_CYCLES_LIMIT = 1126;
   localparam realtime WATCHDOG = 6_000_000.0;
   localparam realtime DAC_HALF_PERIOD = 32.0;
   localparam realtime DAC_PHASE = 17.3;
@@ -49,6 +50,9 @@ module txfb_tb;
   localparam int RESET_CORE = 1;
   localparam int RESET_DAC = 2;
   localparam int RESET_IMMEDIATE = 4;
+
+  localparam logic [31:0] READ_SYMBOL_CYCLES = 32'h20000007;
+  localparam logic [31:0] READ_SYMBOL_COUNT = 32'h20000008;
 
   // response flags, shared with model/txfb_stream_model.py
   localparam logic [7:0] FLAG_OPTIONAL = 8'h01;
@@ -139,6 +143,17 @@ module txfb_tb;
   int reset_delay_ps = 0;
   int reset_length_ps = 0;
   event reset_done;
+
+  // status reads of the bench, answered in request order together with those of the case
+  bit status_reads = 1'b0;
+  bit read_own [$];
+  logic [31:0] own_addresses [$];
+  bit packet_open = 1'b0;
+  int symbol_beats = 0;
+  int status_pairs = 0;
+  logic [31:0] status_cycles = 32'd0;
+  logic [31:0] last_cycles = 32'd0;
+  logic [31:0] last_count = 32'd0;
 
   real period_ns;
   realtime clk_high;
@@ -303,6 +318,8 @@ module txfb_tb;
             fail($sformatf("response packet of type 0x%02h", packet[0]));
           else if (packet_length != 5)
             fail($sformatf("read response of %0d bytes", packet_length));
+          else if (read_own.size() != 0 && read_own.pop_front())
+            check_status({packet[4], packet[3], packet[2], packet[1]});
           else
             check_response({packet[4], packet[3], packet[2], packet[1]});
           packet_length = 0;
@@ -314,6 +331,49 @@ module txfb_tb;
     end
     m_axis_tready <= stall_percent == 0 || $urandom_range(99) >= stall_percent;
   end
+
+  // SYMBOL_CYCLES is read just before SYMBOL_COUNT, so a count of zero means that no
+  // symbol had left the loop when SYMBOL_CYCLES was read
+  task automatic check_status(input logic [31:0] value);
+    logic [31:0] address;
+    address = own_addresses.pop_front();
+    if (address == READ_SYMBOL_CYCLES) begin
+      status_cycles = value;
+      if (value > SYMBOL_CYCLES_LIMIT)
+        fail($sformatf("SYMBOL_CYCLES %0d exceeds %0d", value, SYMBOL_CYCLES_LIMIT));
+      if (value < last_cycles)
+        fail($sformatf("SYMBOL_CYCLES fell from %0d to %0d", last_cycles, value));
+      if (last_count != 0 && value == 0)
+        fail($sformatf("SYMBOL_CYCLES zero after %0d symbols", last_count));
+      last_cycles = value;
+    end else begin
+      status_pairs++;
+      if (value < last_count)
+        fail($sformatf("SYMBOL_COUNT fell from %0d to %0d", last_count, value));
+      if (value == 0 && status_cycles != 0)
+        fail($sformatf("SYMBOL_CYCLES %0d before any symbol has left the loop", status_cycles));
+      last_count = value;
+    end
+  endtask
+
+  task automatic queue_status_reads();
+    read_own.push_back(1'b1);
+    own_addresses.push_back(READ_SYMBOL_CYCLES);
+    beat_queue.push_back({2'b11, READ_SYMBOL_CYCLES});
+    read_own.push_back(1'b1);
+    own_addresses.push_back(READ_SYMBOL_COUNT);
+    beat_queue.push_back({2'b11, READ_SYMBOL_COUNT});
+  endtask
+
+  // a case packet gets a response when its header reads a register or an entry in range
+  function automatic bit answered(input logic [31:0] header);
+    case (header[27:24])
+      4'd0: return header[31:28] == 4'd2;
+      4'd1: return header[31:28] == 4'd2 && header[15:7] == 9'd0;
+      4'd2: return header[31:28] == 4'd2 && header[15:9] == 7'd0;
+      default: return 1'b0;
+    endcase
+  endfunction
 
   // core-side reset and port checks
   always @(posedge clk) begin
@@ -513,7 +573,7 @@ module txfb_tb;
   task automatic wait_responses(input int count);
     int still;
     still = 0;
-    while (response_index < count) begin
+    while (response_index < count || read_own.size() != 0) begin
       @(posedge clk);
       still++;
       if (still > RESPONSE_TIMEOUT)
@@ -564,9 +624,22 @@ module txfb_tb;
       case (operation)
         OP_END:
           return;
-        OP_DATA, OP_DATA_LAST, OP_CONFIG, OP_CONFIG_LAST:
-          beat_queue.push_back({operation == OP_CONFIG || operation == OP_CONFIG_LAST,
-                                operation == OP_DATA_LAST || operation == OP_CONFIG_LAST, argument});
+        OP_DATA, OP_DATA_LAST: begin
+          beat_queue.push_back({1'b0, operation == OP_DATA_LAST, argument});
+          symbol_beats++;
+          if (symbol_beats == 16 || operation == OP_DATA_LAST) begin
+            symbol_beats = 0;
+            if (status_reads)
+              queue_status_reads();
+          end
+        end
+        OP_CONFIG, OP_CONFIG_LAST: begin
+          beat_queue.push_back({1'b1, operation == OP_CONFIG_LAST, argument});
+          if (status_reads && !packet_open && answered(argument))
+            read_own.push_back(1'b0);
+          packet_open = operation == OP_CONFIG;
+          symbol_beats = 0;
+        end
         OP_IDLE: begin
           wait_stream();
           repeat (int'(argument[30:0])) begin
@@ -611,6 +684,8 @@ module txfb_tb;
         OP_ARM_RESET: begin
           if (reset_busy)
             abort("reset armed twice");
+          if (status_reads && (argument[31:28] & RESET_CORE) != 0)
+            abort("status reads and a core reset in one run");
           reset_busy = 1'b1;
           fork
             pulse_reset(int'(argument[31:28]), int'(argument[27:0]), reset_delay_ps, reset_length_ps);
@@ -638,6 +713,7 @@ module txfb_tb;
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       abort("+test missing");
+    status_reads = $test$plusargs("status_reads");
     load_cases();
     void'($urandom(commands[0][31:0]));
     $display("test %s: %0d samples and %0d responses expected", test_name, sample_total, response_total);
@@ -667,6 +743,8 @@ module txfb_tb;
     wait_dac();
     if (reset_busy)
       fail("reset still armed at the end");
+    if (status_reads && status_pairs == 0)
+      fail("no status read answered");
     if (sample_limit != sample_total)
       fail($sformatf("%0d samples declared, %0d in the case file", sample_limit, sample_total));
     repeat (20) @(posedge clk);
