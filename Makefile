@@ -23,6 +23,7 @@ mutants:
 include flow/flow.mk
 include flow/own.mk
 include tb/scan/scan.mk
+include tb/power/power.mk
 
 clean:
 	rm -rf build/*
@@ -49,7 +50,7 @@ ci-bench:
 ci-early: $(FLOW_BUILD)/3_2_place.odb
 	$(SIGNOFF) run signoff/$(REVISION).toml --early $(FLOW_BUILD)/3_2_place.odb --out build/signoff-ci-early
 
-CI_TARGETS := ci-bench fourstate fourstate-fails ci-flow ci-early ci-floorplan
+CI_TARGETS := ci-bench fourstate fourstate-fails ci-flow ci-early ci-floorplan clock-report-fails utilization-fails
 
 ci:
 	@passed=0; failed=0; \

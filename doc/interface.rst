@@ -34,7 +34,9 @@ port                           dir    clock       edge       reset   budget (``f
 =============================  =====  ==========  =========  ======  ======================
 
 ``scan_enable`` and ``test_mode`` are low in functional operation. Before
-scan insertion ``scan_out`` is driven low.
+scan insertion ``scan_out`` is driven low. After it each bit carries the
+last flip-flop of its chain, so its value in functional operation is not
+defined.
 
 Symbol stream
 =============

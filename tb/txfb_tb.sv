@@ -377,8 +377,6 @@ module txfb_tb;
 
   // core-side reset and port checks
   always @(posedge clk) begin
-    if (scan_out != 8'd0)
-      fail($sformatf("scan_out 0x%02h in functional mode", scan_out));
     if (!rst_n) begin
       release_edges = 0;
       if (s_axis_tready)

@@ -1,0 +1,2 @@
+`verilator_config
+tracing_off -file "*/sg13g2_sram/verilog/*core_behavioral*"
