@@ -1,3 +1,4 @@
+SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 REVISION ?= txfb

@@ -20,17 +20,21 @@ of core beside the macros, so about 1,700,000 um2 of core.
 =======================  ================
 item                     value
 =======================  ================
-die                      1,069.92 x 1,711.08 um
-core margin              20 um (snapped to the track and row grid)
-core                     1,029.6 x 1,670.9 um
+die                      1,149.6 x 1,837.08 um
+core margin              20.16 x 22.68 um (the track and row grid)
+core                     1,109.28 x 1,791.72 um
 west spine               205 um
-east corridor            40 um (pairs A to C)
+east corridor            120 um (pairs A to C)
 macro halo               10 um
 =======================  ================
 
-The width was set from the strips (784 um), the spine and the corridor.
-The outline is fixed at RTL freeze from the placed area of the first full
-pass. Until then it stays at the plan's size.
+The width is set from the strips (784 um), the spine and the corridor.
+The plan's corridor of 40 um gave the first global route (run 07) about
+800 overflowed vertical tracks beside pairs A and B, and some 160 nets more
+that the router drove straight across the strips, so the corridor was
+widened to 120 um and the die with it. That outline routed globally with
+no overflow (run 08). The outline for the next pass, derived at RTL freeze
+from this pass's placed area, is given in the README.
 
 Strip pairs
 ===========
@@ -49,7 +53,7 @@ C     ``u_coef0``, ``u_coef1``     100 um              lanes, coefficient regist
 D     ``u_tail0``, ``u_tail1``     120 um              tail registers and sums
 ====  ===========================  ==================  ==============================
 
-Pairs A to C stand 40 um from the east core edge, and pair D stands on it.
+Pairs A to C stand 120 um from the east core edge, and pair D stands on it.
 The tone map sits west of pair D on the south edge, mirrored so that its
 pins face north. The stream unit, the DAC FIFO and the monitor's place are
 held in a region that starts west of pair D and runs up the spine as far
@@ -61,16 +65,19 @@ Cuts between channels
 =====================
 
 Signals stop at Metal5, which runs east and west, so a strip cannot be
-crossed from north to south. Traffic between channels runs through the
+crossed from north to south. The SRAMs' Metal2 and Metal4 obstructions
+leave no track free over a strip's whole height, so the global router is
+given no capacity on Metal2 to Metal4 over a strip, apart from 8 um along
+its long edges. Traffic between channels runs through the
 spine and the east corridor on Metal2 and Metal4, whose tracks are 0.48 um
 apart.
 
 =========  ==========================  ===============  ===================
 cut        path                        tracks           signals planned
 =========  ==========================  ===============  ===================
-A to B     spine and corridor          about 1,020      not counted yet  
-B to C     spine and corridor          about 1,020      not counted yet  
-C to D     spine only                  about 850        about 340        
+A to B     spine and corridor          about 1,350      not counted yet  
+B to C     spine and corridor          about 1,350      not counted yet  
+C to D     west of pair D              about 1,690      about 340        
 =========  ==========================  ===============  ===================
 
 The track counts are both vertical layers over the full width of each

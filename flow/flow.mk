@@ -8,7 +8,8 @@ export BUILD := $(FLOW_BUILD)
 
 FLOW_SETUP := $(DESIGN_DIR)/setup.tcl
 FLOW_LOGS := $(FLOW_BUILD)/logs
-FLOW_OPENROAD = $(OPENROAD) -exit -no_init -threads 4
+export THREADS ?= 4
+FLOW_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
 .PHONY: cts check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
 
@@ -72,5 +73,39 @@ check-stage-fails: $(FLOW_BUILD)/2_4_pdn.odb
 
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl $(DESIGN_DIR)/clock.tcl
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/scripts/clock_trim.tcl $(DESIGN_DIR)/clock.tcl
 	$(FLOW_OPENROAD) flow/scripts/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1
+
+grt: $(FLOW_BUILD)/5_1_grt.odb
+route: $(FLOW_BUILD)/5_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+
+$(FLOW_BUILD)/5_0_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/routing_layers.tcl $(DESIGN_DIR)/clock.tcl
+	$(FLOW_OPENROAD) flow/scripts/global_route.tcl > $(FLOW_LOGS)/5_0_grt.log 2>&1
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb flow/scripts/global_route_repair.tcl
+	$(FLOW_OPENROAD) flow/scripts/global_route_repair.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1
+
+ROUTE_THREADS ?= 8
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/scripts/final.tcl
+	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
+
+# the layer paths in the technology file count from the DEF's folder
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+PYTHON_EXE ?= python3
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=txfb -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1

@@ -2,7 +2,7 @@ PLACED_ODB ?= $(FLOW_BUILD)/3_2_place.odb
 SPEF ?=
 CHECK_OPENROAD = timeout 1800 $(OPENROAD) -exit -no_init -threads 2
 
-.PHONY: clock-report clock-report-fails utilization utilization-fails
+.PHONY: clock-report clock-report-fails utilization utilization-fails channel-mouths
 
 clock-report utilization: CHECK_ODB = $(FLOW_BUILD)/6_final.odb
 
@@ -35,3 +35,8 @@ utilization-fails: $(PLACED_ODB)
 	  status=$$?; grep -E "^(core|utilization)|violation|Error" $(FLOW_LOGS)/utilization_fails.log; \
 	  test $$status -eq 1 && grep -q "^utilization: FAIL" $(FLOW_LOGS)/utilization_fails.log && \
 	  grep -q "violation: utilization" $(FLOW_LOGS)/utilization_fails.log
+
+# nets through each channel mouth at global route, against the tracks there
+channel-mouths:
+	set -o pipefail; CHECK_ODB=$(FLOW_BUILD)/5_1_grt.odb $(OPENROAD) -exit -no_init -python flow/scripts/channel_mouths.py 2>&1 | \
+	  grep -v "swig/python detected a memory leak"

@@ -15,4 +15,6 @@ run  stage reached           commit  WNS (ns)    TNS (ns)     hold (ns) overflow
 04   clock tree, slow corner 7d3382c +0.006      0            +0.051    not routed  n/a    not taken     :doc:`04_cts_trial`
 05   clock tree, slow corner 7d3382c +0.001      0            +0.050    not routed  n/a    not taken     :doc:`05_cts_gates`
 06   global route, stopped   096a8bd n/a         n/a          n/a       not removed n/a    not taken     :doc:`06_global_route_trial`
+07   global route, probe     930e36e not read    not read     not read   5,794       n/a    not taken     :doc:`07_global_route_corridor`
+08   global route            this    -4.421      -450.5       -0.685    0           n/a    642,561       :doc:`08_global_route_wide`
 ===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================

@@ -230,6 +230,20 @@ dict for {name sram} $srams {
 set utilization [expr {$cell_area / ($core_area - $macro_area)}]
 puts [format "utilization: %.1f%% (%.0f um2 of cells in %.0f um2 of core less macros, target %.0f%%)" \
   [expr {100 * $utilization}] $cell_area [expr {$core_area - $macro_area}] [expr {100 * $target_utilization}]]
+
+# the target holds for the final design, so a database without its clock
+# tree is projected by the area that the tree and the repairs add
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+if {!$tree_built} {
+  set utilization [expr {$utilization * $tree_growth}]
+  puts [format "utilization projected after the tree and repairs: %.1f%%" [expr {100 * $utilization}]]
+}
 if {abs($utilization - $target_utilization) > $utilization_tolerance} {
   violation [format "utilization %.1f%% is off the target %.0f%% by more than %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]

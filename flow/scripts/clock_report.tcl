@@ -135,6 +135,66 @@ foreach clock [all_clocks] {
   }
 }
 
+# each SRAM against the registers that capture its read data, through
+# buffers and the first gates
+proc capture_registers {pins} {
+  set registers {}
+  set visited {}
+  for {set depth 0} {$depth < 6 && [llength $pins]} {incr depth} {
+    set next {}
+    foreach pin $pins {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set cell_name [get_full_name $cell]
+        if {[dict exists $visited $cell_name]} continue
+        dict set visited $cell_name 1
+        if {[get_property $cell is_memory]} continue
+        if {[llength [get_pins -quiet $cell_name/CLK]]} {
+          lappend registers $cell
+        } else {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction == output"]
+        }
+      }
+    }
+    set pins $next
+  }
+  return $registers
+}
+
+set sram_capture_limit 0.25
+puts "\nSRAM clock pin against its capture registers"
+foreach sram [get_cells -filter "is_memory == 1"] {
+  set name [get_full_name $sram]
+  foreach port {A B} {
+    set clock_pin [get_pins -quiet $name/${port}_CLK]
+    set outputs {}
+    foreach pin [get_pins -quiet $name/${port}_DOUT*] {
+      if {[llength [get_nets -quiet -of_objects $pin]]} {
+        lappend outputs $pin
+      }
+    }
+    # a port whose read data is left open is written only
+    if {![llength $clock_pin] || ![llength $outputs]} continue
+    set sram_arrival [get_property $clock_pin arrival_max_rise]
+    set captures 0
+    set worst 0.0
+    foreach cell [capture_registers $outputs] {
+      set register_clock [get_pins -quiet [get_full_name $cell]/CLK]
+      incr captures
+      set difference [expr {abs([get_property $register_clock arrival_max_rise] - $sram_arrival)}]
+      if {$difference > $worst} {
+        set worst $difference
+      }
+    }
+    puts [format "  %-40s %4d registers, worst %.3f ns" $name/$port $captures $worst]
+    if {$captures == 0} {
+      failure "$name/$port read data reaches no register"
+    } elseif {$worst > $sram_capture_limit} {
+      failure [format "%s/%s is %.3f ns from a capture register, above %.2f ns" $name $port $worst $sram_capture_limit]
+    }
+  }
+}
+
 foreach pin $sram_clock_pins {
   if {$pin ni $sram_sinks} {
     failure "SRAM clock pin $pin is no sink of any clock"

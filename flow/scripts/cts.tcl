@@ -22,6 +22,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 
+source flow/scripts/clock_trim.tcl
+trim_clock_padding clk $cts_trim_target 30
+
 source flow/scripts/region_cells.tcl
 adopt_region_cells
 detailed_placement

@@ -13,3 +13,5 @@ set cts_delay_derate 1.0
 if {[info exists ::env(CTS_DELAY_DERATE)]} {
   set cts_delay_derate $::env(CTS_DELAY_DERATE)
 }
+# latest clk arrival, with derates, that the padding is trimmed to
+set cts_trim_target 2.7

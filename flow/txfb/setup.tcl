@@ -51,11 +51,13 @@ set tie_fanout 8
 set sdc_file flow/sdc/txfb.sdc
 
 # floorplan
-set die_width 1070.0
+set die_width 1090.14
 set aspect_ratio 1.6
 set core_margin 20.0
 set macro_halo 10.0
-set east_corridor 40.0
+# the strips can be crossed only through the spine and this corridor, and the
+# first global route overflowed a 40 um corridor beside pairs A and B
+set east_corridor 120.0
 set tonemap_gap 40.0
 # channel between the two strips of each pair, from the cells expected there
 set channel(A) 110.0
@@ -65,6 +67,8 @@ set channel(D) 120.0
 set spine_units {u_stream u_dac_fifo u_notch_monitor}
 set spine_density 0.55
 set target_utilization 0.51
+# cell area after the tree and the repairs over the placed area (run 08)
+set tree_growth 1.12
 set utilization_tolerance 0.05
 set track_pitch_x 0.48
 set track_pitch_y 0.42

@@ -1,0 +1,39 @@
+set both_corners 1
+source flow/scripts/open.tcl
+source $::env(DESIGN_DIR)/clock.tcl
+read_db $build/5_0_grt.odb
+set MODE flow
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+source flow/scripts/routing_layers.tcl
+
+# nets that detour round the strips are long only once routed, so slew,
+# capacitance and timing are repaired again on the routed estimate
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+repair_timing -setup -skip_pin_swap
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+
+# antenna diodes, routed at once so that the guides reach them
+global_route -start_incremental
+repair_antennas -iterations 5 -ratio_margin 30
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_antennas.rpt
+global_connect
+check_placement -verbose
+write_db $build/5_1_grt.odb
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
