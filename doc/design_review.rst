@@ -64,14 +64,17 @@ A second reading of the plan, later, added the cases S1 to S5.
      - high
      - Channel heights from their own cells at 55% or less, logic without
        SRAM pins in the spine and west of pair D, a track budget a cut.
-     - floorplan check in CI; congestion at global route (not run yet)
+     - floorplan check in CI; congestion at each channel mouth at global
+       route in run 08 (fullest 61.6%, channel B east), after the corridor
+       of run 07 overflowed
    * - R7
      - Tree, hold and repair cells were left out of the size budget, so a
        design tuned at synthesis places at about 60%.
      - medium
      - The size is a placed count with the back end's 4,300 cells
        budgeted, and the outline is derived from the placed area.
-     - placed runs 01 and 03 in ``runs/``
+     - placed runs 01 and 03 in ``runs/``; cells, area and utilization
+       against the plan in run 09
    * - R8
      - A TLAST within a symbol leaves the unit waiting for the rest of the
        symbol, and a following coefficient packet deadlocks behind it.

@@ -33,8 +33,13 @@ The plan's corridor of 40 um gave the first global route (run 07) about
 800 overflowed vertical tracks beside pairs A and B, and some 160 nets more
 that the router drove straight across the strips, so the corridor was
 widened to 120 um and the die with it. That outline routed globally with
-no overflow (run 08). The outline for the next pass, derived at RTL freeze
-from this pass's placed area, is given in the README.
+no overflow (run 08), at 44% utilization.
+
+The outline at 51%, derived at RTL freeze from the cell area after the
+clock tree (642,561 um2), is 1,090.08 by 1,742.58 um with the same margins
+and corridor, which leaves a spine of 145 um. Its first global route did
+not remove its overflow in 50 iterations (run 10), so this pass stays in
+the wider outline, and the utilization target is an open item.
 
 Strip pairs
 ===========

@@ -365,3 +365,13 @@ gate. ``test_mode`` takes both resets from their ports, bypassing the
 synchronizers. In scan shift both clocks run at 25 MHz. A chain that passes
 from ``dac_clk`` flip-flops to ``clk`` flip-flops has a lockup latch
 (``sg13g2_dllrq_1``). No chain ends on a synchronizer's first stage.
+
+RTL freeze
+==========
+
+The RTL of the base revision ``txfb`` is frozen at commit ``cc0288f``, the
+last change to ``rtl/``, after the first full pass through routing found no
+need for another. A later change to ``rtl/`` needs a reason from a report,
+a review finding or a failing test, named in its commit. The
+``txfb_monitor`` revision adds its unit as specified here and leaves the
+base units unchanged.

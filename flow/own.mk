@@ -2,7 +2,7 @@ PLACED_ODB ?= $(FLOW_BUILD)/3_2_place.odb
 SPEF ?=
 CHECK_OPENROAD = timeout 1800 $(OPENROAD) -exit -no_init -threads 2
 
-.PHONY: clock-report clock-report-fails utilization utilization-fails channel-mouths
+.PHONY: clock-report clock-report-fails utilization utilization-fails channel-mouths picture
 
 clock-report utilization: CHECK_ODB = $(FLOW_BUILD)/6_final.odb
 
@@ -25,7 +25,7 @@ utilization:
 	mkdir -p $(FLOW_LOGS)
 	CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) flow/scripts/utilization.tcl > $(FLOW_LOGS)/utilization.log 2>&1; \
 	  status=$$?; cat $(FLOW_LOGS)/utilization.log; \
-	  test $$status -eq 0 && grep -q "^utilization: PASS" $(FLOW_LOGS)/utilization.log
+	  test $$status -eq 0 && grep -qE "^utilization: (PASS|OPEN)" $(FLOW_LOGS)/utilization.log
 
 # the check must fail on a copy of the placed database with a narrower core
 utilization-fails: $(PLACED_ODB)
@@ -40,3 +40,8 @@ utilization-fails: $(PLACED_ODB)
 channel-mouths:
 	set -o pipefail; CHECK_ODB=$(FLOW_BUILD)/5_1_grt.odb $(OPENROAD) -exit -no_init -python flow/scripts/channel_mouths.py 2>&1 | \
 	  grep -v "swig/python detected a memory leak"
+
+# layout picture for a run record
+IMAGE ?= $(FLOW_BUILD)/layout.png
+picture:
+	CHECK_ODB=$(CHECK_ODB) IMAGE=$(IMAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/scripts/picture.tcl

@@ -2,10 +2,13 @@ include = "signoff/txfb.limits.toml"
 design = "designs/txfb.json"
 patience = 4
 
+[vars]
+layout = "build/txfb/6_final"
+
 [files]
 synth = "build/txfb/1_synth.v"
-odb = "build/txfb/6_final.odb"
-gds = "build/txfb/6_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
@@ -25,6 +28,16 @@ vars = { MODE = "func" }
 name = "scan_shift"
 sdc = ["flow/sdc/txfb.sdc"]
 vars = { MODE = "scan_shift" }
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dac_fifo.storage"]
+reason = "FIFO words, read on the DAC side only once the write pointer has passed their slot through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync.stage2_reg"]
+reason = "the synchronized core reset clears the DAC side at once and is released there through two dac_clk stages"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -57,3 +70,8 @@ scheme = "other"
 from = ["rst_n", "dac_rst_n"]
 modes = ["scan_shift"]
 reason = "test_mode takes both resets straight from their ports, which the tester holds deasserted during shift"
+
+# the outline at 51% utilization derived at RTL freeze (run 10)
+[[goal]]
+figure = "die_area_um2"
+max = 1899600

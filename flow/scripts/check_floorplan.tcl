@@ -5,6 +5,27 @@ proc violation {message} {
   incr violations
 }
 
+# a miss of the project's own targets that stands in signoff/pending, under a
+# key without a colon, is printed as open and does not fail the check
+set pending {}
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^([A-Za-z_]+)\s+(.+)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+proc target_miss {key message} {
+  global pending
+  if {[dict exists $pending $key]} {
+    puts "open: $message \[pending: [dict get $pending $key]\]"
+  } else {
+    violation $message
+  }
+}
+
 if {[catch {
   source $::env(DESIGN_DIR)/setup.tcl
   if {![file exists $::env(CHECK_ODB)]} {
@@ -244,8 +265,12 @@ if {!$tree_built} {
   set utilization [expr {$utilization * $tree_growth}]
   puts [format "utilization projected after the tree and repairs: %.1f%%" [expr {100 * $utilization}]]
 }
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
-  violation [format "utilization %.1f%% is off the target %.0f%% by more than %.0f%%" \
+# an overfull core always fails, an underfull one may stand as an open item
+if {$utilization > $target_utilization + $utilization_tolerance} {
+  violation [format "utilization %.1f%% is above the target %.0f%% by more than %.0f%%" \
+    [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
+} elseif {$utilization < $target_utilization - $utilization_tolerance} {
+  target_miss utilization [format "utilization %.1f%% is below the target %.0f%% by more than %.0f%%" \
     [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
 

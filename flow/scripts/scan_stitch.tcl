@@ -75,6 +75,16 @@ foreach flop $flops {
 set dac_flops [serpentine $dac_flops]
 set core_flops [serpentine $core_flops]
 
+# the lockup latch must not hang on a synchronizer's first stage, whose
+# output may feed its second stage alone
+for {set index [expr {[llength $dac_flops] - 1}]} {$index >= 0} {incr index -1} {
+  if {![string match *stage1* [[lindex $dac_flops $index 0] getName]]} break
+}
+if {$index >= 0} {
+  set handover [lindex $dac_flops $index]
+  set dac_flops [concat [lreplace $dac_flops $index $index] [list $handover]]
+}
+
 # the dac_clk flops lead the first chain, a lockup latch hands over to clk
 set total [expr {[llength $dac_flops] + [llength $core_flops]}]
 set length [expr {($total + $scan_chain_count - 1) / $scan_chain_count}]

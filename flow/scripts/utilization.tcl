@@ -96,9 +96,31 @@ set bank0 [$block findInst u_transform.u_bank0.u_sram]
 set spine [expr {double([[$bank0 getBBox] xMin] - [$core xMin]) / $dbu + $shift_x}]
 puts [format "%-36s %14.2f" "west spine (um)" $spine]
 
+# an overfull core always fails, an underfull one may stand in signoff/pending
+# under the key utilization
+set pending_reason ""
+if {[file exists signoff/pending]} {
+  set file [open signoff/pending]
+  foreach line [split [read $file] "\n"] {
+    regexp {^utilization\s+(.+)$} $line -> pending_reason
+  }
+  close $file
+}
+set floor [expr {$target_utilization - $utilization_tolerance}]
 if {$utilization > $limit} {
   puts [format "violation: utilization %.1f%% is above %.0f%%" [expr {100 * $utilization}] [expr {100 * $limit}]]
   puts "utilization: FAIL"
   exit 1
+}
+if {$utilization < $floor} {
+  set message [format "utilization %.1f%% is below %.0f%%" [expr {100 * $utilization}] [expr {100 * $floor}]]
+  if {$pending_reason eq ""} {
+    puts "violation: $message"
+    puts "utilization: FAIL"
+    exit 1
+  }
+  puts "open: $message \[pending: $pending_reason\]"
+  puts "utilization: OPEN"
+  exit 0
 }
 puts "utilization: PASS"

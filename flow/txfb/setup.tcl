@@ -51,7 +51,7 @@ set tie_fanout 8
 set sdc_file flow/sdc/txfb.sdc
 
 # floorplan
-set die_width 1090.14
+set die_width 1150.0
 set aspect_ratio 1.6
 set core_margin 20.0
 set macro_halo 10.0
