@@ -169,7 +169,8 @@ foreach sram [get_cells -filter "is_memory == 1"] {
     set clock_pin [get_pins -quiet $name/${port}_CLK]
     set outputs {}
     foreach pin [get_pins -quiet $name/${port}_DOUT*] {
-      if {[llength [get_nets -quiet -of_objects $pin]]} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend outputs $pin
       }
     }
