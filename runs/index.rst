@@ -3,18 +3,23 @@ Runs
 ====
 
 Timing is at the slow corner (1.08 V, 125 C) in mode ``func``, with 5%
-derates and 0.22 ns of setup uncertainty. Before the clock tree the clocks
+derates and 0.22 ns of setup uncertainty; hold is at the fast corner from
+run 07 on. Runs 08 and 09 used the flow of ``561015a`` before its
+stitcher change, with detailed routing stopped after two iterations in
+run 09. Before the clock tree the clocks
 are ideal, and parasitics are estimated from placement.
 
-===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================
-run  stage reached           commit  WNS (ns)    TNS (ns)     hold (ns) overflow    DRC    cell area um2 record
-===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================
-01   detailed placement      bdb9ca8 -2.721      -132.8       -0.459    not routed  n/a    593,773       :doc:`01_first_place`
-02   global placement, stop  dc6c307 n/a         n/a          n/a       not routed  n/a    n/a           :doc:`02_global_place_stop`
-03   detailed placement      7d3382c +0.028      0            -0.438    not routed  n/a    571,953       :doc:`03_place`
-04   clock tree, slow corner 7d3382c +0.006      0            +0.051    not routed  n/a    not taken     :doc:`04_cts_trial`
-05   clock tree, slow corner 7d3382c +0.001      0            +0.050    not routed  n/a    not taken     :doc:`05_cts_gates`
-06   global route, stopped   096a8bd n/a         n/a          n/a       not removed n/a    not taken     :doc:`06_global_route_trial`
-07   global route, probe     930e36e not read    not read     not read   5,794       n/a    not taken     :doc:`07_global_route_corridor`
-08   global route            this    -4.421      -450.5       -0.685    0           n/a    642,561       :doc:`08_global_route_wide`
-===  ======================  ======  ==========  ===========  ========  ==========  =====  ============  ==========================
+===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
+run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
+===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
+01   detailed placement       bdb9ca8  -2.721    -132.8    -0.459     not routed   n/a    593,773          :doc:`01_first_place`
+02   global placement, stop   dc6c307  n/a       n/a       n/a        not routed   n/a    n/a              :doc:`02_global_place_stop`
+03   detailed placement       7d3382c  +0.028    0         -0.438     not routed   n/a    571,953          :doc:`03_place`
+04   clock tree, slow corner  7d3382c  +0.006    0         +0.051     not routed   n/a    not taken        :doc:`04_cts_trial`
+05   clock tree, slow corner  7d3382c  +0.001    0         +0.050     not routed   n/a    not taken        :doc:`05_cts_gates`
+06   global route, stopped    096a8bd  n/a       n/a       n/a        not removed  n/a    not taken        :doc:`06_global_route_trial`
+07   global route, probe      930e36e  not read  not read  not read   5,794        n/a    not taken        :doc:`07_global_route_corridor`
+08   global route             561015a  -4.421    -450.5    -0.685     0            n/a    642,561          :doc:`08_global_route_wide`
+09   GDS, full sign-off       561015a  -7.916    -1,539    -0.295     0            2,882  643,936          :doc:`09_first_gds`
+10   global route, stopped    b611eb1  n/a       n/a       n/a        not removed  n/a    not taken        :doc:`10_outline_51`
+===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

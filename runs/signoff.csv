@@ -1,0 +1,15 @@
+name,figure,value
+txfb,bench_symbol_cycles,1065
+txfb,bench_underflow_samples,0
+txfb,cell_area_um2,645569
+txfb,core_area_um2,1.98752e+06
+txfb,die_area_um2,2.11191e+06
+txfb,excepted_endpoints,1250
+txfb,exceptions,16
+txfb,hold_slack_ns,-0.295186
+txfb,max_delays_ns,7
+txfb,period_ns,7.2727
+txfb,setup_slack_ns,-7.91568
+txfb,synth_cells,26256
+txfb,timed_endpoints,20802
+txfb,wire_length_um,3.43665e+06

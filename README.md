@@ -9,92 +9,157 @@ pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
-<img src="runs/03_place.png" width="220" alt="placed txfb, run 03">
+<img src="runs/09_route.png" width="220" alt="routed txfb, run 09">
 
-The design is **not signed off**. The RTL of `txfb` is complete and passes
-its bench, coverage and mutants; the flow reaches detailed placement with
-scan stitched, where setup timing is met with ideal clocks, and a trial
-clock tree (`make cts`, not in CI) that misses its insertion and skew
-limits. Routing, GDS and the full sign-off run are still to come.
+The design is **not signed off**. The base revision `txfb` has been taken once
+from RTL to GDS (run 09), and `signoff run` has run on it whole; its
+verdict and every miss stand below and in `signoff/pending`. The logic
+checks pass (bench, coverage, mutants, equivalence and the RTL match,
+structure), as do placement, grid, macros, parasitics, corners, the
+constraint and exception checks and the own checks for scan shift and
+idle power. Routing, LVS, antennas, timing, electrical limits and the
+extracted clock tree miss, because that database skipped the timing repair
+on the global routes and stopped detailed routing after two iterations.
+The gate-level, power and IR-drop checks could not run on its bit-level
+ports. The verdict was SIGNOFF FAIL with 17 checks passed. Each failing check
+has since got its row in `signoff/pending`. `runs/signoff.csv` holds the run's
+main figures, written by `signoff run --record`. The `txfb_monitor` revision is not built.
+
+The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
+specification): a later change to `rtl/` needs a reason from a report, a
+review finding or a failing test.
+
+The design is flat: there is no level below `txfb`, so no partition runs of
+its own and no flat-timing script across levels exist.
 
 ## Targets and results
 
 Figures come from the run named in each row; runs are recorded in
-[runs/](runs/index.rst).
+[runs/](runs/index.rst). Run 09 is the first pass to GDS, in the
+1,149.6 x 1,837.08 um outline, built with the flow of commit `561015a`
+before its scan-stitcher change, with its detailed routing stopped after
+two iterations and without the repair on the global routes.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 | `make ci-bench`, cc0288f |
+| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 | run 09 (`signoff run`), 561015a |
 | DAC underflow, `bench_underflow_samples` | 0 | 0 | same run |
-| bench runs on the RTL | all pass | 10 of 10 | same run |
-| coverage, lines and branches | 90% | passed | same run |
-| mutants | 26 of 30, 14 of 20 | passed, 8 survivors (below) | same run |
-| slowed-loop fault raises underflow | fails the bench | caught: `underflow_samples` 599, `symbol_cycles` 1,365 | `signoff --only faults`, cc0288f |
-| setup, slow corner, placed, ideal clocks | 0 ns | +0.028 ns, TNS 0 | run 03, 7d3382c |
-| hold, slow and fast corners | 0 ns | +0.051 ns at the slow corner after the trial tree; fast corner not run | run 04 |
-| clock insertion, skew | 2.7 ns, 0.6 ns | 3.129 ns, 0.864 ns (missed; first trial tree) | run 04, 7d3382c |
-| utilization, cells over core less macros | 51% | 48.1% in the plan's outline | run 03 |
-| placed cells | about 30,500 | 30,517 standard cells before the tree | run 03 |
-| scan | 8 chains within 10% | 8 chains of 603 to 607 flops | run 03 |
-| four-state simulation from reset (RTL) | no unknown control output | pass; fails on a copy without the response-valid reset | `make fourstate`, 096a8bd |
-| idle power ratio | at most 15% | not run | |
-| static IR drop | 3% a rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| bench runs on the RTL | all pass | 15 of 15 items, 11 runs | same run |
+| coverage, lines and branches | 90% | pass | same run, and `make ci` |
+| mutants | 85% of 30, 70% of 20 | pass; survivors below | same run |
+| equivalence, RTL match | proved | pass, with `scan_enable` at 0 | same run |
+| gate-level bench | all runs | error: bit-level ports | same run |
+| setup, slow corner, extracted | 0 ns | -7.916 ns, 903 endpoints | same run |
+| hold, fast corner, extracted | 0 ns | -0.295 ns, 199 endpoints | same run |
+| setup and hold on the routed estimate after repair | 0 ns | -0.335 ns and -0.269 ns, trial not carried to GDS | run 09 record |
+| clock insertion, skew (no derate) | 2.7 ns, 0.6 ns | 2.635 ns and 0.382 ns placed; 3.245 ns and 1.012 ns extracted | runs 08, 09 |
+| SRAM clock pin to capture registers | 0.25 ns | 0.261 ns (bank 2) placed; 0.579 ns (tone map) extracted | runs 08, 09 |
+| routing | clean | 10,499 checker markers, 3,394 shorts | run 09 |
+| antennas | clean | 24 nets | run 09 |
+| DRC | clean | 2,882 markers, 2,666 of them M2.b | run 09 |
+| LVS | clean | 1,266 shorts | run 09 |
+| static IR drop | 3% | not run: bit-level ports | run 09 |
+| idle power ratio, standard cells | at most 15% | 10.1% (4.902 over 48.422 mW, slow corner, extracted) | `make idle-power` on run 09 |
+| scan | 8 chains within 10% | 607 flops (603 in the last), all shift intact | `make scan-shift` on run 09 |
+| four-state simulation from reset (RTL) | no unknown control output | pass; fails on a copy without the response-valid reset | `make fourstate`, `make ci` |
+| global route overflow | 0 | 0 after 18 iterations | run 08 |
+| channel mouths at global route (R6) | no overflow | fullest 61.6% (channel B, east) | run 08 |
+| placed cells | about 30,500 | 30,581 before the tree, 32,768 final | run 09 |
+| utilization, cells over core less macros | 51% | 44.0% (open) | run 09 |
+| die area | 1,899,600 um2 (outline at 51%) | 2,111,907 um2 (open) | run 09 |
+
+## Outline at RTL freeze
+
+The outline at 51% utilization, derived with `make utilization` from the
+standard-cell area after the clock tree of run 08 (642,561 um2), at 1.6:1
+with the same core margins (20.16 and 22.68 um) and the 120 um east
+corridor, is a die of **1,090.08 x 1,742.58 um, 1,899,541 um2** (core
+1,049.76 x 1,697.22 um, west spine 145 um). Its macros stand at x = 165.12
+um (pairs A to C) and 366.72 um (pair D), with pair A at y = 1,477.98 and
+1,651.86 um, B at 1,043.28 and 1,217.16 um, C at 612.36 and 778.68 um, D at
+22.68 and 275.94 um, and the tone map at (90.24, 22.68) um. It stands as a
+goal on `die_area_um2` in `signoff/txfb.toml` (at most 1,899,600 um2).
+Its first global route did not remove its overflow (run 10), so this pass
+is built in the wider outline, and both the goal and the utilization
+target are open items.
 
 ## Build and test
 
 The project needs the installed tools `signoff` (the sign-off command),
-Yosys, OpenROAD, Verilator, KLayout and Python 3, and the IHP SG13G2 kit in
-`$PDK_ROOT`.
+Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3, and the
+IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the flow through placement with its stage and floorplan checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, and the failing inputs of the clock and utilization reports |
+| `make signoff` | the layout from a clean checkout to GDS, the whole `signoff run`, and the own checks below on the final netlist and layout |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make place` | synthesis, scan replacement, floorplan, power grid, placement and scan stitching in `build/txfb/` |
-| `make cts` | the trial clock tree with hold and setup repair at the slow corner |
+| `make place`, `cts`, `grt`, `route`, `final`, `gds` | the flow by stage in `build/txfb/` |
 | `make bench` | the bench alone under `signoff` |
+
+The project's own checks, each with a target that must fail on a bad input:
+
+| check | target | bad input |
+|---|---|---|
+| scan shift through all eight chains (Icarus, final netlist) | `make scan-shift` | `make scan-shift-fails` (a lockup latch fed a constant) |
+| four-state simulation from reset (Icarus, RTL) | `make fourstate` | `make fourstate-fails` (response valid without reset) |
+| clock insertion and skew, SRAM clock pins and their capture registers | `make clock-report` | `make clock-report-fails` (ideal clocks) |
+| idle over workload standard-cell power (Verilator and OpenSTA) | `make idle-power` | `make idle-power-fails` (unit gates tied open) |
+| utilization as the plan defines it, and the outline at 51% | `make utilization` | `make utilization-fails` (an overfull core) |
+| nets through each channel mouth at global route | `make channel-mouths` | none, a report |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | the top-level testbench `txfb_tb`; `tb/unit/` holds unit benches |
+| `tb/` | the top-level testbench `txfb_tb`; `tb/unit/` unit benches, `tb/scan/` the scan shift bench, `tb/power/` the gate-level power harness |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated bench inputs; `tests/faults/` planted faults |
-| `flow/` | constraints by mode, the Tcl flow library, per-block setup and floorplan |
+| `tests/cases/` | generated bench inputs; `tests/faults/` planted faults; `tests/fourstate/` the four-state run |
+| `flow/` | constraints by mode, the flow's stage scripts, per-block setup and floorplan, own reports |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, floorplan, integration, design review |
 | `runs/` | run records with layout pictures and report excerpts |
 
 ## Open items
 
-- The trial clock tree (runs 04 and 05) misses the insertion and skew
-  limits; the plan's tree structure is not built yet.
-- Routing, GDS and the full `signoff run`, with
-  the own scripts for scan shift, four-state simulation, clock insertion,
-  idle power and utilization, are not done. Neither is the
-  `txfb_monitor` revision, whose interface is specified.
-- The placed count equals the plan before the clock tree and hold repair,
-  which the plan counts in, so the final count will be above it. The
-  transform engine synthesizes to 14,706 cells against 9,000 in the plan,
-  because each of its pipelined multipliers costs 1,000 to 1,200 cells in
-  this library, and three lanes, the fewest allowed, are built.
+- Run 09 skipped the timing repair on the global routes and stopped
+  detailed routing after two iterations, so its timing, electrical,
+  routing, antenna and LVS misses are those of an unfinished layout. The
+  next pass runs `make signoff` whole: repair on the global routes, then
+  detailed routing to the end. Detailed routing spent 18 to 19 minutes an
+  iteration at 8 threads and left most violations on Metal2, so the
+  router's Metal2 adjustment (0.3 now) is the first setting to revisit.
+- The netlists have bit-level ports (`splitnets -ports` in synthesis), so
+  `gatesim`, `power` and `ir` cannot run. Synthesis must keep bus ports,
+  and the scripts that find ports by escaped names must follow.
+- The clock tree: the extracted insertion and skew (3.245 and 1.012 ns)
+  are far from the placement estimate (2.635 and 0.382 ns). The second
+  clustering level leaves up to 32 clusters under a root buffer, past the
+  fanout limit of 8. SRAM clock pins are not on the same branch as their
+  capture registers yet; the tone map is 0.579 ns from them.
+- The outline at 51% did not route globally (run 10), so this pass is in a
+  wider outline, and utilization (44.0%) and the die-area goal stand open.
+  A floorplan in which fewer nets cross the strips is needed first.
+- The DAC reset synchronizer's first stage fed chain 0's lockup latch in
+  run 09 (crossings); the stitcher has been changed and not yet rerun.
 - The locked limits give no `[[timing.port]]` entry for the clock, reset
   and test ports in `func`, nor for the functional ports in `scan_shift`,
   so those `sdc` items stand in `signoff/pending` until the limits are
   revised.
 - Timing-driven global placement stops with RSZ-2008 (run 02), so it is
   off, and setup is repaired after legalization.
-- Mutants that survive the bench: the clock-gate test enable and the
-  transform gate enable held open (power only, not visible at the ports),
-  the tone-map capture enable held high (the SRAM output holds, so no port
-  sees it), the drain gap counter (the drain rate is not specified at the
-  ports), and four in the `SYMBOL_CYCLES` counter and its update, whose
-  exact value the specification leaves to the implementation within
-  1,126 cycles.
+- Mutants that survive the bench (run 09): the clock-gate test enable and
+  the transform gate enable held open (2, 103: power only, not visible at
+  the ports), the tone-map capture enable held high (92: the SRAM output
+  holds, so no port sees it), the coefficient address held while idle
+  (30: idle SRAM pins only), the drain gap counter (106: the drain rate is
+  not specified at the ports), two in the `SYMBOL_CYCLES` counter and its
+  stored value (110, 32: the specification bounds the value only from
+  above), and the carry into the upper half of `SYMBOL_COUNT` (96: seen
+  only after 65,536 symbols). The `+status_reads` run catches the symbol
+  update mutant that survived before.
 - No check looks at the clock-gate enables for an asynchronous fall; the
   design holds every gate open during reset and resets the enables
   synchronously, which RTL simulation cannot show.
-- The design is flat, so there is no flat-timing script across levels.
+- The `txfb_monitor` revision is specified and not built.
