@@ -113,7 +113,7 @@ Scan
 ====
 
 Scan flops are placed by the tools and then stitched by location into eight
-chains of 596 to 598 flops, in 40 um bands walked east and west in turn.
-The ``dac_clk`` flops lead the first chain, and a lockup latch
-(``sg13g2_dllrq_1``) hands it over to ``clk``. No chain ends on a
-synchronizer's first stage.
+chains of 607 flops (603 in the last), in 40 um bands walked east and west
+in turn. The ``dac_clk`` flops lead the first chain, and a lockup latch
+(``sg13g2_dllrq_1``) hands it over to ``clk``. Neither a chain's end nor
+the lockup latch hangs on a synchronizer's first stage.
