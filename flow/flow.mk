@@ -73,7 +73,7 @@ check-stage-fails: $(FLOW_BUILD)/2_4_pdn.odb
 
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/scripts/clock_trim.tcl $(DESIGN_DIR)/clock.tcl
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clock_fanout.tcl $(DESIGN_DIR)/clock.tcl
 	$(FLOW_OPENROAD) flow/scripts/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1
 
 grt: $(FLOW_BUILD)/5_1_grt.odb

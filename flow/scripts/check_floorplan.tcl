@@ -387,7 +387,7 @@ foreach flop $scan_flops {
 }
 if {$stitched} {
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-    set port [$block findBTerm [format {scan_in\[%d\]} $chain]]
+    set port [$block findBTerm [format {scan_in[%d]} $chain]]
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {

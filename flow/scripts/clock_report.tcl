@@ -169,6 +169,9 @@ foreach sram [get_cells -filter "is_memory == 1"] {
     set clock_pin [get_pins -quiet $name/${port}_CLK]
     set outputs {}
     foreach pin [get_pins -quiet $name/${port}_DOUT*] {
+      # an open read-data pin has no net in the database, which STA would name NULL
+      set db_net [[sta::sta_to_db_pin $pin] getNet]
+      if {$db_net eq "NULL"} continue
       set net [get_nets -quiet -of_objects $pin]
       if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
         lappend outputs $pin

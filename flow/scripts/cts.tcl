@@ -13,6 +13,8 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -sink_clustering_levels $cts_cluster_levels -delay_buffer_derate $cts_delay_derate \
   -distance_between_buffers $cts_buffer_distance
+source flow/scripts/clock_fanout.tcl
+split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] {sg13g2_slgcp_1 sg13g2_lgcp_1}
 set_propagated_clock [all_clocks]
 
 # port budgets follow the built tree, so the SDC is read again

@@ -1,4 +1,8 @@
 set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_signal_layer-$top_signal_layer
+# a probe may try other layer adjustments; the stage takes the design's
+if {[info exists ::env(GRT_LAYER_ADJUSTMENTS)]} {
+  set layer_adjustments $::env(GRT_LAYER_ADJUSTMENTS)
+}
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

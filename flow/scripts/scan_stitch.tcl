@@ -108,7 +108,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set members [lreplace $members end-1 end [lindex $members end] [lindex $members end-1]]
   }
 
-  set previous_net [[$block findBTerm [format {scan_in\[%d\]} $chain]] getNet]
+  set previous_net [[$block findBTerm [format {scan_in[%d]} $chain]] getNet]
   set previous_clock ""
   foreach flop $members {
     lassign $flop inst clock x y
@@ -136,7 +136,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
 
   # the scan output leaves its tie and takes the last flop
-  set port [$block findBTerm [format {scan_out\[%d\]} $chain]]
+  set port [$block findBTerm [format {scan_out[%d]} $chain]]
   set old_net [$port getNet]
   $port disconnect
   $port connect $previous_net

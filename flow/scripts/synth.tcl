@@ -62,7 +62,8 @@ foreach gate [split [string trim [tee -q -s result.string select -list $top_modu
 }
 opt_clean -purge
 
-splitnets -ports
+# ports stay buses, so that benches bind to the netlists by name
+splitnets
 tee -o $build/reports/synth_check.txt check -assert -mapped
 tee -o $build/reports/synth_stat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v

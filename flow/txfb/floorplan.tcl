@@ -53,10 +53,47 @@ proc find_sram {pattern} {
   return [lindex $found 0]
 }
 
+# the SRAMs' signal pins are 0.26 um deep on one long edge; where no Metal3
+# track crosses them (the tone map, 118.78 um tall, mirrored) the detailed router
+# finds no access to half of them, so the macro moves up until a track runs
+# through the pins' middle
+proc pin_track_shift {inst y orientation} {
+  global track_pitch_y dbu
+  set master [$inst getMaster]
+  set height [expr {double([$master getHeight]) / $dbu}]
+  set low ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set low [expr {double([$box yMin]) / $dbu}]
+        set high [expr {double([$box yMax]) / $dbu}]
+        break
+      }
+      break
+    }
+    break
+  }
+  if {$low eq ""} {
+    error "floorplan: [$master getName] has no signal pin"
+  }
+  if {$orientation eq "MX"} {
+    lassign [list [expr {$height - $high}] [expr {$height - $low}]] low high
+  }
+  set low [expr {$y + $low}]
+  set high [expr {$y + $high}]
+  set track [expr {ceil($low / $track_pitch_y - 1e-6) * $track_pitch_y}]
+  if {$track <= $high + 1e-6} {
+    return 0.0
+  }
+  return [expr {round(($track - ($low + $high) / 2.0) * $dbu) / double($dbu)}]
+}
+
 proc place_sram {inst x y orientation} {
   global core_left core_bottom site_width row_height
   set x [snap_down $x $core_left $site_width]
   set y [snap_down $y $core_bottom $row_height]
+  set y [expr {$y + [pin_track_shift $inst $y $orientation]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 }

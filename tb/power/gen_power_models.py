@@ -83,13 +83,18 @@ def read_netlist(path):
 
 
 def port_groups(text):
+    """Ports by name: direction, highest bit (None for a scalar) and whether
+    the netlist declares the port as a bus or as escaped single bits."""
     groups = {}
-    for direction, name, bit in re.findall(
-            r"^\s*(input|output)\s+\\?(\w+)(?:\[(\d+)\])?\s*;", text, re.M):
-        highest = groups.get(name, (direction, None))[1]
+    for direction, msb, name, bit in re.findall(
+            r"^\s*(input|output)\s+(?:\[(\d+):0\]\s*)?\\?(\w+)(?:\[(\d+)\])?\s*;", text, re.M):
+        highest = groups.get(name, (direction, None, False))[1]
+        if msb:
+            groups[name] = (direction, int(msb), True)
+            continue
         if bit:
             highest = max(int(bit), -1 if highest is None else highest)
-        groups[name] = (direction, highest)
+        groups[name] = (direction, highest, False)
     if not groups or "clk" not in groups:
         fail("no port declarations found")
     return groups
@@ -106,14 +111,14 @@ def write_netlist(path, directory):
 
     lines = [BANNER % path, "`timescale 1ns/1ps\n", "\n", "module txfb (\n"]
     declarations = []
-    for name, (direction, highest) in groups.items():
+    for name, (direction, highest, bus) in groups.items():
         width = "" if highest is None else " [%d:0]" % highest
         declarations.append("  %s wire%s %s" % (direction, width, name))
     lines.append(",\n".join(declarations) + "\n);\n\n")
 
     connections = []
-    for name, (direction, highest) in groups.items():
-        bits = [None] if highest is None else range(highest + 1)
+    for name, (direction, highest, bus) in groups.items():
+        bits = [None] if highest is None or bus else range(highest + 1)
         for bit in bits:
             pin = name if bit is None else "\\%s[%d] " % (name, bit)
             signal = name if bit is None else "%s[%d]" % (name, bit)

@@ -41,22 +41,13 @@ module scan_shift_tb;
     .dac_rst_n(rst_n),
     .test_mode(1'b1),
     .scan_enable(1'b1),
-    .\scan_in[0] (scan_in[0]), .\scan_in[1] (scan_in[1]), .\scan_in[2] (scan_in[2]), .\scan_in[3] (scan_in[3]),
-    .\scan_in[4] (scan_in[4]), .\scan_in[5] (scan_in[5]), .\scan_in[6] (scan_in[6]), .\scan_in[7] (scan_in[7]),
-    .\scan_out[0] (scan_out[0]), .\scan_out[1] (scan_out[1]), .\scan_out[2] (scan_out[2]), .\scan_out[3] (scan_out[3]),
-    .\scan_out[4] (scan_out[4]), .\scan_out[5] (scan_out[5]), .\scan_out[6] (scan_out[6]), .\scan_out[7] (scan_out[7]),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
     .s_axis_tvalid(1'b0),
     .s_axis_tlast(1'b0),
     .s_axis_tuser(1'b0),
     .m_axis_tready(1'b0),
-    .\s_axis_tdata[0] (1'b0), .\s_axis_tdata[1] (1'b0), .\s_axis_tdata[2] (1'b0), .\s_axis_tdata[3] (1'b0),
-    .\s_axis_tdata[4] (1'b0), .\s_axis_tdata[5] (1'b0), .\s_axis_tdata[6] (1'b0), .\s_axis_tdata[7] (1'b0),
-    .\s_axis_tdata[8] (1'b0), .\s_axis_tdata[9] (1'b0), .\s_axis_tdata[10] (1'b0), .\s_axis_tdata[11] (1'b0),
-    .\s_axis_tdata[12] (1'b0), .\s_axis_tdata[13] (1'b0), .\s_axis_tdata[14] (1'b0), .\s_axis_tdata[15] (1'b0),
-    .\s_axis_tdata[16] (1'b0), .\s_axis_tdata[17] (1'b0), .\s_axis_tdata[18] (1'b0), .\s_axis_tdata[19] (1'b0),
-    .\s_axis_tdata[20] (1'b0), .\s_axis_tdata[21] (1'b0), .\s_axis_tdata[22] (1'b0), .\s_axis_tdata[23] (1'b0),
-    .\s_axis_tdata[24] (1'b0), .\s_axis_tdata[25] (1'b0), .\s_axis_tdata[26] (1'b0), .\s_axis_tdata[27] (1'b0),
-    .\s_axis_tdata[28] (1'b0), .\s_axis_tdata[29] (1'b0), .\s_axis_tdata[30] (1'b0), .\s_axis_tdata[31] (1'b0)
+    .s_axis_tdata(32'b0)
   );
 
   // drive and sample at the falling edge
