@@ -11,7 +11,7 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 export THREADS ?= 4
 FLOW_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-.PHONY: cts check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
+.PHONY: grt route eco final gds cts check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_3_pins.odb
@@ -78,6 +78,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/s
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
+eco: $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -91,7 +92,11 @@ ROUTE_THREADS ?= 8
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb flow/scripts/final.tcl
+# timing ECO on extracted parasitics, the changed nets routed again
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/region_cells.tcl
+	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb flow/scripts/final.tcl
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
 
 # the layer paths in the technology file count from the DEF's folder

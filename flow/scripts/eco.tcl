@@ -1,0 +1,135 @@
+# Timing ECO on the routed database: slew, capacitance, setup and hold are
+# repaired on extracted parasitics at both corners, only new and changed cells
+# move, the nets whose pins changed lose their wires and are routed again.
+set both_corners 1
+source flow/scripts/open.tcl
+source $::env(DESIGN_DIR)/clock.tcl
+read_db $build/5_2_route.odb
+set MODE flow
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+source $rc_script
+source flow/scripts/routing_layers.tcl
+
+set eco_hold_margin 0.03
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set eco_hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+proc eco_extract {name} {
+  global build platform_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef -corner slow $build/$name.spef
+  read_spef -corner fast $build/$name.spef
+}
+
+proc eco_report {label} {
+  puts "eco $label:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+eco_extract eco_before
+eco_report "before"
+
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach term [$net getBTerms] {
+    lappend pins [$term getName]
+  }
+  return [lsort $pins]
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+repair_design
+# no buffer removal or cloning, so that every change shows as a new or resized cell
+set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
+repair_timing -setup {*}$eco_skip
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_skip
+repair_timing -setup {*}$eco_skip
+
+# only new and resized cells are legalized, the rest stay where they are routed
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+source flow/scripts/region_cells.tcl
+adopt_region_cells
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# every net on a new, resized or moved cell is routed again
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && \
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  incr changed
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# and every net whose pins changed, a removed cell's among them
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set removed 0
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "eco: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_connect
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+
+detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas
+  global_connect
+  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/reports/5_3_antennas.rpt
+check_placement -verbose
+write_db $build/5_3_eco.odb
+
+eco_extract eco_after
+eco_report "after"
