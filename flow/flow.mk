@@ -85,7 +85,7 @@ gds: $(FLOW_BUILD)/6_final.gds
 $(FLOW_BUILD)/5_0_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/routing_layers.tcl $(DESIGN_DIR)/clock.tcl
 	$(FLOW_OPENROAD) flow/scripts/global_route.tcl > $(FLOW_LOGS)/5_0_grt.log 2>&1
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb flow/scripts/global_route_repair.tcl
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb flow/scripts/global_route_repair.tcl flow/scripts/region_cells.tcl
 	$(FLOW_OPENROAD) flow/scripts/global_route_repair.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1
 
 ROUTE_THREADS ?= 8

@@ -100,3 +100,84 @@ proc split_clock_fanout {limit buffer_master gate_masters} {
   }
   puts "clock fanout: $split nets split, $added buffers added"
 }
+
+# A clock gate (sg13g2_slgcp_1, the kit's only one with a test enable) drives
+# 1x. The tree builder roots each gated subtree at its sinks' centre, so the
+# gate's output wire can run hundreds of microns: the transform unit's gate
+# drove 0.132 pF at 0.836 ns of slew (run 12's first tree). Every clock gate
+# whose output net spans more than the given length gets a buffer of the
+# given master beside it, which then drives that net.
+proc buffer_clock_gates {buffer_master gate_masters span_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $gate_masters} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= $span_um} continue
+    incr added
+    set buffer [odb::dbInst_create $block $master "clkbuf_gate_$added"]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set gate_net [odb::dbNet_create $block "clknet_gate_$added"]
+    $gate_net setSigType CLOCK
+    $output disconnect
+    $output connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $net
+    puts [format "clock gates: %s drives %s, %.0f um across, through %s" \
+      [$inst getName] [$net getName] $span [$buffer getName]]
+  }
+  puts "clock gates: $added buffered"
+}
+
+# The global placer leaves a unit clock gate wherever its enable and clock
+# pull it, since its output net (up to 1,573 sinks) weighs nothing there: the
+# transform unit's gate stood in the spine, 560 um from its registers, and its
+# 1x output then drove the wire to its subtree (0.132 pF, 0.836 ns of slew).
+# Ahead of the tree each unit gate moves to the centre of its sinks, so that
+# the strong tree above it carries the distance, and leaves any region group.
+proc place_unit_gates {pattern} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach term [$net getITerms] {
+      if {[$term getInst] eq $inst} continue
+      lassign [[$term getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+    if {!$count} {
+      error "clock gates: [$inst getName] drives nothing"
+    }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {round($sum_x / $count)}]
+    set y [expr {round($sum_y / $count)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+    }
+    puts [format "clock gates: %s moved from (%.1f, %.1f) to the centre of its %d sinks (%.1f, %.1f)" \
+      [$inst getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] $count [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+}

@@ -7,14 +7,17 @@ read_sdc $sdc_file
 source $rc_script
 set_routing_layers -signal $min_signal_layer-$top_signal_layer
 
+source flow/scripts/clock_fanout.tcl
+place_unit_gates u_gate_*
+
 # tree with the kit's fanout limit at the leaves
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -sink_clustering_levels $cts_cluster_levels -delay_buffer_derate $cts_delay_derate \
   -distance_between_buffers $cts_buffer_distance
-source flow/scripts/clock_fanout.tcl
 split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] {sg13g2_slgcp_1 sg13g2_lgcp_1}
+buffer_clock_gates $cts_root_buffer {sg13g2_slgcp_1 sg13g2_lgcp_1} $cts_gate_span
 set_propagated_clock [all_clocks]
 
 # port budgets follow the built tree, so the SDC is read again

@@ -31,7 +31,9 @@ proc eco_report {label} {
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  puts "slew violations [sta::max_slew_violation_count]"
+  puts "capacitance violations [sta::max_capacitance_violation_count]"
+  puts "fanout violations [sta::max_fanout_violation_count]"
 }
 
 eco_extract eco_before

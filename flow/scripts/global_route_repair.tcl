@@ -22,6 +22,8 @@ repair_timing -setup -skip_pin_swap
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $hold_margin
+source flow/scripts/region_cells.tcl
+adopt_region_cells
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 

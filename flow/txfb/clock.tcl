@@ -15,3 +15,5 @@ if {[info exists ::env(CTS_DELAY_DERATE)]} {
 }
 # latest clk arrival, with derates, that the padding is trimmed to
 set cts_trim_target 2.7
+# a clock gate whose output net spans more than this gets a buffer beside it
+set cts_gate_span 100.0
