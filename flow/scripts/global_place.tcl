@@ -16,23 +16,6 @@ if {$place_timing_driven} {
 }
 
 # chains by location, now that the flops have places
-# The spine region steers the global placer only. The placer confines the
-# group to the region's bounding box, which takes in the open rows north of
-# pair D, and the legalizer then pulled the cells that it had put there back
-# into the region, against its inner edge, at up to 100% local density, where
-# detailed routing stalled (run 11). So the region is released once the cells
-# are spread, and legalization keeps them where the placer put them.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      $group removeInst $inst
-    }
-    odb::dbGroup_destroy $group
-  }
-  odb::dbRegion_destroy $region
-}
-
 source flow/scripts/scan_stitch.tcl
 global_connect
 write_db $build/3_1_global.odb
