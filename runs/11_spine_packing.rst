@@ -64,7 +64,7 @@ full density there.
 What followed
 =============
 
-The first fix, a rectangular exclusive region, placed the spine evenly but
-did not route globally (run 12). The region is now released after global
-placement, so that legalization keeps the cells where the placer spread
-them, and the rows north of pair D carry a placement blockage (run 13).
+Three placements without the packing (runs 12 and 13) did not route
+globally, while this one's global route converged. The pass that followed
+(run 14) keeps this placement, with the new clock tree of run 12, and leaves
+the packing to detailed routing: it stands as an open item.

@@ -50,6 +50,5 @@ outputs get a buffer: insertion 2.594 ns and skew 0.431 ns on the third
 probe, with every SRAM within 0.25 ns of its capture registers (``make
 clock-report`` on the placement estimate).
 
-The fix for run 13: the rows north of pair D, between the spine and pair C,
-get a placement blockage, and the region is still released after global
-placement.
+Run 13 tried the rows north of pair D kept free of cells by a placement
+blockage, with the region released as in the third probe.
