@@ -60,7 +60,10 @@ D     ``u_tail0``, ``u_tail1``     120 um              tail registers and sums
 
 Pairs A to C stand 120 um from the east core edge, and pair D stands on it.
 The tone map sits west of pair D on the south edge, mirrored so that its
-pins face north. The stream unit, the DAC FIFO and the monitor's place are
+pins face north. It stands 0.21 um above the core's bottom edge: at 118.78
+um its mirrored pin edge falls between two Metal3 tracks, and the detailed
+router then found no access to 47 of its pins (run 09). Lifted, a track
+runs through the pins' middle. The stream unit, the DAC FIFO and the monitor's place are
 held in a region that starts west of pair D and runs up the spine as far
 as their area needs at 55% density. The peak-reduction unit is left free,
 because its clip and fold stages belong next to channel D and its
@@ -88,6 +91,22 @@ C to D     west of pair D              about 1,690      about 340
 The track counts are both vertical layers over the full width of each
 path, before power straps. The first global route will give the usage at
 each channel mouth.
+
+Clock tree
+==========
+
+The clock enters mid-height on the west edge. The three unit clock gates
+(``u_gate_transform``, ``u_gate_polyphase``, ``u_gate_peak``) move to the
+centre of their sinks ahead of the tree, so that the strong tree above them
+carries the distance to each unit: left where the placer put them, in the
+spine, the transform gate's 1x output drove 0.13 pF to its subtree (run 12).
+A gate whose output still spans more than 100 um gets a buffer beside it.
+The tree uses sg13g2_buf_8 and sg13g2_buf_16, clusters of at most 8 sinks
+within 60 um and a second clustering level; nets that the second level
+leaves over the fanout limit of 8 are split by position after the tree
+(``flow/scripts/clock_fanout.tcl``). The tree builder's padding on the
+shallow branches is trimmed back to the 2.7 ns insertion target
+(``flow/scripts/clock_trim.tcl``).
 
 Pins
 ====

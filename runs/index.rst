@@ -6,7 +6,8 @@ Timing is at the slow corner (1.08 V, 125 C) in mode ``func``, with 5%
 derates and 0.22 ns of setup uncertainty; hold is at the fast corner from
 run 07 on. Runs 08 and 09 used the flow of ``561015a`` before its
 stitcher change, with detailed routing stopped after two iterations in
-run 09. Before the clock tree the clocks
+run 09. From run 11 on, WNS, TNS and hold are read on the global routes
+after the repair step. Before the clock tree the clocks
 are ideal, and parasitics are estimated from placement.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
@@ -22,4 +23,8 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 08   global route             561015a  -4.421    -450.5    -0.685     0            n/a    642,561          :doc:`08_global_route_wide`
 09   GDS, full sign-off       561015a  -7.916    -1,539    -0.295     0            2,882  643,936          :doc:`09_first_gds`
 10   global route, stopped    b611eb1  n/a       n/a       n/a        not removed  n/a    not taken        :doc:`10_outline_51`
+11   detailed route, stopped  6649888  -1.804    not read  -0.260     0            n/a    not taken        :doc:`11_spine_packing`
+12   global route, probes     6649888  n/a       n/a       n/a        not removed  n/a    not taken        :doc:`12_floorplan_probes`
+13   global route, probe      5d37612  n/a       n/a       n/a        not removed  n/a    not taken        :doc:`13_notch_blockage`
+14   detailed route, running  b4cc80a  -0.396    -4.666    -0.182     0            n/a    not taken        :doc:`14_second_pass`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

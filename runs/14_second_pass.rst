@@ -1,0 +1,59 @@
+===================================================================
+Run 14: second pass, run 11's placement with the new clock tree
+===================================================================
+
+Run 11's placement (commit ``6649888``'s floorplan and placement scripts,
+taken over unchanged) got the clock tree of commit ``5d37612`` (unit clock
+gates at their sinks' centre, long gate outputs buffered, nets over the
+fanout limit split), the global route, the repair on the global routes of
+``5d37612`` and detailed routing at 14 threads, with no iteration limit.
+Detailed routing was still running when this record was written: the
+figures below stop at its tenth iteration, and the ECO, fill, extraction,
+GDS and the sign-off run had not been reached.
+
+.. image:: 14_place.png
+   :width: 300
+
+Figures
+=======
+
+==========================================  ================================
+figure                                      value
+==========================================  ================================
+clock tree, placement estimate, no derate   insertion 2.589 ns, skew 0.473
+                                            ns, every SRAM within 0.25 ns
+                                            of its capture registers;
+                                            ``make clock-report`` passes on
+                                            ``4_cts.odb``
+hold buffers at the tree                    529 (559 endpoints)
+global route                                0 overflow after 16 extra
+                                            iterations, 2 min 9 s at 8
+                                            threads
+setup / hold / setup TNS, global routes     -3.975 / -0.453 / -289.4 ns
+repair on the global routes                 157 buffers for slew and
+                                            capacitance, setup to +0.001 ns
+                                            (63 buffers, 143 cells resized),
+                                            hold from -0.453 to -0.182 ns
+                                            (16 buffers, RSZ-0064 on the
+                                            rest), 269 antenna diodes
+after the repair's incremental routes       setup -0.396 ns (TNS -4.666 ns),
+                                            hold -0.182 ns; the last
+                                            incremental route ended with
+                                            GRT-0115 (congestion left)
+==========================================  ================================
+
+Detailed routing, violations after each iteration, and its time at 14
+threads::
+
+  iteration   0       1       2       3      4    5    6    7    8    9
+  violations  38,013  17,581  16,769  2,700  766  658  520  485  362  ...
+  minutes     23.0    15.3    15.7    17.9   7.8  7.3  5.0  13.0 10.9
+
+The first three iterations ran as in run 11; the fourth, with the router's
+higher marker costs, took the count from 16,769 to 2,700. The remaining
+markers after the seventh iteration were shorts on Metal1 to Metal5 (80, 99,
+115, 36 and 68) and spacing on Metal1 and Metal2 (25 and 81).
+
+The hot spots of run 11 stand unchanged here (the spine bins at up to 101),
+so the long first iterations are expected; the placements that removed the
+packing did not route globally (runs 12 and 13).

@@ -14,16 +14,29 @@ revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 The design is **not signed off**. The base revision `txfb` has been taken once
 from RTL to GDS (run 09), and `signoff run` has run on it whole; its
 verdict and every miss stand below and in `signoff/pending`. The logic
-checks pass (bench, coverage, mutants, equivalence and the RTL match,
-structure), as do placement, grid, macros, parasitics, corners, the
+checks passed there (bench, coverage, mutants, equivalence and the RTL match,
+structure), as did placement, grid, macros, parasitics, corners, the
 constraint and exception checks and the own checks for scan shift and
 idle power. Routing, LVS, antennas, timing, electrical limits and the
-extracted clock tree miss, because that database skipped the timing repair
+extracted clock tree missed, because that database skipped the timing repair
 on the global routes and stopped detailed routing after two iterations.
-The gate-level, power and IR-drop checks could not run on its bit-level
-ports. The verdict was SIGNOFF FAIL with 17 checks passed. Each failing check
-has since got its row in `signoff/pending`. `runs/signoff.csv` holds the run's
-main figures, written by `signoff run --record`. The `txfb_monitor` revision is not built.
+The verdict was SIGNOFF FAIL with 17 checks passed; `runs/signoff.csv` holds
+that run's main figures, written by `signoff run --record`.
+
+Since then (commits `6649888` to this one) synthesis keeps bus ports, so
+that `signoff run --only gatesim` passes on the netlist after the clock tree
+(its row in `signoff/pending` is gone); the clock tree passes `make
+clock-report` on its placement estimate (run 14); clock nets over the
+fanout limit are split; the tone map's pins sit on a Metal3 track; and a
+scripted timing ECO on the routed database (`make eco`) stands between
+detailed routing and fill. The second pass (run 14) reached detailed
+routing with no global-route overflow and its timing repaired on the global
+routes to -0.396 ns setup and -0.182 ns hold; its detailed routing came
+down from 38,013 violations to 362 in ten iterations and was still running
+when these figures were taken, so the ECO, the GDS and a second whole
+`signoff run` are not reached yet, and every row of the table below that
+names run 09 is still that run's figure. The `txfb_monitor` revision is not
+built.
 
 The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
 specification): a later change to `rtl/` needs a reason from a report, a
@@ -48,21 +61,21 @@ two iterations and without the repair on the global routes.
 | coverage, lines and branches | 90% | pass | same run, and `make ci` |
 | mutants | 85% of 30, 70% of 20 | pass; survivors below | same run |
 | equivalence, RTL match | proved | pass, with `scan_enable` at 0 | same run |
-| gate-level bench | all runs | error: bit-level ports | same run |
+| gate-level bench | all runs | error on run 09's bit-level ports; pass on the bus-port netlist after the tree (`--only gatesim`, 22 of 23 items, the 23rd its stale pending row) | run 09; run 11's tree, 6649888 |
 | setup, slow corner, extracted | 0 ns | -7.916 ns, 903 endpoints | same run |
 | hold, fast corner, extracted | 0 ns | -0.295 ns, 199 endpoints | same run |
-| setup and hold on the routed estimate after repair | 0 ns | -0.335 ns and -0.269 ns, trial not carried to GDS | run 09 record |
-| clock insertion, skew (no derate) | 2.7 ns, 0.6 ns | 2.635 ns and 0.382 ns placed; 3.245 ns and 1.012 ns extracted | runs 08, 09 |
-| SRAM clock pin to capture registers | 0.25 ns | 0.261 ns (bank 2) placed; 0.579 ns (tone map) extracted | runs 08, 09 |
-| routing | clean | 10,499 checker markers, 3,394 shorts | run 09 |
+| setup and hold on the routed estimate after repair | 0 ns | -0.335 ns and -0.269 ns, trial not carried to GDS; -0.396 ns and -0.182 ns | run 09 record; run 14, b4cc80a |
+| clock insertion, skew (no derate) | 2.7 ns, 0.6 ns | 2.635 ns and 0.382 ns placed; 3.245 ns and 1.012 ns extracted; 2.589 ns and 0.473 ns placed | runs 08, 09; run 14 (`make clock-report` on `4_cts.odb`) |
+| SRAM clock pin to capture registers | 0.25 ns | 0.261 ns (bank 2) placed; 0.579 ns (tone map) extracted; 0.189 ns (coefficients 1) placed | runs 08, 09; run 14 |
+| routing | clean | 10,499 checker markers, 3,394 shorts; 362 router markers after ten iterations, still running | run 09; run 14 |
 | antennas | clean | 24 nets | run 09 |
 | DRC | clean | 2,882 markers, 2,666 of them M2.b | run 09 |
 | LVS | clean | 1,266 shorts | run 09 |
-| static IR drop | 3% | not run: bit-level ports | run 09 |
+| static IR drop | 3% | not run: bit-level ports, then no routed database since | run 09 |
 | idle power ratio, standard cells | at most 15% | 10.1% (4.902 over 48.422 mW, slow corner, extracted) | `make idle-power` on run 09 |
 | scan | 8 chains within 10% | 607 flops (603 in the last), all shift intact | `make scan-shift` on run 09 |
 | four-state simulation from reset (RTL) | no unknown control output | pass; fails on a copy without the response-valid reset | `make fourstate`, `make ci` |
-| global route overflow | 0 | 0 after 18 iterations | run 08 |
+| global route overflow | 0 | 0 after 18 iterations; 0 after 16 | run 08; run 14 |
 | channel mouths at global route (R6) | no overflow | fullest 61.6% (channel B, east) | run 08 |
 | placed cells | about 30,500 | 30,581 before the tree, 32,768 final | run 09 |
 | utilization, cells over core less macros | 51% | 44.0% (open) | run 09 |
@@ -94,7 +107,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, and the failing inputs of the clock and utilization reports |
 | `make signoff` | the layout from a clean checkout to GDS, the whole `signoff run`, and the own checks below on the final netlist and layout |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make place`, `cts`, `grt`, `route`, `final`, `gds` | the flow by stage in `build/txfb/` |
+| `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/txfb/`; `eco` is the timing ECO on the routed database (`flow/scripts/eco.tcl`) |
 | `make bench` | the bench alone under `signoff` |
 
 The project's own checks, each with a target that must fail on a bad input:
@@ -123,26 +136,33 @@ The project's own checks, each with a target that must fail on a bad input:
 
 ## Open items
 
-- Run 09 skipped the timing repair on the global routes and stopped
-  detailed routing after two iterations, so its timing, electrical,
-  routing, antenna and LVS misses are those of an unfinished layout. The
-  next pass runs `make signoff` whole: repair on the global routes, then
-  detailed routing to the end. Detailed routing spent 18 to 19 minutes an
-  iteration at 8 threads and left most violations on Metal2, so the
-  router's Metal2 adjustment (0.3 now) is the first setting to revisit.
-- The netlists have bit-level ports (`splitnets -ports` in synthesis), so
-  `gatesim`, `power` and `ir` cannot run. Synthesis must keep bus ports,
-  and the scripts that find ports by escaped names must follow.
-- The clock tree: the extracted insertion and skew (3.245 and 1.012 ns)
-  are far from the placement estimate (2.635 and 0.382 ns). The second
-  clustering level leaves up to 32 clusters under a root buffer, past the
-  fanout limit of 8. SRAM clock pins are not on the same branch as their
-  capture registers yet; the tone map is 0.579 ns from them.
+- Run 14 is the second pass: its detailed routing was at 362 markers after
+  ten iterations and still running when these figures were taken. The ECO
+  stage (`flow/scripts/eco.tcl`) has not yet run on a routed database of
+  this flow; its incremental global route was tried on run 09's database
+  and its extraction and timing report on a copy of it, nothing more.
+- Detailed routing spends its first three iterations (54 minutes at 14
+  threads in run 14) on the spine next to the strips, which the legalizer
+  packs to full density: global placement spreads the stream unit over the
+  open rows north of pair D, inside the spine region's bounding box, and
+  legalization pulls those cells back into the L-shaped region (run 11).
+  The three placements that removed the packing did not route globally
+  (runs 12 and 13), because the same rows carry channel D's nets north.
+  A floorplan that gives channel D its own way north is needed.
+- The repair on the global routes leaves hold misses that it cannot mend
+  within its margin (RSZ-0064, -0.182 ns in run 14) and ends with congestion
+  after its antenna diodes (GRT-0115); the ECO is meant to take both.
+- The clock tree passes its own report on the placement estimate (run 14),
+  but has not been measured extracted since run 09 (3.245 and 1.012 ns).
 - The outline at 51% did not route globally (run 10), so this pass is in a
   wider outline, and utilization (44.0%) and the die-area goal stand open.
   A floorplan in which fewer nets cross the strips is needed first.
 - The DAC reset synchronizer's first stage fed chain 0's lockup latch in
-  run 09 (crossings); the stitcher has been changed and not yet rerun.
+  run 09 (crossings). The stitcher now hands over from another flop: in
+  run 14 the latch's input is `u_dac_reset_sync.stage2_reg`, read from the
+  timing report, not yet judged by `signoff run`.
+- The power and IR-drop checks need a routed database; with bus ports they
+  have not yet been run on one.
 - The locked limits give no `[[timing.port]]` entry for the clock, reset
   and test ports in `func`, nor for the functional ports in `scan_shift`,
   so those `sdc` items stand in `signoff/pending` until the limits are
