@@ -8,7 +8,7 @@ gates at their sinks' centre, long gate outputs buffered, nets over the
 fanout limit split), the global route, the repair on the global routes of
 ``5d37612`` and detailed routing at 14 threads, with no iteration limit.
 Detailed routing was still running when this record was written: the
-figures below stop at its tenth iteration, and the ECO, fill, extraction,
+figures below stop after its twelfth iteration (iteration 11), and the ECO, fill, extraction,
 GDS and the sign-off run had not been reached.
 
 .. image:: 14_place.png
@@ -45,14 +45,16 @@ after the repair's incremental routes       setup -0.396 ns (TNS -4.666 ns),
 Detailed routing, violations after each iteration, and its time at 14
 threads::
 
-  iteration   0       1       2       3      4    5    6    7    8    9
-  violations  38,013  17,581  16,769  2,700  766  658  520  485  362  ...
-  minutes     23.0    15.3    15.7    17.9   7.8  7.3  5.0  13.0 10.9
+  iteration   0       1       2       3      4    5    6    7     8     9     10    11
+  violations  38,013  17,581  16,769  2,700  766  658  520  485   362   224   151   123
+  minutes     23.0    15.3    15.7    17.9   7.8  7.3  5.0  13.0  10.9  24.2  11.8  36.2
 
 The first three iterations ran as in run 11; the fourth, with the router's
-higher marker costs, took the count from 16,769 to 2,700. The remaining
-markers after the seventh iteration were shorts on Metal1 to Metal5 (80, 99,
-115, 36 and 68) and spacing on Metal1 and Metal2 (25 and 81).
+higher marker costs, took the count from 16,769 to 2,700. The markers left
+after iteration 11 are shorts on Metal1 to Metal5 (27, 15, 14, 17 and 21)
+and spacing (4, 16, 1, 7 and 1). From iteration 9 on the router's CPU time
+equals its elapsed time: the few regions with markers left are worked one
+at a time, so the 14 threads no longer shorten it.
 
 The hot spots of run 11 stand unchanged here (the spine bins at up to 101),
 so the long first iterations are expected; the placements that removed the
