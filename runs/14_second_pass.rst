@@ -8,7 +8,7 @@ gates at their sinks' centre, long gate outputs buffered, nets over the
 fanout limit split), the global route, the repair on the global routes of
 ``5d37612`` and detailed routing at 14 threads, with no iteration limit.
 Detailed routing was still running when this record was written: the
-figures below stop after its twelfth iteration (iteration 11), and the ECO, fill, extraction,
+figures below stop after its iteration 40, with two Metal5 shorts left since iteration 30, and the ECO, fill, extraction,
 GDS and the sign-off run had not been reached.
 
 .. image:: 14_place.png
@@ -48,6 +48,9 @@ threads::
   iteration   0       1       2       3      4    5    6    7     8     9     10    11
   violations  38,013  17,581  16,769  2,700  766  658  520  485   362   224   151   123
   minutes     23.0    15.3    15.7    17.9   7.8  7.3  5.0  13.0  10.9  24.2  11.8  36.2
+
+  iteration   12  13  16  18  23  24  25  30 to 40
+  violations  78  58  8   7   5   9   3   2 (two Metal5 shorts)
 
 The first three iterations ran as in run 11; the fourth, with the router's
 higher marker costs, took the count from 16,769 to 2,700. The markers left

@@ -32,8 +32,8 @@ scripted timing ECO on the routed database (`make eco`) stands between
 detailed routing and fill. The second pass (run 14) reached detailed
 routing with no global-route overflow and its timing repaired on the global
 routes to -0.396 ns setup and -0.182 ns hold; its detailed routing came
-down from 38,013 violations to 123 in twelve iterations (about 3.5 hours at
-14 threads) and was still running when these figures were taken, so the ECO, the GDS and a second whole
+down from 38,013 violations to 2 (two Metal5 shorts, left from iteration 30
+to 40) and was still running when these figures were taken, so the ECO, the GDS and a second whole
 `signoff run` are not reached yet, and every row of the table below that
 names run 09 is still that run's figure. The `txfb_monitor` revision is not
 built.
@@ -67,7 +67,7 @@ two iterations and without the repair on the global routes.
 | setup and hold on the routed estimate after repair | 0 ns | -0.335 ns and -0.269 ns, trial not carried to GDS; -0.396 ns and -0.182 ns | run 09 record; run 14, b4cc80a |
 | clock insertion, skew (no derate) | 2.7 ns, 0.6 ns | 2.635 ns and 0.382 ns placed; 3.245 ns and 1.012 ns extracted; 2.589 ns and 0.473 ns placed | runs 08, 09; run 14 (`make clock-report` on `4_cts.odb`) |
 | SRAM clock pin to capture registers | 0.25 ns | 0.261 ns (bank 2) placed; 0.579 ns (tone map) extracted; 0.189 ns (coefficients 1) placed | runs 08, 09; run 14 |
-| routing | clean | 10,499 checker markers, 3,394 shorts; 123 router markers after twelve iterations, still running | run 09; run 14 |
+| routing | clean | 10,499 checker markers, 3,394 shorts; 2 router markers (Metal5 shorts) from iteration 30 to 40, still running | run 09; run 14 |
 | antennas | clean | 24 nets | run 09 |
 | DRC | clean | 2,882 markers, 2,666 of them M2.b | run 09 |
 | LVS | clean | 1,266 shorts | run 09 |
@@ -136,8 +136,8 @@ The project's own checks, each with a target that must fail on a bad input:
 
 ## Open items
 
-- Run 14 is the second pass: its detailed routing was at 123 markers after
-  twelve iterations and still running when these figures were taken; its
+- Run 14 is the second pass: its detailed routing was at 2 markers (Metal5
+  shorts) from iteration 30 to 40 and still running when these figures were taken; its
   late iterations run on one thread (24 to 36 minutes each), and the
   antenna rounds, ECO, fill, GDS and sign-off run follow it. The ECO
   stage (`flow/scripts/eco.tcl`) has not yet run on a routed database of
