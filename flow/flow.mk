@@ -89,6 +89,13 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb flow/scripts/global_route_r
 	$(FLOW_OPENROAD) flow/scripts/global_route_repair.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1
 
 ROUTE_THREADS ?= 8
+
+# The router stops after 17 iterations: in run 14 the 8 markers left there
+# took 30 more iterations and two hours to reach 2 Metal5 shorts, which
+# stayed. The ECO stage routes those nets again from their guides, and it
+# repairs the antennas, so the route stage leaves them to it.
+export DRT_END_ITER ?= 17
+export DRT_ANTENNA_ROUNDS ?= 0
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
 
@@ -96,7 +103,9 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/detail_route
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/region_cells.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_eco.odb flow/scripts/final.tcl
+# FINAL_FROM=5_2_route takes the routed database without the ECO
+export FINAL_FROM ?= 5_3_eco
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb flow/scripts/final.tcl
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
 
 # the layer paths in the technology file count from the DEF's folder

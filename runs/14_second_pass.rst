@@ -7,9 +7,11 @@ taken over unchanged) got the clock tree of commit ``5d37612`` (unit clock
 gates at their sinks' centre, long gate outputs buffered, nets over the
 fanout limit split), the global route, the repair on the global routes of
 ``5d37612`` and detailed routing at 14 threads, with no iteration limit.
-Detailed routing was still running when this record was written: the
-figures below stop after its iteration 40, with two Metal5 shorts left since iteration 30, and the ECO, fill, extraction,
-GDS and the sign-off run had not been reached.
+Detailed routing was stopped by the end of the session in its 46th
+iteration, after two hours on the same two Metal5 shorts, and wrote no
+database. The ECO, fill, extraction, GDS and the sign-off run were not
+reached. Run 15 routes the same database again with the router stopped
+after 17 iterations.
 
 .. image:: 14_place.png
    :width: 300
@@ -49,8 +51,12 @@ threads::
   violations  38,013  17,581  16,769  2,700  766  658  520  485   362   224   151   123
   minutes     23.0    15.3    15.7    17.9   7.8  7.3  5.0  13.0  10.9  24.2  11.8  36.2
 
-  iteration   12  13  16  18  23  24  25  30 to 40
+  iteration   12  13  16  18  23  24  25  30 to 46
   violations  78  58  8   7   5   9   3   2 (two Metal5 shorts)
+  minutes     26  7   10  0.2
+
+From iteration 17 on most iterations took seconds, but each stubborn-tile
+iteration (every third to fifth) took 7 to 17 minutes on the same shorts.
 
 The first three iterations ran as in run 11; the fourth, with the router's
 higher marker costs, took the count from 16,769 to 2,700. The markers left
@@ -62,3 +68,14 @@ at a time, so the 14 threads no longer shorten it.
 The hot spots of run 11 stand unchanged here (the spine bins at up to 101),
 so the long first iterations are expected; the placements that removed the
 packing did not route globally (runs 12 and 13).
+
+The two shorts that stayed lie over bank 2's SRAM (``u_transform.u_bank2``,
+x 224.64 to 1,009.12 um, y 1,277.64 to 1,342.0 um), one at its top edge and
+one at its pin edge::
+
+  violation type: Short
+    srcs: net:VSS net:clknet_1_1_0_transform_clk_regs
+    bbox = (778.8400, 1339.6400) - (779.0400, 1341.6400) on Layer Metal5
+  violation type: Short
+    srcs: net:u_transform.u_bank2.dout\[31\] net:net225
+    bbox = (229.3600, 1277.9600) - (229.5600, 1278.1600) on Layer Metal5

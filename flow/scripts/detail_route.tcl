@@ -3,22 +3,14 @@ read_db $build/5_1_grt.odb
 source $rc_script
 set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_signal_layer-$top_signal_layer
 
-# a trial may stop the router after a few iterations, and then skips the
-# antenna rounds, which each route again
-set iterations {}
-set antenna_rounds 3
-if {[info exists ::env(DRT_END_ITER)]} {
-  set iterations [list -droute_end_iter $::env(DRT_END_ITER)]
-  set antenna_rounds 0
-}
-detailed_route {*}$iterations \
+detailed_route -droute_end_iter $::env(DRT_END_ITER) \
   -output_drc $build/reports/5_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # diodes where the routed wires still break the ratio
-for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
+for {set round 0} {$round < $::env(DRT_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
   repair_antennas
   global_connect
-  detailed_route \
+  detailed_route -droute_end_iter $::env(DRT_END_ITER) \
     -output_drc $build/reports/5_2_route_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/reports/5_2_antennas.rpt

@@ -113,7 +113,20 @@ set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-puts "eco: $changed cells new, resized or moved, $removed removed, [dict size $touched] nets to route again"
+# nets that the router left in violation start again from their guides
+set markers 0
+set report [open $build/reports/5_2_route_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {![regexp {^\s*srcs:} $line]} continue
+  foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {![dict exists $touched [$net getName]]} { incr markers }
+    dict set touched [$net getName] $net
+  }
+}
+close $report
+puts "eco: $changed cells new, resized or moved, $removed removed, $markers nets from the router's markers, [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -123,11 +136,11 @@ dict for {name net} $touched {
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
   global_connect
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/reports/5_3_antennas.rpt
 check_placement -verbose

@@ -1,6 +1,6 @@
 set both_corners 1
 source flow/scripts/open.tcl
-read_db $build/5_3_eco.odb
+read_db $build/$::env(FINAL_FROM).odb
 
 # plain fill only, since the decap cells break M1.b beside routed wires
 filler_placement $fill_cells
