@@ -33,7 +33,6 @@ proc eco_report {label} {
   report_tns -digits 3
   puts "slew violations [sta::max_slew_violation_count]"
   puts "capacitance violations [sta::max_capacitance_violation_count]"
-  puts "fanout violations [sta::max_fanout_violation_count]"
 }
 
 eco_extract eco_before
