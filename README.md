@@ -171,16 +171,35 @@ The project's own checks, each with a target that must fail on a bad input:
   revised.
 - Timing-driven global placement stops with RSZ-2008 (run 02), so it is
   off, and setup is repaired after legalization.
-- Mutants that survive the bench (run 09): the clock-gate test enable and
-  the transform gate enable held open (2, 103: power only, not visible at
-  the ports), the tone-map capture enable held high (92: the SRAM output
-  holds, so no port sees it), the coefficient address held while idle
-  (30: idle SRAM pins only), the drain gap counter (106: the drain rate is
-  not specified at the ports), two in the `SYMBOL_CYCLES` counter and its
-  stored value (110, 32: the specification bounds the value only from
-  above), and the carry into the upper half of `SYMBOL_COUNT` (96: seen
-  only after 65,536 symbols). The `+status_reads` run catches the symbol
-  update mutant that survived before.
+- Eight mutants survive the bench in `signoff run --only
+  lock,design,bench,coverage,mutants` on the commit that carries this list,
+  and no check that the specification supports can catch any of them.
+  - 30 clears bit 2 of `cf_addr` while the stream unit is idle. The
+    address is loaded again with every coefficient request, so no port
+    differs.
+  - 92 loads `tonemap_entry` in every cycle. The tone map's output changes
+    only on a read, and every read is captured anyway, so no port differs.
+  - 110 inverts bit 2 of each increment of the cycle counter, which only
+    reorders the low three bits within each group of eight. Every symbol
+    of the bench runs takes 1,065 cycles, and after its 1,064 increments
+    the counter ends on 1,065 as it should.
+  - 2 holds the test enable of the transform gate high, and 103 its
+    registered enable. The idle engine's registers hold or are loaded
+    again before use, so only power changes, and the bench does not reach
+    inside the design. With 103 the mapping of a burst whose first beat
+    carries TLAST may also start a cycle earlier, a latency that the
+    specification leaves open.
+  - 32 inverts bit 3 of the value stored in `SYMBOL_CYCLES`, which then
+    reads 1,057 instead of 1,065. The specification defines what is
+    counted but bounds the value only from above (1,126), so the bench
+    cannot tell the two.
+  - 106 keeps the drain's gap counter running while the drain waits, which
+    delays a read by up to seven cycles after a missed slot. The
+    specification sets no drain rate or output latency, and the workload's
+    sustained burst still shows no gap at the DAC.
+  - 96 drops the carry into the upper half of `SYMBOL_COUNT`, which shows
+    only after 65,536 symbols. That is about 70 million clock cycles, far
+    beyond the bench's time budget.
 - No check looks at the clock-gate enables for an asynchronous fall; the
   design holds every gate open during reset and resets the enables
   synchronously, which RTL simulation cannot show.
