@@ -172,8 +172,9 @@ The project's own checks, each with a target that must fail on a bad input:
 - Timing-driven global placement stops with RSZ-2008 (run 02), so it is
   off, and setup is repaired after legalization.
 - Eight mutants survive the bench in `signoff run --only
-  lock,design,bench,coverage,mutants` on the commit that carries this list,
-  and no check that the specification supports can catch any of them.
+  lock,design,bench,coverage,mutants` on the RTL and bench of `01018a4`
+  (27 of 30 and 15 of 20 caught, both bars met), and no check that the
+  specification supports can catch any of them.
   - 30 clears bit 2 of `cf_addr` while the stream unit is idle. The
     address is loaded again with every coefficient request, so no port
     differs.
