@@ -99,8 +99,11 @@ export DRT_ANTENNA_ROUNDS ?= 0
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
 
+$(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb flow/scripts/extract.tcl
+	$(FLOW_OPENROAD) flow/scripts/extract.tcl > $(FLOW_LOGS)/5_2_extract.log 2>&1
+
 # timing ECO on extracted parasitics, the changed nets routed again
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/region_cells.tcl
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/scripts/region_cells.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
 
 # FINAL_FROM=5_2_route takes the routed database without the ECO

@@ -17,15 +17,6 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
   set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
-proc eco_extract {name} {
-  global build platform_dir
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-  write_spef $build/$name.spef
-  read_spef -corner slow $build/$name.spef
-  read_spef -corner fast $build/$name.spef
-}
-
 proc eco_report {label} {
   puts "eco $label:"
   report_worst_slack -max -digits 3
@@ -35,7 +26,8 @@ proc eco_report {label} {
   puts "capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-eco_extract eco_before
+read_spef -corner slow $build/5_2_route.spef
+read_spef -corner fast $build/5_2_route.spef
 eco_report "before"
 
 set block [ord::get_db_block]
@@ -125,7 +117,21 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
-puts "eco: $changed cells new, resized or moved, $removed removed, $markers nets from the router's markers, [dict size $touched] nets to route again"
+
+# The first ECO run stopped with DRT-1010 (a non-orthogonal wire) on 38
+# untouched nets that end on SRAM pins, so every net on an SRAM pin is
+# routed again as well.
+set sram_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {![dict exists $touched [$net getName]]} { incr sram_nets }
+    dict set touched [$net getName] $net
+  }
+}
+puts "eco: $changed cells new, resized or moved, $removed removed, $markers nets from the router's markers, $sram_nets on SRAM pins, [dict size $touched] nets to route again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -145,5 +151,10 @@ check_antennas -report_file $build/reports/5_3_antennas.rpt
 check_placement -verbose
 write_db $build/5_3_eco.odb
 
-eco_extract eco_after
+# the database is written, so extraction may now drop the patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build/5_3_eco.spef
+read_spef -corner slow $build/5_3_eco.spef
+read_spef -corner fast $build/5_3_eco.spef
 eco_report "after"

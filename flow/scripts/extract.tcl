@@ -1,0 +1,8 @@
+source flow/scripts/open.tcl
+read_db $build/5_2_route.odb
+
+# in a session of its own, because extraction drops the router's patches,
+# which the ECO's router must still see
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef $build/5_2_route.spef
