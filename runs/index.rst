@@ -7,7 +7,8 @@ derates and 0.22 ns of setup uncertainty; hold is at the fast corner from
 run 07 on. Runs 08 and 09 used the flow of ``561015a`` before its
 stitcher change, with detailed routing stopped after two iterations in
 run 09. From run 11 on, WNS, TNS and hold are read on the global routes
-after the repair step. Before the clock tree the clocks
+after the repair step, and from run 15 on extracted at sign-off again.
+Before the clock tree the clocks
 are ideal, and parasitics are estimated from placement.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
@@ -26,5 +27,6 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 11   detailed route, stopped  6649888  -1.804    not read  -0.260     0            n/a    not taken        :doc:`11_spine_packing`
 12   global route, probes     6649888  n/a       n/a       n/a        not removed  n/a    not taken        :doc:`12_floorplan_probes`
 13   global route, probe      5d37612  n/a       n/a       n/a        not removed  n/a    not taken        :doc:`13_notch_blockage`
-14   detailed route, running  b4cc80a  -0.396    -4.666    -0.182     0            n/a    not taken        :doc:`14_second_pass`
+14   detailed route, stopped  b4cc80a  -0.396    -4.666    -0.182     0            n/a    not taken        :doc:`14_second_pass`
+15   GDS, full sign-off       970159e  -3.652    -333.3    -0.060     0            3      661,169          :doc:`15_second_gds`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

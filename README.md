@@ -9,33 +9,30 @@ pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
-<img src="runs/09_route.png" width="220" alt="routed txfb, run 09">
+<img src="runs/15_route.png" width="220" alt="routed txfb, run 15">
 
-The design is **not signed off**. The base revision `txfb` has been taken once
-from RTL to GDS (run 09), and `signoff run` has run on it whole; its
-verdict and every miss stand below and in `signoff/pending`. The logic
-checks passed there (bench, coverage, mutants, equivalence and the RTL match,
-structure), as did placement, grid, macros, parasitics, corners, the
-constraint and exception checks and the own checks for scan shift and
-idle power. Routing, LVS, antennas, timing, electrical limits and the
-extracted clock tree missed, because that database skipped the timing repair
-on the global routes and stopped detailed routing after two iterations.
-The verdict was SIGNOFF FAIL with 17 checks passed; `runs/signoff.csv` holds
-that run's main figures, written by `signoff run --record`.
+The design is **not signed off**. The base revision `txfb` has been taken
+twice from RTL to GDS, and `signoff run` has run whole on both. The latest
+is run 15 (the flow of commit `970159e`, and `signoff run --record` on the
+tree of `72c0826` with the ECO and extraction changes of the next commit,
+stages that run 15 skipped): SIGNOFF FAIL with 18 checks passed.
+It took run 14's placement, clock tree and repair on the global routes,
+routed in 17 iterations of the detailed router, and went to GDS without
+the timing ECO. The logic checks, placement, grid, macros, parasitics,
+corners, the constraint and exception checks, power (55.5 mW), IR drop
+(0.24%) and the reset crossing now pass. Detailed routing left 7 markers,
+the kit's deck 3, and LVS 5 shorts, all at three places. Setup misses by
+3.652 ns at the slow corner and hold by 0.060 ns at the fast corner,
+because extraction put the long nets round the strips 2.2 ns below their
+global-route estimate, and 104 nets break the antenna rule, because the
+antenna rounds belong to the ECO stage. Every miss stands in
+`signoff/pending` with its figure, and `runs/signoff.csv` holds the run's
+main figures.
 
-Since then (commits `6649888` to this one) synthesis keeps bus ports, so
-that `signoff run --only gatesim` passes on the netlist after the clock tree
-(its row in `signoff/pending` is gone); the clock tree passes `make
-clock-report` on its placement estimate (run 14); clock nets over the
-fanout limit are split; the tone map's pins sit on a Metal3 track; and a
-scripted timing ECO on the routed database (`make eco`) stands between
-detailed routing and fill. The second pass (run 14) reached detailed
-routing with no global-route overflow and its timing repaired on the global
-routes to -0.396 ns setup and -0.182 ns hold; its detailed routing came
-down from 38,013 violations to 2 (two Metal5 shorts, left from iteration 30
-to 40) and was still running when these figures were taken, so the ECO, the GDS and a second whole
-`signoff run` are not reached yet, and every row of the table below that
-names run 09 is still that run's figure. The `txfb_monitor` revision is not
+The timing ECO on the routed database (`make eco`) repaired the same
+extracted parasitics to -0.175 ns setup and +0.033 ns hold before its
+routing, and was still routing when these figures were taken, so no
+sign-off figure comes from it yet. The `txfb_monitor` revision is not
 built.
 
 The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
@@ -48,38 +45,42 @@ its own and no flat-timing script across levels exist.
 ## Targets and results
 
 Figures come from the run named in each row; runs are recorded in
-[runs/](runs/index.rst). Run 09 is the first pass to GDS, in the
-1,149.6 x 1,837.08 um outline, built with the flow of commit `561015a`
-before its scan-stitcher change, with its detailed routing stopped after
-two iterations and without the repair on the global routes.
+[runs/](runs/index.rst). Run 15 is the second pass to GDS, in the
+1,149.6 x 1,837.08 um outline, with the flow of commit `970159e` and
+without the timing ECO; run 09 was the first, with detailed routing
+stopped after two iterations and no repair on the global routes.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 | run 09 (`signoff run`), 561015a |
+| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 | run 15 (`signoff run`), 72c0826 |
 | DAC underflow, `bench_underflow_samples` | 0 | 0 | same run |
 | bench runs on the RTL | all pass | 15 of 15 items, 11 runs | same run |
 | coverage, lines and branches | 90% | pass | same run, and `make ci` |
 | mutants | 85% of 30, 70% of 20 | pass; survivors below | same run |
 | equivalence, RTL match | proved | pass, with `scan_enable` at 0 | same run |
-| gate-level bench | all runs | error on run 09's bit-level ports; pass on the bus-port netlist after the tree (`--only gatesim`, 22 of 23 items, the 23rd its stale pending row) | run 09; run 11's tree, 6649888 |
-| setup, slow corner, extracted | 0 ns | -7.916 ns, 903 endpoints | same run |
-| hold, fast corner, extracted | 0 ns | -0.295 ns, 199 endpoints | same run |
-| setup and hold on the routed estimate after repair | 0 ns | -0.335 ns and -0.269 ns, trial not carried to GDS; -0.396 ns and -0.182 ns | run 09 record; run 14, b4cc80a |
-| clock insertion, skew (no derate) | 2.7 ns, 0.6 ns | 2.635 ns and 0.382 ns placed; 3.245 ns and 1.012 ns extracted; 2.589 ns and 0.473 ns placed | runs 08, 09; run 14 (`make clock-report` on `4_cts.odb`) |
-| SRAM clock pin to capture registers | 0.25 ns | 0.261 ns (bank 2) placed; 0.579 ns (tone map) extracted; 0.189 ns (coefficients 1) placed | runs 08, 09; run 14 |
-| routing | clean | 10,499 checker markers, 3,394 shorts; 2 router markers (Metal5 shorts) from iteration 30 to 40, still running | run 09; run 14 |
-| antennas | clean | 24 nets | run 09 |
-| DRC | clean | 2,882 markers, 2,666 of them M2.b | run 09 |
-| LVS | clean | 1,266 shorts | run 09 |
-| static IR drop | 3% | not run: bit-level ports, then no routed database since | run 09 |
-| idle power ratio, standard cells | at most 15% | 10.1% (4.902 over 48.422 mW, slow corner, extracted) | `make idle-power` on run 09 |
-| scan | 8 chains within 10% | 607 flops (603 in the last), all shift intact | `make scan-shift` on run 09 |
+| gate-level bench | all runs | pass, 22 of 22 items | same run |
+| setup, slow corner, extracted | 0 ns | -3.652 ns, 445 endpoints (run 09: -7.916 ns) | same run |
+| hold, fast corner, extracted | 0 ns | -0.060 ns, 17 endpoints (run 09: -0.295 ns) | same run |
+| setup and hold after the ECO's repair, extracted, before its routing | 0 ns | -0.175 ns and +0.033 ns, the ECO's own timing, not a sign-off figure | `make eco` on run 15's routed database |
+| clock insertion, skew (no derate) | 2.7 ns, 0.6 ns | 2.893 ns and 0.713 ns extracted (2.589 and 0.473 ns on run 14's placement estimate) | run 15 (`make clock-report`) |
+| port register skew | 0.5 ns | 0.507 ns, 1 of 141 registers over | run 15 (`signoff run`) |
+| clock-pin slew, typical corner | 150 ps | 188.8 ps at 6 registers | same run |
+| SRAM clock pin to capture registers | 0.25 ns | pass, extracted | run 15 (`make clock-report`) |
+| slew and capacitance, slow corner | none over | 411 and 90 pins over | run 15 (`signoff run`) |
+| routing | clean | 7 checker markers, 4 shorts in the trace (run 09: 10,499 and 3,394) | same run |
+| antennas | clean | 104 nets, ratio up to 323 | same run |
+| DRC | clean | 3 markers, 2 M1.b and 1 M1.e (run 09: 2,882) | same run |
+| LVS | clean | 5 shorts (run 09: 1,266) | same run |
+| power, func workload | none | 55.52 mW at the typical corner | same run |
+| static IR drop | 3% | 0.24% (2.87 mV) | same run |
+| idle power ratio, standard cells | at most 15% | 9.8% (4.774 over 48.769 mW, slow corner, extracted) | run 15 (`make idle-power`) |
+| scan | 8 chains within 10% | 607 flops (603 in the last), all shift intact | run 15 (`make scan-shift`) |
 | four-state simulation from reset (RTL) | no unknown control output | pass; fails on a copy without the response-valid reset | `make fourstate`, `make ci` |
-| global route overflow | 0 | 0 after 18 iterations; 0 after 16 | run 08; run 14 |
+| global route overflow | 0 | 0 after 16 iterations | run 14 (run 15's global route) |
 | channel mouths at global route (R6) | no overflow | fullest 61.6% (channel B, east) | run 08 |
-| placed cells | about 30,500 | 30,581 before the tree, 32,768 final | run 09 |
-| utilization, cells over core less macros | 51% | 44.0% (open) | run 09 |
-| die area | 1,899,600 um2 (outline at 51%) | 2,111,907 um2 (open) | run 09 |
+| placed cells | about 30,500 | 26,242 synthesized, 33,654 on the final database with the tree and repairs | run 15 (`signoff run`, `make utilization`) |
+| utilization, cells over core less macros | 51% | 45.1% (open) | run 15 (`make utilization`) |
+| die area | 1,899,600 um2 (outline at 51%) | 2,111,907 um2 (open) | run 15 (`signoff run`) |
 
 ## Outline at RTL freeze
 
@@ -107,7 +108,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, and the failing inputs of the clock and utilization reports |
 | `make signoff` | the layout from a clean checkout to GDS, the whole `signoff run`, and the own checks below on the final netlist and layout |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/txfb/`; `eco` is the timing ECO on the routed database (`flow/scripts/eco.tcl`) |
+| `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/txfb/`; `eco` is the timing ECO on the routed database (`flow/scripts/eco.tcl`), on parasitics extracted in a session of its own (`flow/scripts/extract.tcl`); `make final FINAL_FROM=5_2_route` skips it |
 | `make bench` | the bench alone under `signoff` |
 
 The project's own checks, each with a target that must fail on a bad input:
@@ -136,13 +137,25 @@ The project's own checks, each with a target that must fail on a bad input:
 
 ## Open items
 
-- Run 14 is the second pass: its detailed routing was at 2 markers (Metal5
-  shorts) from iteration 30 to 40 and still running when these figures were taken; its
-  late iterations run on one thread (24 to 36 minutes each), and the
-  antenna rounds, ECO, fill, GDS and sign-off run follow it. The ECO
-  stage (`flow/scripts/eco.tcl`) has not yet run on a routed database of
-  this flow; its incremental global route was tried on run 09's database
-  and its extraction and timing report on a copy of it, nothing more.
+- Run 15 went to GDS without the timing ECO, so setup (-3.652 ns), hold
+  (-0.060 ns), slew and capacitance (411 and 90 pins) and the antennas
+  (104 nets) miss. The ECO stage (`make eco`) takes all four on the
+  extracted database. Its first run stopped in detailed routing with
+  DRT-1010 on 38 untouched nets that end on SRAM pins. Its second run,
+  with extraction in a session of its own and every SRAM net routed
+  again, was still routing when these figures were taken; nothing of it
+  has been judged by `signoff run`.
+- The router leaves markers at three places (run 15): bank 2's pin corner,
+  a clock net against a VSS pin at bank 2's north edge, and a net against
+  a cell of the DAC FIFO. They give the 7 routing markers, the 5 LVS
+  shorts and 2 of the 3 DRC markers. The route stage stops the router
+  after 17 iterations, because in run 14 the markers left there took two
+  more hours to reach two shorts, which then stayed.
+- Extraction puts the long nets round the strips about 2.2 ns of setup
+  below their global-route estimate (run 15), and the extracted clock tree
+  misses its own report (2.893 ns insertion and 0.713 ns skew, against
+  2.589 and 0.473 ns on the placement estimate) and one port register's
+  skew (0.507 ns).
 - Detailed routing spends its first three iterations (54 minutes at 14
   threads in run 14) on the spine next to the strips, which the legalizer
   packs to full density: global placement spreads the stream unit over the
@@ -151,20 +164,9 @@ The project's own checks, each with a target that must fail on a bad input:
   The three placements that removed the packing did not route globally
   (runs 12 and 13), because the same rows carry channel D's nets north.
   A floorplan that gives channel D its own way north is needed.
-- The repair on the global routes leaves hold misses that it cannot mend
-  within its margin (RSZ-0064, -0.182 ns in run 14) and ends with congestion
-  after its antenna diodes (GRT-0115); the ECO is meant to take both.
-- The clock tree passes its own report on the placement estimate (run 14),
-  but has not been measured extracted since run 09 (3.245 and 1.012 ns).
 - The outline at 51% did not route globally (run 10), so this pass is in a
-  wider outline, and utilization (44.0%) and the die-area goal stand open.
+  wider outline, and utilization (45.1%) and the die-area goal stand open.
   A floorplan in which fewer nets cross the strips is needed first.
-- The DAC reset synchronizer's first stage fed chain 0's lockup latch in
-  run 09 (crossings). The stitcher now hands over from another flop: in
-  run 14 the latch's input is `u_dac_reset_sync.stage2_reg`, read from the
-  timing report, not yet judged by `signoff run`.
-- The power and IR-drop checks need a routed database; with bus ports they
-  have not yet been run on one.
 - The locked limits give no `[[timing.port]]` entry for the clock, reset
   and test ports in `func`, nor for the functional ports in `scan_shift`,
   so those `sdc` items stand in `signoff/pending` until the limits are
