@@ -100,7 +100,21 @@ nets that it had not touched, all ending on SRAM pins::
 
 Extraction moved to a session of its own (``flow/scripts/extract.tcl``),
 and the ECO now also routes every net on an SRAM pin again (1,178 nets, of
-1,603 in all). That run passed the point of the error and was at 26
-markers after its seventh iteration when this record was written; whether
-extraction in the same session or the read-back of those wires caused the
-error was not isolated.
+1,603 in all). That run passed the point of the error. Its detailed routing
+went from 7,025 markers to 6 in nine iterations and ended its 17 on 17,
+after a stubborn-tile iteration that added markers::
+
+  iteration   0      1      2      3    4   5   6   7  8  9 to 15  16
+  violations  7,025  1,994  1,811  213  50  26  26  7  7  6         17
+
+Its first antenna round found 106 nets (113 pins), inserted 191 diodes and
+routed again (10,094 markers after the first iteration, 1,694 after the
+third). It was still routing when this record was written, so it had
+written no database, and nothing of it has been judged by ``signoff run``.
+Whether extraction in the same session or the read-back of those wires
+caused the DRT-1010 error was not isolated.
+
+Two things bear on the next ECO run. The router's last iteration can end
+with more markers than the best one before it (17 against 6 here). Each
+antenna round starts the router's first passes again, with thousands of
+markers, because the diodes land among routed wires.

@@ -31,8 +31,8 @@ main figures.
 
 The timing ECO on the routed database (`make eco`) repaired the same
 extracted parasitics to -0.175 ns setup and +0.033 ns hold before its
-routing, and was still routing when these figures were taken, so no
-sign-off figure comes from it yet. The `txfb_monitor` revision is not
+routing (its own timing), and was still in its first antenna round when
+these figures were taken, so no sign-off figure comes from it yet. The `txfb_monitor` revision is not
 built.
 
 The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
@@ -143,8 +143,10 @@ The project's own checks, each with a target that must fail on a bad input:
   extracted database. Its first run stopped in detailed routing with
   DRT-1010 on 38 untouched nets that end on SRAM pins. Its second run,
   with extraction in a session of its own and every SRAM net routed
-  again, was still routing when these figures were taken; nothing of it
-  has been judged by `signoff run`.
+  again, got past the error and ended its 17 routing iterations on 17
+  markers (6 at best), then put 191 diodes on 106 nets in its first
+  antenna round and was routing again when these figures were taken. It
+  wrote no database, and nothing of it has been judged by `signoff run`.
 - The router leaves markers at three places (run 15): bank 2's pin corner,
   a clock net against a VSS pin at bank 2's north edge, and a net against
   a cell of the DAC FIFO. They give the 7 routing markers, the 5 LVS
