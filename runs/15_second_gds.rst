@@ -101,11 +101,11 @@ nets that it had not touched, all ending on SRAM pins::
 Extraction moved to a session of its own (``flow/scripts/extract.tcl``),
 and the ECO now also routes every net on an SRAM pin again (1,178 nets, of
 1,603 in all). That run passed the point of the error. Its detailed routing
-went from 7,025 markers to 6 in nine iterations and ended its 17 on 17,
-after a stubborn-tile iteration that added markers::
+went from 7,025 markers to 6 and ended its 17 iterations on 17, after a
+last iteration that added markers. The counts that the router logged, in
+order::
 
-  iteration   0      1      2      3    4   5   6   7  8  9 to 15  16
-  violations  7,025  1,994  1,811  213  50  26  26  7  7  6         17
+  7,025  1,994  1,811  213  50  26  26  7  7  6  6  6  6  6  17
 
 Its first antenna round found 106 nets (113 pins), inserted 191 diodes and
 routed again (10,094 markers after the first iteration, 1,694 after the
