@@ -65,6 +65,13 @@ output_ns = [0.0, 8.0]
 driver = "sg13g2_buf_4"
 load_ff = 50
 
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 50
+
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 1126
@@ -72,3 +79,7 @@ max = 1126
 [[goal]]
 figure = "bench_underflow_samples"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 1899600
