@@ -112,7 +112,8 @@ A second reading of the plan, later, added the cases S1 to S5.
      - high
      - Gate enables and SRAM controls are reset synchronously, and every
        unit gate is held open during the reset.
-     - structure of the RTL; bench run ``test=resets``
+     - ``make gate-enables`` on the synthesized netlist (unit gates and
+       SRAM controls); bench run ``test=resets``
    * - S5
      - A notch flag packet could not be told from a read response, so
        every later response was matched to the wrong request.
@@ -120,3 +121,138 @@ A second reading of the plan, later, added the cases S1 to S5.
      - Every response-stream packet starts with a type byte, in both
        revisions.
      - bench run ``test=registers``
+
+Floorplan revision
+==================
+
+The landscape floorplan was read twice against the requirements. The
+first reading (F1 to F5) came with the plan's revision. The second (L1 to
+L10) took the floorplan document, the signal counts and the first
+placement of run 16, and worked each case in numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The outline was derived from 642,561 um2 after the first pass's
+       tree; the second pass ended at 661,169 um2, 52.8% of that outline,
+       and the drop at about 714,000 um2 would read 57%.
+     - high
+     - No change to the locked outline. Utilization is read on the final
+       database against 51%, and a reading over 52% gets its repair cells
+       examined first.
+     - ``make utilization`` on run 16
+   * - F2
+     - With only interface registers in the channels (26% full) the
+       columns would reach 61% in the base and 67% in the drop.
+     - high
+     - The channels take their strips' first datapath stage as well, to
+       about 55%.
+     - per-area utilization of the floorplan check on run 16
+   * - F3
+     - From the middle of the west edge the farthest sink is about
+       2,230 um away, 2.64 to 2.67 ns on the estimate.
+     - medium
+     - The clock pin moves to the middle of the north edge; the estimate
+       is held at 2.4 ns or less.
+     - ``make clock-report`` on run 16's tree and on its extraction
+   * - F4
+     - The worst path read -0.396 ns on the global routes and -3.652 ns
+       extracted (run 15), so a global-route gate passes a failing
+       floorplan.
+     - medium
+     - The flow's layer and via parasitics are taken from the sign-off
+       extraction rules at the slow corner (``flow/txfb/parasitics.tcl``).
+     - ``make rc-compare`` on run 16
+   * - F5
+     - The plan's floorplan section still described the portrait.
+     - medium
+     - The section was rewritten for the landscape outline.
+     - floorplan check in CI
+   * - L1
+     - Each unit clock gate moved to its sinks' centre, which for the
+       transform engine and the MAC array lies in a channel. A path from
+       the pin through the polyphase gate in channel C to the south end of
+       the west column is 2,255 um, 2.5 to 2.7 ns of wire.
+     - high
+     - A unit whose sinks span more than 900 um gets a second gate for
+       the sinks east of the middle, and each gate stands at its own
+       sinks' centre.
+     - ``make clock-report`` on run 16 (the first tree without the copies
+       read 2.859 ns and 0.810 ns on the estimate)
+   * - L2
+     - The farthest sink is 1,938 um of wire from the north pin, which
+       leaves 0.07 to 0.27 ns of the 2.4 ns estimate for the gates and
+       leaf levels.
+     - medium
+     - The delay buffers that the tree builder puts on the latest branches
+       are trimmed back to 2.4 ns, and early leaves are padded to within
+       0.45 ns of the latest sink.
+     - ``make clock-report`` on run 16 and on its extraction
+   * - L3
+     - If the butterflies' 782 nets each ended in channels A and B, the two
+       102 um mouths would carry them at 108% of their adjusted Metal3 and
+       Metal5 tracks.
+     - high
+     - None to the floorplan: the butterflies and the engine's sequencing
+       stand in the columns, and only the bank interfaces pass the mouths.
+     - ``make channel-mouths`` on run 16
+   * - L4
+     - Metal5 over a strip serves only nets from column to column, and the
+       SRAM straps take 17% of its tracks there.
+     - medium
+     - The cuts are counted at global route, with the straps as they are.
+     - ``make channel-mouths`` and the global-route overflow of run 16
+   * - L5
+     - With 10 um margins the core less macros is 1,312,245 um2, where the
+       plan's 642,561 um2 reads 49.0%, and the check then passed with its
+       utilization line open.
+     - medium
+     - The plan's derivation is corrected in the floorplan document; the
+       final database decides (run 16 read 50.6% after the repair on the
+       global routes). An underfull core stays an open item in
+       ``signoff/pending``.
+     - ``make utilization`` on run 16
+   * - L6
+     - The outline is not the exact rotation of the RTL-freeze outline
+       (1,742.40 x 1,088.64 against 1,742.58 x 1,090.08 um).
+     - low
+     - The locked limits hold the area (at most 1,899,600 um2) and the
+       requirements the ratio; the outline is snapped to the site and row
+       grid inside that area (1,896,835 um2).
+     - ``signoff run`` goal ``die_area_um2``
+   * - L7
+     - The monitor's place, 420 um high, rose 52 um beside ``u_coef1`` and
+       cut the drain lane there to 19 um.
+     - medium
+     - The place keeps its area at 266 by 363 um, no higher than pair D.
+     - floorplan check on run 16
+   * - L8
+     - The clock-gate cell and the antenna diode stand on the dont-use
+       list.
+     - low
+     - None: the list keeps them from the mapper and the resizer only. The
+       gates are instantiated through the wrapper and by synthesis, and the
+       antenna repair names its diode.
+     - the synthesized netlist holds 61 gates; antenna check of run 16
+   * - L9
+     - The placed channel densities times the tree growth of 1.12 put
+       channels C and D at 64 to 65%, above the placer's 62%.
+     - low
+     - None before the first tree: the floorplan check reports each area
+       after the tree and the repairs.
+     - floorplan check on run 16's final database
+   * - L10
+     - The floorplan document's figures disagreed with the settings (pair
+       gap, channel heights, register-only nets, adjusted tracks, die
+       area).
+     - low
+     - The document now takes its figures from the check's output and the
+       settings.
+     - floorplan check on run 16

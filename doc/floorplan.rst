@@ -2,111 +2,181 @@
 Floorplan
 =========
 
-The block is a portrait rectangle, 1.6 high to 1 wide, with its nine SRAMs
-stacked as facing strip pairs from north to south. The floorplan is built
-by ``flow/txfb/floorplan.tcl`` from the variables in
-``flow/txfb/setup.tcl``, and ``flow/scripts/check_floorplan.tcl`` holds the
-placed design to it.
+The block is a landscape rectangle, 1.6 wide to 1 high, with its eight
+SRAM strips stacked as four facing pairs in the middle of the width and
+open columns of rows west and east of them. The floorplan is built by
+``flow/txfb/floorplan.tcl`` from the variables in ``flow/txfb/setup.tcl``,
+and ``flow/scripts/check_floorplan.tcl`` holds the placed design to it.
 
 Outline
 =======
 
-The macros take 523,594 um2: six RM_IHPSG13_1P_64x64 strips of 784.48 by
-64.36 um, two RM_IHPSG13_2P_256x32 strips of 702.83 by 136.97 um and the
-RM_IHPSG13_1P_256x16 tone map of 236.8 by 118.78 um. The plan's placed
-standard-cell area of about 600,000 um2 at 51% needs about 1,180,000 um2
-of core beside the macros, so about 1,700,000 um2 of core.
+The outline was fixed at RTL freeze at 1,899,541 um2 and 1.6 to 1, from
+the cell area after the first pass's clock tree (642,561 um2) and the
+portrait's 20 um core margins. It is built on the site and row grid just
+inside that area, with core margins of about 10 um, since no core ring is
+needed. In that core, 51% holds 669,245 um2 of cells, about what the
+second pass ended at (661,169 um2) and what the first landscape pass
+reached after the repair on its global routes (664,183 um2).
 
-=======================  ================
+=======================  =============================================
 item                     value
-=======================  ================
-die                      1,149.6 x 1,837.08 um
-core margin              20.16 x 22.68 um (the track and row grid)
-core                     1,109.28 x 1,791.72 um
-west spine               205 um
-east corridor            120 um (pairs A to C)
-macro halo               10 um
-=======================  ================
+=======================  =============================================
+die                      1,742.40 x 1,088.64 um (1,896,835 um2)
+core margin              10.08 um west and east, 11.34 um south and north
+core                     1,722.24 x 1,065.96 um (1,835,839 um2)
+macros                   523,594 um2
+core less macros         1,312,245 um2
+cell area at 51%         669,245 um2
+=======================  =============================================
 
-The width is set from the strips (784 um), the spine and the corridor.
-The plan's corridor of 40 um gave the first global route (run 07) about
-800 overflowed vertical tracks beside pairs A and B, and some 160 nets more
-that the router drove straight across the strips, so the corridor was
-widened to 120 um and the die with it. That outline routed globally with
-no overflow (run 08), at 44% utilization.
+The macros are six RM_IHPSG13_1P_64x64 strips of 784.48 by 64.36 um, two
+RM_IHPSG13_2P_256x32 strips of 702.83 by 136.97 um and the
+RM_IHPSG13_1P_256x16 tone map of 236.8 by 118.78 um. The strips block
+Metal1 to Metal4 and carry every signal pin on one long edge.
 
-The outline at 51%, derived at RTL freeze from the cell area after the
-clock tree (642,561 um2), is 1,090.08 by 1,742.58 um with the same margins
-and corridor, which leaves a spine of 145 um. Its first global route did
-not remove its overflow in 50 iterations (run 10), so this pass stays in
-the wider outline, and the utilization target is an open item.
+The first two passes used the portrait outline of the same ratio. There
+the 784 um strips covered 75% of the core's width, every net between
+channels shared a 145 to 205 um spine and a 120 um corridor, and the
+outline at 51% did not route globally (run 10). The landscape outline
+turns the strips' long axis along the data flow (streams west, DAC east),
+so that Metal5, which runs east and west, crosses them, and it leaves
+about 469 um of open rows on each side of every strip.
 
 Strip pairs
 ===========
 
-Every macro carries its signal pins on one long edge, the lower one in R0.
-The upper strip of each pair therefore stands in R0 and the lower one in
-MX, so that both pin edges face the channel between them, which holds the
-SRAM interface registers and the datapath that reads them.
+The upper strip of each pair stands in R0 and the lower one in MX, so
+that both pin edges face the channel between them. The pairs keep their
+order from north to south, pair A against the north edge and pair D on
+the south edge, and neighbouring pairs stand back to back 4 um apart
+(3.68 um once the strips are on the track grid). That gap holds no rows.
+The strips are centred in the width.
 
-====  ===========================  ==================  ==============================
-pair  strips                       channel height      channel contents
-====  ===========================  ==================  ==============================
-A     ``u_bank0``, ``u_bank1``     110 um              butterflies, twiddle table
-B     ``u_bank2``, ``u_bank3``     110 um              engine addressing, bank registers
-C     ``u_coef0``, ``u_coef1``     100 um              lanes, coefficient registers
-D     ``u_tail0``, ``u_tail1``     120 um              tail registers and sums
-====  ===========================  ==================  ==============================
+====  ===========================  =======================  ========  ==============================
+pair  strips                       x (um)                   channel   channel contents
+====  ===========================  =======================  ========  ==============================
+A     ``u_bank0``, ``u_bank1``     478.56 to 1,263.04       102 um    bank 0 and 1 registers
+B     ``u_bank2``, ``u_bank3``     478.56 to 1,263.04       102 um    bank 2 and 3 registers
+C     ``u_coef0``, ``u_coef1``     478.56 to 1,263.04       94 um     coefficient registers
+D     ``u_tail0``, ``u_tail1``     519.36 to 1,222.19       90 um     tail registers
+====  ===========================  =======================  ========  ==============================
 
-Pairs A to C stand 120 um from the east core edge, and pair D stands on it.
-The tone map sits west of pair D on the south edge, mirrored so that its
-pins face north. It stands 0.21 um above the core's bottom edge: at 118.78
-um its mirrored pin edge falls between two Metal3 tracks, and the detailed
-router then found no access to 47 of its pins (run 09). Lifted, a track
-runs through the pins' middle. The stream unit, the DAC FIFO and the monitor's place are
-held in a region that starts west of pair D and runs up the spine as far
-as their area needs at 55% density. The peak-reduction unit is left free,
-because its clip and fold stages belong next to channel D and its
-sequencer next to the engine.
+Channel heights are set in ``setup.tcl`` (104, 104 and 96 um for A to C,
+and channel D takes the rest, 89.9 um); each strip then moves by less
+than a row, so that a Metal3 track runs through the middle of its pins,
+which gives the heights in the table. The
+heights follow the SRAM nets counted below: pairs A and B carry 137
+signals a strip, read and written by the transform engine, pair C 137 a
+strip of which 70 are shared between the two coefficient memories, and
+pair D 79 and 82.
 
-Cuts between channels
-=====================
+The tone map stands in the south-west corner, mirrored, with its pins
+facing north towards the stream unit. The place of the notch-depth
+monitor, 266 by 363 um, lies in the east column on the south edge, 60 um
+east of the tail strips' halo, so that the drain keeps a lane beside
+them. It rises no higher than pair D, so the lane keeps its width beside
+pair C as well. In ``txfb`` it is a placement blockage; in ``txfb_monitor`` it is a
+region that holds the monitor's cells. Its area holds about 53,000 um2 of
+cells at 55%, the monitor's 8% of the logic.
 
-Signals stop at Metal5, which runs east and west, so a strip cannot be
-crossed from north to south. The SRAMs' Metal2 and Metal4 obstructions
-leave no track free over a strip's whole height, so the global router is
-given no capacity on Metal2 to Metal4 over a strip, apart from 8 um along
-its long edges. Traffic between channels runs through the
-spine and the east corridor on Metal2 and Metal4, whose tracks are 0.48 um
-apart.
+The other units are not fenced. The stream unit finds the west column
+from its ports and the tone map, the DAC FIFO the east edge from its
+ports, and the engine and the MAC array the columns beside their pairs
+from the SRAM pins. A fence per column was tried first and stopped global
+placement with GPL-0307, because the placer counted the monitor's
+blockage against every region's capacity.
 
-=========  ==========================  ===============  ===================
-cut        path                        tracks           signals planned
-=========  ==========================  ===============  ===================
-A to B     spine and corridor          about 1,350      not counted yet  
-B to C     spine and corridor          about 1,350      not counted yet  
-C to D     west of pair D              about 1,690      about 340        
-=========  ==========================  ===============  ===================
+Signal counts
+=============
 
-The track counts are both vertical layers over the full width of each
-path, before power straps. The first global route will give the usage at
-each channel mouth.
+The counts come from the synthesized netlist of the base revision
+(``flow/scripts/unit_nets.tcl``), with clock, reset, scan-enable and tie
+nets left out (125 nets). A net is counted once for each pair of places
+that it joins.
+
+=============================  ===========================  =======
+place                          place                        signals
+=============================  ===========================  =======
+``u_transform``                ``u_butterfly0``              782
+``u_transform``                ``u_butterfly1``              782
+``u_peak``                     ``u_polyphase``               222
+``u_peak``                     ``u_stream``                  195
+``u_peak``                     ``u_transform``               164
+``u_transform``                each of ``u_bank0`` to 3      134 to 137
+``u_polyphase``                each of ``u_coef0``, 1        137
+``u_polyphase``                ``u_tail0``, ``u_tail1``      79, 82
+``u_coef0``                    ``u_coef1``                   70
+``u_stream``                   ``u_tonemap``                 43
+``u_polyphase``                ``u_stream``                  44
+``u_polyphase``                ``u_transform``               39
+``u_stream``                   ``u_transform``               25
+``u_dac_fifo``                 ``u_peak``                    14
+=============================  ===========================  =======
+
+Of each bank's 137 nets, 64 to 67 end on registers alone (the read data);
+the other 70 to 73 (write data, address and enables) are driven through logic. The
+butterflies exchange 782 nets each with the engine's sequencing and bank
+registers, so they sit west and east of pairs A and B, where both pairs'
+channels open. The mask bits (128) and the loop hand-offs make up most of
+``u_peak``'s traffic.
+
+Cuts
+====
+
+North-south traffic between channels runs on Metal2 and Metal4 in the
+columns, 937.76 um wide together, which gives 3,907 vertical tracks a cut
+(about 1,100 in the portrait outline). East-west traffic runs along the
+channels on Metal1, Metal3 and Metal5, and over the strips on Metal5
+between the SRAM straps (2.0 um every 12 um). ``make channel-mouths``
+counts the global-route guides through each channel mouth and across each
+cut.
+
+=========  ========  ===============
+cut        tracks    nets at global
+                     route
+=========  ========  ===============
+A to B     3,907     run 16
+B to C     3,907     run 16
+C to D     3,907     run 16
+=========  ========  ===============
+
+Placement density
+=================
+
+The placer's target density is 62%. On the placed base design of run 16,
+before the clock tree, the floorplan check reads:
+
+=================  ===========
+area               utilization
+=================  ===========
+channel A          54.5%
+channel B          55.5%
+channel C          58.4%
+channel D          57.2%
+west column        54.0%
+east column        37.5% (46.6% without the monitor's place)
+=================  ===========
 
 Clock tree
 ==========
 
-The clock enters mid-height on the west edge. The three unit clock gates
-(``u_gate_transform``, ``u_gate_polyphase``, ``u_gate_peak``) move to the
-centre of their sinks ahead of the tree, so that the strong tree above them
-carries the distance to each unit: left where the placer put them, in the
-spine, the transform gate's 1x output drove 0.13 pF to its subtree (run 12).
-A gate whose output still spans more than 100 um gets a buffer beside it.
-The tree uses sg13g2_buf_8 and sg13g2_buf_16, clusters of at most 8 sinks
+The clock pin stands in the middle of the north edge, over pair A. Its net
+runs along the north margin on Metal3 or Metal5 to the columns, from where
+the farthest sink, in a south corner, is about 1,950 um of wire from the
+pin, against about 2,270 um from the middle of the west edge. The three
+unit clock gates (``u_gate_transform``, ``u_gate_polyphase``,
+``u_gate_peak``) move to the centre of their sinks ahead of the tree, so
+that the strong tree above them carries the distance to each unit. A gate
+whose output still spans more than 100 um gets a buffer beside it. The
+tree uses sg13g2_buf_8 and sg13g2_buf_16, clusters of at most 8 sinks
 within 60 um and a second clustering level; nets that the second level
 leaves over the fanout limit of 8 are split by position after the tree
 (``flow/scripts/clock_fanout.tcl``). The tree builder's padding on the
-shallow branches is trimmed back to the 2.7 ns insertion target
-(``flow/scripts/clock_trim.tcl``).
+shallow branches is trimmed back to the insertion target
+(``flow/scripts/clock_trim.tcl``). The insertion on the placement
+estimate is held at 2.4 ns or less, which leaves 0.3 ns for the growth
+seen at extraction.
 
 Pins
 ====
@@ -114,9 +184,10 @@ Pins
 =============================================  =====  ==========================
 ports                                          edge   place
 =============================================  =====  ==========================
-``clk``, ``rst_n``, ``s_axis_*``, ``m_axis_*``  west   mid-height, 300 um span
+``clk``                                        north  middle, 20 um span
+``rst_n``, ``s_axis_*``, ``m_axis_*``          west   mid-height, 300 um span
 ``dac_clk``, ``dac_rst_n``, ``dac_sample*``     east   beside channel D
-``scan_*``, ``test_mode``                       south  west end
+``scan_*``, ``test_mode``                       south  between the tone map and pair D
 =============================================  =====  ==========================
 
 Power grid

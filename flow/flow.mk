@@ -29,7 +29,7 @@ $(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/1_synth.v flow/scripts/floorplan.tcl $
 $(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb flow/scripts/pdn.tcl
 	$(FLOW_OPENROAD) flow/scripts/pdn.tcl > $(FLOW_LOGS)/2_4_pdn.log 2>&1
 
-$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb flow/scripts/global_place.tcl flow/sdc/txfb.sdc
+$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb flow/scripts/global_place.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl
 	$(FLOW_OPENROAD) flow/scripts/global_place.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1
 
 $(FLOW_BUILD)/3_2_place.odb: $(FLOW_BUILD)/3_1_global.odb flow/scripts/detail_place.tcl flow/scripts/region_cells.tcl
@@ -49,7 +49,7 @@ check-floorplan-fails: $(FLOW_BUILD)/3_2_place.odb
 	CHECK_ODB=$(FLOW_BUILD)/spoiled.odb $(OPENROAD) -exit -no_init flow/scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_spoiled.log 2>&1; \
 	  status=$$?; cat $(FLOW_LOGS)/check_spoiled.log; \
 	  test $$status -eq 1 && grep -q "violation: pair A is MX over MX" $(FLOW_LOGS)/check_spoiled.log && \
-	  grep -q "violation: pin clk is not on the west edge" $(FLOW_LOGS)/check_spoiled.log
+	  grep -q "violation: pin clk is not on the north edge" $(FLOW_LOGS)/check_spoiled.log
 
 # the placed design holds no unconstrained endpoint, unmatched constraint,
 # illegal macro or open supply pin, and keeps to the floorplan

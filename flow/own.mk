@@ -45,3 +45,58 @@ channel-mouths:
 IMAGE ?= $(FLOW_BUILD)/layout.png
 picture:
 	CHECK_ODB=$(CHECK_ODB) IMAGE=$(IMAGE) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init flow/scripts/picture.tcl
+
+# clock-gate enables and SRAM controls against asynchronously reset registers.
+# NETLIST is also set by the scan and power benches, which come later, so the
+# default is taken here only when it is not given on the command line.
+STA ?= sta
+CHECK_STA = timeout 600 $(STA) -no_init -no_splash -exit
+GATE_BUILD := build/gate_enables
+GATE_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(FLOW_BUILD)/1_synth.v)
+
+.PHONY: gate-enables gate-enables-fails
+
+gate-enables: $(GATE_NETLIST)
+	mkdir -p $(GATE_BUILD)
+	NETLIST=$(GATE_NETLIST) $(CHECK_STA) flow/scripts/check_gate_enables.tcl > $(GATE_BUILD)/gate_enables.log 2>&1; \
+	  status=$$?; cat $(GATE_BUILD)/gate_enables.log; \
+	  test $$status -eq 0 && grep -q "^gate enables: PASS" $(GATE_BUILD)/gate_enables.log
+
+# the check must fail on the design synthesized with the peak gate enable and
+# the tone-map write enable reset asynchronously
+gate-enables-fails:
+	rm -rf $(GATE_BUILD)/bad
+	mkdir -p $(GATE_BUILD)/bad/logs
+	cp -r rtl $(GATE_BUILD)/bad/rtl
+	patch -s -d $(GATE_BUILD)/bad -p1 < tests/gate_enables/async_enables.patch
+	BUILD=$(GATE_BUILD)/bad RTL="$$(echo $(GATE_BUILD)/bad/rtl/*.v)" \
+	  $(YOSYS) -q -l $(GATE_BUILD)/bad/logs/1_synth.log -c flow/scripts/synth.tcl
+	NETLIST=$(GATE_BUILD)/bad/1_synth.v $(CHECK_STA) flow/scripts/check_gate_enables.tcl > $(GATE_BUILD)/bad/logs/gate_enables.log 2>&1; \
+	  status=$$?; grep -E "^(gate enables|violation: u_gate_|violation: .*u_sram)|Error" $(GATE_BUILD)/bad/logs/gate_enables.log; \
+	  test $$status -eq 1 && grep -q "^gate enables: FAIL" $(GATE_BUILD)/bad/logs/gate_enables.log && \
+	  grep -q "violation: u_gate_peak.u_gate/GATE reaches u_clock_control.peak_on_reg, RESET_B on core_rst_n" $(GATE_BUILD)/bad/logs/gate_enables.log && \
+	  grep -q "violation: u_stream.u_tonemap.u_sram/A_WEN reaches u_stream.tonemap_write_enable_reg, RESET_B on core_rst_n" $(GATE_BUILD)/bad/logs/gate_enables.log
+
+# the estimate on the global routes against extraction, on the nets of the
+# worst paths; SPEF left empty extracts ROUTED_ODB with the flow's rules
+GRT_ODB ?= $(FLOW_BUILD)/5_1_grt.odb
+ROUTED_ODB ?= $(FLOW_BUILD)/5_2_route.odb
+RC_SCRIPT ?=
+.PHONY: rc-compare
+rc-compare:
+	mkdir -p $(FLOW_LOGS)
+	RC_STEP=routed GRT_ODB=$(GRT_ODB) ROUTED_ODB=$(ROUTED_ODB) SPEF=$(SPEF) $(CHECK_OPENROAD) flow/scripts/rc_compare.tcl \
+	  > $(FLOW_LOGS)/rc_compare_routed.log 2>&1 || { grep -E "Error|rc compare" $(FLOW_LOGS)/rc_compare_routed.log; exit 1; }
+	RC_STEP=estimate GRT_ODB=$(GRT_ODB) RC_SCRIPT=$(RC_SCRIPT) $(CHECK_OPENROAD) flow/scripts/rc_compare.tcl \
+	  > $(FLOW_LOGS)/rc_compare.log 2>&1; status=$$?; \
+	  grep -vE "^[[:space:]]+Layer |^\[INFO|^OpenROAD|^Features|^This program|^Components" $(FLOW_LOGS)/rc_compare.log; \
+	  test $$status -eq 0 && grep -q "^summary, estimate over extraction" $(FLOW_LOGS)/rc_compare.log
+
+# test wires on each layer and via chains, extracted with the sign-off rules;
+# the table gives the per-um values of flow/txfb/parasitics.tcl at the slow
+# corner (the nominal tables times 1.11)
+.PHONY: rc-measure
+rc-measure:
+	mkdir -p $(FLOW_BUILD)/rc $(FLOW_LOGS)
+	RC_OUT=$(FLOW_BUILD)/rc/structures.spef $(OPENROAD) -exit -no_init -threads 1 flow/scripts/rc_structures.tcl > $(FLOW_LOGS)/rc_structures.log 2>&1
+	$(PYTHON) flow/scripts/rc_table.py $(FLOW_BUILD)/rc/structures.spef 1.11

@@ -56,3 +56,20 @@ for channel, lower, upper in channels:
         used = sum(len(value) for value in nets.values())
         tracks = sum(height / pitch[layer] for layer in nets)
         print("%-8s %-5s %8.1f %10.1f %8d %7.1f%%" % (channel, mouth, x / dbu, height, used, 100 * used / tracks))
+
+# vertical guides across each cut between pairs, against the tracks in the
+# columns beside the strips, where alone Metal2 and Metal4 pass
+vertical_pitch = {"Metal2": 0.48, "Metal4": 0.48}
+cuts = [("A to B", "u_bank1", "u_bank2"), ("B to C", "u_bank3", "u_coef0"),
+        ("C to D", "u_coef1", "u_tail0")]
+print()
+print("%-8s %8s %8s %8s %8s" % ("cut", "y (um)", "tracks", "nets", "usage"))
+for cut, upper, lower in cuts:
+    y = (strips[upper].yMin() + strips[lower].yMax()) // 2
+    columns = (strips[upper].xMin() - core.xMin()) + (core.xMax() - strips[upper].xMax())
+    tracks = sum(columns / dbu / pitch for pitch in vertical_pitch.values())
+    nets = set()
+    for name, layer, box in guides:
+        if layer in vertical_pitch and box.yMin() < y < box.yMax():
+            nets.add(name)
+    print("%-8s %8.1f %8.0f %8d %7.1f%%" % (cut, y / dbu, tracks, len(nets), 100 * len(nets) / tracks))

@@ -147,31 +147,30 @@ foreach {pair upper_name lower_name} $pairs {
     violation "pair $pair strips are not aligned"
   }
   set channel_height [expr {[$upper_box yMin] - [$lower_box yMax]}]
-  if {abs($channel_height - $channel($pair) * $dbu) > $tolerance} {
+  if {[info exists channel($pair)] && abs($channel_height - $channel($pair) * $dbu) > $tolerance} {
     violation "channel $pair is [microns $channel_height] um, set to $channel($pair)"
   }
   if {[$upper_box yMax] > $previous_bottom} {
     violation "pair $pair is not below the pair before it"
   }
   set previous_bottom [$lower_box yMin]
+  set west_column [expr {[$upper_box xMin] - [$core xMin]}]
+  set east_column [expr {[$core xMax] - [$upper_box xMax]}]
+  if {abs($west_column - $east_column) > $tolerance} {
+    violation "pair $pair leaves [microns $west_column] um west and [microns $east_column] um east, not the middle of the width"
+  }
   if {$pair eq "A" && [$core yMax] - [$upper_box yMax] > $tolerance} {
     violation "pair A is off the north edge"
+  }
+  if {$pair eq "A"} {
+    set columns [list $west_column $east_column]
   }
   if {$pair eq "D"} {
     if {[$lower_box yMin] - [$core yMin] > $tolerance} {
       violation "pair D is off the south edge"
     }
-    if {[$core xMax] - [$upper_box xMax] > $tolerance} {
-      violation "pair D is off the east edge"
-    }
-    set tail_box $upper_box
+    set tail_box $lower_box
     set channel_d [list [$lower_box yMax] [$upper_box yMin]]
-  } else {
-    set corridor [expr {[$core xMax] - [$upper_box xMax]}]
-    if {abs($corridor - $east_corridor * $dbu) > $tolerance} {
-      violation "pair $pair leaves [microns $corridor] um on the east, set to $east_corridor"
-    }
-    set spine_width [expr {[$upper_box xMin] - [$core xMin]}]
   }
 }
 
@@ -181,10 +180,10 @@ if {$tonemap ne ""} {
   if {[$tonemap getOrient] ne "MX" || [pin_edge $tonemap] ne "north"} {
     violation "tone map is [$tonemap getOrient] with pins [pin_edge $tonemap], expected MX facing north"
   }
-  if {[$box yMin] - [$core yMin] > $tolerance || [$box xMax] > [$tail_box xMin]} {
-    violation "tone map is not on the south edge west of pair D"
+  if {[$box yMin] - [$core yMin] > $tolerance || [$box xMin] - [$core xMin] > $tolerance} {
+    violation "tone map is not in the south-west corner"
   }
-  set tonemap_left [$box xMin]
+  set tonemap_right [$box xMax]
 }
 
 dict for {name inst} $srams {
@@ -239,6 +238,73 @@ if {[llength $in_halo]} {
 }
 if {$plain_flops} {
   violation "$plain_flops flip-flops without scan"
+}
+
+# utilization of each channel and of the columns beside the strips
+proc rows_in {x1 y1 x2 y2} {
+  global block
+  set area 0.0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set width [expr {min([$row_box xMax], $x2) - max([$row_box xMin], $x1)}]
+    set height [expr {min([$row_box yMax], $y2) - max([$row_box yMin], $y1)}]
+    if {$width > 0 && $height > 0} {
+      set area [expr {$area + double($width) * $height}]
+    }
+  }
+  return $area
+}
+set areas {}
+foreach {pair upper_name lower_name} $pairs {
+  set upper_box [[sram $upper_name] getBBox]
+  set lower_box [[sram $lower_name] getBBox]
+  dict set areas "channel $pair" [list [$upper_box xMin] [$lower_box yMax] [$upper_box xMax] [$upper_box yMin]]
+}
+set strip_box [[sram u_transform.u_bank0.*] getBBox]
+dict set areas "west column" [list [$core xMin] [$core yMin] [$strip_box xMin] [$core yMax]]
+dict set areas "east column" [list [$strip_box xMax] [$core yMin] [$core xMax] [$core yMax]]
+dict for {name box} $areas {
+  lassign $box x1 y1 x2 y2
+  set used 0.0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      set used [expr {$used + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+  }
+  set free [rows_in $x1 $y1 $x2 $y2]
+  puts [format "utilization of %s: %.1f%% (%.0f um2 of cells in %.0f um2 of rows)" \
+    $name [expr {$free > 0 ? 100 * $used / $free : 0}] [expr {$used / $dbu / $dbu}] [expr {$free / $dbu / $dbu}]]
+}
+
+# the monitor's place stays free of the base revision's cells
+set monitor_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_notch_monitor.* [$inst getName]]} {
+    incr monitor_cells
+  }
+}
+set monitor_blockages [llength [$block getBlockages]]
+if {!$monitor_cells} {
+  if {$monitor_blockages != 1} {
+    violation "$monitor_blockages placement blockages, expected the monitor's place alone"
+  } else {
+    set keep_out [[lindex [$block getBlockages] 0] getBBox]
+    set intruders 0
+    foreach inst [$block getInsts] {
+      if {![$inst isPlaced] || [[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] > [$keep_out xMin] && [$box xMin] < [$keep_out xMax] &&
+          [$box yMax] > [$keep_out yMin] && [$box yMin] < [$keep_out yMax]} {
+        incr intruders
+      }
+    }
+    if {$intruders} {
+      violation "$intruders cells in the monitor's place"
+    }
+    puts [format "monitor place: %.1f x %.1f um, kept free" [microns [$keep_out getDX]] [microns [$keep_out getDY]]]
+  }
 }
 
 # utilization
@@ -310,6 +376,7 @@ proc check_side {patterns side low high} {
         west {set on_edge [expr {[$box xMin] == [$die xMin]}]; set along [$box yMin]}
         east {set on_edge [expr {[$box xMax] == [$die xMax]}]; set along [$box yMin]}
         south {set on_edge [expr {[$box yMin] == [$die yMin]}]; set along [$box xMin]}
+        north {set on_edge [expr {[$box yMax] == [$die yMax]}]; set along [$box xMin]}
       }
       if {!$on_edge || $along < $low || $along > $high} {
         violation "pin [$bterm getName] is not on the $side edge within [microns $low] to [microns $high] um"
@@ -324,8 +391,11 @@ proc check_side {patterns side low high} {
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set span [expr {int($west_pin_span * $dbu / 2)}]
 check_side $west_pins west [expr {$middle - $span}] [expr {$middle + $span}]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set span [expr {int($north_pin_span * $dbu / 2)}]
+check_side $north_pins north [expr {$centre - $span}] [expr {$centre + $span}]
 check_side $east_pins east {*}$channel_d
-check_side $south_pins south [$core xMin] $tonemap_left
+check_side $south_pins south $tonemap_right [$tail_box xMin]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -413,7 +483,7 @@ if {$stitched} {
   puts "scan chains: not stitched yet, [llength $scan_flops] scan flip-flops"
 }
 
-puts "check_floorplan: [dict size $srams] SRAMs, [llength [$block getInsts]] instances, spine [microns $spine_width] um wide"
+puts "check_floorplan: [dict size $srams] SRAMs, [llength [$block getInsts]] instances, columns [microns [lindex $columns 0]] and [microns [lindex $columns 1]] um wide"
 if {$violations} {
   puts "check_floorplan: FAIL, $violations violations"
   exit 1

@@ -181,3 +181,47 @@ proc place_unit_gates {pattern} {
       [$inst getName] [expr {$old_x / 1000.0}] [expr {$old_y / 1000.0}] $count [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
 }
+
+# A unit whose registers lie in both columns gets a second clock gate, so
+# that each gate's subtree spans one column and its channel half instead of
+# the whole width: the polyphase subtree below its single gate took seven
+# buffer levels and 0.9 ns. The copy shares the gate's clock, enable and test
+# enable, and takes the sinks east of the given line.
+proc clone_unit_gates {pattern split_x span_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    set east {}
+    set xs {}
+    foreach term [$net getITerms] {
+      if {[$term getInst] eq $inst} continue
+      lassign [[$term getInst] getLocation] x y
+      lappend xs $x
+      if {$x > $split_x} {
+        lappend east $term
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    if {$span <= $span_um || ![llength $east] || [llength $east] == [llength $xs]} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_east"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_east"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm GCLK] connect $copy_net
+    foreach term $east {
+      $term disconnect
+      $term connect $copy_net
+    }
+    lassign [$inst getLocation] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    global_connect
+    puts [format "clock gates: %s spans %.0f um, its %d sinks east of %.1f um moved to %s" \
+      [$inst getName] $span [llength $east] [expr {$split_x / double($dbu)}] [$copy getName]]
+  }
+}

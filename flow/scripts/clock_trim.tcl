@@ -59,20 +59,96 @@ proc latest_clock_sink {clock} {
   return [list $latest $latest_arrival]
 }
 
-proc trim_clock_padding {clock target limit} {
-  set block [ord::get_db_block]
-  for {set removed 0} {$removed < $limit} {incr removed} {
-    lassign [latest_clock_sink $clock] pin arrival
-    if {$arrival <= $target} break
-    set name [get_full_name $pin]
-    set term [sta::sta_to_db_pin $pin]
-    set buffers [clock_path_delay_buffers $term]
-    if {![llength $buffers]} break
-    set first [lindex $buffers end]
-    puts [format "clock trim: %s at %.3f ns, removing %s" $name $arrival [$first getName]]
-    remove_delay_buffer $first
+# every sink over the target loses the first delay buffer on its branch in
+# each round, and the tree is timed again before the next round
+proc trim_clock_padding {clock target rounds} {
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set doomed {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property $pin arrival_max_rise] <= $target} continue
+      set buffers [clock_path_delay_buffers [sta::sta_to_db_pin $pin]]
+      if {[llength $buffers]} {
+        dict set doomed [lindex $buffers end] 1
+      }
+    }
+    if {![dict size $doomed]} break
+    foreach inst [dict keys $doomed] {
+      remove_delay_buffer $inst
+      incr removed
+    }
     estimate_parasitics -placement
+    lassign [latest_clock_sink $clock] pin arrival
+    puts [format "clock trim: round %d, %d delay buffers removed, latest %s at %.3f ns" \
+      [expr {$round + 1}] [dict size $doomed] [get_full_name $pin] $arrival]
   }
   lassign [latest_clock_sink $clock] pin arrival
   puts [format "clock trim: %d delay buffers removed, latest %s at %.3f ns" $removed [get_full_name $pin] $arrival]
+}
+
+# The ungated registers (stream unit, FIFO write side, reset and gate control)
+# sit high in the tree and come out up to 0.8 ns ahead of the gated units'
+# latest sinks. Every leaf buffer whose sinks all arrive more than the given
+# skew before the latest sink gets buffers ahead of it, one for each whole
+# step of the given delay that it lacks. The floor stays where the first
+# round set it, so that a padded leaf never raises it.
+proc clock_leaf_sinks {net} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    if {[[$term getMTerm] getName] in {CLK GATE_N} || [[[$term getInst] getMaster] isBlock] ||
+        [string match *CLK [[$term getMTerm] getName]]} {
+      lappend sinks $term
+    }
+  }
+  return $sinks
+}
+
+proc pad_early_leaves {clock skew step master rounds} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set added 0
+  lassign [latest_clock_sink $clock] pin latest
+  set floor [expr {$latest - $skew}]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set arrival_of [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      dict set arrival_of [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+    }
+    set padded 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set sinks [clock_leaf_sinks [$output getNet]]
+      if {![llength $sinks]} continue
+      # a leaf that also drives a clock gate or a macro is left alone
+      set known [lmap term $sinks {expr {[dict exists $arrival_of $term] ? [dict get $arrival_of $term] : ""}}]
+      if {"" in $known} continue
+      set latest_here [tcl::mathfunc::max {*}$known]
+      set count [expr {int(($floor - $latest_here) / $step + 0.5)}]
+      if {$count < 1} continue
+      set input [$inst findITerm A]
+      lassign [$inst getLocation] x y
+      for {set i 0} {$i < $count} {incr i} {
+        incr added
+        set pad [odb::dbInst_create $block $buffer_master "clkbuf_pad_$added"]
+        set pad_net [odb::dbNet_create $block "clknet_pad_$added"]
+        $pad_net setSigType CLOCK
+        set upstream [$input getNet]
+        $input disconnect
+        $input connect $pad_net
+        [$pad findITerm A] connect $upstream
+        [$pad findITerm X] connect $pad_net
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+      }
+      incr padded
+    }
+    if {!$padded} break
+    estimate_parasitics -placement
+    puts [format "clock pad: round %d, %d leaf buffers padded, floor %.3f ns" [expr {$round + 1}] $padded $floor]
+  }
+  global_connect
+  puts "clock pad: $added buffers added"
 }

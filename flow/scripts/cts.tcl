@@ -8,6 +8,8 @@ source $rc_script
 set_routing_layers -signal $min_signal_layer-$top_signal_layer
 
 source flow/scripts/clock_fanout.tcl
+set die [[ord::get_db_block] getDieArea]
+clone_unit_gates u_gate_*.u_gate [expr {([$die xMin] + [$die xMax]) / 2}] $cts_clone_span
 place_unit_gates u_gate_*
 
 # tree with the kit's fanout limit at the leaves
@@ -15,7 +17,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -sink_clustering_levels $cts_cluster_levels -delay_buffer_derate $cts_delay_derate \
-  -distance_between_buffers $cts_buffer_distance
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none
 split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] {sg13g2_slgcp_1 sg13g2_lgcp_1}
 buffer_clock_gates $cts_root_buffer {sg13g2_slgcp_1 sg13g2_lgcp_1} $cts_gate_span
 set_propagated_clock [all_clocks]
@@ -28,7 +30,8 @@ estimate_parasitics -placement
 repair_clock_nets
 
 source flow/scripts/clock_trim.tcl
-trim_clock_padding clk $cts_trim_target 30
+trim_clock_padding clk $cts_trim_target 10
+pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4
 
 source flow/scripts/region_cells.tcl
 adopt_region_cells

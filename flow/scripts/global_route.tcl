@@ -10,6 +10,37 @@ source $rc_script
 
 source flow/scripts/routing_layers.tcl
 
+# the trunk, the clock nets that feed only tree buffers and unit gates over
+# more than a short span, keeps double spacing; the tree builder's own rule is off
+create_ndr -name clock_trunk -spacing *2 -width *1
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set trunk_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  set trunk 1
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$term isOutputSignal]} continue
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]] &&
+        ![string match u_gate_*.u_gate* [$inst getName]]} {
+      set trunk 0
+    }
+  }
+  if {!$trunk || [llength $xs] < 2} continue
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span > $clock_trunk_span || [$net getName] eq "clk"} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "clock trunk: $trunk_nets nets with double spacing"
+
 set congestion_iterations 50
 if {[info exists ::env(GRT_ITERATIONS)]} {
   set congestion_iterations $::env(GRT_ITERATIONS)

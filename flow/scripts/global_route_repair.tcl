@@ -14,7 +14,7 @@ source flow/scripts/routing_layers.tcl
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_design
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -28,7 +28,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
 
 # antenna diodes, routed at once so that the guides reach them
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_antennas -iterations 5 -ratio_margin 30
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_antennas.rpt
 global_connect

@@ -2,18 +2,15 @@ source $::env(DESIGN_DIR)/setup.tcl
 read_db $build/3_2_place.odb
 set block [ord::get_db_block]
 
-# the upper strip of pair A mirrored, and clk moved to the north edge
+# the upper strip of pair A mirrored, and clk moved to the west edge
 set bank0 [$block findInst u_transform.u_bank0.u_sram]
 $bank0 setPlacementStatus PLACED
 $bank0 setOrient MX
 $bank0 setPlacementStatus FIRM
 foreach bpin [[$block findBTerm clk] getBPins] {
   set box [lindex [$bpin getBoxes] 0]
-  set layer [$box getTechLayer]
-  set width [$box getDX]
-  set height [$box getDY]
+  set layer [[ord::get_db_tech] findLayer Metal3]
   odb::dbBox_destroy $box
-  set top [[$block getDieArea] yMax]
-  odb::dbBox_create $bpin $layer 100000 [expr {$top - $width}] [expr {100000 + $height}] $top
+  odb::dbBox_create $bpin $layer 0 100000 1000 100400
 }
 write_db $build/spoiled.odb

@@ -59,42 +59,10 @@ puts [format "%-36s %14.0f" "die area (um2)" $die_area]
 puts [format "%-36s %13.1f%%" "utilization" [expr {100 * $utilization}]]
 puts [format "%-36s %13.0f%%" "target" [expr {100 * $target_utilization}]]
 
-# outline at the target with the same margins, its height aspect_ratio times
-# its width as in floorplan.tcl, so the die width solves
-# (width - 2 margin_x) (aspect_ratio width - 2 margin_y) = needed
-set margin_x [expr {double([$die dx] - [$core dx]) / 2 / $dbu}]
-set margin_y [expr {double([$die dy] - [$core dy]) / 2 / $dbu}]
-set needed [expr {$macro_area + $cell_area / $target_utilization}]
-set b [expr {2 * $margin_y + 2 * $aspect_ratio * $margin_x}]
-set c [expr {4 * $margin_x * $margin_y - $needed}]
-set outline_width [expr {($b + sqrt($b * $b - 4 * $aspect_ratio * $c)) / (2 * $aspect_ratio)}]
-set outline_height [expr {$aspect_ratio * $outline_width}]
-puts "\noutline at [format %.0f [expr {100 * $target_utilization}]]% utilization, height $aspect_ratio times the width"
-puts [format "%-36s %14s" "core margin (um)" [format "%.2f, %.2f" $margin_x $margin_y]]
-puts [format "%-36s %14.0f" "core area needed (um2)" $needed]
-puts [format "%-36s %14.2f" "die width, setup.tcl (um)" $die_width]
-puts [format "%-36s %14.2f" "die width (um)" $outline_width]
-puts [format "%-36s %14.2f" "die height (um)" $outline_height]
-puts [format "%-36s %14.0f" "die area (um2)" [expr {$outline_width * $outline_height}]]
-
-# the floorplan hangs pair A from the core top and stands pair D and the tone
-# map on the core bottom, and pairs B and C share the three equal gaps between,
-# so they move by two thirds and one third of the change in height
-set shift_x [expr {$outline_width - 2 * $margin_x - double([$core dx]) / $dbu}]
-set shift_y [expr {$outline_height - 2 * $margin_y - double([$core dy]) / $dbu}]
-set thirds {u_bank0 3 u_bank1 3 u_bank2 2 u_bank3 2 u_coef0 1 u_coef1 1 u_tail0 0 u_tail1 0 u_tonemap 0}
-puts "macro corners in that outline (um), within a row of what floorplan.tcl places"
-foreach name [lsort [dict keys $macros]] {
-  set inst [dict get $macros $name]
-  set share [dict get $thirds [lindex [split $name .] 1]]
-  set box [$inst getBBox]
-  set x [expr {double([$box xMin]) / $dbu + $shift_x}]
-  set y [expr {double([$box yMin]) / $dbu + $shift_y * $share / 3.0}]
-  puts [format "  %-34s %7.2f %8.2f %s" $name $x $y [$inst getOrient]]
-}
-set bank0 [$block findInst u_transform.u_bank0.u_sram]
-set spine [expr {double([[$bank0 getBBox] xMin] - [$core xMin]) / $dbu + $shift_x}]
-puts [format "%-36s %14.2f" "west spine (um)" $spine]
+# standard-cell area that the outline holds at the target
+set target_area [expr {$target_utilization * ($core_area - $macro_area)}]
+puts [format "%-36s %14.0f" "cell area at the target (um2)" $target_area]
+puts [format "%-36s %14.0f" "cell area over the target (um2)" [expr {$cell_area - $target_area}]]
 
 # an overfull core always fails, an underfull one may stand in signoff/pending
 # under the key utilization

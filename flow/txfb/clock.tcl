@@ -13,7 +13,17 @@ set cts_delay_derate 1.0
 if {[info exists ::env(CTS_DELAY_DERATE)]} {
   set cts_delay_derate $::env(CTS_DELAY_DERATE)
 }
-# latest clk arrival, with derates, that the padding is trimmed to
-set cts_trim_target 2.7
+# latest clk arrival, with the 5% derate, that the padding is trimmed to:
+# 2.4 ns without it, which leaves 0.3 ns for the growth at extraction
+set cts_trim_target 2.52
 # a clock gate whose output net spans more than this gets a buffer beside it
 set cts_gate_span 100.0
+# a unit gate whose sinks spread wider than this gets a copy for the east half
+set cts_clone_span 900.0
+# early leaves are padded to within this of the latest sink, in steps of
+# about one sg13g2_buf_8 with its short wire (derates included)
+set cts_pad_skew 0.45
+set cts_pad_step 0.09
+# clock nets between tree buffers and unit gates longer than this get the
+# trunk's double spacing
+set clock_trunk_span 150.0

@@ -16,18 +16,14 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set margin_x [snap_up $core_margin 0 $track_pitch_x]
-set margin_y [snap_up $core_margin 0 $row_height]
-set core_width [snap_down [expr {$die_width - 2 * $margin_x}] 0 $site_width]
-set die_width_used [expr {$core_width + 2 * $margin_x}]
-set core_height [snap_down [expr {$die_width_used * $aspect_ratio - 2 * $margin_y}] 0 $row_height]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set core_left $margin_x
-set core_bottom $margin_y
-set core_right [expr {$margin_x + $core_width}]
-set core_top [expr {$margin_y + $core_height}]
+set core_width [snap_down [expr {$die_width - 2 * $core_margin_x}] 0 $site_width]
+set core_height [snap_down [expr {$die_height - 2 * $core_margin_y}] 0 $row_height]
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$core_margin_x + $core_width}]
+set core_top [expr {$core_margin_y + $core_height}]
 initialize_floorplan \
-  -die_area [list 0 0 $die_width_used $die_height] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top] \
   -site $site
 
@@ -115,23 +111,22 @@ set tail_height [expr {double([[$tail0 getMaster] getHeight]) / $dbu}]
 set tonemap_width [expr {double([[$tonemap getMaster] getWidth]) / $dbu}]
 
 # pins lie on the lower long edge in R0, so the upper strip of a pair stays R0
-# and the lower one is mirrored (MX) to face it across the channel
-set pair_x [expr {$core_right - $east_corridor - $strip_width}]
-set tail_x [expr {$core_right - $tail_width}]
+# and the lower one is mirrored (MX) to face it across the channel; the pairs
+# stand in the middle of the width, with open columns west and east of them
+set pair_x [expr {$core_left + ($core_width - $strip_width) / 2.0}]
+set tail_x [expr {$core_left + ($core_width - $tail_width) / 2.0}]
 
-# pair A on the north edge, pair D on the south edge
+# pair A on the north edge, pair D on the south edge, channel D the rest
 set a_upper [expr {$core_top - $strip_height}]
 set a_lower [expr {$a_upper - $channel(A) - $strip_height}]
-set d_lower $core_bottom
-set d_upper [expr {$d_lower + $tail_height + $channel(D)}]
-
-# pairs B and C share what is left evenly
-set free [expr {$a_lower - ($d_upper + $tail_height) - 4 * $strip_height - $channel(B) - $channel(C)}]
-set gap [expr {$free / 3.0}]
-set b_upper [expr {$a_lower - $gap - $strip_height}]
+set b_upper [expr {$a_lower - $pair_gap - $strip_height}]
 set b_lower [expr {$b_upper - $channel(B) - $strip_height}]
-set c_upper [expr {$b_lower - $gap - $strip_height}]
+set c_upper [expr {$b_lower - $pair_gap - $strip_height}]
 set c_lower [expr {$c_upper - $channel(C) - $strip_height}]
+set d_lower $core_bottom
+set d_upper [expr {$c_lower - $pair_gap - $tail_height}]
+set channel(D) [expr {$d_upper - $d_lower - $tail_height}]
+puts [format "floorplan: channels A to D %.1f, %.1f, %.1f and %.1f um" $channel(A) $channel(B) $channel(C) $channel(D)]
 
 place_sram $bank0 $pair_x $a_upper R0
 place_sram $bank1 $pair_x $a_lower MX
@@ -142,70 +137,61 @@ place_sram $coef1 $pair_x $c_lower MX
 place_sram $tail0 $tail_x $d_upper R0
 place_sram $tail1 $tail_x $d_lower MX
 
-# tone map west of pair D, pins north
-set tonemap_x [expr {$tail_x - $tonemap_gap - $tonemap_width}]
-place_sram $tonemap $tonemap_x $core_bottom MX
+# tone map in the south-west corner, pins north towards the stream unit
+place_sram $tonemap $core_left $core_bottom MX
 
 # halos
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# units that touch no SRAM pin of the strips go west of pair D and up the spine
-# as far as their area needs at the region density
-set members {}
-set member_area 0.0
-foreach inst [$block getInsts] {
-  set unit [lindex [split [$inst getName] .] 0]
-  if {[[$inst getMaster] isBlock]} continue
-  if {$unit ni $spine_units} {
-    # a tie cell follows the cell that it ties
-    set tie_pins [dict create {*}$tie_high {*}$tie_low]
-    if {![dict exists $tie_pins [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm [dict get $tie_pins [[$inst getMaster] getName]]]
-    set load [lsearch -inline -not [[$output getNet] getITerms] $output]
-    if {$load eq ""} continue
-    set unit [lindex [split [[$load getInst] getName] .] 0]
-    if {$unit ni $spine_units} continue
-  }
-  lappend members $inst
-  set member_area [expr {$member_area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
-}
-
-proc row_area {boxes} {
-  set area 0.0
-  foreach row [[ord::get_db_block] getRows] {
-    set row_box [$row getBBox]
-    foreach box $boxes {
-      lassign $box x1 y1 x2 y2
-      set width [expr {min([$row_box xMax], $x2) - max([$row_box xMin], $x1)}]
-      set height [expr {min([$row_box yMax], $y2) - max([$row_box yMin], $y1)}]
-      if {$width > 0 && $height > 0} {
-        set area [expr {$area + double($width) * $height}]
+# cells of the given units, with the tie cells that serve them
+proc unit_cells {units} {
+  global tie_high tie_low
+  set tie_pins [dict create {*}$tie_high {*}$tie_low]
+  set members {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set unit [lindex [split [$inst getName] .] 0]
+    set master [[$inst getMaster] getName]
+    if {$unit ni $units && [dict exists $tie_pins $master]} {
+      set output [$inst findITerm [dict get $tie_pins $master]]
+      set load [lsearch -inline -not [[$output getNet] getITerms] $output]
+      if {$load ne ""} {
+        set unit [lindex [split [[$load getInst] getName] .] 0]
       }
     }
+    if {$unit in $units} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
+proc cell_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set area [expr {$area + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
   }
   return $area
 }
 
-set left [expr {int($core_left * $dbu)}]
-set bottom [expr {int($core_bottom * $dbu)}]
-set spine_right [expr {[[$coef0 getBBox] xMin] - int($macro_halo * $dbu)}]
-set west_d_right [expr {[[$tail0 getBBox] xMin] - int($macro_halo * $dbu)}]
-set west_d_top [[$tail0 getBBox] yMax]
-set step [expr {int($row_height * $dbu)}]
-set spine_top $west_d_top
-while {[row_area [list [list $left $bottom $west_d_right $west_d_top] [list $left $west_d_top $spine_right $spine_top]]] * $spine_density < $member_area
-       && $spine_top < int($core_top * $dbu)} {
-  incr spine_top $step
+# the monitor's place, beside pair D with a lane for the drain between
+set halo_dbu [expr {int($macro_halo * $dbu)}]
+set monitor_x1 [expr {[[$tail0 getBBox] xMax] + $halo_dbu + int($monitor_lane * $dbu)}]
+set monitor_x2 [expr {$monitor_x1 + int($monitor_width * $dbu)}]
+set monitor_y1 [expr {int($core_bottom * $dbu)}]
+set monitor_y2 [expr {$monitor_y1 + int($monitor_height * $dbu)}]
+if {[llength [unit_cells $monitor_units]]} {
+  set region [odb::dbRegion_create $block monitor]
+  odb::dbBox_create $region $monitor_x1 $monitor_y1 $monitor_x2 $monitor_y2
+  set group [odb::dbGroup_create $region monitor]
+  foreach inst [unit_cells $monitor_units] {
+    $group addInst $inst
+  }
+  puts [format "floorplan: monitor region, %.0f um2 of cells" [expr {[cell_area [unit_cells $monitor_units]] / $dbu / $dbu}]]
+} else {
+  odb::dbBlockage_create $block $monitor_x1 $monitor_y1 $monitor_x2 $monitor_y2
+  puts "floorplan: monitor place kept free"
 }
-set spine [odb::dbRegion_create $block spine]
-odb::dbBox_create $spine $left $bottom $west_d_right $west_d_top
-odb::dbBox_create $spine $left $west_d_top $spine_right $spine_top
-set spine_group [odb::dbGroup_create $spine spine]
-foreach inst $members {
-  $spine_group addInst $inst
-}
-puts [format "floorplan: %d cells of %s, %.0f um2, in the spine region up to y = %.1f um" \
-  [llength $members] [join $spine_units {, }] [expr {$member_area / $dbu / $dbu}] [expr {double($spine_top) / $dbu}]]
 
 write_db $build/2_2_macros.odb
 
@@ -219,14 +205,19 @@ proc port_names {patterns} {
 }
 
 set middle [expr {$die_height / 2.0}]
+set centre [expr {$die_width / 2.0}]
 set west_low [expr {$middle - $west_pin_span / 2.0}]
 set west_high [expr {$middle + $west_pin_span / 2.0}]
+set north_low [expr {$centre - $north_pin_span / 2.0}]
+set north_high [expr {$centre + $north_pin_span / 2.0}]
 set channel_d_low [expr {double([[$tail1 getBBox] yMax]) / $dbu}]
 set channel_d_high [expr {double([[$tail0 getBBox] yMin]) / $dbu}]
-set south_high [expr {double([[$tonemap getBBox] xMin]) / $dbu}]
+set south_low [expr {double([[$tonemap getBBox] xMax]) / $dbu}]
+set south_high [expr {double([[$tail1 getBBox] xMin]) / $dbu}]
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$west_low-$west_high
+set_io_pin_constraint -pin_names [port_names $north_pins] -region top:$north_low-$north_high
 set_io_pin_constraint -pin_names [port_names $east_pins] -region right:$channel_d_low-$channel_d_high
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$core_left-$south_high
+set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_low-$south_high
 place_pins \
   -hor_layers $pin_layer_horizontal \
   -ver_layers $pin_layer_vertical \

@@ -15,7 +15,8 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib_fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set rc_script $platform_dir/setRC.tcl
+# parasitic estimate calibrated to the sign-off extraction
+set rc_script $::env(DESIGN_DIR)/parasitics.tcl
 set site CoreSite
 set sram_masters {
   RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -51,35 +52,44 @@ set tie_fanout 8
 set sdc_file flow/sdc/txfb.sdc
 
 # floorplan
-set die_width 1150.0
-set aspect_ratio 1.6
-set core_margin 20.0
+# the locked outline, landscape: 1.6 wide to 1 high, on the site and row grid
+set die_width 1742.4
+set die_height 1088.64
+set core_margin_x 10.08
+set core_margin_y 11.34
 set macro_halo 10.0
-# the strips can be crossed only through the spine and this corridor, and the
-# first global route overflowed a 40 um corridor beside pairs A and B
-set east_corridor 120.0
-set tonemap_gap 40.0
-# channel between the two strips of each pair, from the cells expected there
-set channel(A) 110.0
-set channel(B) 110.0
-set channel(C) 100.0
-set channel(D) 120.0
-set spine_units {u_stream u_dac_fifo u_notch_monitor}
-set spine_density 0.55
+# the strips of neighbouring pairs stand back to back this far apart
+set pair_gap 4.0
+# channel heights between the strips of each pair, from the SRAM nets and
+# first-stage cells counted in doc/floorplan.rst; channel D takes the rest
+set channel(A) 104.0
+set channel(B) 104.0
+set channel(C) 96.0
+# the units find their columns by their pins and SRAMs; a region per column
+# made the global placer count the monitor's keep-out against every region
+# place of the notch-depth monitor in the east column beside pair D, kept
+# free in the base revision; a lane for the drain stays beside the tails
+set monitor_units {u_notch_monitor}
+set monitor_lane 60.0
+# no higher than pair D, so that the drain lane keeps its width beside pair C
+set monitor_width 266.0
+set monitor_height 363.0
 set target_utilization 0.51
 # cell area after the tree and the repairs over the placed area (run 08)
 set tree_growth 1.12
-set utilization_tolerance 0.05
+set utilization_tolerance 0.01
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
-set west_pins {clk rst_n s_axis_* m_axis_*}
+set west_pins {rst_n s_axis_* m_axis_*}
+set north_pins {clk}
 set east_pins {dac_clk dac_rst_n dac_sample*}
 set south_pins {scan_* test_mode}
 set west_pin_span 300.0
+set north_pin_span 20.0
 set pin_spacing 2.0
 
 # scan
@@ -105,7 +115,7 @@ set top_supply_layer TopMetal1
 set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2}
 
 # placement
-set place_density 0.62
+set place_density 0.55
 # the routability-driven placer inflates cells by these, apart from the router's own
 set place_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # timing-driven global placement stopped in its virtual buffering with
