@@ -38,7 +38,7 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/$(REVISION).toml || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  echo "=== make $$target"; \
-	  if ! $(MAKE) --no-print-directory $$target SPEF=$(FLOW_BUILD)/6_final.spef \
+	  if ! $(MAKE) --no-print-directory $$target SPEF=$(FLOW_BUILD)/6_final.slow.spef \
 	    NETLIST=$(FLOW_BUILD)/6_final.v CHECK_ODB=$(FLOW_BUILD)/6_final.odb; then \
 	    echo "make $$target failed"; status=1; \
 	  fi; \

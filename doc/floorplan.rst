@@ -132,51 +132,81 @@ between the SRAM straps (2.0 um every 12 um). ``make channel-mouths``
 counts the global-route guides through each channel mouth and across each
 cut.
 
-=========  ========  ===============
-cut        tracks    nets at global
-                     route
-=========  ========  ===============
-A to B     3,907     run 16
-B to C     3,907     run 16
-C to D     3,907     run 16
-=========  ========  ===============
+=========  ======  =====  =====
+cut        tracks  nets   usage
+=========  ======  =====  =====
+A to B     3,907   1,213  31.0%
+B to C     3,907   788    20.2%
+C to D     3,907   816    20.9%
+=========  ======  =====  =====
+
+The figures are guides on the global routes of run 16 after their repair.
+The tracks are the raw vertical tracks of both columns; the router's layer
+adjustments leave about 70% of them. The channel mouths, against their
+Metal1, Metal3 and Metal5 tracks:
+
+=======  ====  ====  =====
+channel  side  nets  usage
+=======  ====  ====  =====
+A        west  442   60.7%
+A        east  379   52.0%
+B        west  480   63.6%
+B        east  438   58.0%
+C        west  322   47.8%
+C        east  265   39.3%
+D        west  311   48.5%
+D        east  222   34.6%
+=======  ====  ====  =====
 
 Placement density
 =================
 
-The placer's target density is 62%. On the placed base design of run 16,
-before the clock tree, the floorplan check reads:
+The placer's target density is 55%, the channels' planned fill. After the
+clock tree of run 16 the floorplan check reads:
 
 =================  ===========
 area               utilization
 =================  ===========
-channel A          54.5%
-channel B          55.5%
-channel C          58.4%
-channel D          57.2%
-west column        54.0%
-east column        37.5% (46.6% without the monitor's place)
+channel A          58.5%
+channel B          57.5%
+channel C          63.6%
+channel D          69.9%
+west column        61.4%
+east column        41.4% (51.0% without the monitor's place)
 =================  ===========
+
+The west column holds the stream unit, the tone map and the west halves of
+the engine and the MAC array, and the clock tree and hold buffers of the
+channels spill into it; the east column keeps the monitor's place free.
 
 Clock tree
 ==========
 
-The clock pin stands in the middle of the north edge, over pair A. Its net
-runs along the north margin on Metal3 or Metal5 to the columns, from where
-the farthest sink, in a south corner, is about 1,950 um of wire from the
-pin, against about 2,270 um from the middle of the west edge. The three
-unit clock gates (``u_gate_transform``, ``u_gate_polyphase``,
-``u_gate_peak``) move to the centre of their sinks ahead of the tree, so
-that the strong tree above them carries the distance to each unit. A gate
+The clock pin stands in the middle of the north edge, over pair A. The
+nearest row that no strip shadows is the top of the east column, 417 um
+away, where a buffer (``clkbuf_port_clk``) takes every load of the port's
+net; the tree builder had hung its root and a chain of delay buffers on
+the port's own net, which then carried 0.43 pF at 0.69 ns of slew. From
+the pin the farthest sink, in a south corner, is about 1,950 um of wire,
+against about 2,270 um from the middle of the west edge. The three unit
+clock gates (``u_gate_transform``, ``u_gate_polyphase``, ``u_gate_peak``)
+move to the centre of their sinks ahead of the tree, so that the strong
+tree above them carries the distance to each unit. The transform engine
+and the MAC array have sinks in both columns, whose centre lies in a
+channel, so each gets a second gate (``u_gate_transform.u_gate_east``,
+``u_gate_polyphase.u_gate_east``) with the same clock and enables, which
+takes the sinks east of the middle. A gate
 whose output still spans more than 100 um gets a buffer beside it. The
 tree uses sg13g2_buf_8 and sg13g2_buf_16, clusters of at most 8 sinks
 within 60 um and a second clustering level; nets that the second level
 leaves over the fanout limit of 8 are split by position after the tree
 (``flow/scripts/clock_fanout.tcl``). The tree builder's padding on the
-shallow branches is trimmed back to the insertion target
-(``flow/scripts/clock_trim.tcl``). The insertion on the placement
-estimate is held at 2.4 ns or less, which leaves 0.3 ns for the growth
-seen at extraction.
+latest branches is trimmed back to 2.4 ns, and leaf buffers whose sinks
+come more than 0.35 ns before the latest sink get buffers ahead of them
+(``flow/scripts/clock_trim.tcl``). The nets from the port to the unit
+gates have double spacing (the rule ``clock_trunk``); the tree builder's
+own rule is off, since a rule on every long clock net (129 nets) kept the
+global router from removing its overflow.
 
 Pins
 ====

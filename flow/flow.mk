@@ -88,22 +88,20 @@ $(FLOW_BUILD)/5_0_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/scripts/global_route.tcl
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb flow/scripts/global_route_repair.tcl flow/scripts/region_cells.tcl
 	$(FLOW_OPENROAD) flow/scripts/global_route_repair.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1
 
-ROUTE_THREADS ?= 8
+ROUTE_THREADS ?= 12
 
-# The router stops after 17 iterations: in run 14 the 8 markers left there
-# took 30 more iterations and two hours to reach 2 Metal5 shorts, which
-# stayed. The ECO stage routes those nets again from their guides, and it
-# repairs the antennas, so the route stage leaves them to it.
-export DRT_END_ITER ?= 17
-export DRT_ANTENNA_ROUNDS ?= 0
+# the router's own limit of iterations; run 15 stopped at 17 on the portrait
+# outline's stubborn shorts, which the landscape outline does not have
+export DRT_END_ITER ?= 64
+export DRT_ANTENNA_ROUNDS ?= 1
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
 
-$(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb flow/scripts/extract.tcl
+$(FLOW_BUILD)/5_2_route.slow.spef: $(FLOW_BUILD)/5_2_route.odb flow/scripts/extract.tcl flow/scripts/corner_spef.tcl
 	$(FLOW_OPENROAD) flow/scripts/extract.tcl > $(FLOW_LOGS)/5_2_extract.log 2>&1
 
 # timing ECO on extracted parasitics, the changed nets routed again
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef flow/scripts/eco.tcl flow/scripts/region_cells.tcl
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.slow.spef flow/scripts/eco.tcl flow/scripts/region_cells.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
 
 # FINAL_FROM=5_2_route takes the routed database without the ECO

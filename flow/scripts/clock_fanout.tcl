@@ -225,3 +225,59 @@ proc clone_unit_gates {pattern split_x span_um} {
       [$inst getName] $span [llength $east] [expr {$split_x / double($dbu)}] [$copy getName]]
   }
 }
+
+# The clock pin stands over pair A, about 390 um from the nearest row, and the
+# tree builder hangs its root and the ungated branch's delay chain on the
+# port's own net: the port then drove 0.43 pF at 0.69 ns of slew (run 16).
+# A buffer on the nearest row to the pin takes every load of the port's net.
+proc buffer_clock_port {port_name buffer_master} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  # a row point counts only if no macro stands between it and the pin's edge
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set y [$row_box yMin]
+    foreach x [list [expr {min(max($pin_x, [$row_box xMin]), [$row_box xMax] - 10000)}] \
+        [$row_box xMin] [expr {[$row_box xMax] - 10000}]] {
+      set shadowed 0
+      foreach macro $macros {
+        if {$x >= [$macro xMin] && $x <= [$macro xMax] &&
+            [$macro yMax] > min($y, $pin_y) && [$macro yMin] < max($y, $pin_y)} {
+          set shadowed 1
+          break
+        }
+      }
+      if {$shadowed} continue
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x $y]
+      }
+    }
+  }
+  lassign $best distance x y
+  set net [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_port_$port_name]
+  set buffered [odb::dbNet_create $block clknet_port_$port_name]
+  $buffered setSigType CLOCK
+  foreach term [$net getITerms] {
+    $term disconnect
+    $term connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  global_connect
+  puts [format "clock port: %s drives %s at (%.1f, %.1f), %.0f um from the pin" \
+    $port_name [$buffer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$distance / 1000.0}]]
+}

@@ -19,6 +19,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_levels $cts_cluster_levels -delay_buffer_derate $cts_delay_derate \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none
 split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] {sg13g2_slgcp_1 sg13g2_lgcp_1}
+buffer_clock_port clk $cts_root_buffer
 buffer_clock_gates $cts_root_buffer {sg13g2_slgcp_1 sg13g2_lgcp_1} $cts_gate_span
 set_propagated_clock [all_clocks]
 

@@ -7,7 +7,7 @@ set_routing_layers -signal $min_signal_layer-$top_signal_layer
 
 # slew, capacitance and fanout before legalizing
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 
 source flow/scripts/region_cells.tcl
 adopt_region_cells

@@ -26,8 +26,8 @@ proc eco_report {label} {
   puts "capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-read_spef -corner slow $build/5_2_route.spef
-read_spef -corner fast $build/5_2_route.spef
+read_spef -corner slow $build/5_2_route.slow.spef
+read_spef -corner fast $build/5_2_route.fast.spef
 eco_report "before"
 
 set block [ord::get_db_block]
@@ -52,7 +52,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # no buffer removal or cloning, so that every change shows as a new or resized cell
 set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
 repair_timing -setup {*}$eco_skip
@@ -154,7 +154,8 @@ write_db $build/5_3_eco.odb
 # the database is written, so extraction may now drop the patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-read_spef -corner slow $build/5_3_eco.spef
-read_spef -corner fast $build/5_3_eco.spef
+source flow/scripts/corner_spef.tcl
+write_corner_spefs $build/5_3_eco
+read_spef -corner slow $build/5_3_eco.slow.spef
+read_spef -corner fast $build/5_3_eco.fast.spef
 eco_report "after"

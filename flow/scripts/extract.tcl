@@ -5,4 +5,5 @@ read_db $build/5_2_route.odb
 # which the ECO's router must still see
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/5_2_route.spef
+source flow/scripts/corner_spef.tcl
+write_corner_spefs $build/5_2_route

@@ -17,7 +17,8 @@ set_propagated_clock [all_clocks]
 source $rc_script
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build/6_final.spef
+source flow/scripts/corner_spef.tcl
+write_corner_spefs $build/6_final
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_design_area

@@ -10,35 +10,32 @@ source $rc_script
 
 source flow/scripts/routing_layers.tcl
 
-# the trunk, the clock nets that feed only tree buffers and unit gates over
-# more than a short span, keeps double spacing; the tree builder's own rule is off
+# The trunk, from the clock port through the tree's first levels to the unit
+# clock gates, keeps double spacing; the tree builder's own rule is off. A
+# rule on every long clock net (129 nets) kept the global router from
+# removing its overflow near the strips' ends.
 create_ndr -name clock_trunk -spacing *2 -width *1
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set trunk_nets 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set xs {}
-  set ys {}
-  set trunk 1
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
-    if {[$term isOutputSignal]} continue
-    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]] &&
-        ![string match u_gate_*.u_gate* [$inst getName]]} {
-      set trunk 0
+set trunk {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_gate_*.u_gate* [$inst getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  # walk up through buffers to the port
+  while {$net ne "NULL" && ![dict exists $trunk [$net getName]]} {
+    dict set trunk [$net getName] $net
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
     }
-  }
-  if {!$trunk || [llength $xs] < 2} continue
-  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-  if {$span > $clock_trunk_span || [$net getName] eq "clk"} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk_nets
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+    set net [[$driver findITerm A] getNet]
   }
 }
+dict for {name net} $trunk {
+  assign_ndr -ndr clock_trunk -net $name
+}
+set trunk_nets [dict size $trunk]
 puts "clock trunk: $trunk_nets nets with double spacing"
 
 set congestion_iterations 50

@@ -15,7 +15,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental -allow_congestion
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 repair_timing -setup -skip_pin_swap

@@ -22,7 +22,7 @@ set cts_gate_span 100.0
 set cts_clone_span 900.0
 # early leaves are padded to within this of the latest sink, in steps of
 # about one sg13g2_buf_8 with its short wire (derates included)
-set cts_pad_skew 0.45
+set cts_pad_skew 0.35
 set cts_pad_step 0.09
 # clock nets between tree buffers and unit gates longer than this get the
 # trunk's double spacing

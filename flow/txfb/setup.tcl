@@ -115,6 +115,7 @@ set top_supply_layer TopMetal1
 set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2}
 
 # placement
+# the channels are planned at about 55%
 set place_density 0.55
 # the routability-driven placer inflates cells by these, apart from the router's own
 set place_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -122,6 +123,13 @@ set place_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # RSZ-2008 once the tie cells were shared, so timing is repaired after it
 set place_timing_driven 0
 set place_padding 1
+
+# repair
+# a weak gate that drives a long net just under the kit's 2.5 ns slew limit
+# costs up to 1.9 ns (run 16), and extraction adds to it, so the repairs
+# keep these margins below the slew and capacitance limits
+set repair_slew_margin 25
+set repair_cap_margin 20
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
