@@ -139,9 +139,30 @@ step work                                                                 cycles
 
 The sum is 980 cycles at four lanes against the 1,126 that the DAC allows
 per symbol. The block is built with three lanes (``MAC_LANES``), which sets
-its size nearest the plan. Passes A and B then take at most 215 and 205
-cycles, each transform 217, and the symbol about 1,070. The symbol must
-never take more than 1,126 cycles.
+its size nearest the plan. The symbol must never take more than 1,126
+cycles.
+
+The schedule does not depend on the data, so at three lanes every symbol
+takes exactly 1,065 cycles, counted as ``SYMBOL_CYCLES`` counts them. Each
+step starts in the cycle after the previous one ends, and both its first
+and its last cycle are counted.
+
+==== ===============================  =============================  ======
+step first cycle                      last cycle                     cycles
+==== ===============================  =============================  ======
+1    ``tf_start`` of op 0             ``tf_done``                    218
+2    the cycle after ``tf_done``      write of fold pair 63          211
+3    ``tf_start`` of op 1             ``tf_done``                    218
+4    ``tf_start`` of op 2             ``tf_done``                    218
+5    the cycle after ``tf_done``      last tail write of pass B      200
+==== ===============================  =============================  ======
+
+A transform spends one cycle taking the command, 39 cycles on the
+pre-twiddle, 23 on each of the six stages and 39 on the post-twiddle, and
+raises ``tf_done`` in the cycle after. Each pass issues its 64 pairs of
+steps three cycles apart, the last in its 191st cycle. Pass A then needs 20
+more cycles until the last window step has passed through the fold, and
+pass B 9 until its last tail write.
 
 Pass A searches the output block and the next one for peaks. For r = 0 to
 127, ``b[r] = sat16(T1[r] + p[r])`` and ``b[128+r] = sat16(T2[r] +
@@ -177,7 +198,20 @@ the end of step 5 and keeps the largest count in ``SYMBOL_CYCLES``. The
 loop starts step 1 only when an output buffer is free, so the wait for a
 buffer is never counted. The count starts with the cycle in which the
 step-1 transform is started and ends with the cycle of the last tail write
-of pass B, both included.
+of pass B, both included. ``SYMBOL_CYCLES`` therefore reads 1,065 once a
+symbol has left the loop since the core reset, and zero before.
+
+The drain sends each output block to the FIFO once pass B has written it
+and the block before it has been sent. It writes the samples in order, one
+every 8 cycles while a block is waiting and the FIFO has room. That is
+17.1875 Msps against the 15.625 Msps of the DAC, so the FIFO fills during a
+burst and the DAC then sets the pace. A sample that finds the FIFO full is
+written in the first cycle in which the FIFO has room, and the next sample
+is fetched in the cycle after, so it follows 7 cycles later if the FIFO
+still has room. Two writes into the FIFO are therefore never less than 7
+cycles apart, and never less than 8 unless the first of them waited for
+room. The delay from the last tail write of pass B to the first write of
+its block is not specified.
 
 Note that E can reach +32,768 before it is added, so the sum is formed
 in 17 bits and then saturated.
@@ -208,6 +242,77 @@ after it. A window that the last flush sample of a burst leaves incomplete
 is discarded without a flag, so the next burst always starts a whole
 window. The monitor's gate stays open until both output blocks have
 drained and any window-end calculation has finished.
+
+Monitor arithmetic
+------------------
+
+The monitor works in integers on the 12-bit samples ``s[n]`` that the drain
+writes into the FIFO, where n is 0 at the first sample of the window. The
+sums below are exact, and nothing in them is truncated or saturated.
+
+The settings of a window are the contents of ``MON_CTRL`` and ``MON_BAND0``
+to ``MON_BAND3`` at the time its first sample is written into the FIFO. A
+write to these registers therefore acts from the next window that starts
+after it, and the window in progress keeps its own settings. A window with
+at least one band enabled is W symbols long. A window with no band enabled
+is one symbol long and is not evaluated. Every window starts with the first
+sample of a burst or with the sample after the last one of the previous
+window. A window is complete when its ``128 W``-th sample has been written,
+and a window that the last flush sample of a burst leaves incomplete is
+discarded.
+
+The sine table T holds 129 unsigned 15-bit words,
+``T[j] = round(32767 sin(pi j / 256))`` for j = 0 to 128, rounded to the
+nearest integer (``T[0] = 0``, ``T[64] = 23170``, ``T[128] = 32767``). No
+entry lies near a rounding tie. At sample n, band b with subband k has the
+phase ``p = ((2k + 1) n) mod 512``. Its quadrant ``q = p >> 7`` and the
+offset ``i = p mod 128`` select a magnitude and a sign for each sum.
+
+========  ==============  ===========  ================  =============
+q         sine magnitude  sine sign    cosine magnitude  cosine sign
+========  ==============  ===========  ================  =============
+0         ``T[i]``        +1           ``T[128 - i]``    +1
+1         ``T[128 - i]``  +1           ``T[i]``          -1
+2         ``T[i]``        -1           ``T[128 - i]``    -1
+3         ``T[128 - i]``  -1           ``T[i]``          +1
+========  ==============  ===========  ================  =============
+
+Each product is rounded before its sign is applied. With ``mc`` and ``cs``
+the cosine magnitude and sign, and ``ms`` and ``ss`` those of the sine, the
+window accumulates
+
+* ``C = sum cs * rnd(s[n] * mc, 12)``,
+* ``S = sum ss * rnd(s[n] * ms, 12)`` and
+* ``P = sum s[n]**2``.
+
+Every term of C and S lies within plus or minus 16,383. C and S are held in
+30 bits and P in 37 bits, which holds a window of 252 symbols exactly. The
+table and the rounding give C and S a gain of 32767 / 4096, close to 8,
+over the sums defined above.
+
+At the end of a complete window each enabled band is evaluated in three
+steps, with t the threshold in bits 31:16 of its ``MON_BANDb``.
+
+1. The shift e is the smallest value from 0 to 19 for which both ``C >> e``
+   and ``S >> e`` (arithmetic shifts) lie in -1024 to 1023.
+2. ``Q = (C >> e)**2 + (S >> e)**2``, which is at most ``2**21``.
+3. The band fails when ``64 P < t * Q * 4**e``.
+
+The factor 64 removes the gain of C and S, so a band fails when its depth is
+below t. A band whose threshold is zero never fails, and neither does a band
+of a window whose samples are all zero.
+
+MON_FAILSb counts every window in which band b fails and stays at 0xFFFF
+once it gets there. When at least one band of a window fails, a notch flag
+packet is requested whose data byte has bit b set for each failing band b
+and bits 7:4 clear. A window in which no band fails sends no packet. The
+request and the counts are made no later than 250 cycles of ``clk`` after
+the cycle in which the last sample of the window is written into the FIFO.
+The packet is sent in the first cycle in which no other response packet is
+in flight, and a read response that becomes ready while the packet is
+being sent follows it. A request made while the previous flag packet is
+still waiting adds its bands to that packet, so a single packet reports
+both windows.
 
 Unit interfaces
 ===============
@@ -316,12 +421,16 @@ time of each reset is 8 ``dac_clk`` periods (512 ns), which covers the
 synchronizers of both domains and the flush handshake, whose longest path
 is two ``dac_clk`` stages and two ``clk`` stages there and back.
 
-Registers that drive clock-gate enables or SRAM controls are reset
+Registers that drive unit clock-gate enables or SRAM controls are reset
 synchronously by the synchronized reset, and every unit clock gate is held
 open while the synchronized reset is asserted. An asynchronous assertion
 of ``rst_n`` can therefore neither shorten a gated clock pulse nor cut an
 SRAM access short, and the tone map and the coefficients survive a core
-reset. Only the port handshakes ``s_axis_tready`` and ``m_axis_tvalid`` are
+reset. The clock gates that synthesis puts on the FIFO's storage words take
+their enables from the full flag behind the write side's pointer
+synchronizer, which the core reset clears asynchronously. Their latches
+hold the enable while the clock is high, so no pulse is shortened, and
+the words are flushed by the same reset. Only the port handshakes ``s_axis_tready`` and ``m_axis_tvalid`` are
 forced low asynchronously.
 
 A core reset alone flushes the FIFO on both sides. ``dac_sample_valid``

@@ -418,7 +418,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # the next flop's scan input or a lockup latch, through the buffers that
-# repair put on the scan net
+# repair put on the scan net (up to 12 in a row; a long hop between two
+# chained flops took 5 in run 16)
 proc next_scan_cell {net depth} {
   set buffers {}
   foreach iterm [$net getITerms] {
@@ -461,7 +462,7 @@ if {$stitched} {
     set net [expr {$port eq "NULL" ? "NULL" : [$port getNet]}]
     set length 0
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-      set inst [next_scan_cell $net 4]
+      set inst [next_scan_cell $net 12]
       if {$inst eq "NULL"} break
       if {[$inst findITerm SCE] ne "NULL"} {
         incr length
@@ -481,6 +482,65 @@ if {$stitched} {
   }
 } else {
   puts "scan chains: not stitched yet, [llength $scan_flops] scan flip-flops"
+}
+
+# a revision built in the base's outline keeps its die, pins and macros
+if {[info exists ::env(REFERENCE_ODB)] && $::env(REFERENCE_ODB) ne ""} {
+  if {![file exists $::env(REFERENCE_ODB)]} {
+    puts "check_floorplan: cannot run: no reference database $::env(REFERENCE_ODB)"
+    exit 2
+  }
+  set layout {}
+  foreach box [list $die $core] {
+    lappend layout [list outline [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend layout [list pin [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  dict for {name inst} $srams {
+    lappend layout [list macro $name {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $::env(REFERENCE_ODB)
+  set reference_block [[$reference_db getChip] getBlock]
+  set reference {}
+  foreach box [list [$reference_block getDieArea] [$reference_block getCoreArea]] {
+    lappend reference [list outline [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$reference_block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend reference [list pin [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [$reference_block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend reference [list macro [$inst getName] {*}[$inst getOrigin] [$inst getOrient]]
+    }
+  }
+  set differences 0
+  foreach item [lsort $layout] {
+    if {[lsearch -exact $reference $item] < 0} {
+      incr differences
+      if {$differences <= 5} {
+        violation "differs from the reference: $item"
+      }
+    }
+  }
+  foreach item [lsort $reference] {
+    if {[lsearch -exact $layout $item] < 0} {
+      incr differences
+      if {$differences <= 10} {
+        violation "missing against the reference: $item"
+      }
+    }
+  }
+  puts "reference: [llength $reference] outline, pin and macro items of $::env(REFERENCE_ODB), $differences differences"
 }
 
 puts "check_floorplan: [dict size $srams] SRAMs, [llength [$block getInsts]] instances, columns [microns [lindex $columns 0]] and [microns [lindex $columns 1]] um wide"
