@@ -1,6 +1,7 @@
 """Port-level model of txfb: symbol stream, configuration packets and registers."""
 
 from txfb_model import Loop, N, TAPS, dac_samples, map_symbol
+from txfb_monitor_model import BANDS, CTRL, FAILS, Monitor
 
 BEATS = 16
 FLUSH_SYMBOLS = 3
@@ -13,9 +14,11 @@ ID_VALUE = 0x02
 FIGURE_CYCLES = 0x04
 NONZERO = 0x08
 AT_MOST = 0x10
+MONITOR = 0x20
+NOTCH_FLAG = 0x40
 
-# cycles that the DAC allows a symbol
-SYMBOL_CYCLES_LIMIT = 1126
+# cycles of every symbol at three lanes, step 1 to step 5
+SYMBOL_CYCLES = 1065
 
 WRITABLE = {0x01: 0x00000001, 0x02: 0x00007FFF, 0x03: 0x00007F7F}
 RESET_VALUES = {0x01: 0x00000001, 0x02: 0x00007FFF, 0x03: 0x00007F00}
@@ -34,6 +37,7 @@ class Txfb:
     """
 
     def __init__(self):
+        self.monitor = Monitor()
         self.pages = [[None] * N, [None] * N]
         self.taps = [None] * TAPS
         self.loop = Loop()
@@ -48,6 +52,7 @@ class Txfb:
         self.stream_errors = 0
         self.config_errors = 0
         self.symbol_count = 0
+        self.monitor.reset()
         self.loop.reset()
         self.raw = []
         self.packet = None
@@ -60,7 +65,9 @@ class Txfb:
             raise ModelError("burst with undefined coefficients")
         clip = self.registers[0x02] & 0x7FFF
         out, trace = self.loop.run_symbol(x, self.taps, mask, clip)
-        self.samples.extend(value & 0xFFF for value in dac_samples(out))
+        for value in dac_samples(out):
+            self.monitor.sample(value, len(self.samples))
+            self.samples.append(value & 0xFFF)
         self.symbol_count = (self.symbol_count + 1) & 0xFFFFFFFF
         return trace
 
@@ -95,6 +102,7 @@ class Txfb:
                 self.flush_clipped = True
         if any(any(tail) for tail in self.loop.tails):
             raise ModelError("tails not zero after the flush")
+        self.monitor.burst_end()
         self.in_burst = False
 
     # configuration
@@ -114,10 +122,12 @@ class Txfb:
         if address == 0x06:
             return self.config_errors
         if address == 0x07:
-            return 0
+            # the cases read it only once the loop has gone idle
+            return SYMBOL_CYCLES if self.symbol_count != 0 else 0
         if address == 0x08:
             return self.symbol_count
-        return 0
+        value = self.monitor.read(address)
+        return 0 if value is None else value
 
     def _respond(self, target, address, optional=False):
         flags = OPTIONAL if optional else 0
@@ -126,10 +136,8 @@ class Txfb:
             mask = 0xFFFFFFFF
             if address == 0x00:
                 flags |= ID_VALUE
-            if address == 0x07 and self.symbol_count != 0:
-                flags |= AT_MOST
-                value = SYMBOL_CYCLES_LIMIT
-                mask = 0
+            if CTRL <= address < FAILS + BANDS:
+                flags |= MONITOR
         elif target == 1 and address < N:
             value = self.pages[1 - self.page][address]
             mask = 0xFFFF
@@ -188,6 +196,8 @@ class Txfb:
         if target == 0:
             if address in WRITABLE:
                 self.registers[address] = data & WRITABLE[address]
+            elif not self.monitor.write(address, data):
+                self._error()
         elif target == 1:
             self.pages[1 - self.page][address] = data & 0xFFFF
         else:

@@ -6,7 +6,7 @@
 module txfb_tb;
 
   localparam int COMMANDS = 8192;
-  localparam int SAMPLES = 16384;
+  localparam int SAMPLES = 65536;
   localparam int RESPONSES = 1024;
   localparam int ERROR_LIMIT = 20;
   localparam int LOSS_LIMIT = 64;
@@ -14,15 +14,21 @@ module txfb_tb;
   localparam int DAC_TIMEOUT = 4000;
   localparam int RESYNC_TIMEOUT = 400;
   localparam int RESPONSE_TIMEOUT = 20000;
-  localparam int SYMBOL_CYCLES_LIMIT = 1126;
+  localparam int SYMBOL_CYCLES = 1065;
+  localparam int FLAG_CYCLES = 260;
+  localparam int FIFO_REACH = 20;
+  localparam int BLOCK = 128;
+  localparam int DRAIN_CYCLES = 8;
   localparam realtime WATCHDOG = 6_000_000.0;
   localparam realtime DAC_HALF_PERIOD = 32.0;
   localparam realtime DAC_PHASE = 17.3;
 
 `ifdef TXFB_NOTCH_MONITOR
   localparam logic [31:0] ID = 32'h54460101;
+  localparam bit MONITOR = 1'b1;
 `else
   localparam logic [31:0] ID = 32'h54460001;
+  localparam bit MONITOR = 1'b0;
 `endif
 
   // command opcodes, shared with model/gen_cases.py
@@ -45,6 +51,8 @@ module txfb_tb;
   localparam logic [7:0] OP_AWAIT_RESET = 8'h27;
   localparam logic [7:0] OP_REPORT_UNDERFLOW = 8'h29;
   localparam logic [7:0] OP_DAC_PERIOD = 8'h2A;
+  localparam logic [7:0] OP_DRAIN_SPACING = 8'h2B;
+  localparam logic [7:0] OP_FLAGS_MET = 8'h2C;
   localparam logic [7:0] OP_HEADER = 8'hA5;
 
   localparam int RESET_CORE = 1;
@@ -60,6 +68,8 @@ module txfb_tb;
   localparam logic [7:0] FLAG_FIGURE_CYCLES = 8'h04;
   localparam logic [7:0] FLAG_NONZERO = 8'h08;
   localparam logic [7:0] FLAG_AT_MOST = 8'h10;
+  localparam logic [7:0] FLAG_MONITOR = 8'h20;
+  localparam logic [7:0] FLAG_NOTCH = 8'h40;
   localparam logic [7:0] FLAG_SENTINEL = 8'hFF;
 
   logic clk = 1'b0;
@@ -108,6 +118,8 @@ module txfb_tb;
   string test_name;
   int sample_total;
   int response_total;
+  logic [35:0] expected_flags [$];
+  realtime sample_times [0:SAMPLES-1];
 
   // status shared by the processes
   int errors = 0;
@@ -144,6 +156,12 @@ module txfb_tb;
   int reset_length_ps = 0;
   event reset_done;
 
+  // drain spacing, checked while dac_clk runs faster than the drain
+  bit spacing_check = 1'b0;
+  bit spacing_after_reset = 1'b0;
+  int spacing_count = 0;
+  realtime last_sample_time = 0.0;
+
   // status reads of the bench, answered in request order together with those of the case
   bit status_reads = 1'b0;
   bit read_own [$];
@@ -163,9 +181,9 @@ module txfb_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("SUMMARY test=%s samples=%0d responses=%0d lost_at_dac_reset=%0d core_resets=%0d dac_resets=%0d first_cycle_transfers=%0d",
+    $display("SUMMARY test=%s samples=%0d responses=%0d lost_at_dac_reset=%0d core_resets=%0d dac_resets=%0d first_cycle_transfers=%0d notch_flags=%0d flags_met=%0d",
              test_name, samples_compared, responses_received, samples_lost, core_resets, dac_resets,
-             first_cycle_transfers);
+             first_cycle_transfers, flag_packets, flags_met);
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -252,13 +270,28 @@ module txfb_tb;
   int packet_length = 0;
   bit held = 1'b0;
   logic [8:0] held_beat;
+  int response_cycle = 0;
+  int packet_end_cycle = -2;
+  bit packet_seen = 1'b0;
+  bit packet_waited = 1'b0;
+  logic [7:0] previous_type = 8'h00;
+  realtime packet_start = 0.0;
+  int flag_packets = 0;
+  int flags_met = 0;
+
+  // monitor registers read as zero in txfb
+  function automatic logic [31:0] expected_value(input logic [71:0] entry);
+    if ((entry[71:64] & FLAG_ID) != 0)
+      return ID;
+    if ((entry[71:64] & FLAG_MONITOR) != 0 && !MONITOR)
+      return 32'd0;
+    return entry[31:0];
+  endfunction
 
   function automatic bit response_matches(input logic [71:0] entry, input logic [31:0] value);
     logic [31:0] mask;
-    logic [31:0] expected;
     mask = entry[63:32];
-    expected = (entry[71:64] & FLAG_ID) != 0 ? ID : entry[31:0];
-    return (value & mask) == (expected & mask);
+    return (value & mask) == (expected_value(entry) & mask);
   endfunction
 
   task automatic check_response(input logic [31:0] value);
@@ -280,13 +313,13 @@ module txfb_tb;
       end else begin
         if (!response_matches(entry, value))
           fail($sformatf("response %0d: expected 0x%08h under mask 0x%08h, got 0x%08h",
-                         response_index - 1, entry[31:0], entry[63:32], value));
+                         response_index - 1, expected_value(entry), entry[63:32], value));
         return;
       end
     end
     if (!response_matches(entry, value))
       fail($sformatf("response %0d: expected 0x%08h under mask 0x%08h, got 0x%08h",
-                     response_index, (flags & FLAG_ID) != 0 ? ID : entry[31:0], entry[63:32], value));
+                     response_index, expected_value(entry), entry[63:32], value));
     if ((flags & FLAG_NONZERO) != 0 && value == 32'd0)
       fail($sformatf("response %0d: zero", response_index));
     if ((flags & FLAG_AT_MOST) != 0 && value > entry[31:0])
@@ -296,11 +329,15 @@ module txfb_tb;
     response_index++;
   endtask
 
+  // A packet whose valid rises within two cycles of the end of the previous one was
+  // waiting for it, and a flag and a read response that follow each other so have met.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       packet_length = 0;
       held = 1'b0;
+      packet_seen = 1'b0;
     end else begin
+      response_cycle++;
       if (held) begin
         if (!m_axis_tvalid)
           fail("m_axis_tvalid fell before the transfer");
@@ -309,28 +346,83 @@ module txfb_tb;
       end
       held = m_axis_tvalid && !m_axis_tready;
       held_beat = {m_axis_tlast, m_axis_tdata};
+      if (m_axis_tvalid && !packet_seen) begin
+        packet_seen = 1'b1;
+        packet_waited = response_cycle <= packet_end_cycle + 2;
+        packet_start = $realtime;
+      end
       if (m_axis_tvalid && m_axis_tready) begin
         if (packet_length < 8)
           packet[packet_length] = m_axis_tdata;
         packet_length++;
         if (m_axis_tlast) begin
-          if (packet[0] != 8'h01)
+          if (packet[0] == 8'h02) begin
+            if (packet_length != 2)
+              fail($sformatf("notch flag of %0d bytes", packet_length));
+            else
+              check_flag(packet[1], packet_start);
+          end else if (packet[0] != 8'h01) begin
             fail($sformatf("response packet of type 0x%02h", packet[0]));
-          else if (packet_length != 5)
+          end else if (packet_length != 5) begin
             fail($sformatf("read response of %0d bytes", packet_length));
-          else if (read_own.size() != 0 && read_own.pop_front())
+          end else if (read_own.size() != 0 && read_own.pop_front()) begin
             check_status({packet[4], packet[3], packet[2], packet[1]});
-          else
+          end else begin
             check_response({packet[4], packet[3], packet[2], packet[1]});
+          end
+          if (packet_waited && previous_type != packet[0])
+            flags_met++;
+          previous_type = packet[0];
           packet_length = 0;
+          packet_seen = 1'b0;
+          packet_end_cycle = response_cycle;
+        end else if (packet[0] == 8'h02 && packet_length >= 2) begin
+          fail("notch flag without m_axis_tlast on its second byte");
+          packet_length = 0;
+          packet_seen = 1'b0;
         end else if (packet_length >= 5) begin
           fail("read response without m_axis_tlast on its fifth byte");
           packet_length = 0;
+          packet_seen = 1'b0;
         end
       end
     end
     m_axis_tready <= stall_percent == 0 || $urandom_range(99) >= stall_percent;
   end
+
+  // Flags come in window order. A flag may stand for several windows when one waited
+  // for the next, so expected band sets are merged until they make up the packet.
+  task automatic check_flag(input logic [7:0] value, input realtime start);
+    logic [3:0] bands;
+    logic [35:0] entry;
+    int last;
+    flag_packets++;
+    if (!MONITOR) begin
+      fail($sformatf("notch flag 0x%02h from txfb", value));
+      return;
+    end
+    if (value[7:4] != 4'd0)
+      fail($sformatf("notch flag 0x%02h with bits 7:4 set", value));
+    bands = 4'd0;
+    do begin
+      if (expected_flags.size() == 0) begin
+        fail($sformatf("notch flag 0x%02h with none expected", value));
+        return;
+      end
+      entry = expected_flags.pop_front();
+      bands |= entry[35:32];
+      last = int'(entry[31:0]);
+      if (sample_index < last - FIFO_REACH)
+        fail($sformatf("notch flag 0x%02h at DAC sample %0d, before the window's last sample %0d can be in the fifo",
+                       value, sample_index, last));
+      else if (stall_percent == 0 && sample_index > last && sample_times[last] > 0.0 &&
+               start - sample_times[last] > FLAG_CYCLES * period_ns)
+        fail($sformatf("notch flag 0x%02h %0.1f ns after the DAC sent the window's last sample %0d",
+                       value, start - sample_times[last], last));
+    end while (bands != value[3:0] && (bands & ~value[3:0]) == 4'd0);
+    if (bands != value[3:0])
+      fail($sformatf("notch flag 0x%02h, expected bands 0x%01h", value, bands));
+  endtask
 
   // SYMBOL_CYCLES is read just before SYMBOL_COUNT, so a count of zero means that no
   // symbol had left the loop when SYMBOL_CYCLES was read
@@ -339,8 +431,8 @@ module txfb_tb;
     address = own_addresses.pop_front();
     if (address == READ_SYMBOL_CYCLES) begin
       status_cycles = value;
-      if (value > SYMBOL_CYCLES_LIMIT)
-        fail($sformatf("SYMBOL_CYCLES %0d exceeds %0d", value, SYMBOL_CYCLES_LIMIT));
+      if (value != 0 && value != SYMBOL_CYCLES)
+        fail($sformatf("SYMBOL_CYCLES %0d, expected %0d", value, SYMBOL_CYCLES));
       if (value < last_cycles)
         fail($sformatf("SYMBOL_CYCLES fell from %0d to %0d", last_cycles, value));
       if (last_count != 0 && value == 0)
@@ -399,6 +491,34 @@ module txfb_tb;
   end
 
   // DAC scoreboard
+
+  // With the fifo never full every write shows at dac_sample within the same number of
+  // dac_clk cycles, so each spacing is good to one dac_clk period. The first interval
+  // after a DAC reset may be a cycle short: a sample held during the reset goes out at
+  // once and the next one is fetched in the cycle after.
+  task automatic check_spacing(input bit index_known, input int position);
+    realtime step;
+    realtime slack;
+    realtime nominal;
+    step = $realtime - last_sample_time;
+    slack = 2.0 * dac_half_period + 0.01;
+    if (spacing_count == 1 && spacing_after_reset) begin
+      nominal = (DRAIN_CYCLES - 1) * period_ns;
+      if (step < nominal - slack || step > nominal + period_ns + slack)
+        fail($sformatf("first samples after the DAC reset %0.3f ns apart, expected %0d or %0d cycles",
+                       step, DRAIN_CYCLES - 1, DRAIN_CYCLES));
+    end else if (spacing_count > 0) begin
+      nominal = DRAIN_CYCLES * period_ns;
+      if (step < nominal - slack)
+        fail($sformatf("DAC samples %0.3f ns apart, fewer than %0d cycles", step, DRAIN_CYCLES));
+      else if (index_known && position % BLOCK != 0 && step > nominal + slack)
+        fail($sformatf("DAC samples %0.3f ns apart within a block (segment offset %0d), expected %0d cycles",
+                       step, position, DRAIN_CYCLES));
+    end
+    last_sample_time = $realtime;
+    spacing_count++;
+  endtask
+
   task automatic resolve_resync(input bit final_check);
     int count;
     int last_start;
@@ -434,6 +554,8 @@ module txfb_tb;
 
   task automatic observe_dac();
     if (dac_sample_valid) begin
+      if (spacing_check && !dac_quiet && !core_quiet)
+        check_spacing(!resyncing && sample_index < sample_limit, sample_index - segment_start);
       if (dac_quiet) begin
         fail("dac_sample_valid high three dac_clk cycles after the DAC reset");
       end else if (core_quiet) begin
@@ -446,6 +568,7 @@ module txfb_tb;
       end else if (sample_index >= sample_limit) begin
         fail($sformatf("DAC sample %0d with none expected", $signed(dac_sample)));
       end else begin
+        sample_times[sample_index] = $realtime;
         if (dac_sample != expected_samples[sample_index][11:0])
           fail($sformatf("DAC sample %0d (segment offset %0d): expected %0d, got %0d", sample_index,
                          sample_index - segment_start, $signed(expected_samples[sample_index][11:0]),
@@ -527,6 +650,8 @@ module txfb_tb;
         abort("DAC reset shorter than three dac_clk cycles");
       dac_quiet = 1'b0;
       dac_rst_n = 1'b1;
+      spacing_count = 0;
+      spacing_after_reset = 1'b1;
     end
     if ((kind & RESET_CORE) != 0) begin
       @(posedge clk);
@@ -535,6 +660,8 @@ module txfb_tb;
         abort("core reset shorter than three dac_clk cycles");
       core_quiet = 1'b0;
       rst_n = 1'b1;
+      spacing_count = 0;
+      spacing_after_reset = 1'b0;
     end
     reset_busy = 1'b0;
     ->reset_done;
@@ -568,6 +695,18 @@ module txfb_tb;
     repeat (4) @(negedge dac_clk);
   endtask
 
+  task automatic wait_flags();
+    int still;
+    still = 0;
+    while (expected_flags.size() != 0 && still <= RESPONSE_TIMEOUT) begin
+      @(posedge clk);
+      still++;
+    end
+    if (expected_flags.size() != 0)
+      fail($sformatf("%0d notch flags missing, the first for the window ending at sample %0d",
+                     expected_flags.size(), expected_flags[0][31:0]));
+  endtask
+
   task automatic wait_responses(input int count);
     int still;
     still = 0;
@@ -585,8 +724,10 @@ module txfb_tb;
     base = {"tests/cases/", test_name};
     for (int i = 0; i < COMMANDS; i++)
       commands[i] = 40'd0;
-    for (int i = 0; i < SAMPLES; i++)
+    for (int i = 0; i < SAMPLES; i++) begin
       expected_samples[i] = 16'hFFFF;
+      sample_times[i] = 0.0;
+    end
     for (int i = 0; i < RESPONSES; i++)
       expected_responses[i] = 72'd0;
     $readmemh({base, "_cmd.hex"}, commands);
@@ -601,11 +742,21 @@ module txfb_tb;
     if (sample_total < 0)
       abort($sformatf("%s_dac.hex missing or too long", base));
     response_total = -1;
-    for (int i = 0; i < RESPONSES && response_total < 0; i++)
-      if (expected_responses[i][71:64] == FLAG_SENTINEL)
+    for (int i = 0; i < RESPONSES && response_total < 0; i++) begin
+      if (expected_responses[i][71:64] == FLAG_SENTINEL) begin
         response_total = i;
+      end else if ((expected_responses[i][71:64] & FLAG_NOTCH) != 0) begin
+        abort($sformatf("%s_rsp.hex: notch flags must follow the read responses", base));
+      end
+    end
     if (response_total < 0)
       abort($sformatf("%s_rsp.hex missing or too long", base));
+
+    // notch flags stand after the sentinel of the read responses, each with its window's last sample
+    for (int i = response_total + 1; i < RESPONSES && expected_responses[i][71:64] == FLAG_NOTCH; i++)
+      expected_flags.push_back({expected_responses[i][35:32], expected_responses[i][31:0]});
+    if (!MONITOR)
+      expected_flags.delete();
   endtask
 
   task automatic run_commands();
@@ -694,6 +845,15 @@ module txfb_tb;
             @(reset_done);
         OP_DAC_PERIOD:
           dac_half_period = argument / 2000.0;
+        OP_FLAGS_MET:
+          if (MONITOR && flags_met < int'(argument))
+            fail($sformatf("%0d notch flags met a read response, at least %0d expected", flags_met,
+                           argument));
+        OP_DRAIN_SPACING: begin
+          spacing_check = argument != 0;
+          spacing_count = 0;
+          spacing_after_reset = 1'b0;
+        end
         OP_REPORT_UNDERFLOW: begin
           if (measure_armed || measuring)
             fail("measured burst incomplete");
@@ -739,6 +899,7 @@ module txfb_tb;
     wait_stream();
     wait_responses(response_total);
     wait_dac();
+    wait_flags();
     if (reset_busy)
       fail("reset still armed at the end");
     if (status_reads && status_pairs == 0)
