@@ -149,20 +149,25 @@ address  name                access  reset       fields
 0x06     ``CONFIG_ERRORS``   RO      0           bits 15:0, saturating
 0x07     ``SYMBOL_CYCLES``   RO      0           bits 15:0, largest step 1 to step 5 count
 0x08     ``SYMBOL_COUNT``    RO      0           bits 31:0, symbols through the loop, flush included
-0x10     ``MON_CTRL``        RW      0           ``txfb_monitor``: bits 3:0 band enables,
-                                                 bits 15:8 window in symbols
-0x11     ``MON_BAND0``       RW      0           ``txfb_monitor``: bits 6:0 subband,
- to                                              bits 31:16 depth threshold, a linear power ratio
-0x14     ``MON_BAND3``
-0x15     ``MON_FAILS0``      RO      0           ``txfb_monitor``: bits 15:0, windows failed
- to
+0x10     ``MON_CTRL``        RW      0           ``txfb_monitor``: bits 3:0 band enables (bit b
+                                                 for band b), bits 15:8 window W in symbols
+0x11     ``MON_BAND0``       RW      0           ``txfb_monitor``: bits 6:0 subband k,
+ to                                              bits 31:16 depth threshold t, a linear power
+0x14     ``MON_BAND3``                           ratio
+0x15     ``MON_FAILS0``      RO      0           ``txfb_monitor``: bits 15:0, windows in which
+ to                                              band b failed, saturating
 0x18     ``MON_FAILS3``
 =======  ==================  ======  ==========  ===============================================
 
 In ``txfb`` the addresses 0x10 to 0x18 are unlisted. A write of
 ``MON_CTRL`` whose window is not a multiple of four symbols, or is zero,
-is refused, counted in ``CONFIG_ERRORS``, and leaves the register
-unchanged.
+is refused, counted once in ``CONFIG_ERRORS``, and leaves the register
+unchanged. W is therefore 4 to 252 once ``MON_CTRL`` has been written.
+Bits outside the listed fields of ``MON_CTRL`` and ``MON_BANDb`` are
+ignored on a write and read as zero. A write to ``MON_CTRL`` or
+``MON_BANDb`` acts from the next monitor window, as the notch-depth
+monitor section of :doc:`spec` specifies. ``MON_FAILSb`` is cleared by a
+core reset alone.
 
 DAC port
 ========

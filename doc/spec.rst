@@ -232,10 +232,14 @@ whose depth is below its threshold (``MON_BANDb`` bits 31:16) is counted in
 ``MON_FAILSb``, and a notch flag packet naming the failing bands is sent at
 the end of the window.
 
-Two 12x16 multipliers form ``s cos`` and ``s sin`` for the four bands in
-four cycles a sample, and a 12x12 squarer forms ``s**2``, so the monitor
-keeps up with one sample in eight cycles and never holds back the drain.
-The window-end products use the idle cycles between samples.
+One 12x15 multiply-accumulate forms ``s sin`` and ``s cos`` for the four
+bands in eight cycles a sample, and ``s**2`` is built by shift and add over
+six cycles, so the monitor keeps up with the drain and never holds it back.
+A sample that follows the one before by seven cycles, which happens only
+after the drain has waited for room in the FIFO, is taken a cycle late. The
+window-end evaluation has a shift-and-add path of its own. Two multipliers
+and a squarer, as first planned, would add about 800 cells to the
+monitor's 3,700.
 
 A window starts with the first sample of a burst and with every W symbols
 after it. A window that the last flush sample of a burst leaves incomplete

@@ -99,6 +99,23 @@ module txfb (
   wire polyphase_clk;
   wire peak_clk;
 
+`ifdef TXFB_NOTCH_MONITOR
+  // notch-depth monitor
+  wire        monitor_enable;
+  wire        monitor_clk;
+  wire        monitor_busy;
+  wire        monitor_fail_valid;
+  wire [1:0]  monitor_fail_band;
+  wire        monitor_flag_valid;
+  wire [3:0]  monitor_flag_bands;
+  wire        monitor_flag_waiting;
+  wire [3:0]  monitor_band_enable;
+  wire [7:0]  monitor_window;
+  wire [27:0] monitor_subbands;
+  wire [63:0] monitor_thresholds;
+  wire        monitor_write;
+`endif
+
   txfb_clock_control u_clock_control (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -106,6 +123,12 @@ module txfb (
     .loop_busy(loop_busy),
     .drain_busy(drain_busy),
     .coefficient_pending(cf_valid),
+`ifdef TXFB_NOTCH_MONITOR
+    .monitor_busy(monitor_busy),
+    .monitor_flag_waiting(monitor_flag_waiting),
+    .monitor_write(monitor_write),
+    .monitor_enable(monitor_enable),
+`endif
     .transform_enable(transform_enable),
     .polyphase_enable(polyphase_enable),
     .peak_enable(peak_enable)
@@ -132,6 +155,15 @@ module txfb (
     .gated_clk(peak_clk)
   );
 
+`ifdef TXFB_NOTCH_MONITOR
+  txfb_clock_gate u_gate_monitor (
+    .clk(clk),
+    .enable(monitor_enable),
+    .test_enable(scan_enable),
+    .gated_clk(monitor_clk)
+  );
+
+`endif
   txfb_stream u_stream (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -164,6 +196,18 @@ module txfb (
     .symbol_cycles(symbol_cycles),
     .symbol_count(symbol_count),
     .transform_enable(transform_enable),
+`ifdef TXFB_NOTCH_MONITOR
+    .monitor_fail_valid(monitor_fail_valid),
+    .monitor_fail_band(monitor_fail_band),
+    .monitor_flag_valid(monitor_flag_valid),
+    .monitor_flag_bands(monitor_flag_bands),
+    .monitor_band_enable(monitor_band_enable),
+    .monitor_window(monitor_window),
+    .monitor_subbands(monitor_subbands),
+    .monitor_thresholds(monitor_thresholds),
+    .monitor_write(monitor_write),
+    .monitor_flag_waiting(monitor_flag_waiting),
+`endif
     .burst_active(burst_active)
   );
 
@@ -264,6 +308,27 @@ module txfb (
     .dac_sample_valid(dac_sample_valid)
   );
 
+`ifdef TXFB_NOTCH_MONITOR
+  // taps the samples that the drain writes into the FIFO
+  txfb_notch_monitor u_notch_monitor (
+    .clk(monitor_clk),
+    .rst_n(core_rst_n),
+    .sample_valid(fifo_wr_en),
+    .sample(fifo_wr_data),
+    .symbol_take(sym_take),
+    .symbol_flush(sym_flush),
+    .band_enable(monitor_band_enable),
+    .window_symbols(monitor_window),
+    .band_subband(monitor_subbands),
+    .band_threshold(monitor_thresholds),
+    .busy(monitor_busy),
+    .fail_valid(monitor_fail_valid),
+    .fail_band(monitor_fail_band),
+    .flag_valid(monitor_flag_valid),
+    .flag_bands(monitor_flag_bands)
+  );
+
+`endif
   // driven by the scan chains once the flow inserts them
   assign scan_out = 8'd0;
 

@@ -5,6 +5,12 @@ module txfb_clock_control (
   input  wire loop_busy,
   input  wire drain_busy,
   input  wire coefficient_pending,
+`ifdef TXFB_NOTCH_MONITOR
+  input  wire monitor_busy,
+  input  wire monitor_flag_waiting,
+  input  wire monitor_write,
+  output wire monitor_enable,
+`endif
   output wire transform_enable,
   output wire polyphase_enable,
   output wire peak_enable
@@ -30,5 +36,20 @@ module txfb_clock_control (
   assign transform_enable = transform_on | ~rst_n;
   assign polyphase_enable = polyphase_on | ~rst_n;
   assign peak_enable = peak_on | ~rst_n;
+
+`ifdef TXFB_NOTCH_MONITOR
+  // the monitor's gate also covers the peak unit's, so it sees every drained sample
+  reg monitor_on;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      monitor_on <= 1'b0;
+    end else begin
+      monitor_on <= burst_active | loop_busy | drain_busy | monitor_busy | monitor_flag_waiting | monitor_write;
+    end
+  end
+
+  assign monitor_enable = monitor_on | ~rst_n;
+`endif
 
 endmodule

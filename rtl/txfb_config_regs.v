@@ -14,6 +14,15 @@ module txfb_config_regs (
   input  wire        drain_busy,
   input  wire [15:0] symbol_cycles,
   input  wire [31:0] symbol_count,
+`ifdef TXFB_NOTCH_MONITOR
+  input  wire        monitor_fail_valid,
+  input  wire [1:0]  monitor_fail_band,
+  output reg  [3:0]  monitor_band_enable,
+  output reg  [7:0]  monitor_window,
+  output reg  [27:0] monitor_subbands,
+  output reg  [63:0] monitor_thresholds,
+  output wire        monitor_write,
+`endif
   output reg         corr_en,
   output reg  [14:0] clip_level,
   output reg  [6:0]  band_low,
@@ -35,6 +44,17 @@ module txfb_config_regs (
   localparam [15:0] ADDRESS_CONFIG_ERRORS = 16'h0006;
   localparam [15:0] ADDRESS_SYMBOL_CYCLES = 16'h0007;
   localparam [15:0] ADDRESS_SYMBOL_COUNT  = 16'h0008;
+`ifdef TXFB_NOTCH_MONITOR
+  localparam [15:0] ADDRESS_MON_CTRL      = 16'h0010;
+  localparam [15:0] ADDRESS_MON_BAND0     = 16'h0011;
+  localparam [15:0] ADDRESS_MON_BAND1     = 16'h0012;
+  localparam [15:0] ADDRESS_MON_BAND2     = 16'h0013;
+  localparam [15:0] ADDRESS_MON_BAND3     = 16'h0014;
+  localparam [15:0] ADDRESS_MON_FAILS0    = 16'h0015;
+  localparam [15:0] ADDRESS_MON_FAILS1    = 16'h0016;
+  localparam [15:0] ADDRESS_MON_FAILS2    = 16'h0017;
+  localparam [15:0] ADDRESS_MON_FAILS3    = 16'h0018;
+`endif
 
   reg [15:0] stream_errors;
   reg [15:0] config_errors;
@@ -62,6 +82,57 @@ module txfb_config_regs (
     end
   end
 
+`ifdef TXFB_NOTCH_MONITOR
+  reg  [15:0] monitor_fails [0:3];
+
+  wire [7:0]  window_field = write_data[15:8];
+  wire        window_valid = window_field != 8'd0 && window_field[1:0] == 2'd0;
+  wire        monitor_ctrl_write = write_enable && write_address == ADDRESS_MON_CTRL;
+  wire        monitor_refused = monitor_ctrl_write && !window_valid;
+  wire [3:0]  monitor_band_write = {4{write_enable}} & {write_address == ADDRESS_MON_BAND3,
+                                                         write_address == ADDRESS_MON_BAND2,
+                                                         write_address == ADDRESS_MON_BAND1,
+                                                         write_address == ADDRESS_MON_BAND0};
+  wire [15:0] fail_count = monitor_fails[monitor_fail_band];
+
+  assign monitor_write = monitor_ctrl_write || monitor_band_write != 4'd0;
+
+  // monitor settings, a refused window leaves MON_CTRL as it was
+  integer band;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      monitor_band_enable <= 4'd0;
+      monitor_window <= 8'd0;
+      monitor_subbands <= 28'd0;
+      monitor_thresholds <= 64'd0;
+    end else begin
+      if (monitor_ctrl_write && window_valid) begin
+        monitor_band_enable <= write_data[3:0];
+        monitor_window <= window_field;
+      end
+      for (band = 0; band < 4; band = band + 1) begin
+        if (monitor_band_write[band]) begin
+          monitor_subbands[band * 7 +: 7] <= write_data[6:0];
+          monitor_thresholds[band * 16 +: 16] <= write_data[31:16];
+        end
+      end
+    end
+  end
+
+  // failed windows, one band at a time
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      monitor_fails[0] <= 16'd0;
+      monitor_fails[1] <= 16'd0;
+      monitor_fails[2] <= 16'd0;
+      monitor_fails[3] <= 16'd0;
+    end else if (monitor_fail_valid && fail_count != 16'hffff) begin
+      monitor_fails[monitor_fail_band] <= fail_count + 16'd1;
+    end
+  end
+
+`endif
   // saturating error counters, a cycle behind the decoder
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -71,7 +142,11 @@ module txfb_config_regs (
       config_errors <= 16'd0;
     end else begin
       stream_error_q <= stream_error;
+`ifdef TXFB_NOTCH_MONITOR
+      config_error_q <= config_error | monitor_refused;
+`else
       config_error_q <= config_error;
+`endif
       if (stream_error_q && stream_errors != 16'hffff) begin
         stream_errors <= stream_errors + 16'd1;
       end
@@ -93,6 +168,17 @@ module txfb_config_regs (
       ADDRESS_CONFIG_ERRORS: read_data = {16'd0, config_errors};
       ADDRESS_SYMBOL_CYCLES: read_data = {16'd0, symbol_cycles};
       ADDRESS_SYMBOL_COUNT:  read_data = symbol_count;
+`ifdef TXFB_NOTCH_MONITOR
+      ADDRESS_MON_CTRL:      read_data = {16'd0, monitor_window, 4'd0, monitor_band_enable};
+      ADDRESS_MON_BAND0:     read_data = {monitor_thresholds[15:0], 9'd0, monitor_subbands[6:0]};
+      ADDRESS_MON_BAND1:     read_data = {monitor_thresholds[31:16], 9'd0, monitor_subbands[13:7]};
+      ADDRESS_MON_BAND2:     read_data = {monitor_thresholds[47:32], 9'd0, monitor_subbands[20:14]};
+      ADDRESS_MON_BAND3:     read_data = {monitor_thresholds[63:48], 9'd0, monitor_subbands[27:21]};
+      ADDRESS_MON_FAILS0:    read_data = {16'd0, monitor_fails[0]};
+      ADDRESS_MON_FAILS1:    read_data = {16'd0, monitor_fails[1]};
+      ADDRESS_MON_FAILS2:    read_data = {16'd0, monitor_fails[2]};
+      ADDRESS_MON_FAILS3:    read_data = {16'd0, monitor_fails[3]};
+`endif
       default:               read_data = 32'd0;
     endcase
   end

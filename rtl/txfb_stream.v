@@ -30,6 +30,18 @@ module txfb_stream (
   input  wire [15:0]  symbol_cycles,
   input  wire [31:0]  symbol_count,
   input  wire         transform_enable,
+`ifdef TXFB_NOTCH_MONITOR
+  input  wire         monitor_fail_valid,
+  input  wire [1:0]   monitor_fail_band,
+  input  wire         monitor_flag_valid,
+  input  wire [3:0]   monitor_flag_bands,
+  output wire [3:0]   monitor_band_enable,
+  output wire [7:0]   monitor_window,
+  output wire [27:0]  monitor_subbands,
+  output wire [63:0]  monitor_thresholds,
+  output wire         monitor_write,
+  output wire         monitor_flag_waiting,
+`endif
   output reg          burst_active
 );
 
@@ -290,6 +302,15 @@ module txfb_stream (
     .drain_busy(drain_busy_q),
     .symbol_cycles(symbol_cycles_q),
     .symbol_count(symbol_count_q),
+`ifdef TXFB_NOTCH_MONITOR
+    .monitor_fail_valid(monitor_fail_valid),
+    .monitor_fail_band(monitor_fail_band),
+    .monitor_band_enable(monitor_band_enable),
+    .monitor_window(monitor_window),
+    .monitor_subbands(monitor_subbands),
+    .monitor_thresholds(monitor_thresholds),
+    .monitor_write(monitor_write),
+`endif
     .corr_en(corr_en),
     .clip_level(clip_level),
     .band_low(band_low),
@@ -301,6 +322,11 @@ module txfb_stream (
     .rst_n(rst_n),
     .read_valid(response_valid),
     .read_data(response_data),
+`ifdef TXFB_NOTCH_MONITOR
+    .flag_valid(monitor_flag_valid),
+    .flag_bands(monitor_flag_bands),
+    .flag_waiting(monitor_flag_waiting),
+`endif
     .busy(response_busy),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tvalid(m_axis_tvalid),
