@@ -41,6 +41,11 @@ set rtl_defines {}
 if {[info exists ::env(DEFINES)]} {
   set rtl_defines $::env(DEFINES)
 }
+# the base revision reads only its own files, so that its netlist stays the
+# one that its layout was built from
+if {"TXFB_NOTCH_MONITOR" ni $rtl_defines} {
+  set rtl_files [lsearch -all -inline -not -glob $rtl_files */txfb_notch_*]
+}
 set clock_period_ps 7272
 set synth_args {}
 set clock_gate_cell sg13g2_slgcp_1
@@ -125,6 +130,7 @@ set place_timing_driven 0
 set place_padding 1
 
 # repair
+set port_buffer_cell sg13g2_buf_4
 # a weak gate that drives a long net just under the kit's 2.5 ns slew limit
 # costs up to 1.9 ns (run 16), and extraction adds to it, so the repairs
 # keep these margins below the slew and capacitance limits
