@@ -11,6 +11,8 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 export THREADS ?= 4
 FLOW_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
+.PRECIOUS: $(FLOW_BUILD)/%.slow.spef
+
 .PHONY: grt route eco final gds cts check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -78,7 +80,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/s
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-eco: $(FLOW_BUILD)/5_3_eco.odb
+eco: $(FLOW_BUILD)/5_5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -97,15 +99,28 @@ export DRT_ANTENNA_ROUNDS ?= 1
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
 
-$(FLOW_BUILD)/5_2_route.slow.spef: $(FLOW_BUILD)/5_2_route.odb flow/scripts/extract.tcl flow/scripts/corner_spef.tcl
-	$(FLOW_OPENROAD) flow/scripts/extract.tcl > $(FLOW_LOGS)/5_2_extract.log 2>&1
+$(FLOW_BUILD)/%.slow.spef: $(FLOW_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/corner_spef.tcl
+	EXTRACT_IN=$* $(FLOW_OPENROAD) flow/scripts/extract.tcl > $(FLOW_LOGS)/$*_extract.log 2>&1
 
-# timing ECO on extracted parasitics, the changed nets routed again
+# timing ECO on extracted parasitics, the changed nets routed again; the
+# first round also routes every SRAM net again, the second only what it
+# changes, after splitting the nets still over their limits
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.slow.spef flow/scripts/eco.tcl flow/scripts/region_cells.tcl
-	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
+	ECO_IN=5_2_route ECO_OUT=5_3_eco ECO_SRAM_NETS=1 ECO_SPLIT=0 THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
+
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow.spef flow/scripts/eco.tcl flow/scripts/region_cells.tcl
+	ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1
+
+# the third round repairs what the second one's new buffers moved, on
+# their extracted wires
+$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.slow.spef flow/scripts/eco.tcl flow/scripts/region_cells.tcl
+	ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_5_eco.log 2>&1
 
 # FINAL_FROM=5_2_route takes the routed database without the ECO
-export FINAL_FROM ?= 5_3_eco
+export FINAL_FROM ?= 5_5_eco
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb flow/scripts/final.tcl
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
 

@@ -93,10 +93,10 @@ rc-compare:
 	  test $$status -eq 0 && grep -q "^summary, estimate over extraction" $(FLOW_LOGS)/rc_compare.log
 
 # test wires on each layer and via chains, extracted with the sign-off rules;
-# the table gives the per-um values of flow/txfb/parasitics.tcl at the slow
-# corner (the nominal tables times 1.11)
+# the table gives the nominal per-um values; flow/txfb/parasitics.tcl takes
+# their capacitance times 1.12, as sign-off does at the slow corner
 .PHONY: rc-measure
 rc-measure:
 	mkdir -p $(FLOW_BUILD)/rc $(FLOW_LOGS)
 	RC_OUT=$(FLOW_BUILD)/rc/structures.spef $(OPENROAD) -exit -no_init -threads 1 flow/scripts/rc_structures.tcl > $(FLOW_LOGS)/rc_structures.log 2>&1
-	$(PYTHON) flow/scripts/rc_table.py $(FLOW_BUILD)/rc/structures.spef 1.11
+	$(PYTHON) flow/scripts/rc_table.py $(FLOW_BUILD)/rc/structures.spef

@@ -5,6 +5,9 @@ read_sdc $sdc_file
 source $rc_script
 set_routing_layers -signal $min_signal_layer-$top_signal_layer
 
+# a buffer on every port, so that no port meets logic directly
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+
 # slew, capacitance and fanout before legalizing
 estimate_parasitics -placement
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin

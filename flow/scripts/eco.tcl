@@ -4,7 +4,9 @@
 set both_corners 1
 source flow/scripts/open.tcl
 source $::env(DESIGN_DIR)/clock.tcl
-read_db $build/5_2_route.odb
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+read_db $build/$eco_in.odb
 set MODE flow
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -26,8 +28,8 @@ proc eco_report {label} {
   puts "capacitance violations [sta::max_capacitance_violation_count]"
 }
 
-read_spef -corner slow $build/5_2_route.slow.spef
-read_spef -corner fast $build/5_2_route.fast.spef
+read_spef -corner slow $build/$eco_in.slow.spef
+read_spef -corner fast $build/$eco_in.fast.spef
 eco_report "before"
 
 set block [ord::get_db_block]
@@ -52,6 +54,10 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT)} {
+  source flow/scripts/eco_split.tcl
+  eco_split_violations $eco_split_buffer $eco_split_clock_buffer $eco_clock_slew
+}
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 # no buffer removal or cloning, so that every change shows as a new or resized cell
 set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
@@ -106,7 +112,7 @@ foreach name [dict keys $before] {
 }
 # nets that the router left in violation start again from their guides
 set markers 0
-set report [open $build/reports/5_2_route_drc.rpt]
+set report [open $build/reports/${eco_in}_drc.rpt]
 foreach line [split [read $report] "\n"] {
   if {![regexp {^\s*srcs:} $line]} continue
   foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
@@ -119,10 +125,12 @@ foreach line [split [read $report] "\n"] {
 close $report
 
 # The first ECO run stopped with DRT-1010 (a non-orthogonal wire) on 38
-# untouched nets that end on SRAM pins, so every net on an SRAM pin is
-# routed again as well.
+# untouched nets that end on SRAM pins, so the first round routes every net
+# on an SRAM pin again as well. A later round leaves them, so that their
+# delays, on which the SRAM hold repair rests, stay as extracted.
 set sram_nets 0
 foreach inst [$block getInsts] {
+  if {!$::env(ECO_SRAM_NETS)} break
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
     set net [$term getNet]
@@ -141,21 +149,21 @@ dict for {name net} $touched {
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
   global_connect
-  detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/5_3_eco_drc.rpt -verbose 1
+  detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
 }
-check_antennas -report_file $build/reports/5_3_antennas.rpt
+check_antennas -report_file $build/reports/${eco_out}_antennas.rpt
 check_placement -verbose
-write_db $build/5_3_eco.odb
+write_db $build/$eco_out.odb
 
 # the database is written, so extraction may now drop the patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 source flow/scripts/corner_spef.tcl
-write_corner_spefs $build/5_3_eco
-read_spef -corner slow $build/5_3_eco.slow.spef
-read_spef -corner fast $build/5_3_eco.fast.spef
+write_corner_spefs $build/$eco_out
+read_spef -corner slow $build/$eco_out.slow.spef
+read_spef -corner fast $build/$eco_out.fast.spef
 eco_report "after"

@@ -57,9 +57,16 @@ set_input_delay {*}$core_clock -min 0.0 [get_ports m_axis_tready]
 set_output_delay {*}$core_clock -max 3.6 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 
-# dac port, timed from the dac_clk pin
-set_output_delay -clock dac_clk -max 25.6 [get_ports dac_sample*]
-set_output_delay -clock dac_clk -min 0.0 [get_ports dac_sample*]
+# dac port, timed from the dac_clk pin; in shift the port is held like
+# every other one against the mean clock arrival
+if {$mode ne "scan_shift"} {
+  set_output_delay -clock dac_clk -max 25.6 [get_ports dac_sample*]
+  set_output_delay -clock dac_clk -min 0.0 [get_ports dac_sample*]
+} else {
+  set dac_clock [at_mean_arrival dac_clk]
+  set_output_delay {*}$dac_clock -max 25.6 [get_ports dac_sample*]
+  set_output_delay {*}$dac_clock -min 0.0 [get_ports dac_sample*]
+}
 
 # scan ports: the shift budget in scan_shift; outside it the chains stand
 # still, and half the period keeps the chain ends constrained

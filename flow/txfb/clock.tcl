@@ -27,3 +27,8 @@ set cts_pad_step 0.09
 # clock nets between tree buffers and unit gates longer than this get the
 # trunk's double spacing
 set clock_trunk_span 150.0
+# the last ECO round splits clock leaves whose register pins' slew is over
+# this at the slow corner, which keeps them under 150 ps at the typical one
+set eco_clock_slew 0.20
+set eco_split_clock_buffer sg13g2_buf_16
+set eco_split_buffer sg13g2_buf_8

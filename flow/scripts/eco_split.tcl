@@ -1,0 +1,84 @@
+# The resizer times new nets by wire-load models inside the ECO, so it does
+# not see the extracted load of a routed net: a mux4_1 whose 630 um net had
+# been routed round a channel mouth drove 0.37 pF after two ECO rounds
+# (run 16). Each driver over its extracted capacitance or slew limit, and
+# each clock leaf whose register pins are over the given clock slew, gets a
+# buffer between the driver and its loads, at the loads' centre for a clock
+# leaf and halfway to them otherwise.
+proc eco_violating_drivers {} {
+  set drivers {}
+  foreach check {-max_capacitance -max_slew} {
+    # the report goes to a global, since the command evaluates at the top level
+    with_output_to_variable ::eco_check_text "report_check_types $check -violators -digits 3"
+    foreach line [split $::eco_check_text "\n"] {
+      if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name $driver] $driver
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+proc eco_split_net {driver_pin master name at_loads} {
+  set block [ord::get_db_block]
+  set term [sta::sta_to_db_pin $driver_pin]
+  set net [$term getNet]
+  set loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [$net getITerms] {
+    if {$load eq $term} continue
+    lappend loads $load
+    lassign [[$load getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {![llength $loads]} {
+    return 0
+  }
+  set x [expr {$sum_x / [llength $loads]}]
+  set y [expr {$sum_y / [llength $loads]}]
+  if {!$at_loads} {
+    lassign [[$term getInst] getLocation] driver_x driver_y
+    set x [expr {($x + $driver_x) / 2}]
+    set y [expr {($y + $driver_y) / 2}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set split [odb::dbNet_create $block ${name}_net]
+  $split setSigType [$net getSigType]
+  foreach load $loads {
+    $load disconnect
+    $load connect $split
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $split
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+proc eco_split_violations {master clock_master clock_slew} {
+  set split 0
+  foreach driver [eco_violating_drivers] {
+    incr split [eco_split_net $driver $master eco_split_$split 0]
+  }
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $clock_slew} continue
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set leaves [get_full_name $driver] $driver
+    }
+  }
+  set clock_split 0
+  foreach driver [dict values $leaves] {
+    incr clock_split [eco_split_net $driver $clock_master eco_clock_split_$clock_split 1]
+  }
+  global_connect
+  puts "eco split: $split nets over their capacitance or slew limit and $clock_split clock leaves over $clock_slew ns split"
+}
