@@ -16,15 +16,16 @@ net      pins                               note
 ``VSS``  vertical TopMetal1 straps, 2.2 um
 =======  =================================  ==========================
 
-The straps stand at a 75.6 um pitch across the full height. The chip grid
+The straps stand at a 75.6 um pitch across the full height of the core. The chip grid
 should drop onto every strap from TopMetal2. The SRAMs' ``VDDARRAY!`` is
 tied to ``VDD`` inside the block.
 
 Clocks and resets
 =================
 
-``clk`` enters mid-height on the west edge and is balanced inside the
-block. Port budgets on the streams count from the mean clock arrival at
+``clk`` enters in the middle of the north edge, on Metal2, and is
+balanced inside the block; its first buffer stands at the top of the east
+column, about 417 um from the pin. Port budgets on the streams count from the mean clock arrival at
 the block's registers, so the chip must deliver ``clk`` to the pin with the
 insertion delay that the block's timing views state. ``dac_clk`` enters on
 the east edge beside the DAC pins, and ``dac_sample`` is timed against
@@ -38,7 +39,9 @@ Test
 ====
 
 ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_enable`` and ``test_mode`` are
-on the south edge. The chip's test controller shifts eight chains at
+on the south edge, between the tone map and pair D. The outline is
+1,742.40 x 1,088.64 um, the same for both revisions.
+The chip's test controller shifts eight chains at
 25 MHz with both clocks driven, ``scan_enable`` and ``test_mode`` high.
 ``scan_enable`` and ``test_mode`` must be low in functional operation.
 

@@ -12,7 +12,7 @@ Ports
 =============================  =====  ==========  =========  ======  ======================
 port                           dir    clock       edge       reset   budget (``func``)
 =============================  =====  ==========  =========  ======  ======================
-``clk``                        in                 west
+``clk``                        in                 north
 ``rst_n``                      in     async       west
 ``s_axis_tdata[31:0]``         in     ``clk``     west               input 3.3 ns
 ``s_axis_tvalid``              in     ``clk``     west               input 3.3 ns
