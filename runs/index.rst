@@ -8,6 +8,7 @@ run 07 on. Runs 08 and 09 used the flow of ``561015a`` before its
 stitcher change, with detailed routing stopped after two iterations in
 run 09. From run 11 on, WNS, TNS and hold are read on the global routes
 after the repair step, and from run 15 on extracted at sign-off again.
+Runs 16 and 17 are in the landscape outline of the floorplan document.
 Before the clock tree the clocks
 are ideal, and parasitics are estimated from placement.
 
@@ -29,4 +30,6 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 13   global route, probe      5d37612  n/a       n/a       n/a        not removed  n/a    not taken        :doc:`13_notch_blockage`
 14   detailed route, stopped  b4cc80a  -0.396    -4.666    -0.182     0            n/a    not taken        :doc:`14_second_pass`
 15   GDS, full sign-off       970159e  -3.652    -333.3    -0.060     0            3      661,169          :doc:`15_second_gds`
+16   GDS, timing sign-off     bafa656  -0.140    -0.250    +0.023     0            n/a    not taken        :doc:`16_landscape`
+17   GDS, full sign-off       649c182  -0.248    -0.867    -0.027     0            3      672,530          :doc:`17_signoff`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
