@@ -13,7 +13,7 @@ proc clock_path_delay_buffers {pin} {
       }
     }
     if {$driver eq ""} break
-    if {[string match delaybuf_* [$driver getName]]} {
+    if {[string match delaybuf_* [$driver getName]] || [string match clkbuf_pad_* [$driver getName]]} {
       lappend found $driver
     }
     set input ""
@@ -151,4 +151,39 @@ proc pad_early_leaves {clock skew step master rounds} {
   }
   global_connect
   puts "clock pad: $added buffers added"
+}
+
+# On the extracted tree the padded branches can come out latest: the stream
+# unit's registers read 2.782 ns against an earliest pin at 2.004 ns (run 17).
+# Sinks later than the earliest clock pin by more than the skew, or later
+# than the insertion goal, lose the first delay or pad buffer on their
+# branch; the timer updates after each round without a new estimate.
+proc trim_extracted_clock {clock skew insertion rounds} {
+  set removed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set earliest 1e9
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival < $earliest} {
+        set earliest $arrival
+      }
+    }
+    set target [expr {min($earliest + $skew, $insertion)}]
+    set doomed {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[get_property $pin arrival_max_rise] <= $target} continue
+      set buffers [clock_path_delay_buffers [sta::sta_to_db_pin $pin]]
+      if {[llength $buffers]} {
+        dict set doomed [lindex $buffers end] 1
+      }
+    }
+    if {![dict size $doomed]} break
+    foreach inst [dict keys $doomed] {
+      remove_delay_buffer $inst
+      incr removed
+    }
+    puts [format "clock trim: round %d, earliest %.3f ns, target %.3f ns, %d buffers removed" \
+      [expr {$round + 1}] $earliest $target [dict size $doomed]]
+  }
+  puts "clock trim: $removed buffers removed on the extracted tree"
 }

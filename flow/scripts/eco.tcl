@@ -54,6 +54,10 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM)} {
+  source flow/scripts/clock_trim.tcl
+  trim_extracted_clock clk $eco_clock_skew $eco_clock_insertion 3
+}
 if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT)} {
   source flow/scripts/eco_split.tcl
   eco_split_violations $eco_split_buffer $eco_split_clock_buffer $eco_clock_slew

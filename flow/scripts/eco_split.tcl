@@ -27,6 +27,9 @@ proc eco_violating_drivers {} {
 proc eco_split_net {driver_pin master name at_loads} {
   set block [ord::get_db_block]
   set term [sta::sta_to_db_pin $driver_pin]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    return 0
+  }
   set net [$term getNet]
   set loads {}
   set sum_x 0.0

@@ -32,3 +32,6 @@ set clock_trunk_span 150.0
 set eco_clock_slew 0.20
 set eco_split_clock_buffer sg13g2_buf_16
 set eco_split_buffer sg13g2_buf_8
+# the clock targets on the extracted tree in the ECO, derates included
+set eco_clock_skew 0.52
+set eco_clock_insertion 2.78

@@ -9,93 +9,69 @@ pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
-<img src="runs/15_route.png" width="220" alt="routed txfb, run 15">
+<img src="runs/17_route.png" width="260" alt="routed txfb, run 17">
 
-The design is **not signed off**. The base revision `txfb` has been taken
-twice from RTL to GDS, and `signoff run` has run whole on both. The latest
-is run 15 (the flow of commit `970159e`, and `signoff run --record` on the
-tree of `72c0826` with the ECO and extraction changes of the next commit,
-stages that run 15 skipped): SIGNOFF FAIL with 18 checks passed.
-It took run 14's placement, clock tree and repair on the global routes,
-routed in 17 iterations of the detailed router, and went to GDS without
-the timing ECO. The logic checks, placement, grid, macros, parasitics,
-corners, the constraint and exception checks, power (55.5 mW), IR drop
-(0.24%) and the reset crossing now pass. Detailed routing left 7 markers,
-the kit's deck 3, and LVS 5 shorts, all at three places. Setup misses by
-3.652 ns at the slow corner and hold by 0.060 ns at the fast corner,
-because extraction put the long nets round the strips 2.2 ns below their
-global-route estimate, and 104 nets break the antenna rule, because the
-antenna rounds belong to the ECO stage. Every miss stands in
-`signoff/pending` with its figure, and `runs/signoff.csv` holds the run's
-main figures.
+The design is **not signed off**. The base revision `txfb` was built
+twice in the landscape outline of the floorplan document (1,742.40 x
+1,088.64 um, inside the locked 1,899,600 um2), and run 17 went from a
+clean synthesis to GDS with the three-round timing ECO and through the
+whole `signoff run --record`: SIGNOFF FAIL with 22 checks passed. The flow
+is that of commit `649c182`; the sign-off and the project's own checks ran
+on the tree of `e7128d7`, whose base RTL and netlist are those of the
+build. Routing, antennas, LVS, slew, capacitance, port buffers, power, IR
+drop and the die-area goal pass. Setup misses by 0.248 ns at 5 endpoints
+in the first butterfly's adder, hold by 0.027 ns at one input port, the
+clock-pin slew by 51 ps at 2 pins, and the kit's deck finds 3 M1.e
+markers; the extracted clock tree misses its own report. Each miss stands
+in `signoff/pending` with its figure and cause.
 
-The timing ECO on the routed database (`make eco`) repaired the same
-extracted parasitics to -0.175 ns setup and +0.033 ns hold before its
-routing (its own timing), and was still in its first antenna round when
-these figures were taken, so no sign-off figure comes from it yet. The `txfb_monitor` revision is not
-built.
+The final-drop revision `txfb_monitor` has its RTL, model, bench and
+sign-off configuration; its bench passes and its mutants meet both bars,
+but its layout is not built. Its monitor synthesizes to about 3,700 cells
+(about 4,500 with its register additions), above the planned 2,500, so it
+would fill its reserved place to about 72%.
 
 The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
-specification): a later change to `rtl/` needs a reason from a report, a
-review finding or a failing test.
+specification); the monitor's additions stand under the define
+`TXFB_NOTCH_MONITOR`, and with the define off the base is proved
+equivalent to the frozen RTL and synthesizes to the same netlist.
 
 The design is flat: there is no level below `txfb`, so no partition runs of
 its own and no flat-timing script across levels exist.
 
 ## Targets and results
 
-Figures come from the run named in each row; runs are recorded in
-[runs/](runs/index.rst). Run 15 is the second pass to GDS, in the
-1,149.6 x 1,837.08 um outline, with the flow of commit `970159e` and
-without the timing ECO; run 09 was the first, with detailed routing
-stopped after two iterations and no repair on the global routes.
+Figures come from run 17 unless a row names another run; runs are recorded
+in [runs/](runs/index.rst).
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 | run 15 (`signoff run`), 72c0826 |
-| DAC underflow, `bench_underflow_samples` | 0 | 0 | same run |
-| bench runs on the RTL | all pass | 15 of 15 items, 11 runs | same run |
-| coverage, lines and branches | 90% | pass | same run, and `make ci` |
-| mutants | 85% of 30, 70% of 20 | pass; survivors below | same run |
-| equivalence, RTL match | proved | pass, with `scan_enable` at 0 | same run |
-| gate-level bench | all runs | pass, 22 of 22 items | same run |
-| setup, slow corner, extracted | 0 ns | -3.652 ns, 445 endpoints (run 09: -7.916 ns) | same run |
-| hold, fast corner, extracted | 0 ns | -0.060 ns, 17 endpoints (run 09: -0.295 ns) | same run |
-| setup and hold after the ECO's repair, extracted, before its routing | 0 ns | -0.175 ns and +0.033 ns, the ECO's own timing, not a sign-off figure | `make eco` on run 15's routed database |
-| clock insertion, skew (no derate) | 2.7 ns, 0.6 ns | 2.893 ns and 0.713 ns extracted (2.589 and 0.473 ns on run 14's placement estimate) | run 15 (`make clock-report`) |
-| port register skew | 0.5 ns | 0.507 ns, 1 of 141 registers over | run 15 (`signoff run`) |
-| clock-pin slew, typical corner | 150 ps | 188.8 ps at 6 registers | same run |
-| SRAM clock pin to capture registers | 0.25 ns | pass, extracted | run 15 (`make clock-report`) |
-| slew and capacitance, slow corner | none over | 411 and 90 pins over | run 15 (`signoff run`) |
-| routing | clean | 7 checker markers, 4 shorts in the trace (run 09: 10,499 and 3,394) | same run |
-| antennas | clean | 104 nets, ratio up to 323 | same run |
-| DRC | clean | 3 markers, 2 M1.b and 1 M1.e (run 09: 2,882) | same run |
-| LVS | clean | 5 shorts (run 09: 1,266) | same run |
-| power, func workload | none | 55.52 mW at the typical corner | same run |
-| static IR drop | 3% | 0.24% (2.87 mV) | same run |
-| idle power ratio, standard cells | at most 15% | 9.8% (4.774 over 48.769 mW, slow corner, extracted) | run 15 (`make idle-power`) |
-| scan | 8 chains within 10% | 607 flops (603 in the last), all shift intact | run 15 (`make scan-shift`) |
-| four-state simulation from reset (RTL) | no unknown control output | pass; fails on a copy without the response-valid reset | `make fourstate`, `make ci` |
-| global route overflow | 0 | 0 after 16 iterations | run 14 (run 15's global route) |
-| channel mouths at global route (R6) | no overflow | fullest 61.6% (channel B, east) | run 08 |
-| placed cells | about 30,500 | 26,242 synthesized, 33,654 on the final database with the tree and repairs | run 15 (`signoff run`, `make utilization`) |
-| utilization, cells over core less macros | 51% | 45.1% (open) | run 15 (`make utilization`) |
-| die area | 1,899,600 um2 (outline at 51%) | 2,111,907 um2 (open) | run 15 (`signoff run`) |
-
-## Outline at RTL freeze
-
-The outline at 51% utilization, derived with `make utilization` from the
-standard-cell area after the clock tree of run 08 (642,561 um2), at 1.6:1
-with the same core margins (20.16 and 22.68 um) and the 120 um east
-corridor, is a die of **1,090.08 x 1,742.58 um, 1,899,541 um2** (core
-1,049.76 x 1,697.22 um, west spine 145 um). Its macros stand at x = 165.12
-um (pairs A to C) and 366.72 um (pair D), with pair A at y = 1,477.98 and
-1,651.86 um, B at 1,043.28 and 1,217.16 um, C at 612.36 and 778.68 um, D at
-22.68 and 275.94 um, and the tone map at (90.24, 22.68) um. It stands as a
-goal on `die_area_um2` in `signoff/txfb.toml` (at most 1,899,600 um2).
-Its first global route did not remove its overflow (run 10), so this pass
-is built in the wider outline, and both the goal and the utilization
-target are open items.
+| target | limit | `txfb` | run | `txfb_monitor` |
+|---|---|---|---|---|
+| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 (exact, checked) | 17 (`signoff run`) | 1,065 (bench, `e7128d7`) |
+| DAC underflow, `bench_underflow_samples` | 0 | 0 | 17 | 0 (bench) |
+| bench on the RTL | all pass | 15 of 15 | 17 | 16 of 16 (bench) |
+| coverage | bars | pass | 17 | not run |
+| mutants | 85% of 30, 70% of 20 | pass, survivors below | 17 | pass, survivors below |
+| equivalence, RTL match | proved | pass, with `scan_enable` at 0 | 17 | not built |
+| gate-level bench | all runs | 22 of 22 | 17 | not built |
+| setup, slow corner, extracted | 0 ns | -0.248 ns, 5 endpoints | 17 | not built |
+| hold, all corners | 0 ns | -0.027 ns at the fast corner, 1 endpoint | 17 | not built |
+| slew, capacitance, fanout | none over | pass | 17 | not built |
+| port buffers | every port | pass | 17 | not built |
+| clock-pin slew, typical corner | 150 ps | 201.2 ps at 2 pins | 17 | not built |
+| port register skew | 0.5 ns | pass | 17 | not built |
+| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.782 ns, 0.778 ns (2.645, 0.514 on the placement estimate) | 17 (`make clock-report`) | not built |
+| routing | clean | 0 markers | 17 | not built |
+| antennas | clean | pass | 17 | not built |
+| DRC, kit's deck | clean | 3 M1.e markers | 17 | not built |
+| LVS | clean | pass | 17 | not built |
+| power, func workload | none | 55.10 mW | 17 | not built |
+| static IR drop | 3% a rail | pass | 17 | not built |
+| idle over workload, standard cells | at most 15% | 11.2% | 17 (`make idle-power`) | not built |
+| scan, 8 chains within 10% | shift intact | pass | 17 (`make scan-shift`) | not built |
+| four-state from reset (RTL) | no unknown control output | pass | `make fourstate` | not run |
+| utilization | 51% (base), about 55% (drop) | 51.2% | 17 (`make utilization`) | not built |
+| die area | at most 1,899,600 um2 | 1,896,835 um2 | 17 | same outline |
+| synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 17 | not built |
 
 ## Build and test
 
@@ -105,10 +81,11 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, and the failing inputs of the clock and utilization reports |
+| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, the gate-enable check, and the failing inputs of the clock, utilization and gate-enable checks |
 | `make signoff` | the layout from a clean checkout to GDS, the whole `signoff run`, and the own checks below on the final netlist and layout |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/txfb/`; `eco` is the timing ECO on the routed database (`flow/scripts/eco.tcl`), on parasitics extracted in a session of its own (`flow/scripts/extract.tcl`); `make final FINAL_FROM=5_2_route` skips it |
+| `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/txfb/`; `eco` is the timing ECO on the routed database in three rounds (`flow/scripts/eco.tcl`, `flow/scripts/eco_split.tcl`), each on parasitics extracted in a session of its own (`flow/scripts/extract.tcl`) at sign-off's corner factors; `make final FINAL_FROM=5_2_route` skips it |
+| `make rc-measure`, `make rc-compare` | the per-layer wire values behind `flow/txfb/parasitics.tcl`, and the global-route estimate against extraction on the nets of the 100 worst paths |
 | `make bench` | the bench alone under `signoff` |
 
 The project's own checks, each with a target that must fail on a bad input:
@@ -119,7 +96,8 @@ The project's own checks, each with a target that must fail on a bad input:
 | four-state simulation from reset (Icarus, RTL) | `make fourstate` | `make fourstate-fails` (response valid without reset) |
 | clock insertion and skew, SRAM clock pins and their capture registers | `make clock-report` | `make clock-report-fails` (ideal clocks) |
 | idle over workload standard-cell power (Verilator and OpenSTA) | `make idle-power` | `make idle-power-fails` (unit gates tied open) |
-| utilization as the plan defines it, and the outline at 51% | `make utilization` | `make utilization-fails` (an overfull core) |
+| utilization as the plan defines it | `make utilization` | `make utilization-fails` (an overfull core) |
+| no unit clock-gate enable or SRAM control from an asynchronously reset flop (synthesized netlist) | `make gate-enables` | `make gate-enables-fails` (two enables moved to an asynchronous reset) |
 | nets through each channel mouth at global route | `make channel-mouths` | none, a report |
 
 ## Layout of the repository
@@ -137,48 +115,37 @@ The project's own checks, each with a target that must fail on a bad input:
 
 ## Open items
 
-- Run 15 went to GDS without the timing ECO, so setup (-3.652 ns), hold
-  (-0.060 ns), slew and capacitance (411 and 90 pins) and the antennas
-  (104 nets) miss. The ECO stage (`make eco`) takes all four on the
-  extracted database. Its first run stopped in detailed routing with
-  DRT-1010 on 38 untouched nets that end on SRAM pins. Its second run,
-  with extraction in a session of its own and every SRAM net routed
-  again, got past the error and ended its 17 routing iterations on 17
-  markers (6 at best), then put 191 diodes on 106 nets in its first
-  antenna round and was routing again when these figures were taken. It
-  wrote no database, and nothing of it has been judged by `signoff run`.
-- The router leaves markers at three places (run 15): bank 2's pin corner,
-  a clock net against a VSS pin at bank 2's north edge, and a net against
-  a cell of the DAC FIFO. They give the 7 routing markers, the 5 LVS
-  shorts and 2 of the 3 DRC markers. The route stage stops the router
-  after 17 iterations, because in run 14 the markers left there took two
-  more hours to reach two shorts, which then stayed.
-- Extraction puts the long nets round the strips about 2.2 ns of setup
-  below their global-route estimate (run 15), and the extracted clock tree
-  misses its own report (2.893 ns insertion and 0.713 ns skew, against
-  2.589 and 0.473 ns on the placement estimate) and one port register's
-  skew (0.507 ns).
-- Detailed routing spends its first three iterations (54 minutes at 14
-  threads in run 14) on the spine next to the strips, which the legalizer
-  packs to full density: global placement spreads the stream unit over the
-  open rows north of pair D, inside the spine region's bounding box, and
-  legalization pulls those cells back into the L-shaped region (run 11).
-  The three placements that removed the packing did not route globally
-  (runs 12 and 13), because the same rows carry channel D's nets north.
-  A floorplan that gives channel D its own way north is needed.
-- The outline at 51% did not route globally (run 10), so this pass is in a
-  wider outline, and utilization (45.1%) and the die-area goal stand open.
-  A floorplan in which fewer nets cross the strips is needed first.
-- The locked limits give no `[[timing.port]]` entry for the clock, reset
-  and test ports in `func`, nor for the functional ports in `scan_shift`,
-  so those `sdc` items stand in `signoff/pending` until the limits are
-  revised.
-- Timing-driven global placement stops with RSZ-2008 (run 02), so it is
-  off, and setup is repaired after legalization.
-- Eight mutants survive the bench in `signoff run --only
-  lock,design,bench,coverage,mutants` on the RTL and bench of `01018a4`
-  (27 of 30 and 15 of 20 caught, both bars met), and no check that the
-  specification supports can catch any of them.
+- Setup misses by 0.248 ns at the slow corner at 5 endpoints, all in the
+  adder of the first butterfly, after three ECO rounds that resize and
+  buffer only. A change to the adder's pipeline would be an RTL change,
+  which the freeze allows only with this report as its reason.
+- Hold misses by 0.027 ns at the fast corner on `s_axis_tvalid` into the
+  stream unit's skid register: the port's minimum delay of 0 ns against
+  the mean clock arrival.
+- The extracted clock tree reads 2.782 ns of insertion and 0.778 ns of
+  skew at the slow corner (own report), against 2.645 and 0.514 ns on the
+  placement estimate. The tree builder's root H-tree spans the whole die,
+  with the unit gates at its leaves; the stream unit's padded branch comes
+  out latest and the tone map's clock pin earliest. Two clock-pin slews at
+  the typical corner (201.2 ps, the scan lockup latch's `dac_clk` leaf)
+  are over 150 ps.
+- The kit's deck finds 3 M1.e markers along the tone map's pin edge.
+- `txfb_monitor` has no layout. Its monitor is larger than planned (about
+  4,500 cells against 2,500), and its place in the east column (266 by
+  363 um) holds about 53,000 um2 of cells at 55%.
+- The hand-off views (`make handoff`: abstract LEF, Liberty at both
+  corners, SPEF, SDC by mode) are not written, and release 1.0 is not
+  named.
+- The `fifo` bench run drives `dac_clk` at 500 MHz for six symbols, faster
+  than the specification allows, so that the drain's spacing shows at the
+  port; the rest of the bench stays within the specified clock range.
+- Six mutants survive the bench in `signoff run --only
+  lock,design,bench,mutants` (28 of 30 and 16 of 20 caught, both bars
+  met), and no check that the specification supports can catch any of
+  them. Mutant 32, which inverts bit 3 of the stored `SYMBOL_CYCLES`, is
+  caught by the exact value that the workload reads, and 106, which keeps
+  the drain's gap counter running while the drain waits, by the drain
+  spacing after a DAC reset in the `fifo` run.
   - 30 clears bit 2 of `cf_addr` while the stream unit is idle. The
     address is loaded again with every coefficient request, so no port
     differs.
@@ -186,26 +153,23 @@ The project's own checks, each with a target that must fail on a bad input:
     only on a read, and every read is captured anyway, so no port differs.
   - 110 inverts bit 2 of each increment of the cycle counter, which only
     reorders the low three bits within each group of eight. Every symbol
-    of the bench runs takes 1,065 cycles, and after its 1,064 increments
-    the counter ends on 1,065 as it should.
+    takes exactly 1,065 cycles, and after its 1,064 increments the counter
+    ends on 1,065 as it should. No symbol of another length exists to
+    show the difference.
   - 2 holds the test enable of the transform gate high, and 103 its
     registered enable. The idle engine's registers hold or are loaded
     again before use, so only power changes, and the bench does not reach
     inside the design. With 103 the mapping of a burst whose first beat
     carries TLAST may also start a cycle earlier, a latency that the
     specification leaves open.
-  - 32 inverts bit 3 of the value stored in `SYMBOL_CYCLES`, which then
-    reads 1,057 instead of 1,065. The specification defines what is
-    counted but bounds the value only from above (1,126), so the bench
-    cannot tell the two.
-  - 106 keeps the drain's gap counter running while the drain waits, which
-    delays a read by up to seven cycles after a missed slot. The
-    specification sets no drain rate or output latency, and the workload's
-    sustained burst still shows no gap at the DAC.
   - 96 drops the carry into the upper half of `SYMBOL_COUNT`, which shows
     only after 65,536 symbols. That is about 70 million clock cycles, far
     beyond the bench's time budget.
-- No check looks at the clock-gate enables for an asynchronous fall; the
-  design holds every gate open during reset and resets the enables
-  synchronously, which RTL simulation cannot show.
-- The `txfb_monitor` revision is specified and not built.
+- In `txfb_monitor` three mutants survive the same run (29 of 30 and 18 of
+  20 caught). Its mutant 2 holds the monitor gate's test enable high, which
+  changes only power as 2 of `txfb` does, and 93 and 98 are 92 and 96 of
+  `txfb` on the same lines.
+- The clock gates that synthesis puts on the FIFO's storage words take
+  their enables from behind the write side's pointer synchronizer, which
+  the core reset clears asynchronously. `make gate-enables` lists them and
+  does not judge them, as the specification describes.
