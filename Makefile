@@ -29,13 +29,36 @@ include tb/power/power.mk
 clean:
 	rm -rf build/*
 
-# the whole sign-off: the layout from a clean checkout, the command, and the
-# project's own checks on the final netlist and layout
+# the whole sign-off of both revisions, side by side: each layout from a
+# clean checkout, then the command and the project's own checks on its final
+# netlist and layout; the thread counts are pinned, since a run repeats
+# exactly only at the same count
 OWN_CHECKS := scan-shift fourstate clock-report idle-power utilization
+REVISIONS := txfb txfb_monitor
+RELEASE_THREADS ?= 6
+RELEASE_ROUTE_THREADS ?= 7
+SIGNOFF_JOBS ?= 6
 
-signoff: $(FLOW_BUILD)/6_final.gds
+signoff:
+	@mkdir -p build; status=0; \
+	for revision in $(REVISIONS); do \
+	  ( $(MAKE) --no-print-directory REVISION=$$revision THREADS=$(RELEASE_THREADS) \
+	      ROUTE_THREADS=$(RELEASE_ROUTE_THREADS) layout && \
+	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision ) \
+	    > build/signoff-$$revision.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for revision in $(REVISIONS); do \
+	  echo "=== $$revision"; grep -E "^SIGNOFF|^=== make|failed$$" build/signoff-$$revision.log; \
+	done; \
+	exit $$status
+
+.PHONY: layout signoff-revision
+layout: $(FLOW_BUILD)/6_final.gds
+
+signoff-revision: $(FLOW_BUILD)/6_final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/$(REVISION).toml || status=1; \
+	$(SIGNOFF) run signoff/$(REVISION).toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	for target in $(OWN_CHECKS); do \
 	  echo "=== make $$target"; \
 	  if ! $(MAKE) --no-print-directory $$target SPEF=$(FLOW_BUILD)/6_final.slow.spef \
@@ -64,7 +87,7 @@ ci:
 	test $$failed -eq 0
 
 fourstate:
-	sh tests/fourstate/run.sh rtl build/fourstate 2>/dev/null
+	sh tests/fourstate/run.sh rtl build/fourstate/$(REVISION) 2>/dev/null
 
 # the four-state check must fail on a copy whose response valid has no reset
 fourstate-fails:

@@ -1,5 +1,11 @@
 FLOW_DESIGN ?= txfb
-FLOW_BUILD ?= build/$(FLOW_DESIGN)
+REVISION ?= txfb
+# the final-drop revision is the same design with the monitor's define set,
+# built in the same floorplan into a folder of its own
+ifeq ($(REVISION),txfb_monitor)
+export DEFINES ?= TXFB_NOTCH_MONITOR
+endif
+FLOW_BUILD ?= build/$(REVISION)
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
@@ -11,7 +17,9 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 export THREADS ?= 4
 FLOW_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
-.PRECIOUS: $(FLOW_BUILD)/%.slow.spef
+.PRECIOUS: $(FLOW_BUILD)/%.slow.spef $(FLOW_BUILD)/%.fast.spef
+# no database or parasitics file is deleted as an intermediate
+.SECONDARY:
 
 .PHONY: grt route eco final gds cts check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
 
@@ -80,7 +88,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/s
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-eco: $(FLOW_BUILD)/5_5_eco.odb
+eco: $(FLOW_BUILD)/5_8_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -101,6 +109,9 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/detail_route
 
 $(FLOW_BUILD)/%.slow.spef: $(FLOW_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/corner_spef.tcl
 	EXTRACT_IN=$* $(FLOW_OPENROAD) flow/scripts/extract.tcl > $(FLOW_LOGS)/$*_extract.log 2>&1
+# the extraction writes both corners
+$(FLOW_BUILD)/%.fast.spef: $(FLOW_BUILD)/%.slow.spef
+	test -f $@
 
 # timing ECO on extracted parasitics, the changed nets routed again; the
 # first round also routes every SRAM net again, the second only what it
@@ -119,8 +130,27 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.slow.
 	ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_5_eco.log 2>&1
 
+# the fourth round makes the targeted edits of flow/scripts/eco_targets.tcl
+# (clock window, clock sinks over their slew, weak drivers and buffer chains
+# on failing setup paths, port hold), and the fifth splits what is over its
+# extracted limits and repairs timing alone on the edited wires
+$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_targets.tcl
+	ECO_IN=5_5_eco ECO_OUT=5_6_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_TARGETS=1 ECO_REPAIR=0 THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_6_eco.log 2>&1
+
+$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_split.tcl
+	ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 ECO_REPAIR_DESIGN=0 THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_7_eco.log 2>&1
+
+# the sixth is the fifth again on its extracted wires: the hold buffers
+# that the fifth adds are timed by wire-load models there, and run 18's
+# came out 0.12 ns short at the bank 0 SRAM's data pins once extracted
+$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_split.tcl
+	ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 ECO_REPAIR_DESIGN=0 THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_8_eco.log 2>&1
+
 # FINAL_FROM=5_2_route takes the routed database without the ECO
-export FINAL_FROM ?= 5_5_eco
+export FINAL_FROM ?= 5_8_eco
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb flow/scripts/final.tcl
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
 
@@ -139,3 +169,30 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_LOGS)/6_gds.log 2>&1
+
+# hand-off views of the final database, each built in a session of its own,
+# into build/handoff/<revision>; nothing of it is committed
+HANDOFF_DIR ?= build/handoff/$(REVISION)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/txfb.gds $(HANDOFF_DIR)/txfb.v $(HANDOFF_DIR)/txfb.lef \
+  $(HANDOFF_DIR)/txfb_slow.lib $(HANDOFF_DIR)/txfb_fast.lib \
+  $(HANDOFF_DIR)/txfb_slow.spef $(HANDOFF_DIR)/txfb_fast.spef \
+  $(HANDOFF_DIR)/txfb_func.sdc $(HANDOFF_DIR)/txfb_scan_shift.sdc
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+	ls -l $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/txfb.gds: $(FLOW_BUILD)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/txfb.v: $(FLOW_BUILD)/6_final.odb
+	mkdir -p $(HANDOFF_DIR)
+	cp $(FLOW_BUILD)/6_final.v $@
+$(HANDOFF_DIR)/txfb_%.spef: $(FLOW_BUILD)/6_final.%.spef
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+$(HANDOFF_DIR)/txfb.lef: $(FLOW_BUILD)/6_final.odb flow/scripts/handoff.tcl
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=abstract $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_abstract.log 2>&1
+$(HANDOFF_DIR)/txfb_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef flow/scripts/handoff.tcl flow/sdc/txfb.sdc
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=model HANDOFF_CORNER=$* $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_model_$*.log 2>&1
+$(HANDOFF_DIR)/txfb_func.sdc $(HANDOFF_DIR)/txfb_scan_shift.sdc: $(HANDOFF_DIR)/txfb_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef flow/scripts/handoff.tcl flow/sdc/txfb.sdc
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_sdc_$*.log 2>&1

@@ -104,12 +104,20 @@ proc clock_leaf_sinks {net} {
   return $sinks
 }
 
-proc pad_early_leaves {clock skew step master rounds} {
+# The floor follows the latest sink only up to the given ceiling: a branch
+# that the trim cannot bring down, since it has no delay buffer left, would
+# otherwise pull every other leaf up after it (txfb_monitor's first tree:
+# a gated polyphase branch at 3.118 ns, 1,419 pad buffers and a global route
+# that kept 793 overflow).
+proc pad_early_leaves {clock skew step master rounds {ceiling 1e9}} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $master]
   set added 0
   lassign [latest_clock_sink $clock] pin latest
-  set floor [expr {$latest - $skew}]
+  if {$latest > $ceiling} {
+    puts [format "clock pad: latest sink %s at %.3f ns, above the ceiling %.3f ns" [get_full_name $pin] $latest $ceiling]
+  }
+  set floor [expr {min($latest, $ceiling) - $skew}]
   for {set round 0} {$round < $rounds} {incr round} {
     set arrival_of [dict create]
     foreach pin [all_registers -clock $clock -clock_pins] {

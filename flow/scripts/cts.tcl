@@ -32,7 +32,7 @@ repair_clock_nets
 
 source flow/scripts/clock_trim.tcl
 trim_clock_padding clk $cts_trim_target 10
-pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4
+pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4 $cts_pad_ceiling
 
 source flow/scripts/region_cells.tcl
 adopt_region_cells

@@ -62,12 +62,31 @@ if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT)} {
   source flow/scripts/eco_split.tcl
   eco_split_violations $eco_split_buffer $eco_split_clock_buffer $eco_clock_slew
 }
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-# no buffer removal or cloning, so that every change shows as a new or resized cell
-set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
-repair_timing -setup {*}$eco_skip
-repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_skip
-repair_timing -setup {*}$eco_skip
+if {[info exists ::env(ECO_TARGETS)] && $::env(ECO_TARGETS)} {
+  source flow/scripts/eco_targets.tcl
+  eco_balance_clock clk $eco_clock_low $eco_clock_high $eco_pad_step $eco_pad_buffer
+  eco_isolate_clock_sinks $eco_sink_slew $eco_split_clock_buffer
+  eco_split_setup_stages 0.0 $eco_stage_slew $eco_stage_cap $eco_split_buffer
+  eco_remove_buffer_chains 0.0 $eco_chain_length
+  eco_pad_port_hold fast $eco_port_hold_margin $eco_hold_cell 1
+}
+# a round of targeted edits leaves the repair to the next round, which
+# times the edited nets on their extracted wires: the resizer stopped with
+# RSZ-0074 on a net that a removed buffer had merged (run 17)
+if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
+  # After the targeted round the resizer's design repair is left out: it
+  # times a net that it buffers by wire-load models, and twice put a buf_1
+  # on 0.32 pF of the routed reset tree (run 18, -1.25 and -1.85 ns). The
+  # split above handles what is over its extracted limit.
+  if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+  }
+  # no buffer removal or cloning, so that every change shows as a new or resized cell
+  set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
+  repair_timing -setup {*}$eco_skip
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_skip
+  repair_timing -setup {*}$eco_skip
+}
 
 # only new and resized cells are legalized, the rest stay where they are routed
 set held {}
@@ -113,6 +132,14 @@ foreach net [$block getNets] {
 set removed 0
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+# nets with Metal1 wires too close to a macro's edge are routed again,
+# with the edge obstructions in place (once per database)
+source flow/scripts/macro_edges.tcl
+set edge_nets [nets_near_macro_edges]
+clear_macro_edges
+dict for {name net} $edge_nets {
+  dict set touched $name $net
 }
 # nets that the router left in violation start again from their guides
 set markers 0

@@ -24,8 +24,23 @@ proc eco_violating_drivers {} {
   return [dict values $drivers]
 }
 
+# a name that no instance and no net of the block has yet: a later round
+# would otherwise find the names of an earlier one taken, and
+# dbNet_create gives NULL for a name in use
+proc eco_free_name {name} {
+  set block [ord::get_db_block]
+  set base $name
+  set suffix 0
+  while {[$block findInst $name] ne "NULL" || [$block findNet $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {
+    incr suffix
+    set name ${base}_$suffix
+  }
+  return $name
+}
+
 proc eco_split_net {driver_pin master name at_loads} {
   set block [ord::get_db_block]
+  set name [eco_free_name $name]
   set term [sta::sta_to_db_pin $driver_pin]
   if {$term eq "NULL" || [$term getNet] eq "NULL"} {
     return 0

@@ -41,7 +41,10 @@ if {$mode eq "func"} {
 }
 
 # board
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# the hand-off's timing models leave the driver to the top's own timing
+if {![info exists ::handoff_view] || !$::handoff_view} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.05 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -24,6 +24,9 @@ set cts_clone_span 900.0
 # about one sg13g2_buf_8 with its short wire (derates included)
 set cts_pad_skew 0.35
 set cts_pad_step 0.09
+# the padding floor follows the latest sink up to this (run 17's trimmed
+# tree ended at 2.745 ns, under it)
+set cts_pad_ceiling 2.77
 # clock nets between tree buffers and unit gates longer than this get the
 # trunk's double spacing
 set clock_trunk_span 150.0
@@ -35,3 +38,22 @@ set eco_split_buffer sg13g2_buf_8
 # the clock targets on the extracted tree in the ECO, derates included
 set eco_clock_skew 0.52
 set eco_clock_insertion 2.78
+# the targeted ECO round: the window of clock arrivals at the slow corner
+# without derates that the clock report's limits allow (2.7 ns insertion,
+# 0.6 ns skew), with margin; the polyphase unit's inner gated branch has
+# no pad buffer and reads 2.691 ns (run 17), which sets the top
+set eco_clock_low 2.15
+set eco_clock_high 2.69
+set eco_pad_step 0.10
+set eco_pad_buffer sg13g2_buf_8
+# clock sinks over this slew at the slow corner get a buffer of their own
+# (run 17: 0.253 ns at the slow corner was 201 ps at the typical one)
+set eco_sink_slew 0.25
+# weak drivers on failing setup paths: output slew and net load
+set eco_stage_slew 0.6
+set eco_stage_cap 40
+# series buffers on failing setup paths
+set eco_chain_length 4
+# hold margin on port paths at the fast corner, beyond the reference offset
+set eco_port_hold_margin 0.05
+set eco_hold_cell sg13g2_dlygate4sd1_1

@@ -181,13 +181,21 @@ set monitor_x2 [expr {$monitor_x1 + int($monitor_width * $dbu)}]
 set monitor_y1 [expr {int($core_bottom * $dbu)}]
 set monitor_y2 [expr {$monitor_y1 + int($monitor_height * $dbu)}]
 if {[llength [unit_cells $monitor_units]]} {
+  # The monitor synthesized to 82,400 um2 of cells with its scan flops,
+  # against the plan's 2,500 cells, which would fill the reserved place to
+  # 85%. Its region keeps the reserved place's lane, foot and height and
+  # reaches east to the core's edge, so that it is filled to the channels'
+  # density; the base revision's cells, the pins and the SRAMs do not move.
+  set monitor_x2 [expr {int($core_right * $dbu)}]
   set region [odb::dbRegion_create $block monitor]
   odb::dbBox_create $region $monitor_x1 $monitor_y1 $monitor_x2 $monitor_y2
   set group [odb::dbGroup_create $region monitor]
   foreach inst [unit_cells $monitor_units] {
     $group addInst $inst
   }
-  puts [format "floorplan: monitor region, %.0f um2 of cells" [expr {[cell_area [unit_cells $monitor_units]] / $dbu / $dbu}]]
+  puts [format "floorplan: monitor region %.1f x %.1f um, %.0f um2 of cells" \
+    [expr {($monitor_x2 - $monitor_x1) / double($dbu)}] [expr {($monitor_y2 - $monitor_y1) / double($dbu)}] \
+    [expr {[cell_area [unit_cells $monitor_units]] / $dbu / $dbu}]]
 } else {
   odb::dbBlockage_create $block $monitor_x1 $monitor_y1 $monitor_x2 $monitor_y2
   puts "floorplan: monitor place kept free"

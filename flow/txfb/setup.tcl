@@ -80,6 +80,10 @@ set monitor_lane 60.0
 set monitor_width 266.0
 set monitor_height 363.0
 set target_utilization 0.51
+# the final drop adds the monitor in the same outline: about 55% planned
+if {"TXFB_NOTCH_MONITOR" in $rtl_defines} {
+  set target_utilization 0.55
+}
 # cell area after the tree and the repairs over the placed area (run 08)
 set tree_growth 1.12
 set utilization_tolerance 0.01

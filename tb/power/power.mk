@@ -1,7 +1,8 @@
+REVISION ?= txfb
 PYTHON ?= python3
-NETLIST ?= build/txfb/6_final.v
+NETLIST ?= build/$(REVISION)/6_final.v
 SPEF ?=
-POWER_BUILD ?= build/power
+POWER_BUILD ?= build/power/$(REVISION)
 POWER_CORNER ?= slow_1p08V_125C
 
 # four symbols at the DAC rate

@@ -1,5 +1,6 @@
-NETLIST ?= build/txfb/6_final.v
-SCAN_BUILD ?= build/scan
+REVISION ?= txfb
+NETLIST ?= build/$(REVISION)/6_final.v
+SCAN_BUILD ?= build/scan/$(REVISION)
 SCAN_TIMEOUT ?= 100
 SCAN_MAKEFILE := $(lastword $(MAKEFILE_LIST))
 
