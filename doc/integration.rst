@@ -34,6 +34,11 @@ clock. The two clocks are asynchronous, and the block holds every crossing.
 
 ``rst_n`` and ``dac_rst_n`` are asynchronous, low for at least 512 ns with
 both clocks running. The chip needs no reset synchronizer of its own.
+Either order of release works: the core reset is released through two
+``clk`` stages, the DAC side's through two ``dac_clk`` stages, and the
+core reset also clears the DAC side at once. Each reset pin fans out
+inside the block under a bound of 7.0 ns from the pin
+(``set_max_delay -ignore_clock_latency``), so the chip need not time it.
 
 Test
 ====
@@ -45,6 +50,56 @@ The chip's test controller shifts eight chains at
 25 MHz with both clocks driven, ``scan_enable`` and ``test_mode`` high.
 ``scan_enable`` and ``test_mode`` must be low in functional operation.
 
+Pins
+====
+
+Every signal pin is on Metal2 (north and south edges) or Metal3 (west and
+east edges), 2 um apart, with the edges, clocks and budgets of the port
+table in :doc:`interface`: the streams and ``rst_n`` on the west edge, the
+DAC pins, ``dac_clk`` and ``dac_rst_n`` on the east edge, ``clk`` in the
+middle of the north edge, and the test pins on the south edge. Every input
+and output has a buffer of the block's own next to its pin
+(``sg13g2_buf_4``), so a port's load is one buffer input.
+
+Power and IR drop
+=================
+
+The chip grid feeds ``VDD`` and ``VSS`` onto the TopMetal1 straps from
+TopMetal2, at every strap, and takes no other supply. Under the sign-off's
+workload power (55.10 mW at the typical corner, run 17) the block's own
+static drop is 0.143% of ``VDD`` and 0.157% of ``VSS`` (run 17), against
+the sign-off's bar of 3% a rail: the block takes about 0.16% of the chip's
+budget, with the straps fed as the sign-off feeds them.
+
+Hand-off views
+==============
+
+``make handoff REVISION=txfb`` (or ``txfb_monitor``) writes, from the
+final database of that revision, into ``build/handoff/<revision>/``:
+
+=========================  ==============================================
+file                       view
+=========================  ==============================================
+``txfb.gds``               the layout, SRAMs and cells merged
+``txfb.lef``               abstract: pins, supply pins on TopMetal1, and
+                           each layer that the block uses obstructed over
+                           its area; TopMetal2 is not used
+``txfb_slow.lib``          timing model at 1.08 V, 125 C, written alone
+``txfb_fast.lib``          timing model at 1.32 V, -40 C, written alone
+``txfb.v``                 the final netlist
+``txfb_slow.spef``         parasitics at the slow corner factors
+``txfb_fast.spef``         parasitics at the fast corner factors
+``txfb_func.sdc``          constraints of the functional mode
+``txfb_scan_shift.sdc``    constraints of scan shift
+=========================  ==============================================
+
+Each timing model is written in a session with its corner alone: with
+several corners loaded, a fast model takes the slow corner's
+clock-to-output and hides hold misses at the top. The models are timed
+without the SDC's board driver, so that the top's own driver is not
+counted twice. The views are built from committed files and are not
+committed.
+
 Constraints
 ===========
 
@@ -53,3 +108,12 @@ Constraints
 apply at the pins: 3.3 ns on ``s_axis_*``, 3.6 ns on ``m_axis_*``, 25.6 ns
 on ``dac_sample*`` against ``dac_clk``, every input from an
 ``sg13g2_buf_4`` and every output into 50 fF.
+
+What is not signed off
+======================
+
+The README's targets table lists each target against its measured figure
+with the run that gave it, for both revisions; ``signoff/pending`` lists
+each open item with its figure and cause. A view of a revision that is not
+at SIGNOFF PASS carries that revision's misses: the timing models and SPEF
+are those of its final database as it stands.

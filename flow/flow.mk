@@ -88,7 +88,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/s
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-eco: $(FLOW_BUILD)/5_8_eco.odb
+eco: $(FLOW_BUILD)/5_9_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -149,8 +149,15 @@ $(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.
 	ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 ECO_REPAIR_DESIGN=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_8_eco.log 2>&1
 
+# the last round adds no split, whose clock buffers moved the bank 0
+# SRAM's clock later in each round, and repairs hold with 0.1 ns of margin
+# against the wire-load models that time its own hold buffers
+$(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.spef flow/scripts/eco.tcl
+	ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_REPAIR_DESIGN=0 ECO_HOLD_MARGIN=0.1 THREADS=$(ROUTE_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_9_eco.log 2>&1
+
 # FINAL_FROM=5_2_route takes the routed database without the ECO
-export FINAL_FROM ?= 5_8_eco
+export FINAL_FROM ?= 5_9_eco
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb flow/scripts/final.tcl
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
 
