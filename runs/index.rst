@@ -8,7 +8,8 @@ run 07 on. Runs 08 and 09 used the flow of ``561015a`` before its
 stitcher change, with detailed routing stopped after two iterations in
 run 09. From run 11 on, WNS, TNS and hold are read on the global routes
 after the repair step, and from run 15 on extracted at sign-off again.
-Runs 16 and 17 are in the landscape outline of the floorplan document.
+Runs 16 to 18 are in the landscape outline of the floorplan document;
+run 18 continues run 17's routed database with targeted ECO rounds.
 Before the clock tree the clocks
 are ideal, and parasitics are estimated from placement.
 
@@ -32,4 +33,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 15   GDS, full sign-off       970159e  -3.652    -333.3    -0.060     0            3      661,169          :doc:`15_second_gds`
 16   GDS, timing sign-off     bafa656  -0.140    -0.250    +0.023     0            n/a    not taken        :doc:`16_landscape`
 17   GDS, full sign-off       649c182  -0.248    -0.867    -0.027     0            3      672,530          :doc:`17_signoff`
+18   ECO rounds, sign-off     806ce2e  -0.031    -0.075    pass       0            0      679,126          :doc:`18_eco_targets`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

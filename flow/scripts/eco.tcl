@@ -60,7 +60,13 @@ if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM)} {
 }
 if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT)} {
   source flow/scripts/eco_split.tcl
-  eco_split_violations $eco_split_buffer $eco_split_clock_buffer $eco_clock_slew
+  # a later round leaves the clock leaves alone: each split of the leaf
+  # that fed the bank SRAMs moved their clock pins 0.1 ns later (run 18)
+  set split_clock_slew $eco_clock_slew
+  if {[info exists ::env(ECO_SPLIT_CLOCK)] && !$::env(ECO_SPLIT_CLOCK)} {
+    set split_clock_slew 1e9
+  }
+  eco_split_violations $eco_split_buffer $eco_split_clock_buffer $split_clock_slew
 }
 if {[info exists ::env(ECO_TARGETS)] && $::env(ECO_TARGETS)} {
   source flow/scripts/eco_targets.tcl
@@ -83,9 +89,15 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   }
   # no buffer removal or cloning, so that every change shows as a new or resized cell
   set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
-  repair_timing -setup {*}$eco_skip
+  # the later rounds keep a setup margin: sign-off read bank 1's data pins
+  # at -0.031 ns where the two-corner session read more than 0.05 ns (run 18)
+  set eco_setup_margin 0.0
+  if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+    set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+  }
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_skip
   repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_skip
-  repair_timing -setup {*}$eco_skip
+  repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_skip
 }
 
 # only new and resized cells are legalized, the rest stay where they are routed

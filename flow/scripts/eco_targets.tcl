@@ -202,7 +202,10 @@ proc eco_db_output_of_net {net} {
   return NULL
 }
 
-# every clock sink whose slew is over the limit gets a buffer beside it
+# every clock sink whose slew is over the limit gets a buffer of its own,
+# halfway between its driver and the pin, so that both wires are half as
+# long: at the pin it left the long wire at the buffer's input, and the
+# round after split bank 0's leaf again (run 18)
 proc eco_isolate_clock_sinks {slew master} {
   set isolated 0
   set pins [concat [all_registers -clock_pins] \
@@ -215,6 +218,12 @@ proc eco_isolate_clock_sinks {slew master} {
     set box [$term getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver [eco_db_output_of_net [$term getNet]]
+    if {$driver ne "NULL"} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set x [expr {($x + $driver_x) / 2}]
+      set y [expr {($y + $driver_y) / 2}]
+    }
     incr isolated
     eco_buffer_before $term $master eco_clock_sink_$isolated $x $y
     puts [format "clock sink: %s at %.3f ns gets a buffer of its own" [get_full_name $pin] $value]

@@ -42,9 +42,11 @@ set congestion_iterations 50
 if {[info exists ::env(GRT_ITERATIONS)]} {
   set congestion_iterations $::env(GRT_ITERATIONS)
 }
-# a probe may stop with overflow to read the congestion report, the stage may not
+# a probe may stop with overflow to read the congestion report; the stage
+# goes on with overflow only where the revision's settings say so, and the
+# detailed router then has to clear it
 set allow {}
-if {[info exists ::env(GRT_STOP)]} {
+if {[info exists ::env(GRT_STOP)] || ([info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION))} {
   set allow -allow_congestion
 }
 global_route -congestion_iterations $congestion_iterations {*}$allow \

@@ -47,8 +47,9 @@ set eco_clock_high 2.69
 set eco_pad_step 0.10
 set eco_pad_buffer sg13g2_buf_8
 # clock sinks over this slew at the slow corner get a buffer of their own
-# (run 17: 0.253 ns at the slow corner was 201 ps at the typical one)
-set eco_sink_slew 0.25
+# (run 17: 0.253 ns at the slow corner was 201 ps at the typical one, and
+# run 18: 0.192 ns was 154 ps)
+set eco_sink_slew 0.18
 # weak drivers on failing setup paths: output slew and net load
 set eco_stage_slew 0.6
 set eco_stage_cap 40
