@@ -80,6 +80,15 @@ pair C as well. In ``txfb`` it is a placement blockage; in ``txfb_monitor`` it i
 region that holds the monitor's cells. Its area holds about 53,000 um2 of
 cells at 55%, the monitor's 8% of the logic.
 
+The monitor as built is 82,408 um2 of cells with its scan flops, 1.5 times
+that share, and would fill the place to 85%. In ``txfb_monitor`` its region
+keeps the place's lane, foot and height and reaches east to the core's
+edge, 440.1 by 363.0 um, where it is 53.7% full at placement; the base's
+blockage, pins and SRAMs are unchanged. The other cells then need 58% of
+the rows outside the region, above the channels' 55%, and that revision's
+global route has not removed its overflow (run 19). The place as planned
+does not hold the monitor as built.
+
 The other units are not fenced. The stream unit finds the west column
 from its ports and the tone map, the DAC FIFO the east edge from its
 ports, and the engine and the MAC array the columns beside their pairs
