@@ -9,7 +9,9 @@ stitcher change, with detailed routing stopped after two iterations in
 run 09. From run 11 on, WNS, TNS and hold are read on the global routes
 after the repair step, and from run 15 on extracted at sign-off again.
 Runs 16 to 18 are in the landscape outline of the floorplan document;
-run 18 continues run 17's routed database with targeted ECO rounds.
+run 18 continues run 17's routed database with targeted ECO rounds, and
+run 19 is the final-drop revision ``txfb_monitor``, whose figures are at the
+clock tree (estimate) and global route.
 Before the clock tree the clocks
 are ideal, and parasitics are estimated from placement.
 
@@ -34,4 +36,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 16   GDS, timing sign-off     bafa656  -0.140    -0.250    +0.023     0            n/a    not taken        :doc:`16_landscape`
 17   GDS, full sign-off       649c182  -0.248    -0.867    -0.027     0            3      672,530          :doc:`17_signoff`
 18   ECO rounds, sign-off     806ce2e  -0.031    -0.075    pass       0            0      679,126          :doc:`18_eco_targets`
+19   global route, trials     806ce2e  -0.154    -0.240    +0.015     702 or more  n/a    not taken        :doc:`19_monitor_place`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
