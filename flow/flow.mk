@@ -88,7 +88,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/s
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-eco: $(FLOW_BUILD)/5_8_eco.odb
+eco: $(FLOW_BUILD)/5_9_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -133,8 +133,8 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.slow.
 # the fourth round makes the targeted edits of flow/scripts/eco_targets.tcl
 # (clock window, clock sinks over their slew, weak drivers and buffer chains
 # on failing setup paths, port hold), the fifth splits data nets over their
-# extracted limits and repairs timing alone on the edited wires, and the
-# sixth repairs timing once more
+# extracted limits and repairs timing alone on the edited wires, the sixth
+# repairs timing once more, and the seventh below steps late clock sinks up
 $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_targets.tcl
 	ECO_IN=5_5_eco ECO_OUT=5_6_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_TARGETS=1 ECO_REPAIR=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_6_eco.log 2>&1
@@ -150,8 +150,14 @@ $(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.
 	ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_8_eco.log 2>&1
 
+# the seventh moves a late clock sink's own buffer one level up the tree
+# (flow/scripts/eco_retap.tcl) and repairs timing again
+$(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_retap.tcl
+	ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_RETAP=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_9_eco.log 2>&1
+
 # FINAL_FROM=5_2_route takes the routed database without the ECO
-export FINAL_FROM ?= 5_8_eco
+export FINAL_FROM ?= 5_9_eco
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb flow/scripts/final.tcl
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
 

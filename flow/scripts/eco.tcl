@@ -76,6 +76,10 @@ if {[info exists ::env(ECO_TARGETS)] && $::env(ECO_TARGETS)} {
   eco_remove_buffer_chains 0.0 $eco_chain_length
   eco_pad_port_hold fast $eco_port_hold_margin $eco_hold_cell 1
 }
+if {[info exists ::env(ECO_RETAP)] && $::env(ECO_RETAP)} {
+  source flow/scripts/eco_retap.tcl
+  eco_retap_late_sinks clk $eco_clock_high
+}
 # a round of targeted edits leaves the repair to the next round, which
 # times the edited nets on their extracted wires: the resizer stopped with
 # RSZ-0074 on a net that a removed buffer had merged (run 17)
