@@ -37,4 +37,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 17   GDS, full sign-off       649c182  -0.248    -0.867    -0.027     0            3      672,530          :doc:`17_signoff`
 18   ECO rounds, sign-off     806ce2e  -0.031    -0.075    pass       0            0      679,126          :doc:`18_eco_targets`
 19   global route, trials     806ce2e  -0.154    -0.240    +0.015     702 or more  n/a    not taken        :doc:`19_monitor_place`
+20   ECO rounds, sign-off     a4429c4  +0.023    0         +0.056     0            0      677,842          :doc:`20_final_rounds`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
