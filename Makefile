@@ -87,7 +87,7 @@ ci:
 	test $$failed -eq 0
 
 fourstate:
-	sh tests/fourstate/run.sh rtl build/fourstate/$(REVISION) 2>/dev/null
+	FOURSTATE_DEFINES="$(DEFINES)" sh tests/fourstate/run.sh rtl build/fourstate/$(REVISION) 2>/dev/null
 
 # the four-state check must fail on a copy whose response valid has no reset
 fourstate-fails:

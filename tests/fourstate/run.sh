@@ -8,7 +8,10 @@ test -n "$PDK_ROOT" || { echo "FOURSTATE FAIL: PDK_ROOT unset"; exit 1; }
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
-iverilog -g2012 -DFUNCTIONAL -o "$out/sim" -s txfb_fourstate_tb \
+# a revision's defines, such as TXFB_NOTCH_MONITOR, come in FOURSTATE_DEFINES
+defines=""
+for define in ${FOURSTATE_DEFINES:-}; do defines="$defines -D$define"; done
+iverilog -g2012 -DFUNCTIONAL $defines -o "$out/sim" -s txfb_fourstate_tb \
   tests/fourstate/txfb_fourstate_tb.v "$rtl"/*.v \
   $sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
