@@ -122,6 +122,15 @@ set top_supply_layer TopMetal1
 # vertical tracks are scarce in the corridors beside the SRAM strips, and
 # Metal4 carries no pin access
 set layer_adjustments {Metal1 0.3 Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2}
+# The final drop asks the global router for 16% more than the base
+# (422,044 against 362,691) and kept 1,137 overflow after 50 iterations
+# with the base's reserves; the base's detailed route cleared its last
+# marker in 9 iterations with them. The final drop gives the global router
+# a third of that reserve back: 26 overflow after 15 iterations on the
+# same database (run 21).
+if {"TXFB_NOTCH_MONITOR" in $rtl_defines} {
+  set layer_adjustments {Metal1 0.2 Metal2 0.2 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+}
 
 # placement
 # the channels are planned at about 55%
