@@ -4,6 +4,9 @@ REVISION ?= txfb
 # built in the same floorplan into a folder of its own
 ifeq ($(REVISION),txfb_monitor)
 export DEFINES ?= TXFB_NOTCH_MONITOR
+# its global route ends with a few dozen GCells over (22 after 50
+# iterations, 26 after 15, run 22), which the detailed router clears
+export GRT_ALLOW_CONGESTION ?= 1
 endif
 FLOW_BUILD ?= build/$(REVISION)
 OPENROAD ?= openroad
