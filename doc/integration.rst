@@ -66,9 +66,9 @@ Power and IR drop
 
 The chip grid feeds ``VDD`` and ``VSS`` onto the TopMetal1 straps from
 TopMetal2, at every strap, and takes no other supply. Under the sign-off's
-workload power (55.10 mW at the typical corner, run 17) the block's own
-static drop is 0.143% of ``VDD`` and 0.157% of ``VSS`` (run 17), against
-the sign-off's bar of 3% a rail: the block takes about 0.16% of the chip's
+workload power (55.30 mW at the typical corner, run 21) the block's own
+static drop is at most 0.157% of a rail (run 21), against the sign-off's
+bar of 3% a rail: the block takes about 0.16% of the chip's
 budget, with the straps fed as the sign-off feeds them.
 
 Hand-off views

@@ -11,7 +11,8 @@ after the repair step, and from run 15 on extracted at sign-off again.
 Runs 16 to 18 are in the landscape outline of the floorplan document;
 run 18 continues run 17's routed database with targeted ECO rounds, and
 run 19 is the final-drop revision ``txfb_monitor``, whose figures are at the
-clock tree (estimate) and global route.
+clock tree (estimate) and global route. Run 21 is ``make signoff`` from a
+clean checkout of both revisions; run 22 routes ``txfb_monitor``.
 Before the clock tree the clocks
 are ideal, and parasitics are estimated from placement.
 
@@ -38,4 +39,6 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 18   ECO rounds, sign-off     806ce2e  -0.031    -0.075    pass       0            0      679,126          :doc:`18_eco_targets`
 19   global route, trials     806ce2e  -0.154    -0.240    +0.015     702 or more  n/a    not taken        :doc:`19_monitor_place`
 20   ECO rounds, sign-off     a4429c4  +0.023    0         +0.056     0            0      677,842          :doc:`20_final_rounds`
+21   make signoff, clean      8b9e717  +0.107    0         +0.057     0            0      677,896          :doc:`21_release`
+22   detailed route, stopped  110209f  not read  not read  not read   26           n/a    not taken        :doc:`22_monitor_route`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

@@ -1,16 +1,16 @@
 name,figure,value
 txfb,bench_symbol_cycles,1065
 txfb,bench_underflow_samples,0
-txfb,cell_area_um2,679126
+txfb,cell_area_um2,677896
 txfb,core_area_um2,1.83584e+06
 txfb,die_area_um2,1.89685e+06
-txfb,excepted_endpoints,1238
+txfb,excepted_endpoints,1236
 txfb,exceptions,16
-txfb,hold_slack_ns,0.054737
+txfb,hold_slack_ns,0.056948
 txfb,max_delays_ns,7
 txfb,period_ns,7.2727
-txfb,power_mw,55.3546
-txfb,setup_slack_ns,-0.030713
+txfb,power_mw,55.3046
+txfb,setup_slack_ns,0.106819
 txfb,synth_cells,26256
-txfb,timed_endpoints,20799
-txfb,wire_length_um,2.65931e+06
+txfb,timed_endpoints,20798
+txfb,wire_length_um,2.66013e+06

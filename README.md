@@ -9,27 +9,30 @@ pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
-<img src="runs/17_route.png" width="260" alt="routed txfb, run 17">
+<img src="runs/21_route.png" width="260" alt="routed txfb, run 21">
 
-The design is **not signed off**. The base revision `txfb` was built
-twice in the landscape outline of the floorplan document (1,742.40 x
-1,088.64 um, inside the locked 1,899,600 um2), and run 17 went from a
-clean synthesis to GDS with the three-round timing ECO and through the
-whole `signoff run --record`: SIGNOFF FAIL with 22 checks passed. The flow
-is that of commit `649c182`; the sign-off and the project's own checks ran
-on the tree of `e7128d7`, whose base RTL and netlist are those of the
-build. Routing, antennas, LVS, slew, capacitance, port buffers, power, IR
-drop and the die-area goal pass. Setup misses by 0.248 ns at 5 endpoints
-in the first butterfly's adder, hold by 0.027 ns at one input port, the
-clock-pin slew by 51 ps at 2 pins, and the kit's deck finds 3 M1.e
-markers; the extracted clock tree misses its own report. Each miss stands
-in `signoff/pending` with its figure and cause.
+**`txfb` is signed off: SIGNOFF PASS** (run 21, `make signoff` from a
+clean checkout of `8b9e717`, 30 checks passed), in the landscape outline of
+the floorplan document (1,742.40 x 1,088.64 um, inside the locked
+1,899,600 um2). Setup +0.107 ns and hold +0.057 ns at their worst corners,
+clock-pin slew 142.1 ps, DRC, LVS, routing and antennas clean. Of the
+project's own checks, scan shift, four-state, idle power (11.1%) and
+utilization (51.6%) pass; the clock report misses its insertion limit by
+28 ps (2.728 ns against 2.7, skew 0.547 ns passes) and stands in
+`signoff/pending`.
 
-The final-drop revision `txfb_monitor` has its RTL, model, bench and
-sign-off configuration; its bench passes and its mutants meet both bars,
-but its layout is not built. Its monitor synthesizes to about 3,700 cells
-(about 4,500 with its register additions), above the planned 2,500, so it
-would fill its reserved place to about 72%.
+**`txfb_monitor`, the final drop, is not signed off and has no layout.**
+Its RTL, model, bench and sign-off configuration are in, its bench and
+mutants pass and its four-state run passes, but its monitor is 1.5 times
+the planned size: the rest of the design then needs 58% of the rows
+outside the monitor's region against the channels' 55%, its global route
+kept 1,137 overflow with the base's routing reserve (run 21), and with a
+reserve of its own (26 overflow, run 22) its detailed route was still
+clearing markers (862 after ten iterations) when the session's time ran
+out.
+
+**Release 1.0 is not named**, because the final drop is not signed off.
+The base revision's hand-off views build (`make handoff`, run 21).
 
 The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
 specification); the monitor's additions stand under the define
@@ -41,37 +44,39 @@ its own and no flat-timing script across levels exist.
 
 ## Targets and results
 
-Figures come from run 17 unless a row names another run; runs are recorded
-in [runs/](runs/index.rst).
+Figures of `txfb` come from run 21 (`make signoff` on a clean checkout of
+`8b9e717`) unless a row names another run; those of `txfb_monitor` from its
+bench run on `e7128d7` and runs 19, 21 and 22. Runs are
+recorded in [runs/](runs/index.rst).
 
 | target | limit | `txfb` | run | `txfb_monitor` |
 |---|---|---|---|---|
-| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 (exact, checked) | 17 (`signoff run`) | 1,065 (bench, `e7128d7`) |
-| DAC underflow, `bench_underflow_samples` | 0 | 0 | 17 | 0 (bench) |
-| bench on the RTL | all pass | 15 of 15 | 17 | 16 of 16 (bench) |
-| coverage | bars | pass | 17 | not run |
-| mutants | 85% of 30, 70% of 20 | pass, survivors below | 17 | pass, survivors below |
-| equivalence, RTL match | proved | pass, with `scan_enable` at 0 | 17 | not built |
-| gate-level bench | all runs | 22 of 22 | 17 | not built |
-| setup, slow corner, extracted | 0 ns | -0.248 ns, 5 endpoints | 17 | not built |
-| hold, all corners | 0 ns | -0.027 ns at the fast corner, 1 endpoint | 17 | not built |
-| slew, capacitance, fanout | none over | pass | 17 | not built |
-| port buffers | every port | pass | 17 | not built |
-| clock-pin slew, typical corner | 150 ps | 201.2 ps at 2 pins | 17 | not built |
-| port register skew | 0.5 ns | pass | 17 | not built |
-| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.782 ns, 0.778 ns (2.645, 0.514 on the placement estimate) | 17 (`make clock-report`) | not built |
-| routing | clean | 0 markers | 17 | not built |
-| antennas | clean | pass | 17 | not built |
-| DRC, kit's deck | clean | 3 M1.e markers | 17 | not built |
-| LVS | clean | pass | 17 | not built |
-| power, func workload | none | 55.10 mW | 17 | not built |
-| static IR drop | 3% a rail | pass | 17 | not built |
-| idle over workload, standard cells | at most 15% | 11.2% | 17 (`make idle-power`) | not built |
-| scan, 8 chains within 10% | shift intact | pass | 17 (`make scan-shift`) | not built |
-| four-state from reset (RTL) | no unknown control output | pass | `make fourstate` | not run |
-| utilization | 51% (base), about 55% (drop) | 51.2% | 17 (`make utilization`) | not built |
-| die area | at most 1,899,600 um2 | 1,896,835 um2 | 17 | same outline |
-| synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 17 | not built |
+| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 (exact, checked) | 21 (`signoff run`) | 1,065 (bench, `e7128d7`) |
+| DAC underflow, `bench_underflow_samples` | 0 | 0 | 21 | 0 (bench) |
+| bench on the RTL | all pass | 15 of 15 | 21 | 16 of 16 (bench) |
+| coverage | bars | pass | 21 | not run |
+| mutants | 85% of 30, 70% of 20 | pass, survivors below | 21 | pass, survivors below |
+| equivalence, RTL match | proved | pass, with `scan_enable` at 0 | 21 | not routed |
+| gate-level bench | all runs | 22 of 22 | 21 | not routed |
+| setup, all corners, extracted | 0 ns | +0.107 ns | 21 | not routed (-0.154 ns at the tree, estimate, run 19) |
+| hold, all corners | 0 ns | +0.057 ns | 21 | not routed |
+| slew, capacitance, fanout | none over | pass | 21 | not routed |
+| port buffers | every port | pass | 21 | not routed |
+| clock-pin slew, typical corner | 150 ps | 142.1 ps | 21 | not routed |
+| port register skew | 0.5 ns | pass | 21 | not routed |
+| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.728 ns (miss), 0.547 ns | 21 (`make clock-report`) | not routed (latest sink 3.118 ns at the tree, estimate, run 19) |
+| routing | clean | 0 markers | 21 | 1,137 overflow at global route (run 21); 862 markers when stopped (run 22) |
+| antennas | clean | pass | 21 | not routed |
+| DRC, kit's deck | clean | 0 markers | 21 | not routed |
+| LVS | clean | pass | 21 | not routed |
+| power, func workload | none | 55.30 mW | 21 | not routed |
+| static IR drop | 3% a rail | 0.157% | 21 | not routed |
+| idle over workload, standard cells | at most 15% | 11.1% | 21 (`make idle-power`) | not routed |
+| scan, 8 chains within 10% | shift intact | pass | 21 (`make scan-shift`) | not routed |
+| four-state from reset (RTL) | no unknown control output | pass | 21 (`make fourstate`) | pass (`make fourstate REVISION=txfb_monitor`) |
+| utilization | 51% (base), about 55% (drop) | 51.6% | 21 (`make utilization`) | 51.9% placed, 58.2% projected (run 19) |
+| die area | at most 1,899,600 um2 | 1,896,846 um2 | 21 | same outline |
+| synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 21 | 30,907 (run 19) |
 
 ## Build and test
 
@@ -82,9 +87,10 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | command | does |
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, the gate-enable check, and the failing inputs of the clock, utilization and gate-enable checks |
-| `make signoff` | the layout from a clean checkout to GDS, the whole `signoff run`, and the own checks below on the final netlist and layout |
+| `make signoff` | both revisions from a clean checkout, side by side at pinned thread counts (6, and 7 for routing): each layout to GDS, the whole `signoff run --record`, and the own checks below on its final netlist and layout; logs in `build/signoff-<revision>.log` |
+| `make handoff REVISION=...` | the hand-off views of a revision's final database in `build/handoff/<revision>/`: GDS, abstract LEF, Liberty at the slow and fast corners (each written alone), netlist, SPEF at both corners, SDC of each mode (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/txfb/`; `eco` is the timing ECO on the routed database in three rounds (`flow/scripts/eco.tcl`, `flow/scripts/eco_split.tcl`), each on parasitics extracted in a session of its own (`flow/scripts/extract.tcl`) at sign-off's corner factors; `make final FINAL_FROM=5_2_route` skips it |
+| `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/<revision>/` (`REVISION=txfb` by default, or `txfb_monitor`); `eco` is the timing ECO on the routed database in six rounds (`flow/scripts/eco.tcl`), each on parasitics extracted in a session of its own (`flow/scripts/extract.tcl`) at sign-off's corner factors: every SRAM net again, a split of what is over its extracted limits (`flow/scripts/eco_split.tcl`), a clean-up, the targeted edits of `flow/scripts/eco_targets.tcl` (clock arrival window, clock sinks over their slew, weak drivers and buffer chains on failing setup paths, port hold), and two rounds of timing repair; `make final FINAL_FROM=5_2_route` skips it |
 | `make rc-measure`, `make rc-compare` | the per-layer wire values behind `flow/txfb/parasitics.tcl`, and the global-route estimate against extraction on the nets of the 100 worst paths |
 | `make bench` | the bench alone under `signoff` |
 
@@ -115,27 +121,25 @@ The project's own checks, each with a target that must fail on a bad input:
 
 ## Open items
 
-- Setup misses by 0.248 ns at the slow corner at 5 endpoints, all in the
-  adder of the first butterfly, after three ECO rounds that resize and
-  buffer only. A change to the adder's pipeline would be an RTL change,
-  which the freeze allows only with this report as its reason.
-- Hold misses by 0.027 ns at the fast corner on `s_axis_tvalid` into the
-  stream unit's skid register: the port's minimum delay of 0 ns against
-  the mean clock arrival.
-- The extracted clock tree reads 2.782 ns of insertion and 0.778 ns of
-  skew at the slow corner (own report), against 2.645 and 0.514 ns on the
-  placement estimate. The tree builder's root H-tree spans the whole die,
-  with the unit gates at its leaves; the stream unit's padded branch comes
-  out latest and the tone map's clock pin earliest. Two clock-pin slews at
-  the typical corner (201.2 ps, the scan lockup latch's `dac_clk` leaf)
-  are over 150 ps.
-- The kit's deck finds 3 M1.e markers along the tone map's pin edge.
-- `txfb_monitor` has no layout. Its monitor is larger than planned (about
-  4,500 cells against 2,500), and its place in the east column (266 by
-  363 um) holds about 53,000 um2 of cells at 55%.
-- The hand-off views (`make handoff`: abstract LEF, Liberty at both
-  corners, SPEF, SDC by mode) are not written, and release 1.0 is not
-  named.
+- `txfb`: the project's clock report reads 2.728 ns of insertion against
+  2.7 ns (run 21; skew 0.547 ns passes). The latest sinks are the
+  polyphase unit's inner gated branch, which has no pad buffer for the
+  ECO's clock window to remove (2.691 ns in run 17). Sign-off's own clock
+  checks pass.
+- Release 1.0 is not named, and `make signoff` exits with an error, since
+  `txfb_monitor` has no layout.
+- `txfb_monitor` has no routed database (runs 19, 21, 22). Its monitor is 82,408
+  um2 of cells against the plan's 8% of the logic, so its region reaches
+  east to the core's edge; the other cells then need 58% of the rows
+  outside it, above the channels' 55%, and global routing kept 702 to
+  3,278 overflow in four trials (the padding floor capped, a density of
+  0.60, more iterations), and 1,137 in the release run. With a routing
+  reserve of its own its global route kept 26 overflow and its detailed
+  route had reached 862 markers after ten iterations when it was stopped
+  at the end of the session's time (run 22). Its tree also came out about 0.5 ns later at the
+  unit gates than the base's. A floorplan with room for the monitor as
+  built, or a smaller monitor, is needed; the monitor's idle power, scan
+  shift and final utilization are not measured.
 - The `fifo` bench run drives `dac_clk` at 500 MHz for six symbols, faster
   than the specification allows, so that the drain's spacing shows at the
   port; the rest of the bench stays within the specified clock range.
