@@ -29,8 +29,9 @@ include tb/power/power.mk
 clean:
 	rm -rf build/*
 
-# the whole sign-off of both revisions, side by side: each layout from a
-# clean checkout, then the command and the project's own checks on its final
+# the whole sign-off of both revisions, side by side after the base's global
+# placement, which seeds the final drop's: each layout from a clean
+# checkout, then the command and the project's own checks on its final
 # netlist and layout; the thread counts are pinned, since a run repeats
 # exactly only at the same count
 OWN_CHECKS := scan-shift fourstate clock-report idle-power utilization
@@ -41,6 +42,8 @@ SIGNOFF_JOBS ?= 6
 
 signoff:
 	@mkdir -p build; status=0; \
+	$(MAKE) --no-print-directory REVISION=txfb THREADS=$(RELEASE_THREADS) global-place \
+	  > build/signoff-seed.log 2>&1 || exit 1; \
 	for revision in $(REVISIONS); do \
 	  ( $(MAKE) --no-print-directory REVISION=$$revision THREADS=$(RELEASE_THREADS) \
 	      ROUTE_THREADS=$(RELEASE_ROUTE_THREADS) layout && \

@@ -7,6 +7,16 @@ export DEFINES ?= TXFB_NOTCH_MONITOR
 # its global route ends with a few dozen GCells over (22 after 50
 # iterations, 26 after 15, run 22), which the detailed router clears
 export GRT_ALLOW_CONGESTION ?= 1
+# Its global placement starts from the base's: the base's flops stand where
+# they stood there and the placer places the rest around them. Placed on its
+# own, the final drop crowded the transform unit into the west column at
+# channel B's mouth (32,200 um2 of its cells within 480 um of the west edge
+# there, against 18,000 in the base) and kept 1,137 GCells of overflow with
+# the base's routing reserve; seeded, 15,700 um2 stand there and 37 GCells
+# are over with that reserve, none with its own (run 23).
+SEED_BUILD ?= build/txfb
+export SEED_FILE ?= $(SEED_BUILD)/3_1_global.seed
+export SEED_MODE ?= incremental
 endif
 FLOW_BUILD ?= build/$(REVISION)
 OPENROAD ?= openroad
@@ -42,8 +52,19 @@ $(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/1_synth.v flow/scripts/floorplan.tcl $
 $(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb flow/scripts/pdn.tcl
 	$(FLOW_OPENROAD) flow/scripts/pdn.tcl > $(FLOW_LOGS)/2_4_pdn.log 2>&1
 
-$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb flow/scripts/global_place.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl
+# the global placement also writes its flops' positions, which seed another
+# revision's
+$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb flow/scripts/global_place.tcl flow/scripts/seed_place.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl $(SEED_FILE)
 	$(FLOW_OPENROAD) flow/scripts/global_place.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1
+
+ifneq ($(SEED_FILE),)
+ifneq ($(abspath $(SEED_BUILD)),$(abspath $(FLOW_BUILD)))
+# the seeding revision's placement, built first if it is missing
+$(SEED_FILE):
+	$(MAKE) --no-print-directory REVISION=txfb FLOW_BUILD=$(SEED_BUILD) DEFINES= GRT_ALLOW_CONGESTION=0 SEED_FILE= SEED_MODE= global-place
+	test -f $@ || { echo "$@ is missing: place the base revision again"; exit 1; }
+endif
+endif
 
 $(FLOW_BUILD)/3_2_place.odb: $(FLOW_BUILD)/3_1_global.odb flow/scripts/detail_place.tcl flow/scripts/region_cells.tcl
 	$(FLOW_OPENROAD) flow/scripts/detail_place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1
