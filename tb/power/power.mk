@@ -28,10 +28,12 @@ power-models:
 
 $(POWER_GENERATED): power-models ;
 
+# the bench takes the revision's defines, so that it expects the final drop's
+# identity and monitor registers from its netlist
 $(POWER_BUILD)/obj/sim: $(POWER_SOURCES)
 	verilator --cc --exe --build -j 2 --timing --trace --trace-underscore --timescale 1ns/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  -DFUNCTIONAL --top-module txfb_power_tb --Mdir $(POWER_BUILD)/obj -o sim \
+	  -DFUNCTIONAL $(addprefix -D,$(DEFINES)) --top-module txfb_power_tb --Mdir $(POWER_BUILD)/obj -o sim \
 	  $(POWER_SOURCES) > $(POWER_BUILD)/compile.log 2>&1 || { tail -20 $(POWER_BUILD)/compile.log; exit 1; }
 
 # the vcd is kept only when the bench passes its own checks
