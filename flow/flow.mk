@@ -8,15 +8,18 @@ export DEFINES ?= TXFB_NOTCH_MONITOR
 # iterations, 26 after 15, run 22), which the detailed router clears
 export GRT_ALLOW_CONGESTION ?= 1
 # Its global placement starts from the base's: the base's flops stand where
-# they stood there and the placer places the rest around them. Placed on its
-# own, the final drop crowded the transform unit into the west column at
-# channel B's mouth (32,200 um2 of its cells within 480 um of the west edge
-# there, against 18,000 in the base) and kept 1,137 GCells of overflow with
-# the base's routing reserve; seeded, 15,700 um2 stand there and 37 GCells
-# are over with that reserve, none with its own (run 23).
+# they stood there, every other cell starts at the mean of its neighbours,
+# and the placer spreads them from there. Placed on its own, the final drop
+# crowded the transform unit into the west column at channel B's mouth
+# (32,200 um2 of its cells in the 480 um west of the channel there, against
+# 18,000 in the base) and kept 26 GCells of overflow with its own routing
+# reserve; seeded so, 11,600 um2 stand there and none is over (run 23). The
+# placer's incremental mode from the flops alone left 37 over with the
+# base's reserve against 558, but its global route then stopped the repair
+# with GRT-0228 (an edge's usage at 65535) on both trials.
 SEED_BUILD ?= build/txfb
 export SEED_FILE ?= $(SEED_BUILD)/3_1_global.seed
-export SEED_MODE ?= incremental
+export SEED_MODE ?= skip
 endif
 FLOW_BUILD ?= build/$(REVISION)
 OPENROAD ?= openroad
