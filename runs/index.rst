@@ -41,4 +41,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 20   ECO rounds, sign-off     a4429c4  +0.023    0         +0.056     0            0      677,842          :doc:`20_final_rounds`
 21   make signoff, clean      8b9e717  +0.107    0         +0.057     0            0      677,896          :doc:`21_release`
 22   detailed route, stopped  110209f  not read  not read  not read   26           n/a    not taken        :doc:`22_monitor_route`
+23   global route, trials     6123aea  -1.056    -20.44    +0.001     0            n/a    not taken        :doc:`23_monitor_seed`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
