@@ -81,6 +81,19 @@ the estimate on the global routes after the repair, which read -1.280 ns
 at the same point in the base's run 21; the ECO rounds work on extracted
 parasitics.
 
+The own checks on trial b's netlist
+===================================
+
+To try the own checks' harness on the final drop before any routed netlist
+existed, ``make idle-power`` and ``make scan-shift`` ran with
+``REVISION=txfb_monitor`` on the netlist written from trial b's
+``5_1_grt.odb``, with no parasitics for the power figures (commit
+``9f9df33``, whose power bench takes the revision's defines). Scan shift
+passed on all eight chains (seven of 732 flops, one of 729). Idle power
+read 5.334 mW of standard-cell power against 46.065 mW in the workload,
+11.6% (limit 15%). These are not the revision's figures: its routed
+netlist does not exist.
+
 What was not run
 ================
 

@@ -13,6 +13,8 @@ run 18 continues run 17's routed database with targeted ECO rounds, and
 run 19 is the final-drop revision ``txfb_monitor``, whose figures are at the
 clock tree (estimate) and global route. Run 21 is ``make signoff`` from a
 clean checkout of both revisions; run 22 routes ``txfb_monitor``.
+Run 24 repeats run 21 for ``txfb`` and routes ``txfb_monitor`` from a seeded
+placement (stopped in detailed route at 1,652 markers).
 Before the clock tree the clocks
 are ideal, and parasitics are estimated from placement.
 
@@ -42,4 +44,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 21   make signoff, clean      8b9e717  +0.107    0         +0.057     0            0      677,896          :doc:`21_release`
 22   detailed route, stopped  110209f  not read  not read  not read   26           n/a    not taken        :doc:`22_monitor_route`
 23   global route, trials     6123aea  -1.056    -20.44    +0.001     0            n/a    not taken        :doc:`23_monitor_seed`
+24   make signoff, clean      9f9df33  +0.107    0         +0.057     0            0      677,896          :doc:`24_release`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

@@ -11,28 +11,31 @@ revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
 <img src="runs/21_route.png" width="260" alt="routed txfb, run 21">
 
-**`txfb` is signed off: SIGNOFF PASS** (run 21, `make signoff` from a
-clean checkout of `8b9e717`, 30 checks passed), in the landscape outline of
-the floorplan document (1,742.40 x 1,088.64 um, inside the locked
-1,899,600 um2). Setup +0.107 ns and hold +0.057 ns at their worst corners,
-clock-pin slew 142.1 ps, DRC, LVS, routing and antennas clean. Of the
-project's own checks, scan shift, four-state, idle power (11.1%) and
-utilization (51.6%) pass; the clock report misses its insertion limit by
-28 ps (2.728 ns against 2.7, skew 0.547 ns passes) and stands in
-`signoff/pending`.
+**`txfb` passes `signoff` (SIGNOFF PASS, 30 checks) but is not signed off
+as a whole**, because the project's own clock report misses its insertion
+limit by 28 ps (2.728 ns against 2.7; skew 0.547 ns passes), after four
+attempts; the miss stands in `signoff/pending`. Run 24 (`make signoff` from
+a clean checkout of `9f9df33`) repeated run 21 (`8b9e717`) figure for
+figure, in the landscape outline of the floorplan document (1,742.40 x
+1,088.64 um, inside the locked 1,899,600 um2): setup +0.107 ns and hold
++0.057 ns at their worst corners, clock-pin slew 142.1 ps, DRC, LVS,
+routing and antennas clean. Of the project's own checks, scan shift,
+four-state, idle power (11.1%) and utilization (51.6%) pass.
 
-**`txfb_monitor`, the final drop, is not signed off and has no layout.**
-Its RTL, model, bench and sign-off configuration are in, its bench and
-mutants pass and its four-state run passes, but its monitor is 1.5 times
-the planned size: the rest of the design then needs 58% of the rows
-outside the monitor's region against the channels' 55%, its global route
-kept 1,137 overflow with the base's routing reserve (run 21), and with a
-reserve of its own (26 overflow, run 22) its detailed route was still
-clearing markers (862 after ten iterations) when the session's time ran
-out.
+**`txfb_monitor`, the final drop, is not signed off and has no routed
+layout.** Its RTL, model, bench and sign-off configuration are in, its
+bench and mutants pass and its four-state run passes. Its monitor is 1.5
+times the planned size, and placed on its own the revision crowded the
+transform unit into channel B's west mouth. Its placement now starts from
+the base's (`flow/scripts/seed_place.tcl`): global route then has no
+overflow and its repair finishes, but the detailed route of run 24 was
+still clearing markers at the west mouths of channels A and B (1,652 after
+twelve iterations, 4 h 10 min) when it was stopped for the session to
+land.
 
 **Release 1.0 is not named**, because the final drop is not signed off.
-The base revision's hand-off views build (`make handoff`, run 21).
+The base revision's hand-off views build (`make handoff`, run 21's
+database, which run 24 repeats).
 
 The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
 specification); the monitor's additions stand under the define
@@ -45,8 +48,9 @@ its own and no flat-timing script across levels exist.
 ## Targets and results
 
 Figures of `txfb` come from run 21 (`make signoff` on a clean checkout of
-`8b9e717`) unless a row names another run; those of `txfb_monitor` from its
-bench run on `e7128d7` and runs 19, 21 and 22. Runs are
+`8b9e717`), which run 24 (a clean checkout of `9f9df33`) repeated exactly,
+unless a row names another run; those of `txfb_monitor` from its bench run
+on `e7128d7` and runs 19, 21, 22, 23 and 24. Runs are
 recorded in [runs/](runs/index.rst).
 
 | target | limit | `txfb` | run | `txfb_monitor` |
@@ -64,8 +68,8 @@ recorded in [runs/](runs/index.rst).
 | port buffers | every port | pass | 21 | not routed |
 | clock-pin slew, typical corner | 150 ps | 142.1 ps | 21 | not routed |
 | port register skew | 0.5 ns | pass | 21 | not routed |
-| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.728 ns (miss), 0.547 ns | 21 (`make clock-report`) | not routed (latest sink 3.118 ns at the tree, estimate, run 19) |
-| routing | clean | 0 markers | 21 | 1,137 overflow at global route (run 21); 862 markers when stopped (run 22) |
+| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.728 ns (miss), 0.547 ns | 21, 24 (`make clock-report`) | not routed (latest sink 2.948 ns at the tree, estimate, run 24) |
+| routing | clean | 0 markers | 21, 24 | no overflow at global route; 1,652 markers when stopped (run 24) |
 | antennas | clean | pass | 21 | not routed |
 | DRC, kit's deck | clean | 0 markers | 21 | not routed |
 | LVS | clean | pass | 21 | not routed |
@@ -122,24 +126,30 @@ The project's own checks, each with a target that must fail on a bad input:
 ## Open items
 
 - `txfb`: the project's clock report reads 2.728 ns of insertion against
-  2.7 ns (run 21; skew 0.547 ns passes). The latest sinks are the
-  polyphase unit's inner gated branch, which has no pad buffer for the
-  ECO's clock window to remove (2.691 ns in run 17). Sign-off's own clock
-  checks pass.
+  2.7 ns (runs 21 and 24; skew 0.547 ns passes), so the base is not signed
+  off as a whole. The latest sinks are the polyphase unit's inner gated
+  branch. Every sink shares about 0.13 ns of wire on the net from the
+  clock port's buffer, which stands 417 um east of the north pin beside
+  pair A's strip, round the strips to the root in channel C. Four attempts
+  missed the limit: the trim on the extracted tree (run 17), the clock
+  window (run 18), the retap round (run 21) and double width on that net
+  (a trial in run 24, 2.742 ns). Sign-off's own clock checks pass.
 - Release 1.0 is not named, and `make signoff` exits with an error, since
-  `txfb_monitor` has no layout.
-- `txfb_monitor` has no routed database (runs 19, 21, 22). Its monitor is 82,408
-  um2 of cells against the plan's 8% of the logic, so its region reaches
-  east to the core's edge; the other cells then need 58% of the rows
-  outside it, above the channels' 55%, and global routing kept 702 to
-  3,278 overflow in four trials (the padding floor capped, a density of
-  0.60, more iterations), and 1,137 in the release run. With a routing
-  reserve of its own its global route kept 26 overflow and its detailed
-  route had reached 862 markers after ten iterations when it was stopped
-  at the end of the session's time (run 22). Its tree also came out about 0.5 ns later at the
-  unit gates than the base's. A floorplan with room for the monitor as
-  built, or a smaller monitor, is needed; the monitor's idle power, scan
-  shift and final utilization are not measured.
+  `txfb_monitor` has no routed layout.
+- `txfb_monitor` has no routed database. Its monitor is 82,408 um2 of
+  cells against the plan's 8% of the logic, so its region reaches east to
+  the core's edge, and the other cells need 58% of the rows outside it
+  (runs 19 to 22). Placed on its own, the revision moved the transform
+  unit into the west column at channel B's mouth and its global route kept
+  overflow (runs 19, 21, 22). Seeded from the base's placement (run 23), its
+  global route has no overflow and its tree's latest sink is 2.948 ns on
+  the estimate, but its detailed route kept 1,652 markers after twelve
+  iterations, most at the west mouths of channels A and B, and was stopped
+  (run 24). Its own checks ran only on trial b's global-route netlist of
+  run 23, as a test of their harness: scan shift passed (chains of 729 to
+  732 flops) and idle power read 11.6% without parasitics. Its final
+  utilization is not measured; the planned 55% (with 1 point of tolerance)
+  assumed an 8% monitor, and the placed design projects to about 58%.
 - The `fifo` bench run drives `dac_clk` at 500 MHz for six symbols, faster
   than the specification allows, so that the drain's spacing shows at the
   port; the rest of the bench stays within the specified clock range.
