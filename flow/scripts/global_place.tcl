@@ -25,7 +25,40 @@ if {[info exists ::env(SEED_FILE)] && $::env(SEED_FILE) ne ""} {
     lappend place_args -skip_initial_place
   }
 }
+# a revision may keep its cells thinner at the channels' mouths: partial
+# blockages there during global placement only, gone before legalizing
+set mouth_blockages {}
+if {[info exists place_mouths]} {
+  set mouth_density $place_mouth_density
+  if {[info exists ::env(PLACE_MOUTH_DENSITY)]} { set mouth_density $::env(PLACE_MOUTH_DENSITY) }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {mouth_channel below above side} $place_mouths {
+    set low [[$block findInst $below] getBBox]
+    set high [[$block findInst $above] getBBox]
+    if {$side eq "west"} {
+      set x1 [expr {[$low xMin] - int($place_mouth_outside * $dbu)}]
+      set x2 [expr {[$low xMin] + int($place_mouth_inside * $dbu)}]
+    } else {
+      set x1 [expr {[$low xMax] - int($place_mouth_inside * $dbu)}]
+      set x2 [expr {[$low xMax] + int($place_mouth_outside * $dbu)}]
+    }
+    set blockage [odb::dbBlockage_create $block $x1 [$low yMax] $x2 [$high yMin]]
+    if {$mouth_density eq "soft"} {
+      $blockage setSoft
+    } else {
+      $blockage setMaxDensity $mouth_density
+    }
+    lappend mouth_blockages $blockage
+    puts [format "global placement: channel %s's %s mouth at most %s%% from x %.1f to %.1f, y %.1f to %.1f" \
+      $mouth_channel $side $mouth_density [expr {$x1 / double($dbu)}] [expr {$x2 / double($dbu)}] \
+      [expr {[$low yMax] / double($dbu)}] [expr {[$high yMin] / double($dbu)}]]
+  }
+}
 global_placement {*}$place_args
+foreach blockage $mouth_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 write_seed_positions $build/3_1_global.seed
 
 # chains by location, now that the flops have places

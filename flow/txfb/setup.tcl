@@ -135,6 +135,17 @@ if {"TXFB_NOTCH_MONITOR" in $rtl_defines} {
 # placement
 # the channels are planned at about 55%
 set place_density 0.55
+# the final drop keeps its cells thinner at the west mouths of channels A
+# and B, where its detailed route kept its last markers at the SRAMs' corners
+if {"TXFB_NOTCH_MONITOR" in $rtl_defines} {
+  set place_mouths {
+    A u_transform.u_bank1.u_sram u_transform.u_bank0.u_sram west
+    B u_transform.u_bank3.u_sram u_transform.u_bank2.u_sram west
+  }
+  set place_mouth_density 30
+  set place_mouth_outside 40.0
+  set place_mouth_inside 60.0
+}
 # the routability-driven placer inflates cells by these, apart from the router's own
 set place_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # timing-driven global placement stopped in its virtual buffering with
