@@ -18,6 +18,12 @@ export GRT_ALLOW_CONGESTION ?= 1
 # base's reserve against 558, but its global route then stopped the repair
 # with GRT-0228 (an edge's usage at 65535) on both trials.
 SEED_BUILD ?= build/txfb
+# Its rounds after the targeted one repair without buffering: the fifth
+# stopped with RSZ-0074 on a net whose global route reached one of its two
+# pins, and the resizer's setup repair had placed no buffer on extracted
+# wires in any round of either revision (RSZ-0075). The base's rounds are
+# as they were.
+ECO_LATE_ARGS ?= ECO_SKIP_BUFFERING=1
 export SEED_FILE ?= $(SEED_BUILD)/3_1_global.seed
 export SEED_MODE ?= skip
 endif
@@ -167,20 +173,20 @@ $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.slow.
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_6_eco.log 2>&1
 
 $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_split.tcl
-	ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 ECO_SPLIT_CLOCK=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 \
+	$(ECO_LATE_ARGS) ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 ECO_SPLIT_CLOCK=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_7_eco.log 2>&1
 
 # the last round repairs hold with 0.1 ns of margin against the wire-load
 # models that time its own hold buffers: run 18's came out 0.12 ns short at
 # the bank 0 SRAM's data pins once extracted
 $(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.spef flow/scripts/eco.tcl
-	ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	$(ECO_LATE_ARGS) ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_8_eco.log 2>&1
 
 # the seventh moves a late clock sink's own buffer one level up the tree
 # (flow/scripts/eco_retap.tcl) and repairs timing again
 $(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_retap.tcl
-	ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_RETAP=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	$(ECO_LATE_ARGS) ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_RETAP=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_9_eco.log 2>&1
 
 # FINAL_FROM=5_2_route takes the routed database without the ECO

@@ -93,6 +93,13 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   }
   # no buffer removal or cloning, so that every change shows as a new or resized cell
   set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
+  # A round may leave the setup repair's buffering out: on extracted wires
+  # it found no tree to build on (RSZ-0075 on every driver it tried, no
+  # buffer placed in any round of run 25), and in txfb_monitor's fifth round it stopped on a net whose
+  # global route reached only one of its two pins (RSZ-0074, run 25).
+  if {[info exists ::env(ECO_SKIP_BUFFERING)] && $::env(ECO_SKIP_BUFFERING)} {
+    lappend eco_skip -skip_buffering
+  }
   # the later rounds keep a setup margin: sign-off read bank 1's data pins
   # at -0.031 ns where the two-corner session read more than 0.05 ns (run 18)
   set eco_setup_margin 0.0
