@@ -17,6 +17,9 @@ Run 24 repeats run 21 for ``txfb`` and routes ``txfb_monitor`` from a seeded
 placement (stopped in detailed route at 1,652 markers).
 Before the clock tree the clocks
 are ideal, and parasitics are estimated from placement.
+Run 25 is ``make signoff`` from a clean checkout of both revisions,
+the final drop continued at ``690ff96`` from its fourth ECO round; its
+row gives ``txfb_monitor``'s figures, and its ``txfb`` repeats run 24.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -45,4 +48,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 22   detailed route, stopped  110209f  not read  not read  not read   26           n/a    not taken        :doc:`22_monitor_route`
 23   global route, trials     6123aea  -1.056    -20.44    +0.001     0            n/a    not taken        :doc:`23_monitor_seed`
 24   make signoff, clean      9f9df33  +0.107    0         +0.057     0            0      677,896          :doc:`24_release`
+25   make signoff, clean      ea6b091  +0.105    0         +0.064     0            0      804,113          :doc:`25_release`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

@@ -10,32 +10,39 @@ FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
 <img src="runs/21_route.png" width="260" alt="routed txfb, run 21">
+<img src="runs/25_monitor_route.png" width="260" alt="routed txfb_monitor, run 25">
 
-**`txfb` passes `signoff` (SIGNOFF PASS, 30 checks) but is not signed off
-as a whole**, because the project's own clock report misses its insertion
-limit by 28 ps (2.728 ns against 2.7; skew 0.547 ns passes), after four
-attempts; the miss stands in `signoff/pending`. Run 24 (`make signoff` from
-a clean checkout of `9f9df33`) repeated run 21 (`8b9e717`) figure for
-figure, in the landscape outline of the floorplan document (1,742.40 x
-1,088.64 um, inside the locked 1,899,600 um2): setup +0.107 ns and hold
-+0.057 ns at their worst corners, clock-pin slew 142.1 ps, DRC, LVS,
-routing and antennas clean. Of the project's own checks, scan shift,
-four-state, idle power (11.1%) and utilization (51.6%) pass.
+**Both revisions pass `signoff` (SIGNOFF PASS, 30 checks each) in run 25**
+(`make signoff` from a clean checkout of `ea6b091`, the final drop
+continued at `690ff96` from its fourth ECO round; see
+[runs/25_release.rst](runs/25_release.rst)). Neither is signed off as a
+whole: the project's clock report fails on both, and utilization on the
+final drop. **Release 1.0 is not named**, because the final drop's misses
+have had no attempt of their own yet. The misses stand in
+`signoff/pending` with their causes.
 
-**`txfb_monitor`, the final drop, is not signed off and has no routed
-layout.** Its RTL, model, bench and sign-off configuration are in, its
-bench and mutants pass and its four-state run passes. Its monitor is 1.5
-times the planned size, and placed on its own the revision crowded the
-transform unit into channel B's west mouth. Its placement now starts from
-the base's (`flow/scripts/seed_place.tcl`): global route then has no
-overflow and its repair finishes, but the detailed route of run 24 was
-still clearing markers at the west mouths of channels A and B (1,652 after
-twelve iterations, 4 h 10 min) when it was stopped for the session to
-land.
+**`txfb`** passes `signoff` with 30 checks. Run 25 repeated runs 21 and 24
+figure for figure, in the landscape outline of the floorplan document
+(1,742.40 x 1,088.64 um, inside the locked 1,899,600 um2): setup +0.107 ns
+and hold +0.057 ns at their worst corners, clock-pin slew 142.1 ps, DRC,
+LVS, routing and antennas clean. Of the project's own checks, scan shift,
+four-state, idle power (11.1%) and utilization (51.6%) pass; the clock
+report misses its insertion limit by 28 ps (2.728 ns against 2.7; skew
+0.547 ns passes) after four attempts.
 
-**Release 1.0 is not named**, because the final drop is not signed off.
-The base revision's hand-off views build (`make handoff`, run 21's
-database, which run 24 repeats).
+**`txfb_monitor`**, the final drop, passes `signoff` with 30 checks in the
+same outline, pins and macro placement: setup +0.105 ns and hold +0.064 ns
+at their worst corners, clock-pin slew 135.6 ps, 64.47 mW, IR drop 0.181%,
+DRC, LVS, routing and antennas clean. Of the own checks, scan shift (eight
+chains of 729 to 732), four-state and idle power (12.3%) pass. The clock
+report fails (insertion 2.748 ns against 2.7, skew 0.611 ns against 0.6,
+and seven SRAM clock pins 0.31 to 0.53 ns from a capture register against
+0.25), and so does utilization (61.2% against 55% with 1 point of
+tolerance): its monitor synthesized to 82,400 um2, against the plan's 8%
+of the logic, in the locked outline.
+
+The hand-off views of both revisions build (`make handoff`, run 25's
+databases).
 
 The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
 specification); the monitor's additions stand under the define
@@ -47,40 +54,40 @@ its own and no flat-timing script across levels exist.
 
 ## Targets and results
 
-Figures of `txfb` come from run 21 (`make signoff` on a clean checkout of
-`8b9e717`), which run 24 (a clean checkout of `9f9df33`) repeated exactly,
-unless a row names another run; those of `txfb_monitor` from its bench run
-on `e7128d7` and runs 19, 21, 22, 23 and 24. Runs are
-recorded in [runs/](runs/index.rst).
+Every figure comes from run 25 (`make signoff` on a clean checkout of
+`ea6b091`, `txfb_monitor` continued at `690ff96` from its fourth ECO
+round), which for `txfb` repeated runs 21 (`8b9e717`) and 24 (`9f9df33`)
+exactly. Runs are recorded in [runs/](runs/index.rst).
 
-| target | limit | `txfb` | run | `txfb_monitor` |
-|---|---|---|---|---|
-| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 (exact, checked) | 21 (`signoff run`) | 1,065 (bench, `e7128d7`) |
-| DAC underflow, `bench_underflow_samples` | 0 | 0 | 21 | 0 (bench) |
-| bench on the RTL | all pass | 15 of 15 | 21 | 16 of 16 (bench) |
-| coverage | bars | pass | 21 | not run |
-| mutants | 85% of 30, 70% of 20 | pass, survivors below | 21 | pass, survivors below |
-| equivalence, RTL match | proved | pass, with `scan_enable` at 0 | 21 | not routed |
-| gate-level bench | all runs | 22 of 22 | 21 | not routed |
-| setup, all corners, extracted | 0 ns | +0.107 ns | 21 | not routed (-0.154 ns at the tree, estimate, run 19) |
-| hold, all corners | 0 ns | +0.057 ns | 21 | not routed |
-| slew, capacitance, fanout | none over | pass | 21 | not routed |
-| port buffers | every port | pass | 21 | not routed |
-| clock-pin slew, typical corner | 150 ps | 142.1 ps | 21 | not routed |
-| port register skew | 0.5 ns | pass | 21 | not routed |
-| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.728 ns (miss), 0.547 ns | 21, 24 (`make clock-report`) | not routed (latest sink 2.948 ns at the tree, estimate, run 24) |
-| routing | clean | 0 markers | 21, 24 | no overflow at global route; 1,652 markers when stopped (run 24) |
-| antennas | clean | pass | 21 | not routed |
-| DRC, kit's deck | clean | 0 markers | 21 | not routed |
-| LVS | clean | pass | 21 | not routed |
-| power, func workload | none | 55.30 mW | 21 | not routed |
-| static IR drop | 3% a rail | 0.157% | 21 | not routed |
-| idle over workload, standard cells | at most 15% | 11.1% | 21 (`make idle-power`) | not routed |
-| scan, 8 chains within 10% | shift intact | pass | 21 (`make scan-shift`) | not routed |
-| four-state from reset (RTL) | no unknown control output | pass | 21 (`make fourstate`) | pass (`make fourstate REVISION=txfb_monitor`) |
-| utilization | 51% (base), about 55% (drop) | 51.6% | 21 (`make utilization`) | 51.9% placed, 58.2% projected (run 19) |
-| die area | at most 1,899,600 um2 | 1,896,846 um2 | 21 | same outline |
-| synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 21 | 30,907 (run 19) |
+| target | limit | `txfb` | `txfb_monitor` |
+|---|---|---|---|
+| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 (exact, checked) | 1,065 |
+| DAC underflow, `bench_underflow_samples` | 0 | 0 | 0 |
+| bench on the RTL | all pass | 15 of 15 | 16 of 16 |
+| coverage | bars | pass | pass |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20; survivors below | 29 of 30, 18 of 20; survivors below |
+| equivalence, RTL match | proved | pass, with `scan_enable` at 0 | pass, with `scan_enable` at 0 |
+| gate-level bench | all runs | 22 of 22 | 24 of 24 |
+| setup, all corners, extracted | 0 ns | +0.107 ns | +0.105 ns |
+| hold, all corners | 0 ns | +0.057 ns | +0.064 ns |
+| slew, capacitance, fanout | none over | pass | pass |
+| port buffers | every port | pass | pass |
+| clock-pin slew, typical corner | 150 ps | 142.1 ps | 135.6 ps |
+| port register skew | 0.5 ns | pass | pass |
+| clock insertion, skew (extracted, slow; `make clock-report`) | 2.7 ns, 0.6 ns | 2.728 ns (miss), 0.547 ns | 2.748 ns (miss), 0.611 ns (miss) |
+| SRAM clock pin to its capture registers (`make clock-report`) | 0.25 ns | pass | 0.313 to 0.530 ns at 7 SRAMs (miss) |
+| routing | clean | 0 markers | 0 markers |
+| antennas | clean | pass | pass |
+| DRC, kit's deck | clean | 0 markers | 0 markers |
+| LVS | clean | pass | pass |
+| power, func workload | none | 55.30 mW | 64.47 mW |
+| static IR drop | 3% a rail | 0.157% | 0.181% |
+| idle over workload, standard cells (`make idle-power`) | at most 15% | 11.1% | 12.3% |
+| scan, 8 chains within 10% (`make scan-shift`) | shift intact | pass, 603 to 607 | pass, 729 to 732 |
+| four-state from reset, RTL (`make fourstate`) | no unknown control output | pass | pass |
+| utilization (`make utilization`) | 51% (base), about 55% (drop), 1 point either way | 51.6% | 61.2% (miss) |
+| die area | at most 1,899,600 um2 | 1,896,846 um2 | 1,896,846 um2, same outline |
+| synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 30,898 |
 
 ## Build and test
 
@@ -126,30 +133,34 @@ The project's own checks, each with a target that must fail on a bad input:
 ## Open items
 
 - `txfb`: the project's clock report reads 2.728 ns of insertion against
-  2.7 ns (runs 21 and 24; skew 0.547 ns passes), so the base is not signed
-  off as a whole. The latest sinks are the polyphase unit's inner gated
-  branch. Every sink shares about 0.13 ns of wire on the net from the
-  clock port's buffer, which stands 417 um east of the north pin beside
-  pair A's strip, round the strips to the root in channel C. Four attempts
-  missed the limit: the trim on the extracted tree (run 17), the clock
-  window (run 18), the retap round (run 21) and double width on that net
-  (a trial in run 24, 2.742 ns). Sign-off's own clock checks pass.
-- Release 1.0 is not named, and `make signoff` exits with an error, since
-  `txfb_monitor` has no routed layout.
-- `txfb_monitor` has no routed database. Its monitor is 82,408 um2 of
-  cells against the plan's 8% of the logic, so its region reaches east to
-  the core's edge, and the other cells need 58% of the rows outside it
-  (runs 19 to 22). Placed on its own, the revision moved the transform
-  unit into the west column at channel B's mouth and its global route kept
-  overflow (runs 19, 21, 22). Seeded from the base's placement (run 23), its
-  global route has no overflow and its tree's latest sink is 2.948 ns on
-  the estimate, but its detailed route kept 1,652 markers after twelve
-  iterations, most at the west mouths of channels A and B, and was stopped
-  (run 24). Its own checks ran only on trial b's global-route netlist of
-  run 23, as a test of their harness: scan shift passed (chains of 729 to
-  732 flops) and idle power read 11.6% without parasitics. Its final
-  utilization is not measured; the planned 55% (with 1 point of tolerance)
-  assumed an 8% monitor, and the placed design projects to about 58%.
+  2.7 ns (runs 21, 24 and 25; skew 0.547 ns passes), so the base is not
+  signed off as a whole. The latest sinks are the polyphase unit's inner
+  gated branch. Every sink shares about 0.13 ns of wire on the net from
+  the clock port's buffer, which stands 417 um east of the north pin
+  beside pair A's strip, round the strips to the root in channel C. Four
+  attempts missed the limit: the trim on the extracted tree (run 17), the
+  clock window (run 18), the retap round (run 21) and double width on that
+  net (a trial in run 24, 2.742 ns). Sign-off's own clock checks pass.
+- `txfb_monitor`: the clock report fails (run 25) on insertion (2.748
+  ns), skew (0.611 ns against 0.6) and the distance of seven SRAM clock
+  pins from their capture registers (0.313 to 0.530 ns against 0.25). No
+  attempt has been made on this revision's tree yet.
+- `txfb_monitor`: utilization is 61.2% against 55% with 1 point of
+  tolerance (run 25). Its monitor synthesized to 82,400 um2 of cells
+  against the plan's 8% of the logic, so its region reaches east to the
+  core's edge; the outline is locked, and no attempt was made.
+- Release 1.0 is not named, since the final drop's misses above have had
+  no attempt of their own. `make signoff` exits with an error while an own
+  check fails.
+- Run 25's final drop was not built in one piece from one commit: its
+  rounds 5_3 to 5_6 come from `ea6b091` and the rest from `690ff96`, whose
+  change touches only the later rounds. No clean run of `690ff96` itself
+  was made.
+- The final drop's placement put `u_transform.bf1_a[0]_reg` in channel B
+  with its loads in channel A, and butterfly 1's `diff_sum` registers in
+  the east column; its setup paths were 1.9 ns short after routing and
+  were closed only by the targeted round's splits (run 25). A placement
+  that keeps butterfly 1 together was not found.
 - The `fifo` bench run drives `dac_clk` at 500 MHz for six symbols, faster
   than the specification allows, so that the drain's spacing shows at the
   port; the rest of the bench stays within the specified clock range.
@@ -180,7 +191,7 @@ The project's own checks, each with a target that must fail on a bad input:
     only after 65,536 symbols. That is about 70 million clock cycles, far
     beyond the bench's time budget.
 - In `txfb_monitor` three mutants survive the same run (29 of 30 and 18 of
-  20 caught). Its mutant 2 holds the monitor gate's test enable high, which
+  20 caught; the survivors of both revisions were read again in run 25). Its mutant 2 holds the monitor gate's test enable high, which
   changes only power as 2 of `txfb` does, and 93 and 98 are 92 and 96 of
   `txfb` on the same lines.
 - The clock gates that synthesis puts on the FIFO's storage words take
