@@ -121,7 +121,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/s
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
-eco: $(FLOW_BUILD)/5_9_eco.odb
+eco: $(FLOW_BUILD)/5_10_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -189,8 +189,15 @@ $(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.
 	$(ECO_LATE_ARGS) ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_RETAP=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_9_eco.log 2>&1
 
+# the eighth brings the SRAMs' clock pins towards the registers that
+# capture their read data (flow/scripts/eco_retap.tcl), on the arrivals
+# that the seventh round's extraction gives, and repairs timing again
+$(FLOW_BUILD)/5_10_eco.odb: $(FLOW_BUILD)/5_9_eco.odb $(FLOW_BUILD)/5_9_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_retap.tcl flow/scripts/sram_capture.tcl
+	$(ECO_LATE_ARGS) ECO_IN=5_9_eco ECO_OUT=5_10_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_SRAM_ALIGN=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_10_eco.log 2>&1
+
 # FINAL_FROM=5_2_route takes the routed database without the ECO
-export FINAL_FROM ?= 5_9_eco
+export FINAL_FROM ?= 5_10_eco
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb flow/scripts/final.tcl
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
 

@@ -80,6 +80,14 @@ if {[info exists ::env(ECO_RETAP)] && $::env(ECO_RETAP)} {
   source flow/scripts/eco_retap.tcl
   eco_retap_late_sinks clk $eco_clock_high
 }
+# in a round of its own, since the arrivals that it reads must be the
+# extracted ones: after the retap above, the moved nets had no parasitics,
+# and the SRAM pins came out up to 0.3 ns later than it had counted (the
+# trial of txfb_monitor on run 25's seventh round)
+if {[info exists ::env(ECO_SRAM_ALIGN)] && $::env(ECO_SRAM_ALIGN)} {
+  source flow/scripts/eco_retap.tcl
+  eco_align_sram_clocks $eco_sram_clock_limit $eco_clock_low $cts_cluster_size $eco_sram_clock_share
+}
 # a round of targeted edits leaves the repair to the next round, which
 # times the edited nets on their extracted wires: the resizer stopped with
 # RSZ-0074 on a net that a removed buffer had merged (run 17)

@@ -46,6 +46,12 @@ set eco_clock_low 2.15
 set eco_clock_high 2.69
 set eco_pad_step 0.10
 set eco_pad_buffer sg13g2_buf_8
+# SRAM clock pins are brought to within this of the registers that capture
+# their read data (the clock report allows 0.25 ns), in the last round
+set eco_sram_clock_limit 0.20
+# share of a stage's delay that taking it out of an SRAM's clock branch is
+# counted to save
+set eco_sram_clock_share 0.6
 # clock sinks over this slew at the slow corner get a buffer of their own
 # (run 17: 0.253 ns at the slow corner was 201 ps at the typical one, and
 # run 18: 0.192 ns was 154 ps)
