@@ -67,9 +67,9 @@ Power and IR drop
 The chip grid feeds ``VDD`` and ``VSS`` onto the TopMetal1 straps from
 TopMetal2, at every strap, and takes no other supply. Under the sign-off's
 workload power the block's own static drop is at most 0.157% of a rail
-for ``txfb`` (55.30 mW at the typical corner, runs 21 and 25) and 0.181%
-for ``txfb_monitor`` (64.47 mW, run 25), against the sign-off's bar of 3%
-a rail: the block takes about 0.16% and 0.18% of the chip's budget, with
+for ``txfb`` (55.31 mW at the typical corner, run 26) and 0.186%
+for ``txfb_monitor`` (64.38 mW, run 26), against the sign-off's bar of 3%
+a rail: the block takes about 0.16% and 0.19% of the chip's budget, with
 the straps fed as the sign-off feeds them.
 
 Hand-off views
@@ -113,14 +113,14 @@ on ``dac_sample*`` against ``dac_clk``, every input from an
 What is not signed off
 ======================
 
-Both revisions pass the sign-off (SIGNOFF PASS, run 25). Neither is
-signed off as a whole: the clock report misses its insertion limit on
-both (2.728 ns on ``txfb``, 2.748 ns on ``txfb_monitor``, against 2.7),
-and on ``txfb_monitor`` also its skew (0.611 ns against 0.6) and the
-distance of seven SRAM clock pins from their capture registers; the
-final drop's utilization is 61.2% against 55%. The chip's clock
-insertion at ``clk`` should be taken from the timing views, which carry
-the block's own insertion. The README's targets table lists each target
+Both revisions pass the sign-off (SIGNOFF PASS, run 26, release 1.0).
+Neither is signed off as a whole: the clock report misses its insertion
+limit on both (2.729 ns on ``txfb``, 2.733 ns on ``txfb_monitor``,
+against 2.7), and the project's own budget of 0.25 ns between an SRAM's
+clock pin and its capture registers at one SRAM of each (0.272 and
+0.300 ns); the final drop's utilization is 61.1% against 55%. The
+chip's clock insertion at ``clk`` should be taken from the timing views,
+which carry the block's own insertion. The README's targets table lists each target
 against its measured figure with the run that gave it, for both
 revisions; ``signoff/pending`` lists
 each open item with its figure and cause. A view of a revision that is not

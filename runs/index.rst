@@ -20,6 +20,9 @@ are ideal, and parasitics are estimated from placement.
 Run 25 is ``make signoff`` from a clean checkout of both revisions,
 the final drop continued at ``690ff96`` from its fourth ECO round; its
 row gives ``txfb_monitor``'s figures, and its ``txfb`` repeats run 24.
+Run 26 is ``make signoff`` from a clean checkout of both revisions, release
+1.0; its row gives ``txfb_monitor``'s figures, and its record both
+revisions'.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -49,4 +52,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 23   global route, trials     6123aea  -1.056    -20.44    +0.001     0            n/a    not taken        :doc:`23_monitor_seed`
 24   make signoff, clean      9f9df33  +0.107    0         +0.057     0            0      677,896          :doc:`24_release`
 25   make signoff, clean      ea6b091  +0.105    0         +0.064     0            0      804,113          :doc:`25_release`
+26   make signoff, release    1ab4fca  +0.116    0         +0.089     0            0      803,926          :doc:`26_release`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

@@ -9,39 +9,41 @@ pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
-<img src="runs/21_route.png" width="260" alt="routed txfb, run 21">
-<img src="runs/25_monitor_route.png" width="260" alt="routed txfb_monitor, run 25">
+<img src="runs/26_route.png" width="260" alt="routed txfb, run 26">
+<img src="runs/26_monitor_route.png" width="260" alt="routed txfb_monitor, run 26">
 
-**Both revisions pass `signoff` (SIGNOFF PASS, 30 checks each) in run 25**
-(`make signoff` from a clean checkout of `ea6b091`, the final drop
-continued at `690ff96` from its fourth ECO round; see
-[runs/25_release.rst](runs/25_release.rst)). Neither is signed off as a
-whole: the project's clock report fails on both, and utilization on the
-final drop. **Release 1.0 is not named**, because the final drop's misses
-have had no attempt of their own yet. The misses stand in
-`signoff/pending` with their causes.
+**Release 1.0 is commit `1ab4fca`, built by run 26** (`make signoff` of
+both revisions from a clean checkout with `build/` empty; see
+[runs/26_release.rst](runs/26_release.rst)). **Both revisions pass
+`signoff` (SIGNOFF PASS, 30 checks each).** Neither is signed off as a
+whole: the project's clock report fails on both, by 29 and 33 ps of
+insertion against 2.7 ns, and utilization fails on the final drop. The
+release goes on from these databases after the attempts listed under
+"Open items"; the utilization miss had none, since the base's cells and
+the monitor's own already fill 57.8% of the core against the 56% that
+the check allows (see the run record). Every miss stands in
+`signoff/pending` with its figure and cause. The commits after `1ab4fca`
+change only the README, the run records and the notes, not the RTL,
+constraints or flow.
 
-**`txfb`** passes `signoff` with 30 checks. Run 25 repeated runs 21 and 24
-figure for figure, in the landscape outline of the floorplan document
-(1,742.40 x 1,088.64 um, inside the locked 1,899,600 um2): setup +0.107 ns
-and hold +0.057 ns at their worst corners, clock-pin slew 142.1 ps, DRC,
-LVS, routing and antennas clean. Of the project's own checks, scan shift,
-four-state, idle power (11.1%) and utilization (51.6%) pass; the clock
-report misses its insertion limit by 28 ps (2.728 ns against 2.7; skew
-0.547 ns passes) after four attempts.
+**`txfb`** passes `signoff` with 30 checks in the landscape outline of the
+floorplan document (1,742.40 x 1,088.64 um, inside the locked 1,899,600
+um2): setup +0.107 ns and hold +0.056 ns at their worst corners, clock-pin slew 142.1 ps, 55.31 mW, IR drop 0.157%, DRC, LVS, routing and antennas clean. Of the project's own checks, scan shift, four-state,
+idle power (11.1%) and utilization (51.6%) pass; the clock report
+reads 2.729 ns of insertion against 2.7 (skew 0.548 ns passes), and bank
+2's SRAM clock pin 0.272 ns from a capture register against the report's
+own budget of 0.25 ns.
 
 **`txfb_monitor`**, the final drop, passes `signoff` with 30 checks in the
-same outline, pins and macro placement: setup +0.105 ns and hold +0.064 ns
-at their worst corners, clock-pin slew 135.6 ps, 64.47 mW, IR drop 0.181%,
-DRC, LVS, routing and antennas clean. Of the own checks, scan shift (eight
-chains of 729 to 732), four-state and idle power (12.3%) pass. The clock
-report fails (insertion 2.748 ns against 2.7, skew 0.611 ns against 0.6,
-and seven SRAM clock pins 0.31 to 0.53 ns from a capture register against
-0.25), and so does utilization (61.2% against 55% with 1 point of
-tolerance): its monitor synthesized to 82,400 um2, against the plan's 8%
-of the logic, in the locked outline.
+same outline, pins and macro placement: setup +0.116 ns and hold +0.089 ns at their worst corners, clock-pin slew 136.6 ps, 64.38 mW, IR drop 0.186%, DRC, LVS, routing and antennas clean. Of the own checks,
+scan shift (eight chains of 729 to 732), four-state and idle power (12.3%) pass. The
+clock report reads 2.733 ns of insertion against 2.7 (skew 0.597 ns
+passes), and the tail 1 SRAM's clock pin 0.300 ns from a capture register
+against 0.25, whose capture registers arrive 0.518 ns apart among
+themselves; utilization is 61.1% against 55% with 1 point of
+tolerance.
 
-The hand-off views of both revisions build (`make handoff`, run 25's
+The hand-off views of both revisions build (`make handoff`, run 26's
 databases).
 
 The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
@@ -54,10 +56,8 @@ its own and no flat-timing script across levels exist.
 
 ## Targets and results
 
-Every figure comes from run 25 (`make signoff` on a clean checkout of
-`ea6b091`, `txfb_monitor` continued at `690ff96` from its fourth ECO
-round), which for `txfb` repeated runs 21 (`8b9e717`) and 24 (`9f9df33`)
-exactly. Runs are recorded in [runs/](runs/index.rst).
+Every figure comes from run 26 (`make signoff` on a clean checkout of
+`1ab4fca`, release 1.0). Runs are recorded in [runs/](runs/index.rst).
 
 | target | limit | `txfb` | `txfb_monitor` |
 |---|---|---|---|
@@ -68,24 +68,24 @@ exactly. Runs are recorded in [runs/](runs/index.rst).
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20; survivors below | 29 of 30, 18 of 20; survivors below |
 | equivalence, RTL match | proved | pass, with `scan_enable` at 0 | pass, with `scan_enable` at 0 |
 | gate-level bench | all runs | 22 of 22 | 24 of 24 |
-| setup, all corners, extracted | 0 ns | +0.107 ns | +0.105 ns |
-| hold, all corners | 0 ns | +0.057 ns | +0.064 ns |
+| setup, all corners, extracted | 0 ns | +0.107 ns | +0.116 ns |
+| hold, all corners | 0 ns | +0.056 ns | +0.089 ns |
 | slew, capacitance, fanout | none over | pass | pass |
 | port buffers | every port | pass | pass |
-| clock-pin slew, typical corner | 150 ps | 142.1 ps | 135.6 ps |
+| clock-pin slew, typical corner | 150 ps | 142.1 ps | 136.6 ps |
 | port register skew | 0.5 ns | pass | pass |
-| clock insertion, skew (extracted, slow; `make clock-report`) | 2.7 ns, 0.6 ns | 2.728 ns (miss), 0.547 ns | 2.748 ns (miss), 0.611 ns (miss) |
-| SRAM clock pin to its capture registers (`make clock-report`) | 0.25 ns | pass | 0.313 to 0.530 ns at 7 SRAMs (miss) |
+| clock insertion, skew (extracted, slow; `make clock-report`) | 2.7 ns, 0.6 ns | 2.729 ns (miss), 0.548 ns | 2.733 ns (miss), 0.597 ns |
+| SRAM clock pin to its capture registers (`make clock-report`) | 0.25 ns (own budget) | 0.272 ns at bank 2 (miss), the rest at most 0.249 ns | 0.300 ns at tail 1 (miss), the rest at most 0.242 ns |
 | routing | clean | 0 markers | 0 markers |
 | antennas | clean | pass | pass |
 | DRC, kit's deck | clean | 0 markers | 0 markers |
 | LVS | clean | pass | pass |
-| power, func workload | none | 55.30 mW | 64.47 mW |
-| static IR drop | 3% a rail | 0.157% | 0.181% |
+| power, func workload | none | 55.31 mW | 64.38 mW |
+| static IR drop | 3% a rail | 0.157% | 0.186% |
 | idle over workload, standard cells (`make idle-power`) | at most 15% | 11.1% | 12.3% |
 | scan, 8 chains within 10% (`make scan-shift`) | shift intact | pass, 603 to 607 | pass, 729 to 732 |
 | four-state from reset, RTL (`make fourstate`) | no unknown control output | pass | pass |
-| utilization (`make utilization`) | 51% (base), about 55% (drop), 1 point either way | 51.6% | 61.2% (miss) |
+| utilization (`make utilization`) | 51% (base), about 55% (drop), 1 point either way | 51.6% | 61.1% (miss) |
 | die area | at most 1,899,600 um2 | 1,896,846 um2 | 1,896,846 um2, same outline |
 | synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 30,898 |
 
@@ -101,7 +101,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make signoff` | both revisions from a clean checkout, side by side at pinned thread counts (6, and 7 for routing): each layout to GDS, the whole `signoff run --record`, and the own checks below on its final netlist and layout; logs in `build/signoff-<revision>.log` |
 | `make handoff REVISION=...` | the hand-off views of a revision's final database in `build/handoff/<revision>/`: GDS, abstract LEF, Liberty at the slow and fast corners (each written alone), netlist, SPEF at both corners, SDC of each mode (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/<revision>/` (`REVISION=txfb` by default, or `txfb_monitor`); `eco` is the timing ECO on the routed database in six rounds (`flow/scripts/eco.tcl`), each on parasitics extracted in a session of its own (`flow/scripts/extract.tcl`) at sign-off's corner factors: every SRAM net again, a split of what is over its extracted limits (`flow/scripts/eco_split.tcl`), a clean-up, the targeted edits of `flow/scripts/eco_targets.tcl` (clock arrival window, clock sinks over their slew, weak drivers and buffer chains on failing setup paths, port hold), and two rounds of timing repair; `make final FINAL_FROM=5_2_route` skips it |
+| `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/<revision>/` (`REVISION=txfb` by default, or `txfb_monitor`); `eco` is the timing ECO on the routed database in eight rounds (`flow/scripts/eco.tcl`), each on parasitics extracted in a session of its own (`flow/scripts/extract.tcl`) at sign-off's corner factors: every SRAM net again, a split of what is over its extracted limits (`flow/scripts/eco_split.tcl`), a clean-up, the targeted edits of `flow/scripts/eco_targets.tcl` (clock arrival window, clock sinks over their slew, weak drivers and buffer chains on failing setup paths, port hold), a split and repair with 0.1 ns of setup margin, hold repair with 0.1 ns of margin, the retap of late clock sinks' own buffers, and the alignment of the SRAMs' clock pins with their capture registers (`flow/scripts/eco_retap.tcl`); `make final FINAL_FROM=5_2_route` skips it |
 | `make rc-measure`, `make rc-compare` | the per-layer wire values behind `flow/txfb/parasitics.tcl`, and the global-route estimate against extraction on the nets of the 100 worst paths |
 | `make bench` | the bench alone under `signoff` |
 
@@ -132,30 +132,34 @@ The project's own checks, each with a target that must fail on a bad input:
 
 ## Open items
 
-- `txfb`: the project's clock report reads 2.728 ns of insertion against
-  2.7 ns (runs 21, 24 and 25; skew 0.547 ns passes), so the base is not
-  signed off as a whole. The latest sinks are the polyphase unit's inner
-  gated branch. Every sink shares about 0.13 ns of wire on the net from
-  the clock port's buffer, which stands 417 um east of the north pin
-  beside pair A's strip, round the strips to the root in channel C. Four
-  attempts missed the limit: the trim on the extracted tree (run 17), the
-  clock window (run 18), the retap round (run 21) and double width on that
-  net (a trial in run 24, 2.742 ns). Sign-off's own clock checks pass.
-- `txfb_monitor`: the clock report fails (run 25) on insertion (2.748
-  ns), skew (0.611 ns against 0.6) and the distance of seven SRAM clock
-  pins from their capture registers (0.313 to 0.530 ns against 0.25). No
-  attempt has been made on this revision's tree yet.
-- `txfb_monitor`: utilization is 61.2% against 55% with 1 point of
-  tolerance (run 25). Its monitor synthesized to 82,400 um2 of cells
-  against the plan's 8% of the logic, so its region reaches east to the
-  core's edge; the outline is locked, and no attempt was made.
-- Release 1.0 is not named, since the final drop's misses above have had
-  no attempt of their own. `make signoff` exits with an error while an own
-  check fails.
-- Run 25's final drop was not built in one piece from one commit: its
-  rounds 5_3 to 5_6 come from `ea6b091` and the rest from `690ff96`, whose
-  change touches only the later rounds. No clean run of `690ff96` itself
-  was made.
+- Clock insertion, both revisions: the project's clock report reads
+  2.729 ns (`txfb`) and 2.733 ns (`txfb_monitor`) against 2.7 ns at the
+  slow corner on the extracted tree (run 26; skews 0.548 and 0.597 ns
+  pass), so neither revision is signed off as a whole. The latest sinks
+  are the polyphase unit's inner gated branches (`w_data` in the base,
+  `tail1_q` in the final drop), and every sink shares about 1,000 um of
+  trunk from the clock port's buffer round the strips to the root.
+  Attempts: the trim on the extracted tree (run 17), the clock window
+  (run 18), the retap round (run 21), double width on the trunk (run 24
+  trial, 2.742 ns), the SRAM clock round (run 26, taken; it closed the
+  final drop's skew), late leaves moved to their sinks' middle (run 26
+  trials, 2.794 and 2.776 ns) and a repeater halfway along the trunk (run
+  26 trials, 2.817 and 2.857 ns). Sign-off's own clock checks pass.
+- SRAM clock pins against their capture registers, an own budget of
+  0.25 ns: `txfb`'s bank 2 reads 0.272 ns and `txfb_monitor`'s tail 1
+  0.300 ns (run 26). Tail 1's capture registers arrive 0.518 ns apart
+  among themselves, so no place of its clock pin meets the budget; a
+  version of the round that counted each edit at 0.6 of its delay brought
+  every base pin to at most 0.242 ns, but took the final drop's bank 0
+  0.12 ns under its registers and its skew to 0.620 ns, and was not taken.
+  Setup and hold through these SRAMs pass at sign-off.
+- `txfb_monitor`: utilization is 61.1% against 55% with 1 point of
+  tolerance (run 26). The base's cells (676,769 um2) and the monitor's own
+  (81,826 um2, both run 25) already make 57.8% of the core less the
+  macros, before the final drop's tree, hold and repair cells; the outline
+  is locked, and no attempt was made.
+- `make signoff` exits with an error while an own check fails, as it did
+  in run 26.
 - The final drop's placement put `u_transform.bf1_a[0]_reg` in channel B
   with its loads in channel A, and butterfly 1's `diff_sum` registers in
   the east column; its setup paths were 1.9 ns short after routing and
@@ -191,7 +195,7 @@ The project's own checks, each with a target that must fail on a bad input:
     only after 65,536 symbols. That is about 70 million clock cycles, far
     beyond the bench's time budget.
 - In `txfb_monitor` three mutants survive the same run (29 of 30 and 18 of
-  20 caught; the survivors of both revisions were read again in run 25). Its mutant 2 holds the monitor gate's test enable high, which
+  20 caught; the survivors of both revisions were read again in run 26). Its mutant 2 holds the monitor gate's test enable high, which
   changes only power as 2 of `txfb` does, and 93 and 98 are 92 and 96 of
   `txfb` on the same lines.
 - The clock gates that synthesis puts on the FIFO's storage words take
