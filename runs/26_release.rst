@@ -111,7 +111,7 @@ own check                          figure                        result
 Utilization counts 802,282 um2 of standard cells, 80,548 um2 over the
 721,734 um2 that the outline holds at 55%.
 
-``make signoff`` ended with an error (01:57), as it does while an own
+``make signoff`` ended with an error (01:53), as it does while an own
 check fails.
 
 
