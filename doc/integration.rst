@@ -108,7 +108,9 @@ Constraints
 ``MODE`` (``func`` or ``scan_shift``). At the chip level the same budgets
 apply at the pins: 3.3 ns on ``s_axis_*``, 3.6 ns on ``m_axis_*``, 25.6 ns
 on ``dac_sample*`` against ``dac_clk``, every input from an
-``sg13g2_buf_4`` and every output into 50 fF.
+``sg13g2_buf_4`` and every output into 50 fF. The SDC chooses the register
+nearest the mean clock arrival when it is read, so a session must load the
+block's parasitics before the SDC and read them again after it.
 
 What is not signed off
 ======================

@@ -36,8 +36,14 @@ antennas clean. Mutants: 28 of 30 and 16 of 20 caught, the survivors 2,
 seventh read as in run 25 at every start (setup -0.643, -0.389, -0.322,
 -0.322 ns in rounds 5_3 to 5_6); the eighth round fed the buffers of the
 two coefficient SRAMs and of bank 0 one level up and repaired hold
-again (-0.083 ns setup in the flow's two-corner session, the DAC-side
-synchronizer's path that sign-off reads at +0.10 ns; +0.075 ns hold).
+again (-0.083 ns setup in the flow's two-corner session, at the scan
+input of ``u_dac_fifo.u_flush_ack_sync``, which sign-off reads at
++0.210 ns, and +0.075 ns hold). The gap is the ECO's own. It read the
+SDC before the extracted wires, so the port budgets counted from
+``u_transform.analysed[0]_reg``, 0.28 ns after the mean clock arrival.
+With the wires read first, the round's session gives this run's
+``5_10_eco`` database +0.208 ns there, and setup +0.107 ns and hold
++0.056 ns overall, as sign-off does.
 
 =================================  ============================  ======
 own check                          figure                        result

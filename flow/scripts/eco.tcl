@@ -7,12 +7,19 @@ source $::env(DESIGN_DIR)/clock.tcl
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 read_db $build/$eco_in.odb
+source $rc_script
+source flow/scripts/routing_layers.tcl
+
+# Read the extracted wires before the SDC, because its port budgets count
+# from the register nearest the mean clock arrival. Without wires that
+# register was u_transform.analysed[0] in run 26, 0.28 ns after the mean,
+# and the round read -0.083 ns where sign-off read +0.210 ns.
+read_spef -corner slow $build/$eco_in.slow.spef
+read_spef -corner fast $build/$eco_in.fast.spef
 set MODE flow
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-source $rc_script
-source flow/scripts/routing_layers.tcl
 
 set eco_hold_margin 0.03
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
@@ -28,6 +35,7 @@ proc eco_report {label} {
   puts "capacitance violations [sta::max_capacitance_violation_count]"
 }
 
+# a load set after the SDC's arrival search counts only once the wires are read again
 read_spef -corner slow $build/$eco_in.slow.spef
 read_spef -corner fast $build/$eco_in.fast.spef
 eco_report "before"

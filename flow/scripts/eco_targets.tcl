@@ -281,12 +281,14 @@ proc eco_split_setup_stages {slack slew cap master} {
 }
 
 # With both corners loaded, the SDC's reference register for the port
-# budgets is the one nearest the mean arrival at both corners together;
-# sign-off, one corner at a time, takes the one nearest that corner's mean.
-# At the fast corner the flow's reference came 0.20 ns later than
-# sign-off's (run 17: 1.195 against 0.994 ns), so a port path that passed
-# hold in the ECO by 0.17 ns missed it at sign-off by 0.03 ns. The offset
-# of each reference from the corner's mean is added to the hold margin.
+# budgets is the one nearest the mean arrival at both corners together,
+# and sign-off takes the one nearest each corner's own mean. The offset of
+# each reference from the corner's mean is added to the hold margin. While
+# the ECO read the SDC ahead of the extracted wires, the reference came
+# 0.20 ns late at the fast corner (run 17: 1.195 against 0.994 ns), and a
+# port path that passed hold in the ECO by 0.17 ns missed it at sign-off by
+# 0.03 ns. With the wires read first it lies within 2 ps of both means on
+# run 26's databases.
 proc eco_port_reference_offset {clock corner} {
   lassign [::clock_arrival::measure $clock] name pins means
   set offset 0.0
