@@ -10,8 +10,8 @@ below comes from that script's tables, one per database, made by::
   CHECK_ODB=<run 26 build>/<revision>/<stage> openroad -exit -no_init -threads 2 flow/scripts/cell_classes.tcl
 
 on ``1_synth.v``, ``3_2_place``, ``4_cts``, ``5_1_grt``, ``5_2_route``,
-``5_3_eco``, ``5_6_eco``, ``5_10_eco`` and ``6_final`` of ``txfb`` and
-``txfb_monitor``, and from the flow logs of run 26 where a repair figure is
+every ECO round from ``5_3_eco`` to ``5_10_eco`` and ``6_final`` of ``txfb``
+and ``txfb_monitor``, and from the flow logs of run 26 where a repair figure is
 quoted.
 
 The script counts what the utilization check counts (every cell but fill,
@@ -124,7 +124,16 @@ extra area.
 Hold repair is larger in the final drop at every stage. Clock tree
 synthesis found 871 hold endpoints and inserted 773 hold buffers, against
 656 and 521 in the base (``4_cts.log``), and hold delay cells end 8,010
-um2 above the base.
+um2 above the base. The first round with 0.1 ns of hold margin
+(``5_8_eco``) adds the most hold delay cells in both
+revisions, 5,013 um2 in the final drop and 4,801 um2 in the base. The final
+drop's ``5_5_eco`` round adds 2,906 um2 more, where the base's adds 245 um2.
+
+Counted with its ``u_stream`` registers and the flow's cells on both, the
+monitor accounts for 117,557 um2, and the final drop would read 60.5%
+(794,377 um2) with nothing else above the base. Removing every square
+micron beyond the base and the monitor's prefixed cells would still leave
+57.8%.
 
 Not checked
 ===========
@@ -136,9 +145,8 @@ The following was not done in this run:
 * the paths behind the extra hold delay cells in ``u_polyphase`` were not
   traced, nor why the base's flops of ``u_transform`` are upsized in the
   global-route repair where the final drop's are not;
-* the rounds ``5_4``, ``5_5``, ``5_7`` to ``5_9`` were read from the logs
-  only, and the worst setup endpoints were taken from the RSZ-0075 lines,
-  not from timing reports;
+* the worst setup endpoints were taken from the RSZ-0075 lines, not from
+  timing reports;
 * the attribution of unprefixed cells by their loads was not compared with
   their placement (a buffer in one unit's column can drive another's cells);
 * this record is not yet listed in the run index.
