@@ -11,7 +11,7 @@ below comes from that script's tables, one per database, made by::
 
 on ``1_synth.v``, ``3_2_place``, ``4_cts``, ``5_1_grt``, ``5_2_route``,
 every ECO round from ``5_3_eco`` to ``5_10_eco`` and ``6_final`` of ``txfb``
-and ``txfb_monitor``, and from the flow logs of run 26 where a repair figure is
+and ``txfb_monitor``, and from run 26's flow logs where a repair figure is
 quoted.
 
 The script counts what the utilization check counts (every cell but fill,
@@ -68,7 +68,7 @@ beyond the base and those cells. The table splits it by where the cells
 stand.
 
 ============  ============  ========================  ==========================  ================  ========
-stage         own cells     ``u_stream``, its change  flow cells on the monitor   other units       beyond
+stage         own cells     ``u_stream`` change       flow cells on the monitor   other units       beyond
 ============  ============  ========================  ==========================  ================  ========
 1_synth       69,766        14,644                    0                           195               14,839
 3_2_place     81,681        19,748                    4,357                       -184              23,921
@@ -92,8 +92,8 @@ The second part is the cells that the flow adds for the monitor's own 820
 flops and its logic, which carry no prefix either (14,766 um2 at
 ``6_final``): clock tree 8,346, design repair buffers 3,667, hold delay
 cells 833, setup repair buffers 824 and tie cells 740 um2. The clock tree
-grows with the flop count in both revisions (12.6 and 12.3 um2 of tree per
-flop).
+grows with the flop count (12.6 um2 per synthesized flop in the base, 12.3
+um2 in the final drop).
 
 The remaining 7,905 um2 stand in the base's units, and most of it comes
 from the hold repair and the ECO rounds rather than from setup buffering:
@@ -101,10 +101,11 @@ from the hold repair and the ECO rounds rather than from setup buffering:
 has 2,312 um2 more clock padding (1,581 um2 of it from the targeted round's
 clock balancing on the ``transform_clk_east`` leaves), 1,357 um2 more hold
 delay cells and 1,076 um2 more resized logic, against 1,829 um2 less in
-``u_peak``. By stage the
-43,636 um2 comes from synthesis (14,839), placement with scan and design
-repair (9,082), clock tree synthesis with its hold repair (13,614), the
-global-route repair (651) and the ECO rounds (5,450).
+``u_peak``.
+
+By stage, the 43,636 um2 comes from synthesis (14,839), placement with scan
+and design repair (9,082), clock tree synthesis with its hold repair
+(13,614), the global-route repair (651) and the ECO rounds (5,450).
 
 Repair and butterfly 1
 ======================
@@ -116,24 +117,25 @@ rounds 5_3 to 5_5, -1.865, -1.810, -1.734 ns at their starts). That
 repair made almost no area. Setup repair buffers stand at 3,514 um2 in
 the final drop against 3,384 um2 in the base at ``6_final``. The ECO split
 buffers (731 against 47 um2, 448 um2 of them the targeted round's setup
-splits) brought the next round's start to -0.089 ns. The ``u_transform`` flops show the same total in both
-revisions (sg13g2_sdfrbpq_2 2,482 um2 fewer, sg13g2_sdfrbpq_1 2,413 um2
-more in the final drop). Butterfly 1 therefore does not account for the
-extra area.
+splits) brought the next round's start to -0.089 ns. The ``u_transform``
+flops show the same total in both revisions (sg13g2_sdfrbpq_2 2,482 um2
+fewer, sg13g2_sdfrbpq_1 2,413 um2 more in the final drop). Butterfly 1
+therefore does not account for the extra area.
 
 Hold repair is larger in the final drop at every stage. Clock tree
 synthesis found 871 hold endpoints and inserted 773 hold buffers, against
 656 and 521 in the base (``4_cts.log``), and hold delay cells end 8,010
 um2 above the base. The first round with 0.1 ns of hold margin
-(``5_8_eco``) adds the most hold delay cells in both
-revisions, 5,013 um2 in the final drop and 4,801 um2 in the base. The final
-drop's ``5_5_eco`` round adds 2,906 um2 more, where the base's adds 245 um2.
+(``5_8_eco``) adds the most hold delay cells in both revisions, 5,013 um2
+in the final drop and 4,801 um2 in the base. The final drop's ``5_5_eco``
+round adds 2,906 um2, where the base's adds 245 um2.
 
-Counted with its ``u_stream`` registers and the flow's cells on both, the
-monitor accounts for 117,557 um2, and the final drop would read 60.5%
-(794,377 um2) with nothing else above the base. Removing every square
-micron beyond the base and the monitor's prefixed cells would still leave
-57.8%.
+The utilization limit of the final drop (56% of 1,312,244 um2) holds
+734,857 um2 of cells, 67,425 um2 less than run 26 placed. Counted with its
+``u_stream`` registers and the flow's cells on both, the monitor accounts
+for 117,557 um2, and the final drop would read 60.5% (794,377 um2) with
+nothing else above the base. Without any of the 43,636 um2 it would still
+read 57.8%.
 
 Not checked
 ===========
