@@ -95,6 +95,12 @@ cells 833, setup repair buffers 824 and tie cells 740 um2. The clock tree
 grows with the flop count (12.6 um2 per synthesized flop in the base, 12.3
 um2 in the final drop).
 
+From the netlist to ``6_final`` the base grows by a factor of 1.44, the
+monitor's own cells together with the flow's cells on them by 1.38, and the
+``u_stream`` change by 1.43. The monitor's region and placement therefore
+cost no more than the flow costs every unit, and the growth is mostly scan
+flops, clock tree, repair buffers and hold cells in every case.
+
 The remaining 7,905 um2 stand in the base's units, and most of it comes
 from the hold repair and the ECO rounds rather than from setup buffering:
 ``u_polyphase`` has 4,654 um2 more hold delay cells, and ``u_transform``
