@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 REVISION ?= txfb
 
-.PHONY: all cases lint bench mutants ci ci-bench ci-early fourstate fourstate-fails signoff clean
+.PHONY: all cases lint bench mutants ci ci-bench ci-early fourstate fourstate-fails stamps stamps-fails signoff clean
 
 all: bench
 
@@ -77,7 +77,7 @@ ci-bench:
 ci-early: $(FLOW_BUILD)/3_2_place.odb
 	$(SIGNOFF) run signoff/$(REVISION).toml --early $(FLOW_BUILD)/3_2_place.odb --out build/signoff-ci-early
 
-CI_TARGETS := ci-bench fourstate fourstate-fails ci-flow ci-early ci-floorplan clock-report-fails utilization-fails gate-enables gate-enables-fails
+CI_TARGETS := ci-bench fourstate fourstate-fails stamps stamps-fails ci-flow ci-early ci-floorplan clock-report-fails utilization-fails gate-enables gate-enables-fails
 
 ci:
 	@passed=0; failed=0; \
@@ -91,6 +91,20 @@ ci:
 
 fourstate:
 	FOURSTATE_DEFINES="$(DEFINES)" sh tests/fourstate/run.sh rtl build/fourstate/$(REVISION) 2>/dev/null
+
+# the flow's stages on fake tools, redone only on changed content
+stamps:
+	bash tests/stamps/run.sh build/stamps
+
+# the check must fail with the date rules, with stamps rewritten on every
+# run and with stamps never rewritten
+stamps-fails:
+	bash tests/stamps/run.sh build/stamps-fails date-rules | tee build/stamps-fails.log; \
+	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, fresh checkout" build/stamps-fails.log
+	bash tests/stamps/run.sh build/stamps-fails always-touch | tee build/stamps-fails.log; \
+	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, fresh checkout" build/stamps-fails.log
+	bash tests/stamps/run.sh build/stamps-fails never-touch | tee build/stamps-fails.log; \
+	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, detailed placement script changed" build/stamps-fails.log
 
 # the four-state check must fail on a copy whose response valid has no reset
 fourstate-fails:

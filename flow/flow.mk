@@ -39,6 +39,34 @@ FLOW_LOGS := $(FLOW_BUILD)/logs
 export THREADS ?= 4
 FLOW_OPENROAD = $(OPENROAD) -exit -no_init -threads $(THREADS)
 
+# A stage depends on content stamps of its sources and settings, not on the
+# sources' dates, so a fresh checkout over a kept build folder redoes only
+# the stages whose inputs read differently. The databases keep date rules.
+STAMPS := $(FLOW_BUILD)/stamps
+stamps = $(patsubst %,$(STAMPS)/%.sha256,$1)
+settings = $(patsubst %,$(STAMPS)/settings/%,$1)
+
+# A stamp is rewritten only when its text changes. The work is done by
+# $(shell) while make expands the recipe, and the line that is left empty is
+# marked + as recursive, so that make -n also brings the stamps up to date,
+# prints nothing for them and plans only the stages whose inputs changed.
+restamp = $(if $(shell sh flow/stamp.sh $1 $2 '$(subst ','\'',$3)' && echo written),,$(error cannot write $1))
+
+# The stamps are explicit targets, so that each source or setting must be
+# listed here. Made by a pattern rule, they were taken for intermediate files
+# by make 4.4.1, which then redid the placement for make grt on a placed
+# database although none of its stamps had changed.
+RTL_FILES = $(wildcard rtl/*.v)
+STAMPED_FILES := $(RTL_FILES) $(wildcard flow/scripts/*.tcl flow/sdc/*.sdc $(DESIGN_DIR)/*.tcl)
+STAMPED_SETTINGS := RTL_FILES DEFINES SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY CTS_DELAY_DERATE \
+  GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_STOP GRT_LAYER_ADJUSTMENTS DRT_END_ITER DRT_ANTENNA_ROUNDS \
+  ECO_LATE_ARGS FINAL_FROM
+.PHONY: FORCE
+$(call stamps,$(STAMPED_FILES)): $(STAMPS)/%.sha256: % FORCE
+	+$(call restamp,$@,file,$<)
+$(call settings,$(STAMPED_SETTINGS)): $(STAMPS)/settings/%: FORCE
+	+$(call restamp,$@,value,$($*))
+
 .PRECIOUS: $(FLOW_BUILD)/%.slow.spef $(FLOW_BUILD)/%.fast.spef
 # no database or parasitics file is deleted as an intermediate
 .SECONDARY:
@@ -51,19 +79,22 @@ pdn: $(FLOW_BUILD)/2_4_pdn.odb
 global-place: $(FLOW_BUILD)/3_1_global.odb
 place: $(FLOW_BUILD)/3_2_place.odb
 
-$(FLOW_BUILD)/1_synth.v: $(wildcard rtl/*.v) flow/scripts/synth.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/1_synth.v: $(call stamps,$(RTL_FILES) flow/scripts/synth.tcl $(FLOW_SETUP)) $(call settings,RTL_FILES DEFINES)
 	mkdir -p $(FLOW_LOGS)
 	$(YOSYS) -q -l $(FLOW_LOGS)/1_synth.log -c flow/scripts/synth.tcl
 
-$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/1_synth.v flow/scripts/floorplan.tcl $(DESIGN_DIR)/floorplan.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/1_synth.v \
+  $(call stamps,flow/scripts/floorplan.tcl $(DESIGN_DIR)/floorplan.tcl $(FLOW_SETUP))
 	$(FLOW_OPENROAD) flow/scripts/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1
 
-$(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb flow/scripts/pdn.tcl
+$(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb $(call stamps,flow/scripts/pdn.tcl)
 	$(FLOW_OPENROAD) flow/scripts/pdn.tcl > $(FLOW_LOGS)/2_4_pdn.log 2>&1
 
 # the global placement also writes its flops' positions, which seed another
 # revision's
-$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb flow/scripts/global_place.tcl flow/scripts/seed_place.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl $(SEED_FILE)
+$(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb $(SEED_FILE) \
+  $(call stamps,flow/scripts/global_place.tcl flow/scripts/seed_place.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl) \
+  $(call settings,SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY)
 	$(FLOW_OPENROAD) flow/scripts/global_place.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1
 
 ifneq ($(SEED_FILE),)
@@ -75,7 +106,7 @@ $(SEED_FILE):
 endif
 endif
 
-$(FLOW_BUILD)/3_2_place.odb: $(FLOW_BUILD)/3_1_global.odb flow/scripts/detail_place.tcl flow/scripts/region_cells.tcl
+$(FLOW_BUILD)/3_2_place.odb: $(FLOW_BUILD)/3_1_global.odb $(call stamps,flow/scripts/detail_place.tcl flow/scripts/region_cells.tcl)
 	$(FLOW_OPENROAD) flow/scripts/detail_place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1
 
 report-place: $(FLOW_BUILD)/3_2_place.odb
@@ -116,7 +147,9 @@ check-stage-fails: $(FLOW_BUILD)/2_4_pdn.odb
 
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clock_fanout.tcl $(DESIGN_DIR)/clock.tcl
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb \
+  $(call stamps,flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clock_fanout.tcl $(DESIGN_DIR)/clock.tcl) \
+  $(call settings,CTS_DELAY_DERATE)
 	$(FLOW_OPENROAD) flow/scripts/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
@@ -125,10 +158,12 @@ eco: $(FLOW_BUILD)/5_10_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/5_0_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/scripts/global_route.tcl flow/scripts/routing_layers.tcl $(DESIGN_DIR)/clock.tcl
+$(FLOW_BUILD)/5_0_grt.odb: $(FLOW_BUILD)/4_cts.odb \
+  $(call stamps,flow/scripts/global_route.tcl flow/scripts/routing_layers.tcl $(DESIGN_DIR)/clock.tcl) \
+  $(call settings,GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_STOP GRT_LAYER_ADJUSTMENTS)
 	$(FLOW_OPENROAD) flow/scripts/global_route.tcl > $(FLOW_LOGS)/5_0_grt.log 2>&1
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb flow/scripts/global_route_repair.tcl flow/scripts/region_cells.tcl
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb $(call stamps,flow/scripts/global_route_repair.tcl flow/scripts/region_cells.tcl)
 	$(FLOW_OPENROAD) flow/scripts/global_route_repair.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1
 
 ROUTE_THREADS ?= 12
@@ -137,10 +172,11 @@ ROUTE_THREADS ?= 12
 # outline's stubborn shorts, which the landscape outline does not have
 export DRT_END_ITER ?= 64
 export DRT_ANTENNA_ROUNDS ?= 1
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/scripts/detail_route.tcl
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call stamps,flow/scripts/detail_route.tcl) \
+  $(call settings,DRT_END_ITER DRT_ANTENNA_ROUNDS)
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
 
-$(FLOW_BUILD)/%.slow.spef: $(FLOW_BUILD)/%.odb flow/scripts/extract.tcl flow/scripts/corner_spef.tcl
+$(FLOW_BUILD)/%.slow.spef: $(FLOW_BUILD)/%.odb $(call stamps,flow/scripts/extract.tcl flow/scripts/corner_spef.tcl)
 	EXTRACT_IN=$* $(FLOW_OPENROAD) flow/scripts/extract.tcl > $(FLOW_LOGS)/$*_extract.log 2>&1
 # the extraction writes both corners
 $(FLOW_BUILD)/%.fast.spef: $(FLOW_BUILD)/%.slow.spef
@@ -149,17 +185,18 @@ $(FLOW_BUILD)/%.fast.spef: $(FLOW_BUILD)/%.slow.spef
 # timing ECO on extracted parasitics, the changed nets routed again; the
 # first round also routes every SRAM net again, the second only what it
 # changes, after splitting the nets still over their limits
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.slow.spef flow/scripts/eco.tcl flow/scripts/region_cells.tcl
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/region_cells.tcl)
 	ECO_IN=5_2_route ECO_OUT=5_3_eco ECO_SRAM_NETS=1 ECO_SPLIT=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
 
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow.spef flow/scripts/eco.tcl flow/scripts/region_cells.tcl
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow.spef \
+  $(call stamps,flow/scripts/eco.tcl flow/scripts/region_cells.tcl)
 	ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1
 
 # the third round repairs what the second one's new buffers moved, on
 # their extracted wires
-$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.slow.spef flow/scripts/eco.tcl flow/scripts/region_cells.tcl
+$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/region_cells.tcl)
 	ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_5_eco.log 2>&1
 
@@ -168,37 +205,41 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.slow.
 # on failing setup paths, port hold), the fifth splits data nets over their
 # extracted limits and repairs timing alone on the edited wires, the sixth
 # repairs timing once more, and the seventh below steps late clock sinks up
-$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_targets.tcl
+$(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.slow.spef \
+  $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_targets.tcl)
 	ECO_IN=5_5_eco ECO_OUT=5_6_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_TARGETS=1 ECO_REPAIR=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_6_eco.log 2>&1
 
-$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_split.tcl
+$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_split.tcl) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 ECO_SPLIT_CLOCK=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_7_eco.log 2>&1
 
 # the last round repairs hold with 0.1 ns of margin against the wire-load
 # models that time its own hold buffers: run 18's came out 0.12 ns short at
 # the bank 0 SRAM's data pins once extracted
-$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.spef flow/scripts/eco.tcl
+$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.spef $(call stamps,flow/scripts/eco.tcl) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_8_eco.log 2>&1
 
 # the seventh moves a late clock sink's own buffer one level up the tree
 # (flow/scripts/eco_retap.tcl) and repairs timing again
-$(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_retap.tcl
+$(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.spef \
+  $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_retap.tcl) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_RETAP=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_9_eco.log 2>&1
 
 # the eighth brings the SRAMs' clock pins towards the registers that
 # capture their read data (flow/scripts/eco_retap.tcl), on the arrivals
 # that the seventh round's extraction gives, and repairs timing again
-$(FLOW_BUILD)/5_10_eco.odb: $(FLOW_BUILD)/5_9_eco.odb $(FLOW_BUILD)/5_9_eco.slow.spef flow/scripts/eco.tcl flow/scripts/eco_retap.tcl flow/scripts/sram_capture.tcl
+$(FLOW_BUILD)/5_10_eco.odb: $(FLOW_BUILD)/5_9_eco.odb $(FLOW_BUILD)/5_9_eco.slow.spef \
+  $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_retap.tcl flow/scripts/sram_capture.tcl) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_9_eco ECO_OUT=5_10_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_SRAM_ALIGN=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_10_eco.log 2>&1
 
 # FINAL_FROM=5_2_route takes the routed database without the ECO
 export FINAL_FROM ?= 5_10_eco
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb flow/scripts/final.tcl
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb $(call stamps,flow/scripts/final.tcl) \
+  $(call settings,FINAL_FROM)
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
 
 # the layer paths in the technology file count from the DEF's folder
@@ -237,9 +278,9 @@ $(HANDOFF_DIR)/txfb.v: $(FLOW_BUILD)/6_final.odb
 $(HANDOFF_DIR)/txfb_%.spef: $(FLOW_BUILD)/6_final.%.spef
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
-$(HANDOFF_DIR)/txfb.lef: $(FLOW_BUILD)/6_final.odb flow/scripts/handoff.tcl
+$(HANDOFF_DIR)/txfb.lef: $(FLOW_BUILD)/6_final.odb $(call stamps,flow/scripts/handoff.tcl)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=abstract $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_abstract.log 2>&1
-$(HANDOFF_DIR)/txfb_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef flow/scripts/handoff.tcl flow/sdc/txfb.sdc
+$(HANDOFF_DIR)/txfb_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef $(call stamps,flow/scripts/handoff.tcl flow/sdc/txfb.sdc)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=model HANDOFF_CORNER=$* $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_model_$*.log 2>&1
-$(HANDOFF_DIR)/txfb_func.sdc $(HANDOFF_DIR)/txfb_scan_shift.sdc: $(HANDOFF_DIR)/txfb_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef flow/scripts/handoff.tcl flow/sdc/txfb.sdc
+$(HANDOFF_DIR)/txfb_func.sdc $(HANDOFF_DIR)/txfb_scan_shift.sdc: $(HANDOFF_DIR)/txfb_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef $(call stamps,flow/scripts/handoff.tcl flow/sdc/txfb.sdc)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_sdc_$*.log 2>&1

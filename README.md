@@ -105,6 +105,15 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make rc-measure`, `make rc-compare` | the per-layer wire values behind `flow/txfb/parasitics.tcl`, and the global-route estimate against extraction on the nets of the 100 worst paths |
 | `make bench` | the bench alone under `signoff` |
 
+Each stage of the flow depends on content stamps of its scripts, RTL and
+settings in `build/<revision>/stamps/`, so it is redone only when the
+content of an input changes, and a fresh checkout over a kept `build/`
+rebuilds nothing. Note that `make -n` also brings the stamps up to date,
+and that a stamp written for the first time takes its file's date.
+`make ci` tests this on a flow of fake tools (`make stamps`), and with the
+date rules and with stamps that are always or never rewritten, where it
+must fail (`make stamps-fails`).
+
 The project's own checks, each with a target that must fail on a bad input:
 
 | check | target | bad input |
