@@ -97,7 +97,7 @@ stamps:
 	bash tests/stamps/run.sh build/stamps
 
 # the check must fail with the date rules, with stamps rewritten on every
-# run and with stamps never rewritten
+# run, with stamps never rewritten and with missing stamps left to the rules
 stamps-fails:
 	bash tests/stamps/run.sh build/stamps-fails date-rules | tee build/stamps-fails.log; \
 	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, fresh checkout" build/stamps-fails.log
@@ -105,6 +105,8 @@ stamps-fails:
 	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, fresh checkout" build/stamps-fails.log
 	bash tests/stamps/run.sh build/stamps-fails never-touch | tee build/stamps-fails.log; \
 	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, detailed placement script changed" build/stamps-fails.log
+	bash tests/stamps/run.sh build/stamps-fails late-stamps | tee build/stamps-fails.log; \
+	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, stamps removed, sources older" build/stamps-fails.log
 
 # the four-state check must fail on a copy whose response valid has no reset
 fourstate-fails:

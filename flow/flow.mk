@@ -284,3 +284,11 @@ $(HANDOFF_DIR)/txfb_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=model HANDOFF_CORNER=$* $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_model_$*.log 2>&1
 $(HANDOFF_DIR)/txfb_func.sdc $(HANDOFF_DIR)/txfb_scan_shift.sdc: $(HANDOFF_DIR)/txfb_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef $(call stamps,flow/scripts/handoff.tcl flow/sdc/txfb.sdc)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_sdc_$*.log 2>&1
+
+# Missing stamps are written while the makefile is read, because make takes
+# a prerequisite that it has just created for a changed one, whatever its
+# date. A build made before the stamps existed is then judged by date once.
+ifneq ($(wildcard $(FLOW_BUILD)/1_synth.v),)
+$(foreach file,$(STAMPED_FILES),$(if $(wildcard $(call stamps,$(file))),,$(call restamp,$(call stamps,$(file)),file,$(file))))
+$(foreach name,$(STAMPED_SETTINGS),$(if $(wildcard $(call settings,$(name))),,$(call restamp,$(call settings,$(name)),value,$($(name)))))
+endif

@@ -40,6 +40,9 @@ spoil() {
     never-touch)
       sed -i 's/if \[ "$text" = "$old" \]; then/if true; then/' "$1/flow/stamp.sh"
       grep -q "if true; then" "$1/flow/stamp.sh" || fail "cannot make the stamps never change" ;;
+    late-stamps)
+      sed -i '/^ifneq ($(wildcard $(FLOW_BUILD)\/1_synth.v),)$/,/^endif$/d' "$1/flow/flow.mk"
+      ! grep -q "1_synth.v),)$" "$1/flow/flow.mk" || fail "cannot leave the missing stamps to the rules" ;;
     *) fail "unknown fault $fault" ;;
   esac
 }
@@ -143,5 +146,12 @@ rm "$scratch"/build/txfb/{4_cts,5_*,6_final}*
 expect "placed database alone" "$(from cts)" third
 ran "placed database alone" "$(from cts)" third
 expect "after the rebuild" "" third
+
+find "$scratch/third" -exec touch -h -d "2 hours ago" {} +
+rm -r "$scratch/build/txfb/stamps"
+expect "stamps removed, sources older" "" third
+checkout fourth "$scratch/third"
+rm -r "$scratch/build/txfb/stamps"
+expect "stamps removed, sources newer" "$stages" fourth
 
 echo "stamps: PASS"
