@@ -60,7 +60,7 @@ RTL_FILES = $(wildcard rtl/*.v)
 STAMPED_FILES := $(RTL_FILES) $(wildcard flow/scripts/*.tcl flow/sdc/*.sdc $(DESIGN_DIR)/*.tcl)
 STAMPED_SETTINGS := RTL_FILES DEFINES SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY CTS_DELAY_DERATE \
   GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_STOP GRT_LAYER_ADJUSTMENTS DRT_END_ITER DRT_ANTENNA_ROUNDS \
-  ECO_LATE_ARGS FINAL_FROM
+  ECO_CLOCK_TRIM ECO_LATE_ARGS FINAL_FROM
 .PHONY: FORCE
 $(call stamps,$(STAMPED_FILES)): $(STAMPS)/%.sha256: % FORCE
 	+$(call restamp,$@,file,$<)
@@ -84,7 +84,7 @@ $(FLOW_BUILD)/1_synth.v: $(call stamps,$(RTL_FILES) flow/scripts/synth.tcl $(FLO
 	$(YOSYS) -q -l $(FLOW_LOGS)/1_synth.log -c flow/scripts/synth.tcl
 
 $(FLOW_BUILD)/2_3_pins.odb: $(FLOW_BUILD)/1_synth.v \
-  $(call stamps,flow/scripts/floorplan.tcl $(DESIGN_DIR)/floorplan.tcl $(FLOW_SETUP))
+  $(call stamps,flow/scripts/floorplan.tcl flow/scripts/open.tcl $(DESIGN_DIR)/floorplan.tcl $(FLOW_SETUP))
 	$(FLOW_OPENROAD) flow/scripts/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1
 
 $(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb $(call stamps,flow/scripts/pdn.tcl)
@@ -93,7 +93,7 @@ $(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb $(call stamps,flow/scripts
 # the global placement also writes its flops' positions, which seed another
 # revision's
 $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb $(SEED_FILE) \
-  $(call stamps,flow/scripts/global_place.tcl flow/scripts/seed_place.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl) \
+  $(call stamps,flow/scripts/global_place.tcl flow/scripts/seed_place.tcl flow/scripts/scan_stitch.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl) \
   $(call settings,SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY)
 	$(FLOW_OPENROAD) flow/scripts/global_place.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1
 
@@ -172,7 +172,7 @@ ROUTE_THREADS ?= 12
 # outline's stubborn shorts, which the landscape outline does not have
 export DRT_END_ITER ?= 64
 export DRT_ANTENNA_ROUNDS ?= 1
-$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call stamps,flow/scripts/detail_route.tcl) \
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call stamps,flow/scripts/detail_route.tcl flow/scripts/macro_edges.tcl) \
   $(call settings,DRT_END_ITER DRT_ANTENNA_ROUNDS)
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
 
@@ -184,13 +184,15 @@ $(FLOW_BUILD)/%.fast.spef: $(FLOW_BUILD)/%.slow.spef
 
 # timing ECO on extracted parasitics, the changed nets routed again; the
 # first round also routes every SRAM net again, the second only what it
-# changes, after splitting the nets still over their limits
-$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/region_cells.tcl)
+# changes, after splitting the nets still over their limits; each round
+# lists the scripts that eco.tcl sources under its settings
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/region_cells.tcl) \
+  $(call settings,ECO_CLOCK_TRIM)
 	ECO_IN=5_2_route ECO_OUT=5_3_eco ECO_SRAM_NETS=1 ECO_SPLIT=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow.spef \
-  $(call stamps,flow/scripts/eco.tcl flow/scripts/region_cells.tcl)
+  $(call stamps,flow/scripts/eco.tcl flow/scripts/region_cells.tcl flow/scripts/eco_split.tcl)
 	ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1
 
@@ -206,7 +208,7 @@ $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.slow.
 # extracted limits and repairs timing alone on the edited wires, the sixth
 # repairs timing once more, and the seventh below steps late clock sinks up
 $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.slow.spef \
-  $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_targets.tcl)
+  $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_split.tcl)
 	ECO_IN=5_5_eco ECO_OUT=5_6_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_TARGETS=1 ECO_REPAIR=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_6_eco.log 2>&1
 
@@ -221,10 +223,12 @@ $(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.
 	$(ECO_LATE_ARGS) ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_8_eco.log 2>&1
 
+ECO_RETAP_SCRIPTS := flow/scripts/eco_retap.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_split.tcl flow/scripts/sram_capture.tcl
+
 # the seventh moves a late clock sink's own buffer one level up the tree
 # (flow/scripts/eco_retap.tcl) and repairs timing again
 $(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.spef \
-  $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_retap.tcl) $(call settings,ECO_LATE_ARGS)
+  $(call stamps,flow/scripts/eco.tcl $(ECO_RETAP_SCRIPTS)) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_RETAP=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_9_eco.log 2>&1
 
@@ -232,13 +236,13 @@ $(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.
 # capture their read data (flow/scripts/eco_retap.tcl), on the arrivals
 # that the seventh round's extraction gives, and repairs timing again
 $(FLOW_BUILD)/5_10_eco.odb: $(FLOW_BUILD)/5_9_eco.odb $(FLOW_BUILD)/5_9_eco.slow.spef \
-  $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_retap.tcl flow/scripts/sram_capture.tcl) $(call settings,ECO_LATE_ARGS)
+  $(call stamps,flow/scripts/eco.tcl $(ECO_RETAP_SCRIPTS)) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_9_eco ECO_OUT=5_10_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_SRAM_ALIGN=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_10_eco.log 2>&1
 
 # FINAL_FROM=5_2_route takes the routed database without the ECO
 export FINAL_FROM ?= 5_10_eco
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb $(call stamps,flow/scripts/final.tcl) \
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb $(call stamps,flow/scripts/final.tcl flow/scripts/corner_spef.tcl) \
   $(call settings,FINAL_FROM)
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
 

@@ -129,6 +129,10 @@ comment second "retap comment" flow/scripts/eco_retap.tcl
 expect "retap script changed" "$(from 5_9_eco)" second
 ran "retap script changed" "$(from 5_9_eco)" second
 
+comment second "split comment" flow/scripts/eco_split.tcl
+expect "split script changed" "$(from 5_4_eco)" second
+ran "split script changed" "$(from 5_4_eco)" second
+
 expect "setting changed" "final" second FINAL_FROM=5_2_route
 expect "setting back" "final" second
 ran "setting back" "final" second
