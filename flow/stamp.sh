@@ -17,16 +17,17 @@ if [ -f "$stamp" ]; then
 fi
 
 mkdir -p "${stamp%/*}"
-printf '%s\n' "$text" > "$stamp.new"
+new=$stamp.$$
+printf '%s\n' "$text" > "$new"
 
 # A first stamp takes its file's date, or the epoch for a setting, so that
 # outputs built before the stamps were kept are judged by date once more
 # and not all rebuilt.
 if [ ! -f "$stamp" ]; then
   if [ "$kind" = file ]; then
-    touch -r "$source" "$stamp.new"
+    touch -r "$source" "$new"
   else
-    touch -d @0 "$stamp.new"
+    touch -d @0 "$new"
   fi
 fi
-mv "$stamp.new" "$stamp"
+mv "$new" "$stamp"
