@@ -52,10 +52,10 @@ settings = $(patsubst %,$(STAMPS)/settings/%,$1)
 # prints nothing for them and plans only the stages whose inputs changed.
 restamp = $(if $(shell sh flow/stamp.sh $1 $2 '$(subst ','\'',$3)' && echo written),,$(error cannot write $1))
 
-# The stamps are explicit targets, so that each source or setting must be
-# listed here. Made by a pattern rule, they were taken for intermediate files
-# by make 4.4.1, which then redid the placement for make grt on a placed
-# database although none of its stamps had changed.
+# The stamps are explicit targets, so a setting must be listed here before
+# a stage can name it. Made by a pattern rule, they led make 4.4.1 to redo
+# the placement for make grt on a placed database although none of its
+# stamps had changed.
 RTL_FILES = $(wildcard rtl/*.v)
 STAMPED_FILES := $(RTL_FILES) $(wildcard flow/scripts/*.tcl flow/sdc/*.sdc $(DESIGN_DIR)/*.tcl)
 STAMPED_SETTINGS := RTL_FILES DEFINES SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY CTS_DELAY_DERATE \
