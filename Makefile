@@ -25,6 +25,7 @@ include flow/flow.mk
 include flow/own.mk
 include tb/scan/scan.mk
 include tb/power/power.mk
+include tb/checks/checks.mk
 
 clean:
 	rm -rf build/*
@@ -77,7 +78,8 @@ ci-bench:
 ci-early: $(FLOW_BUILD)/3_2_place.odb
 	$(SIGNOFF) run signoff/$(REVISION).toml --early $(FLOW_BUILD)/3_2_place.odb --out build/signoff-ci-early
 
-CI_TARGETS := ci-bench fourstate fourstate-fails stamps stamps-fails ci-flow ci-early ci-floorplan clock-report-fails utilization-fails gate-enables gate-enables-fails
+CI_TARGETS := ci-bench fourstate fourstate-fails stamps stamps-fails ci-flow ci-early ci-floorplan clock-report-fails \
+  utilization-fails gate-enables gate-enables-fails bench-checks bench-checks-fails
 
 ci:
 	@passed=0; failed=0; \

@@ -65,7 +65,7 @@ Every figure comes from run 26 (`make signoff` on a clean checkout of
 | DAC underflow, `bench_underflow_samples` | 0 | 0 | 0 |
 | bench on the RTL | all pass | 15 of 15 | 16 of 16 |
 | coverage | bars | pass | pass |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20; survivors below | 29 of 30, 18 of 20; survivors below |
+| mutants (`signoff run signoff/<revision>.toml --only lock,design,bench,mutants`) | 85% of 30, 70% of 20 | 28 of 30, 16 of 20, as in run 26; survivors below | 29 of 30, 18 of 20, as in run 26; survivors below |
 | equivalence, RTL match | proved | pass, with `scan_enable` at 0 | pass, with `scan_enable` at 0 |
 | gate-level bench | all runs | 22 of 22 | 24 of 24 |
 | setup, all corners, extracted | 0 ns | +0.107 ns | +0.116 ns |
@@ -177,13 +177,18 @@ The project's own checks, each with a target that must fail on a bad input:
 - The `fifo` bench run drives `dac_clk` at 500 MHz for six symbols, faster
   than the specification allows, so that the drain's spacing shows at the
   port; the rest of the bench stays within the specified clock range.
-- Six mutants survive the bench in `signoff run --only
-  lock,design,bench,mutants` (28 of 30 and 16 of 20 caught, both bars
-  met), and no check that the specification supports can catch any of
-  them. Mutant 32, which inverts bit 3 of the stored `SYMBOL_CYCLES`, is
-  caught by the exact value that the workload reads, and 106, which keeps
-  the drain's gap counter running while the drain waits, by the drain
-  spacing after a DAC reset in the `fifo` run.
+- Six mutants survive the bench in `signoff run signoff/txfb.toml --only
+  lock,design,bench,mutants -j 2` (28 of 30 and 16 of 20 caught, both
+  bars met, the same survivors as in run 26). Mutant 32, which inverts
+  bit 3 of the stored `SYMBOL_CYCLES`, is caught by the exact value that
+  the workload reads, and 106, which keeps the drain's gap counter
+  running while the drain waits, by the drain spacing after a DAC reset
+  in the `fifo` run. Of the survivors, 2, 103 and 96 are caught by the
+  project's own bench checks (`make bench-checks`), which run outside
+  `signoff` and so do not raise its score. The signoff bench may neither
+  bind a module into the design nor name anything inside `dut` (its
+  design check `bench/inside` fails on both), and its mutant runs
+  simulate a flattened netlist in which the unit state has no names.
   - 30 clears bit 2 of `cf_addr` while the stream unit is idle. The
     address is loaded again with every coefficient request, so no port
     differs.
@@ -194,19 +199,30 @@ The project's own checks, each with a target that must fail on a bad input:
     takes exactly 1,065 cycles, and after its 1,064 increments the counter
     ends on 1,065 as it should. No symbol of another length exists to
     show the difference.
-  - 2 holds the test enable of the transform gate high, and 103 its
-    registered enable. The idle engine's registers hold or are loaded
-    again before use, so only power changes, and the bench does not reach
-    inside the design. With 103 the mapping of a burst whose first beat
-    carries TLAST may also start a cycle earlier, a latency that the
-    specification leaves open.
+  - 2 holds the test enable (pin SCE) of the transform gate high, and 103
+    its registered enable. Only power changes at the ports. With 103 the
+    mapping of a burst whose first beat carries TLAST may also start a
+    cycle earlier, a latency that the specification leaves open. The gate
+    checker (`tb/checks/txfb_gate_checker.sv`) holds the enable of every
+    unit gate to the specification's table of gate conditions, one cycle
+    after them, and every test enable to `scan_enable`, and it fails on
+    both.
   - 96 drops the carry into the upper half of `SYMBOL_COUNT`, which shows
-    only after 65,536 symbols. That is about 70 million clock cycles, far
-    beyond the bench's time budget.
+    only after 65,536 symbols, about 70 million clock cycles. The count
+    checker (`tb/checks/txfb_count_checker.sv`) sets the counter to
+    0x0000FFFD after the second symbol of the run `+test=workload
+    +count_wrap`, expects 0x00010001 four symbols later and then restores
+    the count, and it fails on this mutant.
 - In `txfb_monitor` three mutants survive the same run (29 of 30 and 18 of
-  20 caught; the survivors of both revisions were read again in run 26). Its mutant 2 holds the monitor gate's test enable high, which
-  changes only power as 2 of `txfb` does, and 93 and 98 are 92 and 96 of
-  `txfb` on the same lines.
+  20 caught, as in run 26). Its mutant 2 is 2 of `txfb`, the transform
+  gate's SCE pin on the net that the report names after
+  `u_gate_monitor.test_enable`, and 93 and 98 are 92 and 96 of `txfb` on
+  the same lines. The gate checker catches 2 and the count checker 98.
+- `make bench-checks` builds each revision's signoff bench on the RTL with
+  both checkers bound into `txfb` and runs its runs and the wrap run.
+  `make bench-checks-fails` applies each mutant's change to a copy of the
+  RTL (`tests/cases/mutants/`) and requires the checker's error. Both are
+  part of `make ci`.
 - The clock gates that synthesis puts on the FIFO's storage words take
   their enables from behind the write side's pointer synchronizer, which
   the core reset clears asynchronously. `make gate-enables` lists them and
