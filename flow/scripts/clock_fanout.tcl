@@ -148,12 +148,14 @@ proc buffer_clock_gates {buffer_master gate_masters span_um} {
 # pull it, since its output net (up to 1,573 sinks) weighs nothing there: the
 # transform unit's gate stood in the spine, 560 um from its registers, and its
 # 1x output then drove the wire to its subtree (0.132 pF, 0.836 ns of slew).
-# Ahead of the tree each unit gate moves to the centre of its sinks, so that
+# Ahead of the tree each clock gate moves to the centre of its sinks, so that
 # the strong tree above it carries the distance, and leaves any region group.
-proc place_unit_gates {pattern} {
+# The tree builder had done so for the fine gates of synthesis while the port
+# drove its root directly, but not once the fork buffers stood between.
+proc place_clock_gates {gate_masters} {
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ni $gate_masters} continue
     set net [[$inst findITerm GCLK] getNet]
     set sum_x 0.0
     set sum_y 0.0
@@ -226,58 +228,183 @@ proc clone_unit_gates {pattern split_x span_um} {
   }
 }
 
-# The clock pin stands over pair A, about 390 um from the nearest row, and the
-# tree builder hangs its root and the ungated branch's delay chain on the
-# port's own net: the port then drove 0.43 pF at 0.69 ns of slew (run 16).
-# A buffer on the nearest row to the pin takes every load of the port's net.
-proc buffer_clock_port {port_name buffer_master} {
+# The clock pin stands over pair A, whose strip reaches the north edge, so no
+# row lies under it and no layer below Metal5 crosses the strips. The port's
+# net forks at once, over the strip on Metal5, to a buffer at the top of each
+# column's inner edge, at equal distances from the pin. Each fork buffer
+# drives its column's trunk down the inner edge, on which the column's unit
+# gates hang, with a tap buffer for each band of rows that takes the other
+# sinks on that side of the given line. A single buffer on the east column's
+# top row fed the root in channel C round the strips' east ends, and every
+# sink shared that detour (about 1,000 um, run 26).
+proc clock_fork_point {port_box macros rows side} {
+  set pin_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set pin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set best ""
+  foreach row $rows {
+    set row_box [$row getBBox]
+    if {$side eq "west" && [$row_box xMax] > $pin_x} continue
+    if {$side eq "east" && [$row_box xMin] < $pin_x} continue
+    set y [$row_box yMin]
+    set x [expr {$side eq "west" ? [$row_box xMax] - 10000 : [$row_box xMin]}]
+    set shadowed 0
+    foreach macro $macros {
+      if {$x >= [$macro xMin] && $x <= [$macro xMax] &&
+          [$macro yMax] > min($y, $pin_y) && [$macro yMin] < max($y, $pin_y)} {
+        set shadowed 1
+        break
+      }
+    }
+    if {$shadowed} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y]
+    }
+  }
+  if {$best eq ""} {
+    error "clock fork: no row $side of the clock pin"
+  }
+  return $best
+}
+
+proc build_clock_trunks {port_name buffer_master split_x tap_pitch trunk_pattern} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
-  set box [[lindex [$port getBPins] 0] getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       lappend macros [$inst getBBox]
     }
   }
-  # a row point counts only if no macro stands between it and the pin's edge
-  set best ""
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    set y [$row_box yMin]
-    foreach x [list [expr {min(max($pin_x, [$row_box xMin]), [$row_box xMax] - 10000)}] \
-        [$row_box xMin] [expr {[$row_box xMax] - 10000}]] {
-      set shadowed 0
-      foreach macro $macros {
-        if {$x >= [$macro xMin] && $x <= [$macro xMax] &&
-            [$macro yMax] > min($y, $pin_y) && [$macro yMin] < max($y, $pin_y)} {
-          set shadowed 1
-          break
+  set core [$block getCoreArea]
+  set pitch [expr {round($tap_pitch * [$block getDbUnitsPerMicron])}]
+  set net [$port getNet]
+  set loads [clock_fanout_loads $net]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set tap_nets {}
+  foreach side {west east} {
+    lassign [clock_fork_point $port_box $macros [$block getRows] $side] distance fork_x fork_y
+    set fork [odb::dbInst_create $block $master clkbuf_fork_$side]
+    set trunk [odb::dbNet_create $block clknet_trunk_$side]
+    $trunk setSigType CLOCK
+    [$fork findITerm A] connect $net
+    [$fork findITerm X] connect $trunk
+    $fork setLocation $fork_x $fork_y
+    $fork setPlacementStatus PLACED
+    puts [format "clock trunk: %s at (%.1f, %.1f), %.0f um from the pin" \
+      [$fork getName] [expr {$fork_x / 1000.0}] [expr {$fork_y / 1000.0}] [expr {$distance / 1000.0}]]
+
+    # unit gates hang from the trunk itself
+    foreach load $loads {
+      lassign $load term load_x load_y
+      if {($side eq "west") != ($load_x < $split_x)} continue
+      if {![string match $trunk_pattern [[$term getInst] getName]]} continue
+      $term disconnect
+      $term connect $trunk
+      puts "clock trunk: [[$term getInst] getName] on clknet_trunk_$side"
+    }
+
+    # one tap in each band of rows down the inner edge, at the band's middle
+    set band 0
+    for {set top [$core yMax]} {$top > [$core yMin]} {set top [expr {$top - $pitch}]} {
+      set bottom [expr {max($top - $pitch, [$core yMin])}]
+      set members {}
+      foreach load $loads {
+        lassign $load term load_x load_y
+        if {($side eq "west") != ($load_x < $split_x)} continue
+        if {[string match $trunk_pattern [[$term getInst] getName]]} continue
+        if {$load_y < $bottom || $load_y >= $top} {
+          if {!($bottom == [$core yMin] && $load_y < $bottom) && !($top == [$core yMax] && $load_y >= $top)} continue
         }
+        lappend members $term
       }
-      if {$shadowed} continue
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$best eq "" || $distance < [lindex $best 0]} {
-        set best [list $distance $x $y]
+      incr band
+      if {![llength $members]} continue
+      set tap [odb::dbInst_create $block $master clkbuf_tap_${side}_$band]
+      set tap_net [odb::dbNet_create $block clknet_tap_${side}_$band]
+      $tap_net setSigType CLOCK
+      [$tap findITerm A] connect $trunk
+      [$tap findITerm X] connect $tap_net
+      $tap setLocation $fork_x [expr {($top + $bottom) / 2}]
+      $tap setPlacementStatus PLACED
+      foreach term $members {
+        $term disconnect
+        $term connect $tap_net
       }
+      lappend tap_nets [$tap_net getName]
+      puts [format "clock trunk: %s at (%.1f, %.1f) takes %d sinks" [$tap getName] \
+        [expr {$fork_x / 1000.0}] [expr {($top + $bottom) / 2000.0}] [llength $members]]
     }
   }
-  lassign $best distance x y
-  set net [$port getNet]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_port_$port_name]
-  set buffered [odb::dbNet_create $block clknet_port_$port_name]
-  $buffered setSigType CLOCK
-  foreach term [$net getITerms] {
-    $term disconnect
-    $term connect $buffered
+  if {[llength [$net getITerms]] != 2} {
+    error "clock trunk: [llength [$net getITerms]] loads left on the port's net"
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $buffered
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   global_connect
-  puts [format "clock port: %s drives %s at (%.1f, %.1f), %.0f um from the pin" \
-    $port_name [$buffer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {$distance / 1000.0}]]
 }
+
+# The tree builder puts trees of its own on the port's net and on both
+# trunks, with their roots between the sinks, which is over the strips or
+# across the column. Their buffers are taken out, so that the port drives
+# the fork buffers and each fork its trunk; the delay buffers that balance
+# the trunk's loads stay in front of their loads.
+proc strip_clock_trunks {port_name} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  foreach side {west east} {
+    lappend nets [$block findNet clknet_trunk_$side]
+  }
+  set removed 0
+  foreach net $nets {
+    # buffers between the net and its own loads, delay buffers included
+    set doomed {}
+    set front [list $net]
+    while {[llength $front]} {
+      set next {}
+      foreach front_net $front {
+        foreach term [$front_net getITerms] {
+          if {[$term isOutputSignal]} continue
+          set inst [$term getInst]
+          set name [$inst getName]
+          if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} continue
+          if {[string match clkbuf_fork_* $name] || [string match clkbuf_tap_* $name]} continue
+          if {[string match clkbuf_* $name]} {
+            lappend doomed $inst
+          }
+          lappend next [[$inst findITerm X] getNet]
+        }
+      }
+      set front $next
+    }
+    foreach inst $doomed {
+      set input_net [[$inst findITerm A] getNet]
+      set output_net [[$inst findITerm X] getNet]
+      foreach term [$output_net getITerms] {
+        if {[$term getInst] eq $inst} continue
+        $term disconnect
+        $term connect $input_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      incr removed
+    }
+  }
+  puts "clock trunk: $removed tree buffers taken off the port's net and the trunks"
+}
+
+# The tree builder makes every buffer of the largest size it is given. A
+# leaf drives one cluster of at most eight sinks within 60 um, which the
+# smaller buffer carries within the slew limit, so leaves take that size.
+proc size_clock_leaves {master} {
+  set block [ord::get_db_block]
+  set smaller [[ord::get_db] findMaster $master]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {[$inst getMaster] eq $smaller} continue
+    $inst swapMaster $smaller
+    incr resized
+  }
+  puts "clock leaves: $resized resized to $master"
+}
+

@@ -123,7 +123,7 @@ proc pad_early_leaves {clock skew step master rounds {ceiling 1e9}} {
     foreach pin [all_registers -clock $clock -clock_pins] {
       dict set arrival_of [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
     }
-    set padded 0
+    set candidates [dict create]
     foreach inst [$block getInsts] {
       if {![string match clkbuf_* [$inst getName]]} continue
       set output [$inst findITerm X]
@@ -135,7 +135,33 @@ proc pad_early_leaves {clock skew step master rounds {ceiling 1e9}} {
       if {"" in $known} continue
       set latest_here [tcl::mathfunc::max {*}$known]
       set count [expr {int(($floor - $latest_here) / $step + 0.5)}]
-      if {$count < 1} continue
+      if {$count >= 1} {
+        dict set candidates $inst $count
+      }
+    }
+
+    # A buffer below another one that is padded in this round waits for the
+    # next round, since the padding above delays its sinks too.
+    set padded 0
+    dict for {inst count} $candidates {
+      set above 0
+      set net [[$inst findITerm A] getNet]
+      while {$net ne "NULL" && !$above} {
+        set driver [clock_fanout_driver $net]
+        if {$driver eq ""} break
+        set driver [$driver getInst]
+        if {[dict exists $candidates $driver]} {
+          set above 1
+          break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+          set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+      }
+      if {$above} continue
       set input [$inst findITerm A]
       lassign [$inst getLocation] x y
       for {set i 0} {$i < $count} {incr i} {

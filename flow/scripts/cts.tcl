@@ -9,18 +9,25 @@ set_routing_layers -signal $min_signal_layer-$top_signal_layer
 
 source flow/scripts/clock_fanout.tcl
 set die [[ord::get_db_block] getDieArea]
-clone_unit_gates u_gate_*.u_gate [expr {([$die xMin] + [$die xMax]) / 2}] $cts_clone_span
-place_unit_gates u_gate_*
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
+clone_unit_gates u_gate_*.u_gate $middle $cts_clone_span
+
+# the fine gates move first, so that the unit gates follow their new places
+place_clock_gates $gate_masters
+place_clock_gates $gate_masters
+build_clock_trunks clk $cts_root_buffer $middle $cts_tap_pitch u_gate_*
 
 # tree with the kit's fanout limit at the leaves
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -sink_clustering_levels $cts_cluster_levels -delay_buffer_derate $cts_delay_derate \
-  -distance_between_buffers $cts_buffer_distance -apply_ndr none
-split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] {sg13g2_slgcp_1 sg13g2_lgcp_1}
-buffer_clock_port clk $cts_root_buffer
-buffer_clock_gates $cts_root_buffer {sg13g2_slgcp_1 sg13g2_lgcp_1} $cts_gate_span
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load
+strip_clock_trunks clk
+split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] $gate_masters
+size_clock_leaves [lindex $cts_buffers 0]
+buffer_clock_gates $cts_root_buffer $gate_masters $cts_gate_span
 set_propagated_clock [all_clocks]
 
 # port budgets follow the built tree, so the SDC is read again
@@ -31,8 +38,12 @@ estimate_parasitics -placement
 repair_clock_nets
 
 source flow/scripts/clock_trim.tcl
-trim_clock_padding clk $cts_trim_target 10
+trim_clock_padding clk $cts_trim_target 40
 pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4 $cts_pad_ceiling
+
+# SRAM clock pins towards the registers that capture their read data
+source flow/scripts/eco_retap.tcl
+eco_align_sram_clocks $eco_sram_clock_limit $cts_sram_clock_low $cts_cluster_size 1.0
 
 source flow/scripts/region_cells.tcl
 adopt_region_cells

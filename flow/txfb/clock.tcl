@@ -13,13 +13,16 @@ set cts_delay_derate 1.0
 if {[info exists ::env(CTS_DELAY_DERATE)]} {
   set cts_delay_derate $::env(CTS_DELAY_DERATE)
 }
-# latest clk arrival, with the 5% derate, that the padding is trimmed to:
-# 2.4 ns without it, which leaves 0.3 ns for the growth at extraction
-set cts_trim_target 2.52
+# latest clk arrival, with the 5% derate, that the delay buffers are trimmed
+# to: about 2.2 ns without it, which leaves room for the growth at extraction
+# under the estimate's 2.4 ns
+set cts_trim_target 2.30
 # a clock gate whose output net spans more than this gets a buffer beside it
 set cts_gate_span 100.0
-# a unit gate whose sinks spread wider than this gets a copy for the east half
-set cts_clone_span 900.0
+# a unit gate with sinks on both sides of the middle gets a copy for the east
+set cts_clone_span 0.0
+# rows down each column's inner edge that one trunk tap serves
+set cts_tap_pitch 240.0
 # early leaves are padded to within this of the latest sink, in steps of
 # about one sg13g2_buf_8 with its short wire (derates included)
 set cts_pad_skew 0.35
@@ -27,6 +30,9 @@ set cts_pad_step 0.09
 # the padding floor follows the latest sink up to this (run 17's trimmed
 # tree ended at 2.745 ns, under it)
 set cts_pad_ceiling 2.77
+# no SRAM clock pin is brought earlier than this at the tree, the trimmed
+# latest sink less the skew that the padding keeps, without derates
+set cts_sram_clock_low 1.85
 # clock nets between tree buffers and unit gates longer than this get the
 # trunk's double spacing
 set clock_trunk_span 150.0

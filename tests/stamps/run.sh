@@ -18,10 +18,11 @@ fail() {
 checkout() {
   local from=${2:-.}
   rm -rf "$scratch/$1"
-  mkdir -p "$scratch/$1/tb/scan" "$scratch/$1/tb/power"
+  mkdir -p "$scratch/$1/tb/scan" "$scratch/$1/tb/power" "$scratch/$1/tb/checks"
   cp -r "$from/Makefile" "$from/flow" "$from/rtl" "$scratch/$1/" &&
     cp "$from/tb/scan/scan.mk" "$scratch/$1/tb/scan/" &&
-    cp "$from/tb/power/power.mk" "$scratch/$1/tb/power/" || fail "cannot copy the sources"
+    cp "$from/tb/power/power.mk" "$scratch/$1/tb/power/" &&
+    cp "$from/tb/checks/checks.mk" "$scratch/$1/tb/checks/" || fail "cannot copy the sources"
   ln -s ../build "$scratch/$1/build"
   if [ "$from" = . ]; then spoil "$scratch/$1"; fi
 }
@@ -125,13 +126,13 @@ expect "detailed placement script changed" "$(from detail_place)" second
 ran "detailed placement script changed" "$(from detail_place)" second
 expect "after the rebuild" "" second
 
-comment second "retap comment" flow/scripts/eco_retap.tcl
-expect "retap script changed" "$(from 5_9_eco)" second
-ran "retap script changed" "$(from 5_9_eco)" second
+comment second "round comment" flow/scripts/eco.tcl
+expect "round script changed" "$(from 5_3_eco)" second
+ran "round script changed" "$(from 5_3_eco)" second
 
 comment second "split comment" flow/scripts/eco_split.tcl
-expect "split script changed" "$(from 5_4_eco)" second
-ran "split script changed" "$(from 5_4_eco)" second
+expect "split script changed" "$(from cts)" second
+ran "split script changed" "$(from cts)" second
 
 expect "setting changed" "final" second FINAL_FROM=5_2_route
 expect "setting back" "final" second
