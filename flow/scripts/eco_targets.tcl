@@ -108,6 +108,21 @@ proc eco_buffer_before {term master name x y} {
 # at a time, while every sink below the buffer stays at or above low; then
 # leaves whose sinks all come before low get pad buffers at their input,
 # as many steps as keep their latest sink at or below high.
+# the window's floor, the latest sink or the window's top if that is earlier,
+# less the spread that the skew limit allows with margin
+proc eco_clock_floor {clock high spread} {
+  set latest [eco_without_derates {
+    set latest 0.0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    set latest
+  }]
+  set floor [expr {min($latest, $high) - $spread}]
+  puts [format "clock window: latest sink %.3f ns, floor %.3f ns" $latest $floor]
+  return $floor
+}
+
 proc eco_balance_clock {clock low high step pad_master} {
   set block [ord::get_db_block]
   set removed 0

@@ -46,9 +46,11 @@ set eco_clock_skew 0.52
 set eco_clock_insertion 2.78
 # the targeted ECO round: the window of clock arrivals at the slow corner
 # without derates that the clock report's limits allow (2.7 ns insertion,
-# 0.6 ns skew), with margin; the polyphase unit's inner gated branch has
-# no pad buffer and reads 2.691 ns (run 17), which sets the top
-set eco_clock_low 2.15
+# 0.6 ns skew), with margin; its floor lies this far below the latest sink
+# or the top, whichever is earlier, so that a tree well under the top is
+# not padded up to it; the polyphase unit's inner gated branch has no pad
+# buffer and read 2.691 ns (run 17), which set the top
+set eco_clock_spread 0.54
 set eco_clock_high 2.69
 set eco_pad_step 0.10
 set eco_pad_buffer sg13g2_buf_8
