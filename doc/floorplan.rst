@@ -191,31 +191,71 @@ channels spill into it; the east column keeps the monitor's place free.
 Clock tree
 ==========
 
-The clock pin stands in the middle of the north edge, over pair A. The
-nearest row that no strip shadows is the top of the east column, 417 um
-away, where a buffer (``clkbuf_port_clk``) takes every load of the port's
-net; the tree builder had hung its root and a chain of delay buffers on
-the port's own net, which then carried 0.43 pF at 0.69 ns of slew. From
-the pin the farthest sink, in a south corner, is about 1,950 um of wire,
-against about 2,270 um from the middle of the west edge. The three unit
-clock gates (``u_gate_transform``, ``u_gate_polyphase``, ``u_gate_peak``)
-move to the centre of their sinks ahead of the tree, so that the strong
-tree above them carries the distance to each unit. The transform engine
-and the MAC array have sinks in both columns, whose centre lies in a
-channel, so each gets a second gate (``u_gate_transform.u_gate_east``,
-``u_gate_polyphase.u_gate_east``) with the same clock and enables, which
-takes the sinks east of the middle. A gate
-whose output still spans more than 100 um gets a buffer beside it. The
-tree uses sg13g2_buf_8 and sg13g2_buf_16, clusters of at most 8 sinks
-within 60 um and a second clustering level; nets that the second level
-leaves over the fanout limit of 8 are split by position after the tree
-(``flow/scripts/clock_fanout.tcl``). The tree builder's padding on the
-latest branches is trimmed back to 2.4 ns, and leaf buffers whose sinks
-come more than 0.35 ns before the latest sink get buffers ahead of them
-(``flow/scripts/clock_trim.tcl``). The nets from the port to the unit
-gates have double spacing (the rule ``clock_trunk``); the tree builder's
-own rule is off, since a rule on every long clock net (129 nets) kept the
-global router from removing its overflow.
+The clock pin stands in the middle of the north edge, over pair A, whose
+strip reaches the edge, so no row lies under the pin and no layer below
+Metal5 crosses the strips. The tree therefore forks at the pin. The port's
+net runs over the strip on Metal5 to a buffer at the top of each column's
+inner edge (``clkbuf_fork_west`` 427 um from the pin, ``clkbuf_fork_east``
+417 um), and each fork buffer drives its column's trunk
+(``clknet_trunk_west``, ``clknet_trunk_east``) down the inner edge. No
+branch goes from one column round the strips to the other. Before the
+fork, one buffer on the east column's top row fed the root in channel C
+round the strips' east ends, and every sink shared that detour of about
+1,000 um (run 26).
+
+Each unit gate whose sinks lie on both sides of the middle gets a copy per
+side with the same clock and enables (``u_gate_transform.u_gate_east``,
+``u_gate_polyphase.u_gate_east``, ``u_gate_peak.u_gate_east``), and the
+unit gates hang from their column's trunk. The other sinks of the ungated
+clock (the stream unit's decoder, the fine gates of synthesis, the FIFO's
+write side and the tone map) go to a tap buffer on the trunk, one for each
+240 um band of rows (``clkbuf_tap_<side>_<band>``), and channel sinks go to
+the nearer column. Every clock gate moves to the centre of its sinks ahead
+of the tree, the fine gates first, so that the strong tree above each gate
+carries the distance.
+
+The tree builder then builds the trees below the taps and gates with
+sg13g2_buf_16, clusters of at most 8 sinks within 60 um and a second
+clustering level, and no dummy loads. Its own buffers on the port's net and
+on the trunks are taken out, since they stood between the fork's two inputs
+over the strip and across the column, and its delay buffers on the trunks
+stay in front of their loads. Nets that the second level leaves over the
+fanout limit of 8 are split by position, leaves take sg13g2_buf_8, and a
+gate whose output still spans more than 100 um gets a buffer beside it
+(``flow/scripts/clock_fanout.tcl``). The delay buffers are trimmed to
+2.30 ns with the 5% derate, leaf buffers whose sinks come more than
+0.35 ns before the latest sink get buffers ahead of them
+(``flow/scripts/clock_trim.tcl``), and the SRAM clock pins are brought
+towards the registers that capture their read data. The nets from the
+port to the unit gates have double spacing (the rule ``clock_trunk``).
+
+On run 26's placed databases the tree's estimate reads as follows (run 28,
+``make clock-report`` on the tree stage, slow corner without derates):
+
+====================  ================  ================  ================  ================
+item                  ``txfb`` run 26   ``txfb`` fork     monitor run 26    monitor fork
+====================  ================  ================  ================  ================
+insertion             2.645 ns          2.290 ns          2.725 ns          2.298 ns
+skew                  0.514 ns          0.455 ns          0.509 ns          0.371 ns
+tree buffers          1,733             1,351             1,917             1,871
+====================  ================  ================  ================  ================
+
+The tree's buffers by level at the tree stage (``flow/scripts/cell_classes.tcl``,
+count and um2):
+
+=======================  ===================  ===================  ===================  ===================
+level                    ``txfb`` run 26      ``txfb`` fork        monitor run 26       monitor fork
+=======================  ===================  ===================  ===================  ===================
+fork and taps            1, 45                8, 363               1, 45                10, 454
+upper levels             668, 30,300          687, 31,162          813, 36,878          885, 40,144
+leaves                   486, 22,045          474, 11,180          567, 25,719          510, 12,029
+delay buffers            73, 3,311            95, 4,309            92, 4,173            125, 5,670
+padding                  200, 4,717           89, 2,099            86, 2,028            329, 7,760
+splits                   6, 272               6, 272               12, 544              16, 726
+gate buffers             2, 91                7, 318               4, 181               9, 408
+dummy loads              314, 5,093           none                 357, 5,291           none
+total                    1,750, 65,874        1,366, 49,703        1,932, 74,859        1,884, 67,191
+=======================  ===================  ===================  ===================  ===================
 
 Pins
 ====
