@@ -22,7 +22,10 @@ the final drop continued at ``690ff96`` from its fourth ECO round; its
 row gives ``txfb_monitor``'s figures, and its ``txfb`` repeats run 24.
 Run 26 is ``make signoff`` from a clean checkout of both revisions, release
 1.0; its row gives ``txfb_monitor``'s figures, and its record both
-revisions'.
+revisions'. Run 27 reads run 26's databases and builds nothing. Run 28
+builds the tree stage and the global routes again on run 26's placed
+databases; its row gives ``txfb``'s figures at global route and its cell
+area at the tree stage.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -53,4 +56,6 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 24   make signoff, clean      9f9df33  +0.107    0         +0.057     0            0      677,896          :doc:`24_release`
 25   make signoff, clean      ea6b091  +0.105    0         +0.064     0            0      804,113          :doc:`25_release`
 26   make signoff, release    1ab4fca  +0.116    0         +0.089     0            0      803,926          :doc:`26_release`
+27   none, area by class      1ab4fca  n/a       n/a       n/a        n/a          n/a    802,282          :doc:`27_utilization_classes`
+28   global route, trials     812d307  -0.788    -2.11     +0.009     0            n/a    641,418          :doc:`28_clock_fork`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
