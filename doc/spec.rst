@@ -318,6 +318,122 @@ being sent follows it. A request made while the previous flag packet is
 still waiting adds its bands to that packet, so a single packet reports
 both windows.
 
+Monitor registers
+-----------------
+
+The monitor holds 822 register bits, listed below. The last column names
+the control register that a setting is copied from, or what a result
+drives. Every other register is internal and cannot be read.
+
+=========================================  ====  =====  =====  =====================================  ===========================
+register                                   bits  count  total  function                               seen at
+=========================================  ====  =====  =====  =====================================  ===========================
+``flush_run``                              2     1      2      last flush symbol of a burst           internal
+``end_queue``                              1     4      4      symbols in the loop that end a burst   internal
+``queue_write``, ``queue_read``            2     2      4      places in ``end_queue``                internal
+``sample_index``                           7     1      7      sample within the symbol               internal
+``window_open``                            1     1      1      window in progress                     internal
+``window_left``                            8     1      8      symbols left, at most W - 1 = 251      internal
+``enable_window``                          1     4      4      enabled bands of the window            copy of ``MON_CTRL`` 3:0
+``subband_window``                         7     4      28     centre subband k                       copy of ``MON_BANDb`` 6:0
+``threshold_window``                       16    4      64     threshold t                            copy of ``MON_BANDb`` 31:16
+``enable_eval``                            1     4      4      enabled bands under evaluation         copy of ``MON_CTRL`` 3:0
+``threshold_eval``                         16    4      64     thresholds under evaluation            copy of ``MON_BANDb`` 31:16
+``arrived``                                1     1      1      sample waiting for slot 0              internal
+``arrived_first``, ``arrived_complete``    1     2      2      its window starts or ends with it      internal
+``running``                                1     1      1      sample in the eight slots              internal
+``run_first``, ``run_complete``            1     2      2      its window starts or ends with it      internal
+``power_keep``                             1     1      1      P carries over from the last sample    internal
+``slot``                                   3     1      3      slot of the sample                     internal
+``rotation``                               3     1      3      band and half at the ring head         internal
+``sample_hold``                            12    1      12     s[n] for the products and the square   internal
+``phase``                                  9     4      36     phase p of each band                   internal
+``magnitude_q``, ``negative_q``            16    1      16     table magnitude and sign               internal
+``multiply_valid``, ``multiply_first``     1     2      2      product in the multiplier              internal
+``product_valid``, ``product_first``       1     2      2      product at the multiplier's output     internal
+``high_sum``, ``high_carry``               17    2      34     product and sum, carry-save            internal
+``low_carry``                              2     1      2      carry of the low half                  internal
+``low_ring``                               15    7      105    bits 14:0 of C and S                   internal
+``high_ring``                              15    8      120    bits 29:15 of C and S                  internal
+``high_step``, ``high_clear``              3     1      3      step of the high half                  internal
+``square_bits``                            3     1      3      booth digit of s                       internal
+``square``                                 23    1      23     partial square of s                    internal
+``power_low``                              23    1      23     bits 22:0 of P                         internal
+``power_carry``                            1     1      1      carry into bit 23 of P                 internal
+``power_high``                             14    1      14     bits 36:23 of P                        internal
+``power_high_step``, ``power_high_clear``  1     2      2      step of the high half                  internal
+``power_high_window``                      1     1      1      high half ends the window              internal
+``power_window``                           37    1      37     P under evaluation                     internal
+``extract_step``                           3     1      3      window-end extraction                  internal
+``shift``                                  5     1      5      shift e                                internal
+``copy``                                   27    4      108    e, ``|C >> e|``, ``|S >> e|``, then Q  internal
+``eval_state``, ``eval_count``             5     1      5      evaluation state and band count        internal
+``eval_band``                              2     1      2      band under evaluation                  internal
+``step``                                   5     1      5      step within a state                    internal
+``product_high``, ``product_low``          43    1      43     Q, then ``t Q 4**e``                   internal
+``overflow``                               1     1      1      ``t Q 4**e`` above 43 bits             internal
+``first_digit``, ``second_digit``          1     2      2      multiplier bits of the next step       internal
+``product_digit``                          1     1      1      multiplier bit of the product          internal
+``fail_valid``, ``fail_band``              3     1      3      failing band                           ``MON_FAILSb``
+``flag_valid``, ``flag_bands``             5     1      5      failing bands of the window            notch flag packet
+=========================================  ====  =====  =====  =====================================  ===========================
+
+The widths follow from the limits of the arithmetic above. A window holds at
+most 32,256 samples. Because 2k + 1 is odd, every 512 samples pass each
+phase once. Summing the largest term at each phase of the table over such a
+window gives 336,418,362 as the largest ``|C|`` or ``|S|``, above
+``2**28``, so C and S need their 30 bits. P can reach 32,256 times
+``2048**2``, above ``2**36``, so it needs 37 bits. The product register is
+as wide as ``64 P``.
+
+``make REVISION=txfb_monitor THREADS=4 synth`` maps the monitor to 820 flops
+(40,171 um2) and 2,923 other cells (29,587 um2), 69,758 um2 in all. These
+are the instances under ``u_notch_monitor`` in
+``build/txfb_monitor/1_synth.v``, counted by ``flow/scripts/unit_cells.py``
+with the areas of the slow-corner Liberty that synthesis maps to. The two
+bits that synthesis drops are ``high_carry`` bit 0, which is always zero,
+and ``high_sum`` bit 16. Scan insertion then replaces each flop by a larger
+scan flop. The copies of the settings (164 bits), the sums C and S with the
+multiplier's output (264 bits), P with its copy and the partial square (97
+bits) and the copy ring (108 bits) make up three quarters of the flops. The
+window's copies are needed because a write acts only from the next window,
+and the evaluation's copies because the next window starts while the last
+one is still being evaluated.
+
+Two registers repeat another one. ``power_keep`` is always the inverse of
+``run_first``, and ``eval_band`` always equals ``fail_band`` plus one once
+``fail_band`` is preset a band early at the extraction. Without them the
+monitor passes the testbench and the mutants of ``signoff`` with 817 flops
+and 69,603 um2 at synthesis, 154 um2 less. The removal was tried on a copy
+of the RTL while release 1.1 was being built, and is left for the
+monitor's next change.
+
+Five further changes would each remove flops at the cost of a longer path
+in one cycle, and none is made.
+
+================================================  ====  ======================================
+change                                            bits  path it lengthens
+================================================  ====  ======================================
+phase from the sample count, not a ring per band  34    9x7 product before the sine table
+digits of s**2 added into P, no partial square    23    booth digit and shift before P's adder
+multiplier's output added before its register     17    17-bit adder after the tree
+table index registered instead of its magnitude   7     sine table before the multiplier
+shift e found at place 1 instead of place 2       5     shift search before normalizing
+================================================  ====  ======================================
+
+The second was built, with a one-hot register for the shift that gives
+back 7 of its bits, together with the two removals above, and passes the testbench. After
+``make REVISION=txfb_monitor THREADS=4 place`` its path into ``power_low``
+had a setup slack of -1.261 ns (-1.138 ns after ``make cts``), where the
+monitor's worst path in the databases of run 26 had -0.149 ns (+0.004 ns
+after the clock tree). Both paths carry a chain of buffers that the setup
+repair at placement inserts. The RTL with only the two removals gives
++0.024 ns and +0.008 ns. These slacks are read with placement parasitics by
+``flow/scripts/unit_slack.tcl``, for example::
+
+   CHECK_ODB=build/txfb_monitor/4_cts.odb PROPAGATED=1 UNIT=u_notch_monitor \
+   DESIGN_DIR=flow/txfb openroad -exit -no_init flow/scripts/unit_slack.tcl
+
 Unit interfaces
 ===============
 
