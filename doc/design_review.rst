@@ -183,7 +183,8 @@ placement of run 16, and worked each case in numbers.
      - high
      - A unit whose sinks span more than 900 um gets a second gate for
        the sinks east of the middle, and each gate stands at its own
-       sinks' centre.
+       sinks' centre. Since the fork (F6) every unit gate with sinks on
+       both sides of the middle is copied.
      - ``make clock-report`` on run 16 (the first tree without the copies
        read 2.859 ns and 0.810 ns on the estimate)
    * - L2
@@ -256,3 +257,130 @@ placement of run 16, and worked each case in numbers.
      - The document now takes its figures from the check's output and the
        settings.
      - floorplan check on run 16
+   * - F6
+     - With the pin in the middle of the north edge, the port's buffer
+       stood 417 um away at the top of the east column, and every sink
+       shared about 1,000 um of trunk round the strips' east ends to the
+       root in channel C, from which the west column's branches crossed
+       back. The extracted insertion read 2.729 and 2.733 ns against
+       2.7 ns (run 26) after five attempts that worked below the detour.
+     - high
+     - The pin stays and the tree forks at it, with a buffer at the top of
+       each column and a trunk per column down its inner edge. Unit gates
+       are copied per column where their sinks lie in both.
+     - ``make clock-report`` on the tree stage (run 28: 2.290 and 2.298 ns
+       on the estimate) and on the extracted tree of run 29
+
+Clock fork
+==========
+
+The fork (``812d307``, ``dcd8eca``) was read against the requirements and
+the plan by a reviewer who had no part in it, on the code, the floorplan
+document and run 28's tree and global-route databases. It found every
+sink of ``clk`` and ``dac_clk`` clocked, no clock net over a fanout of 8,
+the port's net driving the two fork buffers alone, and every gate's enable
+and test enable on their former sources. The review did not route, extract
+or sign off. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The unit gates are copied before the fine gates of synthesis move,
+       and a fine gate is not split. ``u_polyphase._1691_`` stands in
+       channel C below the west polyphase gate, and its branch to
+       ``u_polyphase.w_data[5]_reg`` in channel D crosses ``u_tail0`` and
+       ``u_coef1`` twice. It is the latest sink of ``txfb`` on the global
+       routes (2.503 ns, skew 0.685 ns). 99 sinks east of the middle hang
+       below a west gate in ``txfb`` and 41 in ``txfb_monitor``, as in run
+       26.
+     - medium
+     - Not made yet: place the fine gates before the copy, split fine
+       gates per side, and fail the tree stage on a clock net below a
+       trunk with pins on the far side of the middle.
+     - open; run 29 reads the extracted tree
+   * - C2
+     - The tree stage ends with hold misses at SRAM inputs:
+       ``u_bank1/A_DIN[62]`` at -0.076 ns in ``txfb`` and
+       ``u_bank2/A_DIN[61]`` at -0.303 ns in ``txfb_monitor``, where run
+       26's trees ended at +0.111 and +0.126 ns. The setup repair after
+       the hold repair undid part of it. After the repair at global route
+       they read +0.009 and +0.042 ns (run 26: +0.046 and +0.027).
+     - medium
+     - Not made yet: repair hold again after the setup repair at the tree
+       stage.
+     - the ECO rounds' hold repair on extracted wires, and sign-off's hold
+       in run 29
+   * - C3
+     - Every unit gate with a sink on the far side is copied, so each
+       enable drives two gates far apart. In ``txfb_monitor`` the peak
+       enable's driver ``u_clock_control._25030_/Y`` reads 2.80 ns of
+       slew against 2.507 and 0.306 pF against 0.300 at the tree stage,
+       and the monitor gate's clock-gating setup slack falls from 0.214 to
+       0.018 ns.
+     - medium
+     - Not made yet: copy a gate only above a count of far sinks, or give
+       each column its own enable driver.
+     - sign-off's slew, capacitance and gating checks in run 29
+   * - C4
+     - Delay buffers stand ahead of some unit gates, on the ungated clock:
+       5 ahead of ``u_gate_peak.u_gate_east`` in ``txfb`` and 6 in
+       ``txfb_monitor``, 4 ahead of ``u_gate_transform.u_gate_east`` in
+       ``txfb``. The plan keeps the unit gates within two buffers of the
+       root, so that in idle only the trunk toggles.
+     - medium
+     - Not made yet: balance below the gates, and report each gate's
+       depth in the clock report.
+     - ``make idle-power`` (at most 15%) in run 29
+   * - C5
+     - The tree stage checks the port's net only before the tree, and
+       does not fail when no tree buffer is taken off, when a trunk load
+       is neither gate, tap nor delay buffer, or when a clock net is over
+       the fanout limit after the edits. The clock window's floor comes
+       out at -0.54 ns for a clock without sinks.
+     - low
+     - Checks that stop the tree stage and the ECO round on each case
+       (``flow/scripts/clock_fanout.tcl``, ``flow/scripts/eco_targets.tcl``),
+       after release 1.1.
+     - the tree stage of run 28's trial 8 again, with the same tree
+   * - C6
+     - The SRAM round can feed a buffer from the port's net or a trunk,
+       since it takes any buffer one level up where the net has room.
+       It did not happen in run 28.
+     - low
+     - The round leaves the fork and tap buffers' nets alone
+       (``flow/scripts/eco_retap.tcl``), after release 1.1.
+     - the tree stage of run 28's trial 8 again
+   * - C7
+     - A gate moved to its sinks' centre can land in a macro:
+       ``u_gate_polyphase.u_gate_east`` in ``u_tail0``, moved 119 um by the
+       legalizer after the tree in ``txfb_monitor``.
+     - low
+     - Not made yet: legalize the centre onto a free row before the tree.
+     - open
+   * - C8
+     - The floorplan document said the delay buffers are trimmed to
+       2.30 ns; the trim ended at 2.329 and 2.423 ns (derated), with no
+       delay buffer left on the latest branch. It also said that no branch
+       goes round the strips, which C1 contradicts, and did not name the
+       tree stage's SRAM reading (``u_coef1`` at 0.250 ns). The
+       integration notes still described one buffer 417 um from the pin.
+     - low
+     - The documents were corrected.
+     - reading
+   * - C9
+     - The fork's inputs see 0.348 ns of slew on the placement estimate
+       and 0.295 ns on the global routes, against 0.188 ns at run 26's one
+       port buffer, since the board's sg13g2_buf_4 drives about 850 um of
+       Metal5 to both.
+     - low
+     - None: the insertion counts from the pin, and the clock report
+       reads it.
+     - ``make clock-report`` on run 29
+

@@ -197,9 +197,9 @@ Metal5 crosses the strips. The tree therefore forks at the pin. The port's
 net runs over the strip on Metal5 to a buffer at the top of each column's
 inner edge (``clkbuf_fork_west`` 427 um from the pin, ``clkbuf_fork_east``
 417 um), and each fork buffer drives its column's trunk
-(``clknet_trunk_west``, ``clknet_trunk_east``) down the inner edge. No
-branch goes from one column round the strips to the other. Before the
-fork, one buffer on the east column's top row fed the root in channel C
+(``clknet_trunk_west``, ``clknet_trunk_east``) down the inner edge, so
+the ungated clock and the unit gates never cross from one column round
+the strips to the other. Before the fork, one buffer on the east column's top row fed the root in channel C
 round the strips' east ends, and every sink shared that detour of about
 1,000 um (run 26).
 
@@ -209,10 +209,13 @@ side with the same clock and enables (``u_gate_transform.u_gate_east``,
 unit gates hang from their column's trunk. The other sinks of the ungated
 clock (the stream unit's decoder, the fine gates of synthesis, the FIFO's
 write side and the tone map) go to a tap buffer on the trunk, one for each
-240 um band of rows (``clkbuf_tap_<side>_<band>``), and channel sinks go to
-the nearer column. Every clock gate moves to the centre of its sinks ahead
-of the tree, the fine gates first, so that the strong tree above each gate
-carries the distance.
+240 um band of rows (``clkbuf_tap_<side>_<band>``), and the channels'
+ungated sinks go to the nearer column. Every clock gate moves to the
+centre of its sinks ahead of the tree, the fine gates first, so that the
+strong tree above each gate carries the distance. A fine gate is not
+split, so below a unit gate's copy its branches can still cross a strip:
+99 sinks east of the middle hang below a west gate in ``txfb`` and 41 in
+``txfb_monitor``, as before the fork (design review, C1).
 
 The tree builder then builds the trees below the taps and gates with
 sg13g2_buf_16, clusters of at most 8 sinks within 60 um and a second
@@ -222,15 +225,19 @@ over the strip and across the column, and its delay buffers on the trunks
 stay in front of their loads. Nets that the second level leaves over the
 fanout limit of 8 are split by position, leaves take sg13g2_buf_8, and a
 gate whose output still spans more than 100 um gets a buffer beside it
-(``flow/scripts/clock_fanout.tcl``). The delay buffers are trimmed to
-2.30 ns with the 5% derate, leaf buffers whose sinks come more than
+(``flow/scripts/clock_fanout.tcl``). The delay buffers are trimmed
+towards 2.30 ns with the 5% derate until none is left on the latest
+branch (2.329 and 2.423 ns in run 28), leaf buffers whose sinks come more than
 0.35 ns before the latest sink get buffers ahead of them
 (``flow/scripts/clock_trim.tcl``), and the SRAM clock pins are brought
 towards the registers that capture their read data. The nets from the
 port to the unit gates have double spacing (the rule ``clock_trunk``).
 
 On run 26's placed databases the tree's estimate reads as follows (run 28,
-``make clock-report`` on the tree stage, slow corner without derates):
+``make clock-report`` on the tree stage, slow corner without derates).
+The report fails ``txfb`` there on the ``u_coef1`` SRAM's clock pin,
+0.250 ns from a capture register against 0.25, which the ECO's SRAM round
+takes up again on the extracted tree.
 
 ====================  ================  ================  ================  ================
 item                  ``txfb`` run 26   ``txfb`` fork     monitor run 26    monitor fork

@@ -24,8 +24,9 @@ Clocks and resets
 =================
 
 ``clk`` enters in the middle of the north edge, on Metal2, and is
-balanced inside the block; its first buffer stands at the top of the east
-column, about 417 um from the pin. Port budgets on the streams count from the mean clock arrival at
+balanced inside the block. The pin drives two buffers over the top strip,
+one at the top of each column's inner edge, 427 and 417 um away, which
+load it with about 0.21 pF on the placement estimate. Port budgets on the streams count from the mean clock arrival at
 the block's registers, so the chip must deliver ``clk`` to the pin with the
 insertion delay that the block's timing views state. ``dac_clk`` enters on
 the east edge beside the DAC pins, and ``dac_sample`` is timed against
