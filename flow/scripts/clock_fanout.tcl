@@ -192,8 +192,10 @@ proc place_clock_gates {gate_masters} {
 proc clone_unit_gates {pattern split_x span_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set matched 0
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
+    incr matched
     set output [$inst findITerm GCLK]
     set net [$output getNet]
     set east {}
@@ -225,6 +227,9 @@ proc clone_unit_gates {pattern split_x span_um} {
     global_connect
     puts [format "clock gates: %s spans %.0f um, its %d sinks east of %.1f um moved to %s" \
       [$inst getName] $span [llength $east] [expr {$split_x / double($dbu)}] [$copy getName]]
+  }
+  if {!$matched} {
+    error "clock gates: no gate matches $pattern"
   }
 }
 
@@ -406,5 +411,45 @@ proc size_clock_leaves {master} {
     incr resized
   }
   puts "clock leaves: $resized resized to $master"
+}
+
+# the tree's shape after every edit: the port drives the two fork buffers,
+# each trunk only taps, unit gates and the delay buffers ahead of them, and
+# no clock net is over the fanout limit
+proc check_clock_trunks {port_name gate_pattern limit gate_masters} {
+  set block [ord::get_db_block]
+  set loads [lsort [lmap term [[[$block findBTerm $port_name] getNet] getITerms] {[$term getInst] getName}]]
+  if {$loads ne {clkbuf_fork_east clkbuf_fork_west}} {
+    error "clock trunk: the port's net drives $loads"
+  }
+  foreach side {west east} {
+    set front [list [$block findNet clknet_trunk_$side]]
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach term [$net getITerms] {
+          if {[$term isOutputSignal]} continue
+          set name [[$term getInst] getName]
+          if {[string match delaybuf_* $name]} {
+            lappend next [[[$term getInst] findITerm X] getNet]
+          } elseif {![string match clkbuf_tap_${side}_* $name] && ![string match $gate_pattern $name]} {
+            error "clock trunk: [$net getName] drives $name"
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  foreach net [$block getNets] {
+    set driver [clock_fanout_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]] &&
+        [[$inst getMaster] getName] ni $gate_masters} continue
+    if {[llength [$net getITerms]] - 1 > $limit} {
+      error "clock trunk: [$net getName] drives [expr {[llength [$net getITerms]] - 1}] loads"
+    }
+  }
+  puts "clock trunk: the port drives both forks, the trunks only taps and unit gates"
 }
 

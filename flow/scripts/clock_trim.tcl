@@ -1,3 +1,5 @@
+source flow/scripts/clock_fanout.tcl
+
 # The tree builder pads the shallow branches with delay buffers up to an
 # estimate of the gated branches' latency, and overshoots on the stream
 # unit's fine gates. The latest sink's branch loses its first delay buffer

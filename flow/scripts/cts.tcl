@@ -45,6 +45,8 @@ pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4 $cts_
 source flow/scripts/eco_retap.tcl
 eco_align_sram_clocks $eco_sram_clock_limit $cts_sram_clock_low $cts_cluster_size 1.0
 
+check_clock_trunks clk u_gate_* $cts_cluster_size $gate_masters
+
 source flow/scripts/region_cells.tcl
 adopt_region_cells
 detailed_placement

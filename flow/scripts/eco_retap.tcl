@@ -115,8 +115,11 @@ proc eco_align_sram_clocks {limit low fanout share} {
           # a buffer that clocks only SRAMs but carries no delay is fed one
           # level up instead, beside the buffer that drives it, where that
           # net has room under the fanout limit
+          # never onto the port's net or a trunk
           set upstream [eco_db_output_of_net [$input getNet]]
-          if {$upstream ne "NULL" && [string match sg13g2_buf_* [[[$upstream getInst] getMaster] getName]]} {
+          if {$upstream ne "NULL" && [string match sg13g2_buf_* [[[$upstream getInst] getMaster] getName]] &&
+              ![string match clkbuf_fork_* [[$upstream getInst] getName]] &&
+              ![string match clkbuf_tap_* [[$upstream getInst] getName]]} {
             set parent [eco_db_input [$upstream getInst]]
             if {$parent ne "NULL" && [llength [[$parent getNet] getITerms]] <= $fanout} {
               set delay [expr {[eco_clock_arrival $upstream] - [eco_clock_arrival $parent]}]

@@ -112,12 +112,18 @@ proc eco_buffer_before {term master name x y} {
 # less the spread that the skew limit allows with margin
 proc eco_clock_floor {clock high spread} {
   set latest [eco_without_derates {
-    set latest 0.0
+    set latest ""
     foreach pin [all_registers -clock $clock -clock_pins] {
-      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+      set arrival [get_property $pin arrival_max_rise]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
     }
     set latest
   }]
+  if {$latest eq ""} {
+    error "clock window: $clock reaches no register"
+  }
   set floor [expr {min($latest, $high) - $spread}]
   puts [format "clock window: latest sink %.3f ns, floor %.3f ns" $latest $floor]
   return $floor

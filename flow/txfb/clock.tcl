@@ -33,9 +33,6 @@ set cts_pad_ceiling 2.77
 # no SRAM clock pin is brought earlier than this at the tree, the trimmed
 # latest sink less the skew that the padding keeps, without derates
 set cts_sram_clock_low 1.85
-# clock nets between tree buffers and unit gates longer than this get the
-# trunk's double spacing
-set clock_trunk_span 150.0
 # the last ECO round splits clock leaves whose register pins' slew is over
 # this at the slow corner, which keeps them under 150 ps at the typical one
 set eco_clock_slew 0.20
