@@ -348,6 +348,23 @@ proc build_clock_trunks {port_name buffer_master split_x tap_pitch trunk_pattern
   global_connect
 }
 
+# a buffer's loads go to the net that drives it
+proc remove_clock_buffer {inst} {
+  set input_net ""
+  set output_net ""
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} { set input_net [$term getNet] }
+    if {[$term isOutputSignal]} { set output_net [$term getNet] }
+  }
+  foreach term [$output_net getITerms] {
+    if {[$term getInst] eq $inst} continue
+    $term disconnect
+    $term connect $input_net
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
 # The tree builder puts trees of its own on the port's net and on both
 # trunks, with their roots between the sinks, which is over the strips or
 # across the column. Their buffers are taken out, so that the port drives
@@ -382,15 +399,7 @@ proc strip_clock_trunks {port_name} {
       set front $next
     }
     foreach inst $doomed {
-      set input_net [[$inst findITerm A] getNet]
-      set output_net [[$inst findITerm X] getNet]
-      foreach term [$output_net getITerms] {
-        if {[$term getInst] eq $inst} continue
-        $term disconnect
-        $term connect $input_net
-      }
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output_net
+      remove_clock_buffer $inst
       incr removed
     }
   }

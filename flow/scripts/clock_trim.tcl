@@ -31,23 +31,6 @@ proc clock_path_delay_buffers {pin} {
   return $found
 }
 
-proc remove_delay_buffer {inst} {
-  set block [ord::get_db_block]
-  set input_net ""
-  set output_net ""
-  foreach term [$inst getITerms] {
-    if {[$term isInputSignal]} { set input_net [$term getNet] }
-    if {[$term isOutputSignal]} { set output_net [$term getNet] }
-  }
-  foreach term [$output_net getITerms] {
-    if {[$term getInst] eq $inst} continue
-    $term disconnect
-    $term connect $input_net
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-}
-
 proc latest_clock_sink {clock} {
   set latest ""
   set latest_arrival -1e9
@@ -76,7 +59,7 @@ proc trim_clock_padding {clock target rounds} {
     }
     if {![dict size $doomed]} break
     foreach inst [dict keys $doomed] {
-      remove_delay_buffer $inst
+      remove_clock_buffer $inst
       incr removed
     }
     estimate_parasitics -placement
@@ -215,7 +198,7 @@ proc trim_extracted_clock {clock skew insertion rounds} {
     }
     if {![dict size $doomed]} break
     foreach inst [dict keys $doomed] {
-      remove_delay_buffer $inst
+      remove_clock_buffer $inst
       incr removed
     }
     puts [format "clock trim: round %d, earliest %.3f ns, target %.3f ns, %d buffers removed" \
