@@ -184,20 +184,24 @@ proc place_clock_gates {gate_masters} {
   }
 }
 
-# A unit whose registers lie in both columns gets a second clock gate, so
-# that each gate's subtree spans one column and its channel half instead of
-# the whole width: the polyphase subtree below its single gate took seven
-# buffer levels and 0.9 ns. The copy shares the gate's clock, enable and test
-# enable, and takes the sinks east of the given line.
-proc clone_unit_gates {pattern split_x span_um} {
+# A gate whose registers lie on both sides of the middle gets a second gate,
+# so that each gate's subtree spans one column and its channel halves
+# instead of the whole width: the polyphase subtree below its single gate
+# took seven buffer levels and 0.9 ns. The copy shares the gate's clock,
+# enable and test enable, and takes the sinks east of the given line. The
+# fine gates of synthesis are split first, so that the unit gates' copies
+# then find each fine gate's copy on its own side.
+proc clone_clock_gates {gate_masters pattern match split_x span_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set matched 0
   foreach inst [$block getInsts] {
-    if {![string match $pattern [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ni $gate_masters} continue
+    if {[string match $pattern [$inst getName]] != $match} continue
     incr matched
     set output [$inst findITerm GCLK]
     set net [$output getNet]
+    if {$net eq "NULL"} continue
     set east {}
     set xs {}
     foreach term [$net getITerms] {
@@ -208,11 +212,13 @@ proc clone_unit_gates {pattern split_x span_um} {
         lappend east $term
       }
     }
+    if {![llength $xs]} continue
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
     if {$span <= $span_um || ![llength $east] || [llength $east] == [llength $xs]} continue
     set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_east"]
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+      [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
     }
     set copy_net [odb::dbNet_create $block "[$net getName]_east"]
     $copy_net setSigType CLOCK
@@ -224,13 +230,13 @@ proc clone_unit_gates {pattern split_x span_um} {
     lassign [$inst getLocation] x y
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
-    global_connect
     puts [format "clock gates: %s spans %.0f um, its %d sinks east of %.1f um moved to %s" \
       [$inst getName] $span [llength $east] [expr {$split_x / double($dbu)}] [$copy getName]]
   }
   if {!$matched} {
     error "clock gates: no gate matches $pattern"
   }
+  global_connect
 }
 
 # The clock pin stands over pair A, whose strip reaches the north edge, so no
@@ -460,5 +466,49 @@ proc check_clock_trunks {port_name gate_pattern limit gate_masters} {
     }
   }
   puts "clock trunk: the port drives both forks, the trunks only taps and unit gates"
+}
+
+# The tree builder balances a shallow unit gate with delay buffers ahead of
+# it, on the ungated clock, which then toggle in idle. Each such chain moves
+# behind its gate, as the same number of buffers between the gate and its
+# subtree.
+proc move_gate_delays {pattern} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set chain {}
+    set net [[$inst findITerm CLK] getNet]
+    while 1 {
+      set driver [clock_fanout_driver $net]
+      if {$driver eq "" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+      if {[llength [$net getITerms]] != 2} break
+      lappend chain [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {![llength $chain]} continue
+    set master [[lindex $chain 0] getMaster]
+    foreach buffer $chain {
+      remove_clock_buffer $buffer
+    }
+    set output [$inst findITerm GCLK]
+    lassign [$inst getLocation] x y
+    foreach buffer $chain {
+      incr moved
+      set below [$output getNet]
+      set buffer [odb::dbInst_create $block $master "delaybuf_gate_$moved"]
+      set buffer_net [odb::dbNet_create $block "clknet_gate_delay_$moved"]
+      $buffer_net setSigType CLOCK
+      $output disconnect
+      $output connect $buffer_net
+      [$buffer findITerm A] connect $buffer_net
+      [$buffer findITerm X] connect $below
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    puts "clock gates: [llength $chain] delay buffers moved behind [$inst getName]"
+  }
+  global_connect
+  puts "clock gates: $moved delay buffers behind unit gates"
 }
 

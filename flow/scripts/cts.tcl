@@ -11,11 +11,16 @@ source flow/scripts/clock_fanout.tcl
 set die [[ord::get_db_block] getDieArea]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 set gate_masters {sg13g2_slgcp_1 sg13g2_lgcp_1}
-clone_unit_gates u_gate_*.u_gate $middle $cts_clone_span
 
-# the fine gates move first, so that the unit gates follow their new places
+# the fine gates move and split first, so that the unit gates follow them
 place_clock_gates $gate_masters
+clone_clock_gates $gate_masters u_gate_* 0 $middle $cts_clone_span
 place_clock_gates $gate_masters
+clone_clock_gates $gate_masters u_gate_*.u_gate 1 $middle $cts_clone_span
+place_clock_gates $gate_masters
+source flow/scripts/region_cells.tcl
+adopt_region_cells
+detailed_placement
 build_clock_trunks clk $cts_root_buffer $middle $cts_tap_pitch u_gate_*
 
 # tree with the kit's fanout limit at the leaves
@@ -25,6 +30,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_levels $cts_cluster_levels -delay_buffer_derate $cts_delay_derate \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none -dont_use_dummy_load
 strip_clock_trunks clk
+move_gate_delays u_gate_*
 split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] $gate_masters
 size_clock_leaves [lindex $cts_buffers 0]
 buffer_clock_gates $cts_root_buffer $gate_masters $cts_gate_span
@@ -47,14 +53,16 @@ eco_align_sram_clocks $eco_sram_clock_limit $cts_sram_clock_low $cts_cluster_siz
 
 check_clock_trunks clk u_gate_* $cts_cluster_size $gate_masters
 
-source flow/scripts/region_cells.tcl
 adopt_region_cells
 detailed_placement
 
-# hold at both corners, then setup that hold repair may have cost
+# hold at both corners, then setup that hold repair may have cost, then hold
+# again, since the setup repair's faster cells had taken SRAM inputs 0.2 ns
+# back under their hold
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin
 adopt_region_cells
 detailed_placement
 global_connect

@@ -19,7 +19,7 @@ if {[info exists ::env(CTS_DELAY_DERATE)]} {
 set cts_trim_target 2.30
 # a clock gate whose output net spans more than this gets a buffer beside it
 set cts_gate_span 100.0
-# a unit gate with sinks on both sides of the middle gets a copy for the east
+# a clock gate with sinks on both sides of the middle gets a copy for the east
 set cts_clone_span 0.0
 # rows down each column's inner edge that one trunk tap serves
 set cts_tap_pitch 240.0
