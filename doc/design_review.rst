@@ -301,10 +301,10 @@ or sign off. Its findings:
        below a west gate in ``txfb`` and 41 in ``txfb_monitor``, as in run
        26.
      - medium
-     - Not made yet: place the fine gates before the copy, split fine
-       gates per side, and fail the tree stage on a clock net below a
-       trunk with pins on the far side of the middle.
-     - open; run 29 reads the extracted tree
+     - The fine gates move to their sinks and split at the middle before
+       the unit gates are copied (``1bc098d``, after release 1.1).
+     - run 30: no register east of the middle below a west gate in either
+       revision, at the tree stage
    * - C2
      - The tree stage ends with hold misses at SRAM inputs:
        ``u_bank1/A_DIN[62]`` at -0.076 ns in ``txfb`` and
@@ -313,10 +313,10 @@ or sign off. Its findings:
        the hold repair undid part of it. After the repair at global route
        they read +0.009 and +0.042 ns (run 26: +0.046 and +0.027).
      - medium
-     - Not made yet: repair hold again after the setup repair at the tree
-       stage.
-     - the ECO rounds' hold repair on extracted wires, and sign-off's hold
-       in run 29
+     - The setup repair keeps its buffers and hold is repaired once more
+       after it (``1bc098d``, after release 1.1).
+     - run 30: +0.051 and +0.050 ns at the tree stage; sign-off's hold in
+       run 29 for release 1.1
    * - C3
      - Every unit gate with a sink on the far side is copied, so each
        enable drives two gates far apart. In ``txfb_monitor`` the peak
@@ -335,9 +335,11 @@ or sign off. Its findings:
        ``txfb``. The plan keeps the unit gates within two buffers of the
        root, so that in idle only the trunk toggles.
      - medium
-     - Not made yet: balance below the gates, and report each gate's
-       depth in the clock report.
-     - ``make idle-power`` (at most 15%) in run 29
+     - The delay buffers move behind their gate (``1bc098d``, after
+       release 1.1).
+     - run 30: every unit gate behind the fork alone, but one behind the
+       fork and a delay buffer; ``make idle-power`` in run 29 for
+       release 1.1
    * - C5
      - The tree stage checks the port's net only before the tree, and
        does not fail when no tree buffer is taken off, when a trunk load
@@ -362,8 +364,9 @@ or sign off. Its findings:
        ``u_gate_polyphase.u_gate_east`` in ``u_tail0``, moved 119 um by the
        legalizer after the tree in ``txfb_monitor``.
      - low
-     - Not made yet: legalize the centre onto a free row before the tree.
-     - open
+     - The moved gates are legalized before the tree (``1bc098d``, after
+       release 1.1).
+     - run 30
    * - C8
      - The floorplan document said the delay buffers are trimmed to
        2.30 ns; the trim ended at 2.329 and 2.423 ns (derated), with no

@@ -25,7 +25,7 @@ Run 26 is ``make signoff`` from a clean checkout of both revisions, release
 revisions'. Run 27 reads run 26's databases and builds nothing. Run 28
 builds the tree stage and the global routes again on run 26's placed
 databases; its row gives ``txfb``'s figures at global route and its cell
-area at the tree stage.
+area at the tree stage, and run 30 does the same after the fork's review.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -58,4 +58,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 26   make signoff, release    1ab4fca  +0.116    0         +0.089     0            0      803,926          :doc:`26_release`
 27   none, area by class      1ab4fca  n/a       n/a       n/a        n/a          n/a    802,282          :doc:`27_utilization_classes`
 28   global route, trials     812d307  -0.788    -2.11     +0.009     0            n/a    641,418          :doc:`28_clock_fork`
+30   global route, trials     1bc098d  -0.143    -0.40     +0.045     0            n/a    637,081          :doc:`30_fork_review`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
