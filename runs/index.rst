@@ -26,6 +26,8 @@ revisions'. Run 27 reads run 26's databases and builds nothing. Run 28
 builds the tree stage and the global routes again on run 26's placed
 databases; its row gives ``txfb``'s figures at global route and its cell
 area at the tree stage, and run 30 does the same after the fork's review.
+Run 31 builds versions of the notch monitor to the tree stage; its row
+gives the monitor's synthesized area as built.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -59,4 +61,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 27   none, area by class      1ab4fca  n/a       n/a       n/a        n/a          n/a    802,282          :doc:`27_utilization_classes`
 28   global route, trials     812d307  -0.788    -2.11     +0.009     0            n/a    641,418          :doc:`28_clock_fork`
 30   global route, trials     1bc098d  -0.143    -0.40     +0.045     0            n/a    637,081          :doc:`30_fork_review`
+31   tree stage, trials       6bdb973  n/a       n/a       n/a        not routed   n/a    69,758           :doc:`31_monitor_registers`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
