@@ -66,6 +66,14 @@ TNS (ns)                       -2.11             -0.40             -18.96       
 hold (ns)                      +0.009            +0.045            +0.042            +0.008
 =============================  ================  ================  ================  ================
 
+The tree stage's check of its shape (``a645079``) passes on both
+revisions. On run 28's ``txfb`` tree, ``flow/scripts/spoil_clock_trunks.tcl``
+stops it in each of its three cases::
+
+  clock trunk: the port's net drives clkbuf_fork_east clkbuf_fork_west u_stream.xl_valid_reg
+  clock trunk: clknet_trunk_west drives u_stream.xl_valid_reg
+  clock trunk: clknet_tap_west_3 drives 11 loads
+
 Not checked
 ===========
 

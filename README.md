@@ -97,7 +97,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, the gate-enable check, and the failing inputs of the clock, utilization and gate-enable checks |
+| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state simulation and its failing copy, the content stamps on a flow of fake tools and their failing versions, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, the gate-enable check, the bound gate and count checkers on the RTL and their mutants, and the failing inputs of the clock, utilization and gate-enable checks |
 | `make signoff` | both revisions from a clean checkout, side by side at pinned thread counts (6, and 7 for routing): each layout to GDS, the whole `signoff run --record`, and the own checks below on its final netlist and layout; logs in `build/signoff-<revision>.log` |
 | `make handoff REVISION=...` | the hand-off views of a revision's final database in `build/handoff/<revision>/`: GDS, abstract LEF, Liberty at the slow and fast corners (each written alone), netlist, SPEF at both corners, SDC of each mode (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
@@ -124,6 +124,9 @@ The project's own checks, each with a target that must fail on a bad input:
 | idle over workload standard-cell power (Verilator and OpenSTA) | `make idle-power` | `make idle-power-fails` (unit gates tied open) |
 | utilization as the plan defines it | `make utilization` | `make utilization-fails` (an overfull core) |
 | no unit clock-gate enable or SRAM control from an asynchronously reset flop (synthesized netlist) | `make gate-enables` | `make gate-enables-fails` (two enables moved to an asynchronous reset) |
+| unit gate enables against the specification's gate conditions, and `SYMBOL_COUNT` across its half wrap (bound checkers, Verilator, RTL) | `make bench-checks` | `make bench-checks-fails` (five mutants of the gates and the counter) |
+| the tree stage's shape: the port drives the two fork buffers, each trunk only taps and unit gates, no clock net over 8 loads | part of `make cts` | `flow/scripts/spoil_clock_trunks.tcl` on a tree database (run once on run 28's tree, see run 30) |
+| cell area by class and unit of a database | `flow/scripts/cell_classes.tcl` | none, a report |
 | nets through each channel mouth at global route | `make channel-mouths` | none, a report |
 
 ## Layout of the repository
@@ -131,9 +134,9 @@ The project's own checks, each with a target that must fail on a bad input:
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| `tb/` | the top-level testbench `txfb_tb`; `tb/unit/` unit benches, `tb/scan/` the scan shift bench, `tb/power/` the gate-level power harness |
+| `tb/` | the top-level testbench `txfb_tb`; `tb/unit/` unit benches, `tb/scan/` the scan shift bench, `tb/power/` the gate-level power harness, `tb/checks/` the bound gate and count checkers |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated bench inputs; `tests/faults/` planted faults; `tests/fourstate/` the four-state run |
+| `tests/cases/` | generated bench inputs and the checkers' mutant patches; `tests/faults/` planted faults; `tests/fourstate/` the four-state run; `tests/stamps/` the content-stamp test |
 | `flow/` | constraints by mode, the flow's stage scripts, per-block setup and floorplan, own reports |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, floorplan, integration, design review |
