@@ -55,7 +55,15 @@ registers at the tree stage, which the ECO's SRAM round takes up on the
 extracted tree. The final drop's worst setup at the tree stage is
 butterfly 1's ``diff_sum[8]`` (run 25).
 
-Global routes after the repair step:
+A last trial pads early leaves at the tree stage only to within 0.45 ns of
+the latest sink instead of 0.35 ns, since the extraction added up to
+0.09 ns of skew in run 26 and the ECO's clock window pads the extracted
+tree where it grows further. ``txfb`` then takes no pad buffer (23 before)
+and reads 0.506 ns of skew, ``txfb_monitor`` 66 (231 before) and 0.453 ns,
+with 1,288 and 1,594 tree buffers and the same insertion. It is taken
+(``flow/txfb/clock.tcl``); its global routes were not built.
+
+Global routes after the repair step, before that last trial:
 
 =============================  ================  ================  ================  ================
 item                           ``txfb`` run 28   ``txfb`` run 30   monitor run 28    monitor run 30

@@ -24,8 +24,10 @@ set cts_clone_span 0.0
 # rows down each column's inner edge that one trunk tap serves
 set cts_tap_pitch 240.0
 # early leaves are padded to within this of the latest sink, in steps of
-# about one sg13g2_buf_8 with its short wire (derates included)
-set cts_pad_skew 0.35
+# about one sg13g2_buf_8 with its short wire (derates included); extraction
+# added up to 0.09 ns of skew (run 26), and the ECO's clock window pads
+# the extracted tree where it grows further
+set cts_pad_skew 0.45
 set cts_pad_step 0.09
 # the padding floor follows the latest sink up to this (run 17's trimmed
 # tree ended at 2.745 ns, under it)
