@@ -18,15 +18,15 @@ export GRT_ALLOW_CONGESTION ?= 1
 # base's reserve against 558, but its global route then stopped the repair
 # with GRT-0228 (an edge's usage at 65535) on both trials.
 SEED_BUILD ?= build/txfb
-# Its rounds after the targeted one repair without buffering: the fifth
-# stopped with RSZ-0074 on a net whose global route reached one of its two
-# pins, and the resizer's setup repair had placed no buffer on extracted
-# wires in any round of either revision (RSZ-0075). The base's rounds are
-# as they were.
-ECO_LATE_ARGS ?= ECO_SKIP_BUFFERING=1
 export SEED_FILE ?= $(SEED_BUILD)/3_1_global.seed
 export SEED_MODE ?= skip
 endif
+# The rounds after the targeted one repair without buffering in both
+# revisions: the final drop's fifth round stopped with RSZ-0074 on a net
+# whose global route reached one of its two pins (run 25), and the base's
+# fifth did so on u_transform._18892_ (run 29), while the resizer's setup
+# repair had placed no buffer on extracted wires in any round (RSZ-0075).
+ECO_LATE_ARGS ?= ECO_SKIP_BUFFERING=1
 FLOW_BUILD ?= build/$(REVISION)
 OPENROAD ?= openroad
 YOSYS ?= yosys
