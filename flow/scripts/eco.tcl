@@ -219,6 +219,30 @@ dict for {name net} $touched {
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
+# The incremental route can leave a few GCells over, and the detailed router
+# then refuses to start on any guide marked congested (DRT-0352), which
+# stopped run 29's fifth round of txfb_monitor and sixth of txfb. The marks
+# are taken off, and the detailed router's own repair and sign-off's DRC
+# judge those places.
+set congested {}
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[$guide isCongested]} {
+      lappend congested $guide
+    }
+  }
+}
+foreach guide $congested {
+  set net [$guide getNet]
+  set jumper [$guide isJumper]
+  set to_term [$guide isConnectedToTerm]
+  set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+  $copy setIsJumper $jumper
+  $copy setIsConnectedToTerm $to_term
+  odb::dbGuide_destroy $guide
+}
+puts "eco: [llength $congested] congested guides unmarked"
+
 detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
