@@ -219,29 +219,13 @@ dict for {name net} $touched {
 global_connect
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
 
-# The incremental route can leave a few GCells over, and the detailed router
-# then refuses to start on any guide marked congested (DRT-0352), which
-# stopped run 29's fifth round of txfb_monitor and sixth of txfb. The marks
-# are taken off, and the detailed router's own repair and sign-off's DRC
-# judge those places.
-set congested {}
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    if {[$guide isCongested]} {
-      lappend congested $guide
-    }
-  }
-}
-foreach guide $congested {
-  set net [$guide getNet]
-  set jumper [$guide isJumper]
-  set to_term [$guide isConnectedToTerm]
-  set copy [odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
-  $copy setIsJumper $jumper
-  $copy setIsConnectedToTerm $to_term
-  odb::dbGuide_destroy $guide
-}
-puts "eco: [llength $congested] congested guides unmarked"
+# The detailed router refuses to start while the global router's last
+# incremental route holds overflow (DRT-0352), which stopped run 29's
+# sixth round of txfb. An empty incremental pass, which routes no net,
+# clears that state; the detailed router's repair and sign-off's DRC judge
+# the places that were over.
+global_route -start_incremental
+global_route -end_incremental -allow_congestion
 
 detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
