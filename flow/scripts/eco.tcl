@@ -228,9 +228,13 @@ global_route -start_incremental
 global_route -end_incremental -allow_congestion
 
 detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
+# the antenna repair routes globally again, which stopped run 29's fifth
+# round of txfb_monitor the same way
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
   global_connect
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
   detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
 }
 check_antennas -report_file $build/reports/${eco_out}_antennas.rpt
