@@ -212,43 +212,55 @@ write side and the tone map) go to a tap buffer on the trunk, one for each
 240 um band of rows (``clkbuf_tap_<side>_<band>``), and the channels'
 ungated sinks go to the nearer column. Every clock gate moves to the
 centre of its sinks ahead of the tree, the fine gates first, so that the
-strong tree above each gate carries the distance. A fine gate is not
-split, so below a unit gate's copy its branches can still cross a strip:
-99 sinks east of the middle hang below a west gate in ``txfb`` and 41 in
-``txfb_monitor``, as before the fork (design review, C1).
+strong tree above each gate carries the distance. A fine gate whose
+sinks lie on both sides of the middle is split like a unit gate, before
+the unit gates are copied, so no register hangs below a gate on the far
+side (design review, C1; run 30). The moved gates are legalized before the
+tree.
 
 The tree builder then builds the trees below the taps and gates with
 sg13g2_buf_16, clusters of at most 8 sinks within 60 um and a second
 clustering level, and no dummy loads. Its own buffers on the port's net and
 on the trunks are taken out, since they stood between the fork's two inputs
-over the strip and across the column, and its delay buffers on the trunks
-stay in front of their loads. Nets that the second level leaves over the
+over the strip and across the column. Its delay buffers ahead of a unit
+gate move behind the gate, where they stop with it in idle, so every unit
+gate stands within two buffers of the pin. Nets that the second level leaves over the
 fanout limit of 8 are split by position, leaves take sg13g2_buf_8, and a
 gate whose output still spans more than 100 um gets a buffer beside it
 (``flow/scripts/clock_fanout.tcl``). The delay buffers are trimmed
 towards 2.30 ns with the 5% derate until none is left on the latest
 branch (2.329 and 2.423 ns in run 28), leaf buffers whose sinks come more than
-0.35 ns before the latest sink get buffers ahead of them
+0.45 ns before the latest sink get buffers ahead of them
 (``flow/scripts/clock_trim.tcl``), and the SRAM clock pins are brought
 towards the registers that capture their read data. The nets from the
 port to the unit gates have double spacing (the rule ``clock_trunk``).
 
-On run 26's placed databases the tree's estimate reads as follows (run 28,
-``make clock-report`` on the tree stage, slow corner without derates).
+Hold is repaired at both corners, then setup, then hold once more. On run
+26's placed databases the tree's estimate reads as follows, with the fork
+of run 28 (built to the end in run 29) and the flow as it now stands (run
+30), from ``make clock-report`` on the tree stage (slow corner, without
+derates).
 The report fails ``txfb`` there on the ``u_coef1`` SRAM's clock pin,
 0.250 ns from a capture register against 0.25, which the ECO's SRAM round
 takes up again on the extracted tree.
 
-====================  ================  ================  ================  ================
-item                  ``txfb`` run 26   ``txfb`` fork     monitor run 26    monitor fork
-====================  ================  ================  ================  ================
-insertion             2.645 ns          2.290 ns          2.725 ns          2.298 ns
-skew                  0.514 ns          0.455 ns          0.509 ns          0.371 ns
-tree buffers          1,733             1,351             1,917             1,871
-====================  ================  ================  ================  ================
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+item                  ``txfb``    ``txfb``    ``txfb``    monitor     monitor     monitor
+                      run 26      run 28      run 30      run 26      run 28      run 30
+====================  ==========  ==========  ==========  ==========  ==========  ==========
+insertion (ns)        2.645       2.290       2.243       2.725       2.298       2.287
+skew (ns)             0.514       0.455       0.506       0.509       0.371       0.453
+tree buffers          1,733       1,351       1,288       1,917       1,871       1,594
+====================  ==========  ==========  ==========  ==========  ==========  ==========
 
-The tree's buffers by level at the tree stage (``flow/scripts/cell_classes.tcl``,
-count and um2):
+On the extracted final databases the fork reads 2.438 and 2.471 ns of
+insertion against 2.729 and 2.733 ns in run 26, and 0.690 and 0.686 ns of
+skew, above the 0.6 ns limit (run 29, built before the changes of run 30,
+the final drop's from its seventh ECO round).
+
+The tree's buffers by level (``flow/scripts/cell_classes.tcl``, count and
+um2), at the tree stage of run 26 and run 28 (the fork as run 29 built
+it):
 
 =======================  ===================  ===================  ===================  ===================
 level                    ``txfb`` run 26      ``txfb`` fork        monitor run 26       monitor fork
@@ -263,6 +275,27 @@ gate buffers             2, 91                7, 318               4, 181       
 dummy loads              314, 5,093           none                 357, 5,291           none
 total                    1,750, 65,874        1,366, 49,703        1,932, 74,859        1,884, 67,191
 =======================  ===================  ===================  ===================  ===================
+
+and in the final databases, where the ECO rounds' padding and splits have
+been added:
+
+=======================  ===================  ===================  ===================  ===================
+level                    ``txfb`` run 26      ``txfb`` run 29      monitor run 26       monitor run 29
+=======================  ===================  ===================  ===================  ===================
+fork and taps            1, 45                8, 363               1, 45                10, 454
+upper levels             668, 30,300          687, 31,162          813, 36,878          885, 40,144
+leaves                   490, 22,226          477, 11,316          576, 26,127          515, 12,256
+delay buffers            73, 3,311            92, 4,173            86, 3,901            125, 5,670
+padding                  209, 4,930           417, 9,836           154, 3,632           330, 7,784
+splits                   10, 454              9, 408               17, 771              20, 907
+gate buffers             2, 91                7, 318               4, 181               9, 408
+gate copies              3, 93                3, 93                3, 93                3, 93
+dummy loads              314, 5,093           none                 357, 5,291           none
+total                    1,770, 66,543        1,700, 57,669        2,011, 76,919        1,897, 67,716
+=======================  ===================  ===================  ===================  ===================
+
+The upper levels, sg13g2_buf_16 throughout, are now the largest share.
+They were not resized for their loads.
 
 Pins
 ====

@@ -405,8 +405,8 @@ Two registers repeat another one. ``power_keep`` is always the inverse of
 ``fail_band`` is preset a band early at the extraction. Without them the
 monitor passes the testbench and the mutants of ``signoff`` with 817 flops
 and 69,603 um2 at synthesis, 154 um2 less. The removal was tried on a copy
-of the RTL while release 1.1 was being built, and is left for the
-monitor's next change.
+of the RTL while run 29 was being built, and is left for the monitor's
+next change.
 
 Five further changes would each remove flops at the cost of a longer path
 in one cycle, and none is made.
@@ -433,6 +433,19 @@ repair at placement inserts. The RTL with only the two removals gives
 
    CHECK_ODB=build/txfb_monitor/4_cts.odb PROPAGATED=1 UNIT=u_notch_monitor \
    DESIGN_DIR=flow/txfb openroad -exit -no_init flow/scripts/unit_slack.tcl
+
+Size in the outline
+^^^^^^^^^^^^^^^^^^^
+
+In the final database the monitor takes 81,826 um2 of cells under
+``u_notch_monitor`` with its scan flops, and its control and status
+registers in the stream unit (``MON_CTRL``, ``MON_BANDb``, ``MON_FAILSb``
+and the flag state) another 20,965 um2 (runs 25 and 27), where the plan
+counted 2,500 cells for it. Together with the cells that the flow adds on
+them they make about 111,000 um2, so the final drop fills about 59% of
+the core less the macros (1,312,245 um2) in the locked outline, not the
+55% that the plan expects. The best reading is 59.4% (run 29), and the
+miss stands in ``signoff/pending``.
 
 Unit interfaces
 ===============

@@ -88,8 +88,9 @@ The review's changes (``1bc098d``, ``ab84b6d``: fine gates split at the
 middle, the delay buffers behind the unit gates, hold once more at the
 tree stage, less padding) came after ``e46a2b5`` and are not in this run;
 run 30 judged them at the tree stage and global route. The ECO's antenna
-repair still routes globally after the empty pass, so a DRT-0352 can come
-there (``txfb_monitor``'s last stop); this is not mended yet.
+repair routes globally after the empty pass, which was ``txfb_monitor``'s
+last stop; ``ee278d5`` runs the empty pass there too, which no run has
+built yet.
 
 Not checked
 ===========

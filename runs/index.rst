@@ -22,7 +22,9 @@ the final drop continued at ``690ff96`` from its fourth ECO round; its
 row gives ``txfb_monitor``'s figures, and its ``txfb`` repeats run 24.
 Run 26 is ``make signoff`` from a clean checkout of both revisions, release
 1.0; its row gives ``txfb_monitor``'s figures, and its record both
-revisions'. Run 27 reads run 26's databases and builds nothing. Run 28
+revisions'. Run 27 reads run 26's databases and builds nothing. Run 29 is ``make
+signoff`` from a clean checkout, stopped in the ECO rounds and continued
+with the flow's fixes; its row gives ``txfb``'s sign-off figures. Run 28
 builds the tree stage and the global routes again on run 26's placed
 databases; its row gives ``txfb``'s figures at global route and its cell
 area at the tree stage, and run 30 does the same after the fork's review.
@@ -60,6 +62,7 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 26   make signoff, release    1ab4fca  +0.116    0         +0.089     0            0      803,926          :doc:`26_release`
 27   none, area by class      1ab4fca  n/a       n/a       n/a        n/a          n/a    802,282          :doc:`27_utilization_classes`
 28   global route, trials     812d307  -0.788    -2.11     +0.009     0            n/a    641,418          :doc:`28_clock_fork`
+29   make signoff, continued  e46a2b5  -0.135    -0.135    +0.035     0            0      668,929          :doc:`29_fork_signoff`
 30   global route, trials     1bc098d  -0.143    -0.40     +0.045     0            n/a    637,081          :doc:`30_fork_review`
 31   tree stage, trials       6bdb973  n/a       n/a       n/a        not routed   n/a    69,758           :doc:`31_monitor_registers`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

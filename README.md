@@ -9,22 +9,22 @@ pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
-<img src="runs/26_route.png" width="260" alt="routed txfb, run 26">
-<img src="runs/26_monitor_route.png" width="260" alt="routed txfb_monitor, run 26">
+<img src="runs/29_route.png" width="260" alt="routed txfb, run 29">
+<img src="runs/29_monitor_route.png" width="260" alt="routed txfb_monitor, run 29">
+
+| release | commit | built by | verdict |
+|---|---|---|---|
+| 1.0 | `1ab4fca` | run 26, `make signoff` from a clean checkout | SIGNOFF PASS, 30 checks, in both revisions; own clock report and the final drop's utilization fail |
+| 1.1 | not named | | run 29 did not complete as a release run (below) |
 
 **Release 1.0 is commit `1ab4fca`, built by run 26** (`make signoff` of
 both revisions from a clean checkout with `build/` empty; see
 [runs/26_release.rst](runs/26_release.rst)). **Both revisions pass
 `signoff` (SIGNOFF PASS, 30 checks each).** Neither is signed off as a
 whole: the project's clock report fails on both, by 29 and 33 ps of
-insertion against 2.7 ns, and utilization fails on the final drop. The
-release goes on from these databases after the attempts listed under
-"Open items"; the utilization miss had none, since the base's cells and
-the monitor's own already fill 57.8% of the core against the 56% that
-the check allows (see the run record). Every miss stands in
-`signoff/pending` with its figure and cause. The commits after `1ab4fca`
-change only the README, the run records and the notes, not the RTL,
-constraints or flow.
+insertion against 2.7 ns, and utilization fails on the final drop. Every
+miss stands in `signoff/pending` with its figure and cause. Release 1.0
+stays buildable from `1ab4fca`; the targets table below is its run.
 
 **`txfb`** passes `signoff` with 30 checks in the landscape outline of the
 floorplan document (1,742.40 x 1,088.64 um, inside the locked 1,899,600
@@ -42,6 +42,33 @@ passes), and the tail 1 SRAM's clock pin 0.300 ns from a capture register
 against 0.25, whose capture registers arrive 0.518 ns apart among
 themselves; utilization is 61.1% against 55% with 1 point of
 tolerance.
+
+### Since release 1.0
+
+The clock tree now forks at its pin, with a trunk down each column's
+inner edge (doc/floorplan.rst, "Clock tree"; runs 28 and 30). Run 29 built
+it with `make signoff` from a clean checkout of `e46a2b5`; its ECO rounds
+stopped on two router faults in both revisions, and the build was
+continued with the flow's fixes (`a4492fb`, `00f6a43`, `fae3428`) from the
+last good round, the final drop's final database from its seventh round.
+It is therefore not a release, and neither revision passes `signoff` in
+it ([runs/29_fork_signoff.rst](runs/29_fork_signoff.rst)):
+
+| item (run 29) | `txfb` | `txfb_monitor` |
+|---|---|---|
+| `signoff` | FAIL: setup -0.135 ns (1 endpoint, butterfly 0), slew on 2 pins | FAIL: hold -0.024 ns (5 SRAM inputs), capacitance on 1 pin |
+| clock insertion, extracted (`make clock-report`) | 2.438 ns (passes) | 2.471 ns (passes) |
+| clock skew | 0.690 ns (miss) | 0.686 ns (miss) |
+| SRAM pin to its capture registers, worst | 0.244 ns | 0.578 ns (its SRAM round did not run) |
+| utilization (`make utilization`) | 51.0% | 59.4% (miss) |
+| clock cells | 57,669 um2 (66,543 in run 26) | 67,716 um2 (76,919) |
+
+After `e46a2b5` the flow also splits the fine clock gates at the middle,
+moves the tree builder's delay buffers behind the unit gates, repairs hold
+once more at the tree stage, pads less at the tree (run 30), checks the
+tree's shape, and runs the empty global route after an antenna repair in
+the ECO. These were judged at the tree stage and global route only; no
+`make signoff` has built the flow at the head of `main`.
 
 The hand-off views of both revisions build (`make handoff`, run 26's
 databases).
@@ -144,32 +171,41 @@ The project's own checks, each with a target that must fail on a bad input:
 
 ## Open items
 
-- Clock insertion, both revisions: the project's clock report reads
-  2.729 ns (`txfb`) and 2.733 ns (`txfb_monitor`) against 2.7 ns at the
-  slow corner on the extracted tree (run 26; skews 0.548 and 0.597 ns
-  pass), so neither revision is signed off as a whole. The latest sinks
-  are the polyphase unit's inner gated branches (`w_data` in the base,
-  `tail1_q` in the final drop), and every sink shares about 1,000 um of
-  trunk from the clock port's buffer round the strips to the root.
-  Attempts: the trim on the extracted tree (run 17), the clock window
-  (run 18), the retap round (run 21), double width on the trunk (run 24
-  trial, 2.742 ns), the SRAM clock round (run 26, taken; it closed the
-  final drop's skew), late leaves moved to their sinks' middle (run 26
-  trials, 2.794 and 2.776 ns) and a repeater halfway along the trunk (run
-  26 trials, 2.817 and 2.857 ns). Sign-off's own clock checks pass.
+- Clock insertion and skew: release 1.0 reads 2.729 ns (`txfb`) and
+  2.733 ns (`txfb_monitor`) of insertion against 2.7 ns on the extracted
+  tree (run 26), because every sink shared about 1,000 um of trunk round
+  the strips; five attempts below that detour (runs 17 to 26) and the
+  fork at the pin, the sixth, which took it to 2.438 and 2.471 ns (run 29).
+  Run 29's skew misses instead, 0.690 and 0.686 ns against 0.6: in `txfb`
+  the butterfly registers arrive at 1.748 ns and the polyphase `w_data`,
+  behind a fine gate that still crossed the strips, at 2.438 ns, and the
+  final drop's database comes from its seventh ECO round. The fine gates
+  are split since `1bc098d` (run 30, tree stage and global route only).
+  Sign-off's own clock checks pass in every run.
 - SRAM clock pins against their capture registers, an own budget of
-  0.25 ns: `txfb`'s bank 2 reads 0.272 ns and `txfb_monitor`'s tail 1
-  0.300 ns (run 26). Tail 1's capture registers arrive 0.518 ns apart
-  among themselves, so no place of its clock pin meets the budget; a
-  version of the round that counted each edit at 0.6 of its delay brought
-  every base pin to at most 0.242 ns, but took the final drop's bank 0
-  0.12 ns under its registers and its skew to 0.620 ns, and was not taken.
-  Setup and hold through these SRAMs pass at sign-off.
-- `txfb_monitor`: utilization is 61.1% against 55% with 1 point of
-  tolerance (run 26). The base's cells (676,769 um2) and the monitor's own
-  (81,826 um2, both run 25) already make 57.8% of the core less the
-  macros, before the final drop's tree, hold and repair cells; the outline
-  is locked, and no attempt was made.
+  0.25 ns: 0.272 ns at `txfb`'s bank 2 and 0.300 ns at `txfb_monitor`'s
+  tail 1 in release 1.0 (run 26; tail 1's capture registers arrive
+  0.518 ns apart among themselves). In run 29 every `txfb` pin passes
+  (0.244 ns at most); the final drop's did not get the SRAM round.
+- `txfb_monitor`: utilization is 61.1% in release 1.0 and 59.4% in run 29,
+  against 55% with 1 point of tolerance. The monitor's own cells and its
+  control and status registers in the stream unit, with the flow's cells
+  on both, read 60.5% alone (run 27). Three attempts: the classes behind
+  the extra area (run 27), the monitor's registers against its function
+  (run 31, 3 bits found and left for the monitor's next change) and the
+  forked tree (run 29, 22,192 um2 less). The outline is locked, and the
+  specification gives the monitor's size as built and the 59% it implies.
+- Run 29's ECO rounds stopped on RSZ-0074 in `txfb` (buffering on a net
+  whose global route reached one of its two pins) and on DRT-0352 in both
+  revisions (the detailed router refused to start after an incremental
+  global route with overflow). The late rounds now repair without
+  buffering in both revisions, and an empty incremental global route runs
+  before each detailed route of a round; the second only after the
+  antenna repair is not yet built in any run.
+- `txfb` in run 29 misses setup by 0.135 ns on butterfly 0's `bf0_a[0]`
+  net, which the late rounds could no longer buffer, and a split buffer of
+  the targeted round (`eco_split_0_1`) misses slew; the final drop misses
+  hold by 0.024 ns at SRAM inputs, since its hold rounds did not run.
 - `make signoff` exits with an error while an own check fails, as it did
   in run 26.
 - The final drop's placement put `u_transform.bf1_a[0]_reg` in channel B
