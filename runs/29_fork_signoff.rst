@@ -41,9 +41,12 @@ item                                     ``txfb`` run 26  ``txfb`` run 29  monit
 =======================================  ===============  ===============  ===============  ===============
 final database from                      ``5_10_eco``     ``5_10_eco``     ``5_10_eco``     ``5_7_eco``
 ``signoff``                              PASS, 30         FAIL             PASS, 30         FAIL
-setup (ns)                               +0.107           -0.135           +0.116           passes
-hold (ns)                                +0.056           passes           +0.089           -0.024
+checks passed                            30               28               30               28
+setup (ns)                               +0.107           -0.135           +0.116           +0.014
+hold (ns)                                +0.056           +0.035           +0.089           -0.024
 slew, capacitance                        pass             2 pins over      pass             1 pin over
+DRC, LVS, routing, antennas              pass             pass             pass             pass
+power, func workload (mW)                55.31            51.10            64.38            58.68
 clock insertion (ns, extracted)          2.729            2.438            2.733            2.471
 clock skew (ns)                          0.548            0.690            0.597            0.686
 SRAM pin to capture, worst (ns)          0.272            0.244            0.300            0.578
@@ -63,7 +66,8 @@ Sign-off's misses, from its log::
 
 The fork does what the plan asked of it: the extracted insertion falls to
 2.438 and 2.471 ns, under 2.7 ns for the first time, and the clock cells
-by 8,874 and 9,203 um2. Skew now misses instead. In ``txfb`` the earliest
+by 8,874 and 9,203 um2, and the block's power by 4.2 and 5.7 mW. Skew
+now misses instead. In ``txfb`` the earliest
 sinks are the transform unit's butterfly registers (1.748 ns) and the
 latest the polyphase unit's ``w_data`` (2.438 ns), behind the fine gate
 ``u_polyphase._1691_`` that still crossed the strips (design review, C1).

@@ -56,7 +56,8 @@ it ([runs/29_fork_signoff.rst](runs/29_fork_signoff.rst)):
 
 | item (run 29) | `txfb` | `txfb_monitor` |
 |---|---|---|
-| `signoff` | FAIL: setup -0.135 ns (1 endpoint, butterfly 0), slew on 2 pins | FAIL: hold -0.024 ns (5 SRAM inputs), capacitance on 1 pin |
+| `signoff` | FAIL, 28 passed: setup -0.135 ns (1 endpoint, butterfly 0), slew on 2 pins | FAIL, 28 passed: hold -0.024 ns (5 SRAM inputs), capacitance on 1 pin |
+| power, func workload | 51.10 mW (55.31 in run 26) | 58.68 mW (64.38) |
 | clock insertion, extracted (`make clock-report`) | 2.438 ns (passes) | 2.471 ns (passes) |
 | clock skew | 0.690 ns (miss) | 0.686 ns (miss) |
 | SRAM pin to its capture registers, worst | 0.244 ns | 0.578 ns (its SRAM round did not run) |
