@@ -219,9 +219,15 @@ $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.slow.
 
 # the last round repairs hold with 0.1 ns of margin against the wire-load
 # models that time its own hold buffers: run 18's came out 0.12 ns short at
-# the bank 0 SRAM's data pins once extracted
-$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.spef $(call stamps,flow/scripts/eco.tcl) $(call settings,ECO_LATE_ARGS)
-	$(ECO_LATE_ARGS) ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+# the bank 0 SRAM's data pins once extracted.
+# From the sixth round on, each round also splits the data nets still over
+# their extracted limits, since no later round repairs the design: run 32's
+# txfb_monitor left its sixth round with 44 slew and 22 capacitance misses
+# and its seventh with 22 and 6, on hold buffers that its fifth round's
+# routes had taken round the west end of the bank strips.
+ECO_LATE_SPLIT := ECO_SPLIT=1 ECO_SPLIT_CLOCK=0
+$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_split.tcl) $(call settings,ECO_LATE_ARGS)
+	$(ECO_LATE_ARGS) ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 $(ECO_LATE_SPLIT) ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_8_eco.log 2>&1
 
 ECO_RETAP_SCRIPTS := flow/scripts/eco_retap.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_split.tcl flow/scripts/sram_capture.tcl
@@ -230,7 +236,7 @@ ECO_RETAP_SCRIPTS := flow/scripts/eco_retap.tcl flow/scripts/eco_targets.tcl flo
 # (flow/scripts/eco_retap.tcl) and repairs timing again
 $(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.spef \
   $(call stamps,flow/scripts/eco.tcl $(ECO_RETAP_SCRIPTS)) $(call settings,ECO_LATE_ARGS)
-	$(ECO_LATE_ARGS) ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_RETAP=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	$(ECO_LATE_ARGS) ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 $(ECO_LATE_SPLIT) ECO_RETAP=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_9_eco.log 2>&1
 
 # the eighth brings the SRAMs' clock pins towards the registers that
@@ -238,7 +244,7 @@ $(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.
 # that the seventh round's extraction gives, and repairs timing again
 $(FLOW_BUILD)/5_10_eco.odb: $(FLOW_BUILD)/5_9_eco.odb $(FLOW_BUILD)/5_9_eco.slow.spef \
   $(call stamps,flow/scripts/eco.tcl $(ECO_RETAP_SCRIPTS)) $(call settings,ECO_LATE_ARGS)
-	$(ECO_LATE_ARGS) ECO_IN=5_9_eco ECO_OUT=5_10_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_SRAM_ALIGN=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
+	$(ECO_LATE_ARGS) ECO_IN=5_9_eco ECO_OUT=5_10_eco ECO_SRAM_NETS=0 $(ECO_LATE_SPLIT) ECO_SRAM_ALIGN=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_10_eco.log 2>&1
 
 # FINAL_FROM=5_2_route takes the routed database without the ECO

@@ -78,7 +78,7 @@ if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT)} {
 }
 if {[info exists ::env(ECO_TARGETS)] && $::env(ECO_TARGETS)} {
   source flow/scripts/eco_targets.tcl
-  eco_balance_clock clk [eco_clock_floor clk $eco_clock_high $eco_clock_spread] $eco_clock_high $eco_pad_step $eco_pad_buffer
+  eco_balance_clock clk [eco_clock_floor clk $eco_clock_high $eco_clock_spread] $eco_clock_high $eco_pad_step $eco_pad_buffer $eco_pad_setup_margin
   eco_isolate_clock_sinks $eco_sink_slew $eco_split_clock_buffer
   eco_split_setup_stages 0.0 $eco_stage_slew $eco_stage_cap $eco_split_buffer
   eco_remove_buffer_chains 0.0 $eco_chain_length

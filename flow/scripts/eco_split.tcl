@@ -4,7 +4,10 @@
 # (run 16). Each driver over its extracted capacitance or slew limit, and
 # each clock leaf whose register pins are over the given clock slew, gets a
 # buffer between the driver and its loads, at the loads' centre for a clock
-# leaf and halfway to them otherwise.
+# leaf and beside the driver otherwise. Halfway to the loads, as it stood
+# until run 29, put txfb's eco_split_0_1 inside bank 2's SRAM; the
+# legalizer moved it 76 um to the loads' side, and its o21ai_1 driver was
+# left on about 350 um of wire across two strips at 3.156 ns of slew.
 proc eco_violating_drivers {} {
   set drivers {}
   foreach check {-max_capacitance -max_slew} {
@@ -62,9 +65,7 @@ proc eco_split_net {driver_pin master name at_loads} {
   set x [expr {$sum_x / [llength $loads]}]
   set y [expr {$sum_y / [llength $loads]}]
   if {!$at_loads} {
-    lassign [[$term getInst] getLocation] driver_x driver_y
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
+    lassign [[$term getInst] getLocation] x y
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set split [odb::dbNet_create $block ${name}_net]

@@ -129,10 +129,30 @@ proc eco_clock_floor {clock high spread} {
   return $floor
 }
 
-proc eco_balance_clock {clock low high step pad_master} {
+proc eco_balance_clock {clock low high step pad_master setup_margin} {
   set block [ord::get_db_block]
   set removed 0
   set padded 0
+  set held 0
+  # A pad delays the paths that its sinks launch by its step: run 29's
+  # targeted round padded 328 leaves of txfb up to the floor and took setup
+  # from +0.005 to -0.231 ns, which the late rounds, without buffering,
+  # left at -0.134. A leaf therefore gets only as many steps as the setup
+  # slack of the paths that its sinks launch allows, less the margin, read
+  # with the derates, before the window's arrivals are read without them.
+  set launch_slack [dict create]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set worst 1e30
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+      set slack [get_property [eco_sta_pin $term] slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
+      }
+    }
+    dict set launch_slack [sta::sta_to_db_pin $pin] $worst
+  }
   eco_without_derates {
     set late {}
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -202,6 +222,14 @@ proc eco_balance_clock {clock low high step pad_master} {
       set latest [tcl::mathfunc::max {*}$arrivals]
       set count [expr {int(ceil(($low - $earliest) / $step))}]
       while {$count > 0 && $latest + $count * $step > $high} { incr count -1 }
+      set room [tcl::mathfunc::min {*}[lmap term $sinks {dict get $launch_slack $term}]]
+      set wanted $count
+      while {$count > 0 && $count * $step > $room - $setup_margin} { incr count -1 }
+      if {$count < $wanted} {
+        incr held
+        puts [format "clock balance: leaf %s, %d of %d pad buffers, its sinks launch paths at %.3f ns" \
+          $name $count $wanted $room]
+      }
       if {$count < 1} continue
       lassign [$inst getLocation] x y
       set input [eco_db_input $inst]
@@ -213,7 +241,7 @@ proc eco_balance_clock {clock low high step pad_master} {
         $name [llength $sinks] $earliest $latest $count]
     }
   }
-  puts "clock balance: $removed buffers removed, $padded pad buffers added, window $low-$high ns"
+  puts "clock balance: $removed buffers removed, $padded pad buffers added, window $low-$high ns, $held leaves held short by setup"
 }
 
 proc eco_db_output_of_net {net} {

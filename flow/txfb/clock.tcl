@@ -53,6 +53,9 @@ set eco_clock_spread 0.54
 set eco_clock_high 2.69
 set eco_pad_step 0.10
 set eco_pad_buffer sg13g2_buf_8
+# a leaf's pads leave at least this much setup slack on the paths that its
+# sinks launch (the late rounds repair setup with this margin too)
+set eco_pad_setup_margin 0.10
 # SRAM clock pins are brought to within this of the registers that capture
 # their read data (the clock report allows 0.25 ns), in the last round
 set eco_sram_clock_limit 0.20
