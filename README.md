@@ -9,13 +9,13 @@ pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
-<img src="runs/29_route.png" width="260" alt="routed txfb, run 29">
-<img src="runs/29_monitor_route.png" width="260" alt="routed txfb_monitor, run 29">
+<img src="runs/32_route.png" width="260" alt="routed txfb, run 32">
+<img src="runs/32_monitor_route.png" width="260" alt="routed txfb_monitor, run 32">
 
 | release | commit | built by | verdict |
 |---|---|---|---|
 | 1.0 | `1ab4fca` | run 26, `make signoff` from a clean checkout | SIGNOFF PASS, 30 checks, in both revisions; own clock report and the final drop's utilization fail |
-| 1.1 | not named | | run 29 did not complete as a release run (below) |
+| 1.1 | not named | | run 32 (`make signoff` of `3548819` from a clean checkout): `txfb` SIGNOFF PASS, `txfb_monitor` FAIL (below) |
 
 **Release 1.0 is commit `1ab4fca`, built by run 26** (`make signoff` of
 both revisions from a clean checkout with `build/` empty; see
@@ -47,29 +47,32 @@ tolerance.
 
 The clock tree now forks at its pin, with a trunk down each column's
 inner edge (doc/floorplan.rst, "Clock tree"; runs 28 and 30). Run 29 built
-it with `make signoff` from a clean checkout of `e46a2b5`; its ECO rounds
-stopped on two router faults in both revisions, and the build was
-continued with the flow's fixes (`a4492fb`, `00f6a43`, `fae3428`) from the
-last good round, the final drop's final database from its seventh round.
-It is therefore not a release, and neither revision passes `signoff` in
-it ([runs/29_fork_signoff.rst](runs/29_fork_signoff.rst)):
+it first, with `make signoff` of `e46a2b5`; its ECO rounds stopped on two
+router faults and were continued by hand, so it is no release
+([runs/29_fork_signoff.rst](runs/29_fork_signoff.rst)). Run 32 is
+`make signoff` of `3548819`, the fork after its review, from a clean
+checkout with `build/` empty; every stage ran in the one `make`
+([runs/32_release_attempt.rst](runs/32_release_attempt.rst)). **`txfb`
+passes `signoff` (SIGNOFF PASS, 30 checks) in run 32; `txfb_monitor` fails
+it**, so release 1.1 is not named:
 
-| item (run 29) | `txfb` | `txfb_monitor` |
+| item (run 32) | `txfb` | `txfb_monitor` |
 |---|---|---|
-| `signoff` | FAIL, 28 passed: setup -0.135 ns (1 endpoint, butterfly 0), slew on 2 pins | FAIL, 28 passed: hold -0.024 ns (5 SRAM inputs), capacitance on 1 pin |
-| power, func workload | 51.10 mW (55.31 in run 26) | 58.68 mW (64.38) |
-| clock insertion, extracted (`make clock-report`) | 2.438 ns (passes) | 2.471 ns (passes) |
-| clock skew | 0.690 ns (miss) | 0.686 ns (miss) |
-| SRAM pin to its capture registers, worst | 0.244 ns | 0.578 ns (its SRAM round did not run) |
-| utilization (`make utilization`) | 51.0% | 59.4% (miss) |
-| clock cells | 57,669 um2 (66,543 in run 26) | 67,716 um2 (76,919) |
+| `signoff` | PASS, 30 | FAIL, 28 passed: setup -0.041 ns (1 endpoint, butterfly 1), slew on 22 pins and capacitance on 4, on bank nets routed round channel A's west mouth |
+| setup, hold (ns) | +0.124, +0.075 | -0.041, +0.084 |
+| power, func workload | 49.43 mW (55.31 in run 26) | 57.02 mW (64.38) |
+| clock insertion, extracted (`make clock-report`) | 2.389 ns (passes) | 2.190 ns (passes) |
+| clock skew | 0.701 ns (miss) | 0.500 ns (passes) |
+| SRAM pin to its capture registers, worst | 0.400 ns at coef0 (miss) | 0.221 ns (passes) |
+| utilization (`make utilization`) | 50.5% | 59.6% (miss) |
+| idle over workload, scan shift, four-state | 10.0%, pass, pass | 13.0%, pass, pass |
 
-After `e46a2b5` the flow also splits the fine clock gates at the middle,
-moves the tree builder's delay buffers behind the unit gates, repairs hold
-once more at the tree stage, pads less at the tree (run 30), checks the
-tree's shape, and runs the empty global route after an antenna repair in
-the ECO. These were judged at the tree stage and global route only; no
-`make signoff` has built the flow at the head of `main`.
+After `3548819` the ECO puts a data split beside its driver, pads a clock
+leaf only as far as the setup slack of the paths that its sinks launch
+allows, and splits the nets still over their extracted limits in every
+round after the targeted one (`f7b3c6c`, from runs 29 and 32). Run 33,
+`make signoff` of that commit, had not ended when these figures were
+written.
 
 The hand-off views of both revisions build (`make handoff`, run 26's
 databases).
@@ -177,18 +180,22 @@ The project's own checks, each with a target that must fail on a bad input:
   tree (run 26), because every sink shared about 1,000 um of trunk round
   the strips; five attempts below that detour (runs 17 to 26) and the
   fork at the pin, the sixth, which took it to 2.438 and 2.471 ns (run 29).
-  Run 29's skew misses instead, 0.690 and 0.686 ns against 0.6: in `txfb`
-  the butterfly registers arrive at 1.748 ns and the polyphase `w_data`,
-  behind a fine gate that still crossed the strips, at 2.438 ns, and the
-  final drop's database comes from its seventh ECO round. The fine gates
-  are split since `1bc098d` (run 30, tree stage and global route only).
+  Run 29's skew missed instead, 0.690 and 0.686 ns against 0.6. After the
+  review's changes, run 32 reads 2.389 ns and 0.701 ns of skew in `txfb`
+  (miss: its earliest sinks, a polyphase multiplier lane and
+  `u_transform.tf_done`, at 1.688 ns, its latest the polyphase
+  `coef0_q`/`coef1_q` at 2.389 ns) and passes in `txfb_monitor` (2.190 and
+  0.500 ns). The targeted ECO round's pads cannot lift the earliest sinks,
+  which hang from leaves that also drive other buffers (run 32's trials).
   Sign-off's own clock checks pass in every run.
 - SRAM clock pins against their capture registers, an own budget of
   0.25 ns: 0.272 ns at `txfb`'s bank 2 and 0.300 ns at `txfb_monitor`'s
   tail 1 in release 1.0 (run 26; tail 1's capture registers arrive
-  0.518 ns apart among themselves). In run 29 every `txfb` pin passes
-  (0.244 ns at most); the final drop's did not get the SRAM round.
-- `txfb_monitor`: utilization is 61.1% in release 1.0 and 59.4% in run 29,
+  0.518 ns apart among themselves). Run 32's final drop passes (0.221 ns
+  at most); its base misses at coef0 (0.400 ns), whose 64 capture
+  registers themselves arrive between 1.726 and 2.391 ns.
+- `txfb_monitor`: utilization is 61.1% in release 1.0, 59.4% in run 29 and
+  59.6% in run 32,
   against 55% with 1 point of tolerance. The monitor's own cells and its
   control and status registers in the stream unit, with the flow's cells
   on both, read 60.5% alone (run 27). Three attempts: the classes behind
@@ -201,12 +208,17 @@ The project's own checks, each with a target that must fail on a bad input:
   revisions (the detailed router refused to start after an incremental
   global route with overflow). The late rounds now repair without
   buffering in both revisions, and an empty incremental global route runs
-  before each detailed route of a round; the second only after the
-  antenna repair is not yet built in any run.
-- `txfb` in run 29 misses setup by 0.135 ns on butterfly 0's `bf0_a[0]`
-  net, which the late rounds could no longer buffer, and a split buffer of
-  the targeted round (`eco_split_0_1`) misses slew; the final drop misses
-  hold by 0.024 ns at SRAM inputs, since its hold rounds did not run.
+  before each detailed route of a round and after each antenna repair; run
+  32 ran every round of both revisions without a stop.
+- `txfb_monitor` in run 32 misses setup by 0.041 ns on butterfly 1's
+  `bf1_a[0]` net, and slew on 22 pins and capacitance on 4. Its fifth ECO
+  round put 182 hold buffers on the bank SRAMs' data nets, and the routes
+  of some of them went from channel A's west mouth, where the incremental
+  global route found no horizontal track left, to beyond the east end of
+  bank 0 (0.43 pF for a 180 um connection). The later rounds did not
+  split what stayed over its limit, which `f7b3c6c` changes; nothing yet
+  keeps hold buffers out of that mouth. A trial with the router's layer
+  reserves at 0 kept the detours (run 32).
 - `make signoff` exits with an error while an own check fails, as it did
   in run 26.
 - The final drop's placement put `u_transform.bf1_a[0]_reg` in channel B
