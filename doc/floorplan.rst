@@ -257,6 +257,11 @@ On the extracted final databases the fork reads 2.438 and 2.471 ns of
 insertion against 2.729 and 2.733 ns in run 26, and 0.690 and 0.686 ns of
 skew, above the 0.6 ns limit (run 29, built before the changes of run 30,
 the final drop's from its seventh ECO round).
+With the changes of run 30, release 1.1 (run 33) reads 2.385 and
+2.179 ns of insertion and 0.698 and 0.485 ns of skew; the base's skew
+still misses, between a polyphase multiplier lane and
+``u_transform.tf_done`` at 1.687 ns and the polyphase ``coef0_q`` registers
+at 2.385 ns.
 
 The tree's buffers by level (``flow/scripts/cell_classes.tcl``, count and
 um2), at the tree stage of run 26 and run 28 (the fork as run 29 built

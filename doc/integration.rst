@@ -25,8 +25,9 @@ Clocks and resets
 
 ``clk`` enters in the middle of the north edge, on Metal2, and is
 balanced inside the block. The pin drives two buffers over the top strip,
-one at the top of each column's inner edge, 427 and 417 um away, which
-load it with about 0.21 pF on the placement estimate. Port budgets on the streams count from the mean clock arrival at
+one at the top of each column's inner edge, about 410 um away on either
+side, which load it with 0.130 pF extracted at the slow corner, their
+pins included (``report_net clk`` on release 1.1's ``txfb``, run 33). Port budgets on the streams count from the mean clock arrival at
 the block's registers, so the chip must deliver ``clk`` to the pin with the
 insertion delay that the block's timing views state. ``dac_clk`` enters on
 the east edge beside the DAC pins, and ``dac_sample`` is timed against
@@ -67,11 +68,11 @@ Power and IR drop
 
 The chip grid feeds ``VDD`` and ``VSS`` onto the TopMetal1 straps from
 TopMetal2, at every strap, and takes no other supply. Under the sign-off's
-workload power the block's own static drop is at most 0.157% of a rail
-for ``txfb`` (55.31 mW at the typical corner, run 26) and 0.186%
-for ``txfb_monitor`` (64.38 mW, run 26), against the sign-off's bar of 3%
-a rail: the block takes about 0.16% and 0.19% of the chip's budget, with
-the straps fed as the sign-off feeds them.
+workload power the block's own static drop is at most 0.247% of a rail
+for ``txfb`` (49.39 mW at the typical corner, run 33, release 1.1) and
+0.148% for ``txfb_monitor`` (57.01 mW, run 33), against the sign-off's bar
+of 3% a rail: the block takes about 0.25% and 0.15% of the chip's budget,
+with the straps fed as the sign-off feeds them.
 
 Hand-off views
 ==============
@@ -116,16 +117,17 @@ block's parasitics before the SDC and read them again after it.
 What is not signed off
 ======================
 
-Both revisions pass the sign-off (SIGNOFF PASS, run 26, release 1.0).
-Neither is signed off as a whole: the clock report misses its insertion
-limit on both (2.729 ns on ``txfb``, 2.733 ns on ``txfb_monitor``,
-against 2.7), and the project's own budget of 0.25 ns between an SRAM's
-clock pin and its capture registers at one SRAM of each (0.272 and
-0.300 ns); the final drop's utilization is 61.1% against 55%. The
+Both revisions pass the sign-off (SIGNOFF PASS, run 33, release 1.1).
+Neither is signed off as a whole: the clock report misses its skew limit
+on ``txfb`` (0.698 ns against 0.6; insertion 2.385 ns passes) and the
+project's own budget of 0.25 ns between an SRAM's clock pin and its
+capture registers at four SRAMs of ``txfb`` (up to 0.363 ns at coef0) and
+at bank 3 of ``txfb_monitor`` (0.258 ns); the final drop's utilization is
+59.6% against 55%. The
 chip's clock insertion at ``clk`` should be taken from the timing views,
 which carry the block's own insertion. The README's targets table lists each target
 against its measured figure with the run that gave it, for both
 revisions; ``signoff/pending`` lists
-each open item with its figure and cause. A view of a revision that is not
-at SIGNOFF PASS carries that revision's misses: the timing models and SPEF
-are those of its final database as it stands.
+each open item with its figure and cause. The timing models and SPEF of a
+view are those of its revision's final database as it stands, own misses
+included.

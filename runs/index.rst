@@ -31,7 +31,10 @@ area at the tree stage, and run 30 does the same after the fork's review.
 Run 31 builds versions of the notch monitor to the tree stage; its row
 gives the monitor's synthesized area as built. Run 32 is ``make signoff`` from a clean
 checkout of both revisions; its row gives ``txfb_monitor``'s sign-off
-figures (``txfb`` passes, setup +0.124 ns and hold +0.075 ns).
+figures (``txfb`` passes, setup +0.124 ns and hold +0.075 ns). Run 33 is
+``make signoff`` from a clean checkout of both revisions, release 1.1;
+its row gives ``txfb_monitor``'s figures (``txfb``: setup +0.130 ns, hold
++0.070 ns).
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -67,5 +70,6 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 29   make signoff, continued  e46a2b5  -0.135    -0.135    +0.035     0            0      668,929          :doc:`29_fork_signoff`
 30   global route, trials     1bc098d  -0.143    -0.40     +0.045     0            n/a    637,081          :doc:`30_fork_review`
 31   tree stage, trials       6bdb973  n/a       n/a       n/a        not routed   n/a    69,758           :doc:`31_monitor_registers`
-32   make signoff, clean      3548819  -0.041    -0.041    +0.084     0            0      782,313          :doc:`32_release_attempt`
+32   make signoff, clean      3548819  -0.041    -0.041    +0.084     0            0      783,984          :doc:`32_release_attempt`
+33   make signoff, release    f7b3c6c  +0.046    0         +0.100     0            0      783,748          :doc:`33_release`     
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

@@ -9,73 +9,61 @@ pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs. The base revision is `txfb`; the final-drop
 revision `txfb_monitor` adds the notch-depth monitor in the same outline.
 
-<img src="runs/32_route.png" width="260" alt="routed txfb, run 32">
-<img src="runs/32_monitor_route.png" width="260" alt="routed txfb_monitor, run 32">
+<img src="runs/33_route.png" width="260" alt="routed txfb, run 33, release 1.1">
+<img src="runs/33_monitor_route.png" width="260" alt="routed txfb_monitor, run 33, release 1.1">
 
 | release | commit | built by | verdict |
 |---|---|---|---|
 | 1.0 | `1ab4fca` | run 26, `make signoff` from a clean checkout | SIGNOFF PASS, 30 checks, in both revisions; own clock report and the final drop's utilization fail |
-| 1.1 | not named | | run 32 (`make signoff` of `3548819` from a clean checkout): `txfb` SIGNOFF PASS, `txfb_monitor` FAIL (below) |
+| 1.1 | `f7b3c6c` | run 33, `make signoff` from a clean checkout | SIGNOFF PASS, 30 checks, in both revisions; own clock report fails in both, the final drop's utilization fails |
 
-**Release 1.0 is commit `1ab4fca`, built by run 26** (`make signoff` of
-both revisions from a clean checkout with `build/` empty; see
-[runs/26_release.rst](runs/26_release.rst)). **Both revisions pass
-`signoff` (SIGNOFF PASS, 30 checks each).** Neither is signed off as a
-whole: the project's clock report fails on both, by 29 and 33 ps of
-insertion against 2.7 ns, and utilization fails on the final drop. Every
-miss stands in `signoff/pending` with its figure and cause. Release 1.0
-stays buildable from `1ab4fca`; the targets table below is its run.
+**Release 1.1 is commit `f7b3c6c`, built by run 33** (`make signoff` of
+both revisions from a clean checkout with `build/` empty, every stage and
+ECO round in the one `make`; see [runs/33_release.rst](runs/33_release.rst)).
+**Both revisions pass `signoff` (SIGNOFF PASS, 30 checks each).** Neither
+is signed off as a whole: the project's clock report fails on both (the
+base's skew and four SRAM clock pins, one SRAM pin of the final drop), and
+utilization fails on the final drop. Every miss stands in
+`signoff/pending` with its figure and cause. Release 1.0 (`1ab4fca`, run
+26) stays buildable from its commit. The targets table below is run 33.
 
 **`txfb`** passes `signoff` with 30 checks in the landscape outline of the
 floorplan document (1,742.40 x 1,088.64 um, inside the locked 1,899,600
-um2): setup +0.107 ns and hold +0.056 ns at their worst corners, clock-pin slew 142.1 ps, 55.31 mW, IR drop 0.157%, DRC, LVS, routing and antennas clean. Of the project's own checks, scan shift, four-state,
-idle power (11.1%) and utilization (51.6%) pass; the clock report
-reads 2.729 ns of insertion against 2.7 (skew 0.548 ns passes), and bank
-2's SRAM clock pin 0.272 ns from a capture register against the report's
-own budget of 0.25 ns.
+um2): setup +0.130 ns and hold +0.070 ns at their worst corners, clock-pin
+slew 122.9 ps, 49.39 mW, IR drop 0.247%, DRC, LVS, routing and antennas
+clean. Of the project's own checks, scan shift, four-state, idle power
+(10.0%) and utilization (50.5%) pass. The clock report reads 2.385 ns of
+insertion against 2.7 (passes), but 0.698 ns of skew against 0.6, and four
+SRAM clock pins more than the report's own budget of 0.25 ns from a
+capture register (coef0 0.363, coef1 0.299, bank 3 0.279, bank 2
+0.274 ns).
 
 **`txfb_monitor`**, the final drop, passes `signoff` with 30 checks in the
-same outline, pins and macro placement: setup +0.116 ns and hold +0.089 ns at their worst corners, clock-pin slew 136.6 ps, 64.38 mW, IR drop 0.186%, DRC, LVS, routing and antennas clean. Of the own checks,
-scan shift (eight chains of 729 to 732), four-state and idle power (12.3%) pass. The
-clock report reads 2.733 ns of insertion against 2.7 (skew 0.597 ns
-passes), and the tail 1 SRAM's clock pin 0.300 ns from a capture register
-against 0.25, whose capture registers arrive 0.518 ns apart among
-themselves; utilization is 61.1% against 55% with 1 point of
-tolerance.
+same outline, pins and macro placement: setup +0.046 ns and hold +0.100 ns
+at their worst corners, clock-pin slew 139.2 ps, 57.01 mW, IR drop
+0.148%, DRC, LVS, routing and antennas clean. Of the own checks, scan shift
+(eight chains of 729 to 732), four-state and idle power (13.0%) pass. The
+clock report reads 2.179 ns of insertion and 0.485 ns of skew (both pass)
+and misses only at bank 3's SRAM, 0.258 ns from a capture register against
+0.25; utilization is 59.6% against 55% with 1 point of tolerance.
 
-### Since release 1.0
+### Release 1.1 against release 1.0
 
-The clock tree now forks at its pin, with a trunk down each column's
-inner edge (doc/floorplan.rst, "Clock tree"; runs 28 and 30). Run 29 built
-it first, with `make signoff` of `e46a2b5`; its ECO rounds stopped on two
-router faults and were continued by hand, so it is no release
-([runs/29_fork_signoff.rst](runs/29_fork_signoff.rst)). Run 32 is
-`make signoff` of `3548819`, the fork after its review, from a clean
-checkout with `build/` empty; every stage ran in the one `make`
-([runs/32_release_attempt.rst](runs/32_release_attempt.rst)). **`txfb`
-passes `signoff` (SIGNOFF PASS, 30 checks) in run 32; `txfb_monitor` fails
-it**, so release 1.1 is not named:
+The clock tree forks at its pin, with a trunk down each column's inner
+edge (doc/floorplan.rst, "Clock tree"; runs 28 and 30). It took the
+extracted insertion from 2.729 and 2.733 ns to 2.385 and 2.179 ns, and the
+func workload's power from 55.31 and 64.38 mW to 49.39 and 57.01 mW. The
+base's skew now misses instead (0.548 ns in release 1.0). Run 29 built the
+fork first and stopped in its ECO rounds
+([runs/29_fork_signoff.rst](runs/29_fork_signoff.rst)); run 32, `make
+signoff` of `3548819`, passed in `txfb` and failed in `txfb_monitor`
+([runs/32_release_attempt.rst](runs/32_release_attempt.rst)); `f7b3c6c`
+then put data splits beside their drivers, held the targeted round's
+clock pads to the setup slack of the paths that they delay, and split the
+nets over their limits in every later round, and run 33 passed in both.
 
-| item (run 32) | `txfb` | `txfb_monitor` |
-|---|---|---|
-| `signoff` | PASS, 30 | FAIL, 28 passed: setup -0.041 ns (1 endpoint, butterfly 1), slew on 22 pins and capacitance on 4, on bank nets routed round channel A's west mouth |
-| setup, hold (ns) | +0.124, +0.075 | -0.041, +0.084 |
-| power, func workload | 49.43 mW (55.31 in run 26) | 57.02 mW (64.38) |
-| clock insertion, extracted (`make clock-report`) | 2.389 ns (passes) | 2.190 ns (passes) |
-| clock skew | 0.701 ns (miss) | 0.500 ns (passes) |
-| SRAM pin to its capture registers, worst | 0.400 ns at coef0 (miss) | 0.221 ns (passes) |
-| utilization (`make utilization`) | 50.5% | 59.6% (miss) |
-| idle over workload, scan shift, four-state | 10.0%, pass, pass | 13.0%, pass, pass |
-
-After `3548819` the ECO puts a data split beside its driver, pads a clock
-leaf only as far as the setup slack of the paths that its sinks launch
-allows, and splits the nets still over their extracted limits in every
-round after the targeted one (`f7b3c6c`, from runs 29 and 32). Run 33,
-`make signoff` of that commit, had not ended when these figures were
-written.
-
-The hand-off views of both revisions build (`make handoff`, run 26's
-databases).
+The hand-off views of both revisions build (`make handoff`, from run 26's
+databases); they were not built from run 33's.
 
 The RTL of `txfb` is frozen at `cc0288f` (see "RTL freeze" in the
 specification); the monitor's additions stand under the define
@@ -87,36 +75,36 @@ its own and no flat-timing script across levels exist.
 
 ## Targets and results
 
-Every figure comes from run 26 (`make signoff` on a clean checkout of
-`1ab4fca`, release 1.0). Runs are recorded in [runs/](runs/index.rst).
+Every figure comes from run 33 (`make signoff` on a clean checkout of
+`f7b3c6c`, release 1.1). Runs are recorded in [runs/](runs/index.rst).
 
 | target | limit | `txfb` | `txfb_monitor` |
 |---|---|---|---|
 | symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 (exact, checked) | 1,065 |
 | DAC underflow, `bench_underflow_samples` | 0 | 0 | 0 |
 | bench on the RTL | all pass | 15 of 15 | 16 of 16 |
-| coverage | bars | pass | pass |
-| mutants (`signoff run signoff/<revision>.toml --only lock,design,bench,mutants`) | 85% of 30, 70% of 20 | 28 of 30, 16 of 20, as in run 26; survivors below | 29 of 30, 18 of 20, as in run 26; survivors below |
+| coverage | bars | pass, lines 99.3%, branches 99.0% | pass, lines 99.3%, branches 99.1% |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20; survivors below | 29 of 30, 18 of 20; survivors below |
 | equivalence, RTL match | proved | pass, with `scan_enable` at 0 | pass, with `scan_enable` at 0 |
 | gate-level bench | all runs | 22 of 22 | 24 of 24 |
-| setup, all corners, extracted | 0 ns | +0.107 ns | +0.116 ns |
-| hold, all corners | 0 ns | +0.056 ns | +0.089 ns |
+| setup, all corners, extracted | 0 ns | +0.130 ns | +0.046 ns |
+| hold, all corners | 0 ns | +0.070 ns | +0.100 ns |
 | slew, capacitance, fanout | none over | pass | pass |
 | port buffers | every port | pass | pass |
-| clock-pin slew, typical corner | 150 ps | 142.1 ps | 136.6 ps |
-| port register skew | 0.5 ns | pass | pass |
-| clock insertion, skew (extracted, slow; `make clock-report`) | 2.7 ns, 0.6 ns | 2.729 ns (miss), 0.548 ns | 2.733 ns (miss), 0.597 ns |
-| SRAM clock pin to its capture registers (`make clock-report`) | 0.25 ns (own budget) | 0.272 ns at bank 2 (miss), the rest at most 0.249 ns | 0.300 ns at tail 1 (miss), the rest at most 0.242 ns |
+| clock-pin slew, typical corner | 150 ps | 122.9 ps | 139.2 ps |
+| port register skew | 0.5 ns | 0.267 ns | 0.230 ns |
+| clock insertion, skew (extracted, slow; `make clock-report`) | 2.7 ns, 0.6 ns | 2.385 ns, 0.698 ns (miss) | 2.179 ns, 0.485 ns |
+| SRAM clock pin to its capture registers (`make clock-report`) | 0.25 ns (own budget) | coef0 0.363, coef1 0.299, bank 3 0.279, bank 2 0.274 ns (miss); the rest at most 0.222 ns | bank 3 0.258 ns (miss); the rest at most 0.225 ns |
 | routing | clean | 0 markers | 0 markers |
 | antennas | clean | pass | pass |
 | DRC, kit's deck | clean | 0 markers | 0 markers |
 | LVS | clean | pass | pass |
-| power, func workload | none | 55.31 mW | 64.38 mW |
-| static IR drop | 3% a rail | 0.157% | 0.186% |
-| idle over workload, standard cells (`make idle-power`) | at most 15% | 11.1% | 12.3% |
+| power, func workload | none | 49.39 mW | 57.01 mW |
+| static IR drop | 3% a rail | 0.247% | 0.148% |
+| idle over workload, standard cells (`make idle-power`) | at most 15% | 10.0% | 13.0% |
 | scan, 8 chains within 10% (`make scan-shift`) | shift intact | pass, 603 to 607 | pass, 729 to 732 |
 | four-state from reset, RTL (`make fourstate`) | no unknown control output | pass | pass |
-| utilization (`make utilization`) | 51% (base), about 55% (drop), 1 point either way | 51.6% | 61.1% (miss) |
+| utilization (`make utilization`) | 51% (base), about 55% (drop), 1 point either way | 50.5% | 59.6% (miss) |
 | die area | at most 1,899,600 um2 | 1,896,846 um2 | 1,896,846 um2, same outline |
 | synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 30,898 |
 
@@ -180,23 +168,28 @@ The project's own checks, each with a target that must fail on a bad input:
   tree (run 26), because every sink shared about 1,000 um of trunk round
   the strips; five attempts below that detour (runs 17 to 26) and the
   fork at the pin, the sixth, which took it to 2.438 and 2.471 ns (run 29).
-  Run 29's skew missed instead, 0.690 and 0.686 ns against 0.6. After the
-  review's changes, run 32 reads 2.389 ns and 0.701 ns of skew in `txfb`
-  (miss: its earliest sinks, a polyphase multiplier lane and
-  `u_transform.tf_done`, at 1.688 ns, its latest the polyphase
-  `coef0_q`/`coef1_q` at 2.389 ns) and passes in `txfb_monitor` (2.190 and
-  0.500 ns). The targeted ECO round's pads cannot lift the earliest sinks,
-  which hang from leaves that also drive other buffers (run 32's trials).
-  Sign-off's own clock checks pass in every run.
+  Run 29's skew missed instead, 0.690 and 0.686 ns against 0.6. Release
+  1.1 (run 33) reads 2.385 ns and 0.698 ns of skew in `txfb` (miss: its
+  earliest sinks, a polyphase multiplier lane and `u_transform.tf_done`,
+  at 1.687 ns, its latest the polyphase `coef0_q` at 2.385 ns) and
+  passes in `txfb_monitor` (2.179 and 0.485 ns). The targeted ECO round's
+  pads cannot lift the earliest sinks, which hang from leaves that also
+  drive other buffers (run 32's trials). Attempts at the skew since the
+  fork: the tree stage's padding window (run 30), the ECO's pads (runs 29
+  and 32) and pads held to setup (run 33). Sign-off's own clock checks
+  pass in every run.
 - SRAM clock pins against their capture registers, an own budget of
   0.25 ns: 0.272 ns at `txfb`'s bank 2 and 0.300 ns at `txfb_monitor`'s
   tail 1 in release 1.0 (run 26; tail 1's capture registers arrive
-  0.518 ns apart among themselves). Run 32's final drop passes (0.221 ns
-  at most); its base misses at coef0 (0.400 ns), whose 64 capture
-  registers themselves arrive between 1.726 and 2.391 ns.
+  0.518 ns apart among themselves). In release 1.1 (run 33) `txfb` misses
+  at coef0 (0.363 ns), coef1 (0.299), bank 3 (0.279) and bank 2 (0.274),
+  and `txfb_monitor` at bank 3 (0.258 ns); run 32's final drop had passed
+  (0.221 ns at most), and its base's coef0 capture registers arrived
+  between 1.726 and 2.391 ns among themselves, so that no single SRAM
+  clock time lies within 0.25 ns of all of them.
 - `txfb_monitor`: utilization is 61.1% in release 1.0, 59.4% in run 29 and
-  59.6% in run 32,
-  against 55% with 1 point of tolerance. The monitor's own cells and its
+  59.6% in release 1.1 (runs 32 and 33), against 55% with 1 point of
+  tolerance. The monitor's own cells and its
   control and status registers in the stream unit, with the flow's cells
   on both, read 60.5% alone (run 27). Three attempts: the classes behind
   the extra area (run 27), the monitor's registers against its function
@@ -208,19 +201,24 @@ The project's own checks, each with a target that must fail on a bad input:
   revisions (the detailed router refused to start after an incremental
   global route with overflow). The late rounds now repair without
   buffering in both revisions, and an empty incremental global route runs
-  before each detailed route of a round and after each antenna repair; run
-  32 ran every round of both revisions without a stop.
-- `txfb_monitor` in run 32 misses setup by 0.041 ns on butterfly 1's
-  `bf1_a[0]` net, and slew on 22 pins and capacitance on 4. Its fifth ECO
-  round put 182 hold buffers on the bank SRAMs' data nets, and the routes
-  of some of them went from channel A's west mouth, where the incremental
-  global route found no horizontal track left, to beyond the east end of
-  bank 0 (0.43 pF for a 180 um connection). The later rounds did not
-  split what stayed over its limit, which `f7b3c6c` changes; nothing yet
-  keeps hold buffers out of that mouth. A trial with the router's layer
-  reserves at 0 kept the detours (run 32).
+  before each detailed route of a round and after each antenna repair;
+  runs 32 and 33 ran every round of both revisions without a stop.
+- `txfb_monitor`'s ECO rounds pass through a break that the later rounds
+  must mend. Its second round splits the clock leaf that drives banks 0, 1
+  and 3's clock pins over 0.316 pF of wire (0.523 ns of slew at bank 3),
+  which moves those pins from about 1.96 to 2.28 ns; their data pins under
+  0.03 ns of hold go from 18 to 136, and the third round's 308 hold
+  buffers (182 in run 32) stand in channel A's west mouth, where the
+  incremental global route finds no horizontal track left, so that their
+  routes go beyond the east end of bank 0 (0.43 pF for a 180 um
+  connection, -8.737 ns). In run 32 the later rounds did not split what
+  stayed over its limits and the final drop failed `signoff`; in run 33
+  they did, and its tenth round ended at +0.046 ns. The cause, one leaf for
+  three SRAMs far apart, lies at the tree stage and is not mended: leaving
+  the SRAM pins off the split keeps bank 3's slew over the limit, and a
+  trial with the router's layer reserves at 0 kept the detours (run 32).
 - `make signoff` exits with an error while an own check fails, as it did
-  in run 26.
+  in runs 26, 32 and 33.
 - The final drop's placement put `u_transform.bf1_a[0]_reg` in channel B
   with its loads in channel A, and butterfly 1's `diff_sum` registers in
   the east column; its setup paths were 1.9 ns short after routing and
@@ -231,7 +229,7 @@ The project's own checks, each with a target that must fail on a bad input:
   port; the rest of the bench stays within the specified clock range.
 - Six mutants survive the bench in `signoff run signoff/txfb.toml --only
   lock,design,bench,mutants -j 2` (28 of 30 and 16 of 20 caught, both
-  bars met, the same survivors as in run 26). Mutant 32, which inverts
+  bars met, the same survivors in runs 26 and 33). Mutant 32, which inverts
   bit 3 of the stored `SYMBOL_CYCLES`, is caught by the exact value that
   the workload reads, and 106, which keeps the drain's gap counter
   running while the drain waits, by the drain spacing after a DAC reset
@@ -266,7 +264,7 @@ The project's own checks, each with a target that must fail on a bad input:
     +count_wrap`, expects 0x00010001 four symbols later and then restores
     the count, and it fails on this mutant.
 - In `txfb_monitor` three mutants survive the same run (29 of 30 and 18 of
-  20 caught, as in run 26). Its mutant 2 is 2 of `txfb`, the transform
+  20 caught, as in runs 26 and 33). Its mutant 2 is 2 of `txfb`, the transform
   gate's SCE pin on the net that the report names after
   `u_gate_monitor.test_enable`, and 93 and 98 are 92 and 96 of `txfb` on
   the same lines. The gate checker catches 2 and the count checker 98.
