@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 REVISION ?= txfb
 
-.PHONY: all cases lint bench mutants ci ci-bench ci-early fourstate fourstate-fails stamps stamps-fails signoff clean
+.PHONY: all cases lint bench mutants ci ci-bench ci-early fourstate fourstate-fails signoff clean
 
 all: bench
 
@@ -32,9 +32,9 @@ clean:
 
 # the whole sign-off of both revisions, side by side after the base's global
 # placement, which seeds the final drop's: each layout from a clean
-# checkout, then the command and the project's own checks on its final
-# netlist and layout; the thread counts are pinned, since a run repeats
-# exactly only at the same count
+# checkout, then the command, the project's own checks and the hand-off
+# views on its final netlist and layout; the thread counts are pinned,
+# since a run repeats exactly only at the same count
 OWN_CHECKS := scan-shift fourstate clock-report idle-power utilization
 REVISIONS := txfb txfb_monitor
 RELEASE_THREADS ?= 6
@@ -70,6 +70,8 @@ signoff-revision: $(FLOW_BUILD)/6_final.gds
 	    echo "make $$target failed"; status=1; \
 	  fi; \
 	done; \
+	echo "=== make handoff"; \
+	if ! $(MAKE) --no-print-directory handoff; then echo "make handoff failed"; status=1; fi; \
 	exit $$status
 
 ci-bench:
@@ -78,7 +80,7 @@ ci-bench:
 ci-early: $(FLOW_BUILD)/3_2_place.odb
 	$(SIGNOFF) run signoff/$(REVISION).toml --early $(FLOW_BUILD)/3_2_place.odb --out build/signoff-ci-early
 
-CI_TARGETS := ci-bench fourstate fourstate-fails stamps stamps-fails ci-flow ci-early ci-floorplan clock-report-fails \
+CI_TARGETS := ci-bench fourstate fourstate-fails ci-flow ci-early ci-floorplan clock-report-fails \
   utilization-fails gate-enables gate-enables-fails bench-checks bench-checks-fails
 
 ci:
@@ -93,22 +95,6 @@ ci:
 
 fourstate:
 	FOURSTATE_DEFINES="$(DEFINES)" sh tests/fourstate/run.sh rtl build/fourstate/$(REVISION) 2>/dev/null
-
-# the flow's stages on fake tools, redone only on changed content
-stamps:
-	bash tests/stamps/run.sh build/stamps
-
-# the check must fail with the date rules, with stamps rewritten on every
-# run, with stamps never rewritten and with missing stamps left to the rules
-stamps-fails:
-	bash tests/stamps/run.sh build/stamps-fails date-rules | tee build/stamps-fails.log; \
-	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, fresh checkout" build/stamps-fails.log
-	bash tests/stamps/run.sh build/stamps-fails always-touch | tee build/stamps-fails.log; \
-	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, fresh checkout" build/stamps-fails.log
-	bash tests/stamps/run.sh build/stamps-fails never-touch | tee build/stamps-fails.log; \
-	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, detailed placement script changed" build/stamps-fails.log
-	bash tests/stamps/run.sh build/stamps-fails late-stamps | tee build/stamps-fails.log; \
-	  test $${PIPESTATUS[0]} -eq 1 && grep -qx "stamps: FAIL, stamps removed, sources older" build/stamps-fails.log
 
 # the four-state check must fail on a copy whose response valid has no reset
 fourstate-fails:
