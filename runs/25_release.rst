@@ -135,8 +135,8 @@ clock-pin slew 135.6 ps, 64.47 mW on the workload run (typical corner),
 IR drop 0.181% (2.17 mV), cell area 804,113 um2, die area 1,896,846 um2,
 30,898 synthesized cells, wire length 2,996,400 um; DRC, LVS, routing
 and antennas clean. Its mutants: 29 of 30 and 18 of 20 caught, the
-survivors 2, 93 and 98 as listed in the README; the base's survivors are
-2, 30, 92, 96, 103 and 110, also as listed.
+survivors 2, 93 and 98; the base's survivors are 2, 30, 92, 96, 103 and
+110 (:doc:`33_release`, "Surviving mutants").
 
 =================================  ============================  ======
 own check                          figure                        result

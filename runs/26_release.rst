@@ -32,8 +32,8 @@ clock-pin slew 142.1 ps, 55.31 mW on the workload run (typical corner),
 IR drop 0.157% (1.89 mV), cell area 677,947 um2, die area 1,896,846 um2,
 26,256 synthesized cells, wire length 2,660,263 um; DRC, LVS, routing and
 antennas clean. Mutants: 28 of 30 and 16 of 20 caught, the survivors 2,
-30, 92, 96, 103 and 110 as the README lists them. The rounds up to the
-seventh read as in run 25 at every start (setup -0.643, -0.389, -0.322,
+30, 92, 96, 103 and 110 (:doc:`33_release`, "Surviving mutants"). The
+rounds up to the seventh read as in run 25 at every start (setup -0.643, -0.389, -0.322,
 -0.322 ns in rounds 5_3 to 5_6); the eighth round fed the buffers of the
 two coefficient SRAMs and of bank 0 one level up and repaired hold
 again (-0.083 ns setup in the flow's two-corner session, at the scan
@@ -97,7 +97,7 @@ clock-pin slew 136.6 ps, 64.38 mW on the workload run (typical corner),
 IR drop 0.186% (2.24 mV), cell area 803,926 um2, die area 1,896,846 um2,
 30,898 synthesized cells, wire length 2,997,113 um, register skew 0.597
 ns; DRC, LVS, routing and antennas clean. Mutants: 29 of 30 and 18 of
-20 caught, the survivors 2, 93 and 98 as the README lists them.
+20 caught, the survivors 2, 93 and 98.
 
 =================================  ============================  ======
 own check                          figure                        result

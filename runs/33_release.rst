@@ -103,6 +103,81 @@ Release 1.1 is built by this run. ``runs/signoff.csv`` holds the figures
 that ``signoff run --record`` wrote for both revisions in it. The
 pictures are ``33_route.png`` and ``33_monitor_route.png``.
 
+Against release 1.0
+===================
+
+Release 1.0 is run 26 (``1ab4fca``). Since then the clock tree forks at
+its pin, with a trunk down each column's inner edge (floorplan document,
+"Clock tree", runs 28 and 30), and runs 29 and 32 built the fork before
+this run. The fork took the extracted insertion under 2.7 ns and cut the
+func workload's power, and the base's skew misses instead:
+
+=================================  ==========  ==========  ==========  ==========
+item                               ``txfb``    ``txfb``    monitor     monitor
+                                   run 26      run 33      run 26      run 33
+=================================  ==========  ==========  ==========  ==========
+clock insertion (ns, extracted)    2.729       2.385       2.733       2.179
+clock skew (ns)                    0.548       0.698       0.597       0.485
+power, func workload (mW)          55.31       49.39       64.38       57.01
+=================================  ==========  ==========  ==========  ==========
+
+Surviving mutants
+=================
+
+The mutants that survive the bench are those of run 26, and
+``signoff run signoff/txfb.toml --only lock,design,bench,mutants -j 2``
+leaves the same. Both bars are met (``txfb`` 28 of 30 and 16 of 20
+caught, ``txfb_monitor`` 29 of 30 and 18 of 20). The project's own bench
+checks (``make bench-checks``) catch 2, 103 and 96 of ``txfb``, but they
+run outside ``signoff`` and do not raise its score. The signoff bench can
+neither bind a module into the design nor name anything inside ``dut``
+(its design check ``bench/inside`` fails on both), and its mutant runs
+simulate a flattened netlist in which the unit state has no names.
+
+======  ===========================================================  ===============
+mutant  change and why no port differs                               caught by
+======  ===========================================================  ===============
+2       holds the transform gate's test enable (pin SCE) high, so    gate checker
+        only power changes
+103     holds that gate's registered enable, so only power changes,  gate checker
+        and a burst whose first beat carries TLAST may be mapped a
+        cycle earlier, a latency that the specification leaves open
+30      clears bit 2 of ``cf_addr`` while the stream unit is idle,   none
+        and the address is loaded again with every coefficient
+        request
+92      loads ``tonemap_entry`` in every cycle, and the tone map's   none
+        output changes only on a read, which is captured anyway
+96      drops the carry into the upper half of ``SYMBOL_COUNT``,     count checker
+        which shows only after 65,536 symbols (about 70 million
+        cycles)
+110     inverts bit 2 of each increment of the cycle counter, which  none
+        only reorders the low three bits within each group of
+        eight, and every symbol takes exactly 1,065 cycles
+======  ===========================================================  ===============
+
+The gate checker (``tb/checks/txfb_gate_checker.sv``) holds the enable of
+every unit gate to the specification's table of gate conditions, one
+cycle after them, and every test enable to ``scan_enable``. The count
+checker (``tb/checks/txfb_count_checker.sv``) sets the counter to
+0x0000FFFD after the second symbol of the run ``+test=workload
++count_wrap``, expects 0x00010001 four symbols later and then restores
+the count. ``make bench-checks-fails`` applies each mutant's change to a
+copy of the RTL (``tests/cases/mutants/``) and requires the checker's
+error.
+
+In ``txfb_monitor`` mutant 2 is 2 of ``txfb``, the transform gate's SCE
+pin on the net that the report names after
+``u_gate_monitor.test_enable``, and 93 and 98 are 92 and 96 of ``txfb``
+on the same lines. The gate checker catches 2 and the count checker 98.
+
+Mutant 32, which inverts bit 3 of the stored ``SYMBOL_CYCLES``, is caught
+by the exact value that the workload reads. Mutant 106, which keeps the
+drain's gap counter running while the drain waits, is caught by the drain
+spacing after a DAC reset in the ``fifo`` run. That run drives
+``dac_clk`` at 500 MHz for six symbols, faster than the specification
+allows, so that the drain's spacing shows at the port. The other bench
+runs stay within the specified clock range.
+
 Noticed
 =======
 
