@@ -148,8 +148,8 @@ check-stage-fails: $(FLOW_BUILD)/2_4_pdn.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb \
-  $(call stamps,flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clock_fanout.tcl $(DESIGN_DIR)/clock.tcl) \
-  $(call stamps,flow/scripts/eco_retap.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_split.tcl flow/scripts/sram_capture.tcl flow/scripts/region_cells.tcl) \
+  $(call stamps,flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_leaves.tcl $(DESIGN_DIR)/clock.tcl) \
+  $(call stamps,flow/scripts/sram_capture.tcl flow/scripts/region_cells.tcl) \
   $(call settings,CTS_DELAY_DERATE)
 	$(FLOW_OPENROAD) flow/scripts/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1
 

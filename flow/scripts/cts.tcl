@@ -34,6 +34,9 @@ move_gate_delays u_gate_*
 split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] $gate_masters
 size_clock_leaves [lindex $cts_buffers 0]
 buffer_clock_gates $cts_root_buffer $gate_masters $cts_gate_span
+source flow/scripts/clock_leaves.tcl
+sram_clock_buffers [lindex $cts_buffers 0] $gate_masters
+isolate_mixed_leaves [lindex $cts_buffers 0] $gate_masters
 set_propagated_clock [all_clocks]
 
 # port budgets follow the built tree, so the SDC is read again
@@ -42,14 +45,14 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+size_slow_leaves $cts_leaf_slew $cts_root_buffer $gate_masters
 
 source flow/scripts/clock_trim.tcl
 trim_clock_padding clk $cts_trim_target 40
 pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4 $cts_pad_ceiling
 
-# SRAM clock pins towards the registers that capture their read data
-source flow/scripts/eco_retap.tcl
-eco_align_sram_clocks $eco_sram_clock_limit $cts_sram_clock_low $cts_cluster_size 1.0
+# SRAM clock pins just ahead of the registers that capture their read data
+align_sram_capture $cts_capture_window $cts_sram_lead $cts_sram_tolerance $cts_capture_step [lindex $cts_buffers 0] $cts_cluster_size $gate_masters
 
 check_clock_trunks clk u_gate_* $cts_cluster_size $gate_masters
 

@@ -8,6 +8,9 @@ set cts_cluster_diameter 60
 # levels out of the gated units' subtrees (insertion 3.13 to 2.67 ns)
 set cts_cluster_levels 2
 set cts_buffer_distance 200
+# leaves whose pins read more slew than this on the placement estimate
+# take sg13g2_buf_16
+set cts_leaf_slew 0.15
 set hold_margin 0.05
 set cts_delay_derate 1.0
 if {[info exists ::env(CTS_DELAY_DERATE)]} {
@@ -24,17 +27,25 @@ set cts_clone_span 0.0
 # rows down each column's inner edge that one trunk tap serves
 set cts_tap_pitch 240.0
 # early leaves are padded to within this of the latest sink, in steps of
-# about one sg13g2_buf_8 with its short wire (derates included); extraction
-# added up to 0.09 ns of skew (run 26), and the ECO's clock window pads
-# the extracted tree where it grows further
-set cts_pad_skew 0.45
+# about one sg13g2_buf_8 with its short wire (derates included); routing
+# added 0.13 ns to txfb's skew on the estimate and 0.01 ns to
+# txfb_monitor's (run 33), and at 0.30 the final drop took 502 pads
+set cts_pad_skew 0.30
+if {[info exists ::env(DEFINES)] && [string match *TXFB_NOTCH_MONITOR* $::env(DEFINES)]} {
+  set cts_pad_skew 0.45
+}
 set cts_pad_step 0.09
 # the padding floor follows the latest sink up to this (run 17's trimmed
 # tree ended at 2.745 ns, under it)
 set cts_pad_ceiling 2.77
-# no SRAM clock pin is brought earlier than this at the tree, the trimmed
-# latest sink less the skew that the padding keeps, without derates
-set cts_sram_clock_low 1.85
+# the registers that capture one SRAM's read data are padded into this
+# window at the tree in steps of one sg13g2_buf_8 pad without derates, and
+# the SRAM pin goes to within the tolerance of the lead ahead of the
+# latest of them
+set cts_capture_window 0.20
+set cts_capture_step 0.08
+set cts_sram_lead 0.12
+set cts_sram_tolerance 0.06
 # the last ECO round splits clock leaves whose register pins' slew is over
 # this at the slow corner, which keeps them under 150 ps at the typical one
 set eco_clock_slew 0.20

@@ -1,0 +1,332 @@
+source flow/scripts/clock_fanout.tcl
+source flow/scripts/sram_capture.tcl
+
+proc clock_tree_driver {net gate_masters} {
+  set driver [clock_fanout_driver $net]
+  if {$driver eq ""} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set name [$inst getName]
+  if {[string match clkbuf_* $name] || [string match delaybuf_* $name] ||
+      [[$inst getMaster] getName] in $gate_masters} {
+    return $driver
+  }
+  return ""
+}
+
+proc clock_register_pin {term gate_masters} {
+  set master [[$term getInst] getMaster]
+  if {[$master isBlock] || [$master getName] in $gate_masters} {
+    return 0
+  }
+  return [expr {[[$term getMTerm] getName] in {CLK GATE_N}}]
+}
+
+proc clock_new_buffer {master name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "clknet_[string range $name 7 end]"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Each SRAM clock pin gets a buffer of its own beside the pin, on the side
+# of the macro where the pin lies. The tree builder hangs the SRAMs on
+# shared branches with long wires: three banks of txfb_monitor shared one
+# leaf over 0.316 pF (run 33), and the ECO's split of it later moved their
+# pins by 0.3 ns.
+proc sram_clock_buffers {buffer_master gate_masters} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach term [$inst getITerms] {
+      if {![string match *CLK [[$term getMTerm] getName]]} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || [clock_tree_driver $net $gate_masters] eq ""} continue
+      lassign [$term getAvgXY] ok x y
+      if {!$ok} {
+        error "sram clock: [$inst getName]/[[$term getMTerm] getName] has no shape"
+      }
+      if {$y - [$box yMin] < [$box yMax] - $y} {
+        set y [expr {[$box yMin] - 4000}]
+      } else {
+        set y [expr {[$box yMax] + 1000}]
+      }
+      incr added
+      set buffer [clock_new_buffer $master "clkbuf_sram_$added" $x $y $net]
+      $term disconnect
+      $term connect [[$buffer findITerm X] getNet]
+      puts [format "sram clock: %s/%s on its own buffer %s at (%.1f, %.1f)" [$inst getName] \
+        [[$term getMTerm] getName] [$buffer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    }
+  }
+  puts "sram clock: $added buffers beside SRAM clock pins"
+}
+
+# A leaf that also drives buffers or gates can't be padded without
+# delaying their subtrees as well, and txfb's earliest sinks hung from such
+# leaves (1.687 ns against the latest at 2.385 ns, run 33). Its register
+# pins move behind a buffer of their own, which then is a leaf like any
+# other.
+proc isolate_mixed_leaves {buffer_master gate_masters} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set added 0
+  foreach net [$block getNets] {
+    if {[clock_tree_driver $net $gate_masters] eq ""} continue
+    set registers {}
+    set others 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      if {[clock_register_pin $term $gate_masters]} {
+        lappend registers $term
+      } else {
+        incr others
+      }
+    }
+    if {![llength $registers] || !$others} continue
+    set sum_x 0
+    set sum_y 0
+    foreach term $registers {
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $registers]
+    incr added
+    set buffer [clock_new_buffer $master "clkbuf_leaf_split_$added" \
+      [expr {$sum_x / $count}] [expr {$sum_y / $count}] $net]
+    foreach term $registers {
+      $term disconnect
+      $term connect [[$buffer findITerm X] getNet]
+    }
+    puts [format "clock leaves: %s drove %d registers beside %d buffers or gates, now %s" \
+      [$net getName] $count $others [$buffer getName]]
+  }
+  puts "clock leaves: $added mixed leaves split"
+}
+
+proc clock_pad_input {input master name_prefix count} {
+  set block [ord::get_db_block]
+  lassign [[$input getInst] getLocation] x y
+  for {set i 0} {$i < $count} {incr i} {
+    incr ::clock_tree_pads
+    set upstream [$input getNet]
+    set pad [clock_new_buffer $master "${name_prefix}_$::clock_tree_pads" $x $y $upstream]
+    $input disconnect
+    $input connect [[$pad findITerm X] getNet]
+  }
+}
+
+# a buffer left without loads goes, and so on up the branch
+proc clock_drop_idle_buffers {net} {
+  while {[llength [$net getITerms]] == 1} {
+    set driver [clock_fanout_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match clkbuf_* [$inst getName]] && ![string match delaybuf_* [$inst getName]]} break
+    set input [$inst findITerm A]
+    set upstream [$input getNet]
+    puts "sram capture: [$inst getName] drives nothing and goes"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$upstream eq "NULL"} break
+    set net $upstream
+  }
+}
+
+proc clock_sta_pin {term} {
+  return [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+}
+
+proc clock_no_derates {body} {
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early 1.0 $kind
+    set_timing_derate -late 1.0 $kind
+  }
+  set result [uplevel 1 $body]
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early 0.95 $kind
+    set_timing_derate -late 1.05 $kind
+  }
+  return $result
+}
+
+proc sram_ports {} {
+  set ports {}
+  foreach sram [get_cells -filter "is_memory == 1"] {
+    set name [get_full_name $sram]
+    foreach port {A B} {
+      set clock_pin [get_pins -quiet $name/${port}_CLK]
+      set outputs [sram_read_outputs $name $port]
+      if {![llength $clock_pin] || ![llength $outputs]} continue
+      set captures [lmap cell [capture_registers $outputs] {get_pins [get_full_name $cell]/CLK}]
+      if {[llength $captures]} {
+        dict set ports [get_full_name $clock_pin] $captures
+      }
+    }
+  }
+  return $ports
+}
+
+proc clock_arrivals {pins} {
+  return [lmap pin $pins {get_property $pin arrival_max_rise}]
+}
+
+# The registers that capture one SRAM's read data sit on leaves of
+# different depths: coef0's spread over 0.66 ns in txfb (run 33), so that
+# no SRAM pin could lie within 0.25 ns of all of them. Leaves of capture
+# registers more than the window before the latest one are padded up to
+# it, and then each SRAM's own buffer is fed from the net whose arrival
+# puts the pin in the middle of its capture registers, stepping up the
+# tree or adding pads. Arrivals are read without derates, as the clock
+# report reads them.
+proc align_sram_capture {window lead tolerance step pad_master fanout gate_masters {passes 6}} {
+  set master [[ord::get_db] findMaster $pad_master]
+  set ports [sram_ports]
+  set ::clock_tree_pads 0
+
+  # capture leaves into one window
+  clock_no_derates {
+    set counts [dict create]
+    dict for {clock_pin captures} $ports {
+      set latest [tcl::mathfunc::max {*}[clock_arrivals $captures]]
+      foreach pin $captures {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [clock_tree_driver $net $gate_masters]
+        if {$driver eq ""} continue
+        set leaf [$driver getInst]
+        if {[[$leaf getMaster] getName] in $gate_masters} continue
+        set sinks [lmap term [$net getITerms] {
+          if {[$term isOutputSignal]} continue
+          set term
+        }]
+        if {[lsearch -exact -not [lmap term $sinks {clock_register_pin $term $gate_masters}] 1] >= 0} continue
+        set leaf_latest [tcl::mathfunc::max {*}[lmap term $sinks {
+          get_property [clock_sta_pin $term] arrival_max_rise}]]
+        set leaf_earliest [tcl::mathfunc::min {*}[lmap term $sinks {
+          get_property [clock_sta_pin $term] arrival_max_rise}]]
+        if {$leaf_earliest >= $latest - $window} continue
+        set count [expr {int(($latest - $leaf_latest) / $step)}]
+        if {$count < 1} continue
+        if {![dict exists $counts $leaf] || [dict get $counts $leaf] < $count} {
+          dict set counts $leaf $count
+        }
+      }
+    }
+  }
+  dict for {leaf count} $counts {
+    clock_pad_input [$leaf findITerm A] $master clkbuf_capture_pad $count
+  }
+  puts "sram capture: [dict size $counts] capture leaves padded with $::clock_tree_pads buffers"
+  estimate_parasitics -placement
+
+  # each SRAM pin to the given lead ahead of its latest capture register,
+  # one step a pass and timed again after each, since a pad ahead of an
+  # own buffer read from 0.09 to 0.21 ns on the estimate; an early SRAM
+  # clock gives its read paths, which bind, more time and its inputs more
+  # hold, and the middle of the window cost 229 hold misses at the banks'
+  # data pins at global route (trial on run 33's placement)
+  set moved 0
+  set padded 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set edits 0
+    clock_no_derates {
+      dict for {clock_pin captures} $ports {
+        set arrivals [clock_arrivals $captures]
+        set middle [expr {[tcl::mathfunc::max {*}$arrivals] - $lead}]
+        set pin [get_pins $clock_pin]
+        set arrival [get_property $pin arrival_max_rise]
+        set own [clock_fanout_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {$own eq "" || ![string match clkbuf_sram_* [[$own getInst] getName]]} {
+          error "sram capture: $clock_pin has no buffer of its own"
+        }
+        set input [[$own getInst] findITerm A]
+        set feed [clock_fanout_driver [$input getNet]]
+        if {$arrival > $middle + $tolerance} {
+          if {$feed ne "" && [string match clkbuf_sram_pad_* [[$feed getInst] getName]]} {
+            # a pad of its own goes first
+            puts [format "sram capture: %s at %.3f ns against %.3f ns, %s goes" $clock_pin $arrival $middle \
+              [[$feed getInst] getName]]
+            remove_clock_buffer [$feed getInst]
+            incr padded -1
+            incr edits
+            continue
+          }
+          # or the own buffer is fed one level up
+          if {$feed eq ""} continue
+          set feed_inst [$feed getInst]
+          set feed_name [$feed_inst getName]
+          if {[[$feed_inst getMaster] getName] in $gate_masters || [string match clkbuf_fork_* $feed_name] ||
+              [string match clkbuf_tap_* $feed_name]} continue
+          set parent [$feed_inst findITerm A]
+          if {$parent eq "NULL" || [$parent getNet] eq "NULL"} continue
+          set parent_net [$parent getNet]
+          if {[llength [$parent_net getITerms]] > $fanout} continue
+          set parent_driver [clock_fanout_driver $parent_net]
+          if {$parent_driver eq "" || [string match clkbuf_tap_* [[$parent_driver getInst] getName]] ||
+              [string match clkbuf_fork_* [[$parent_driver getInst] getName]]} continue
+          set saved [expr {[get_property [clock_sta_pin $feed] arrival_max_rise] - \
+            [get_property [clock_sta_pin $parent] arrival_max_rise]}]
+          if {abs($arrival - $saved - $middle) >= abs($arrival - $middle)} continue
+          set old_net [$input getNet]
+          $input disconnect
+          $input connect $parent_net
+          clock_drop_idle_buffers $old_net
+          incr moved
+          incr edits
+          puts [format "sram capture: %s at %.3f ns against %.3f ns, fed beside %s" $clock_pin $arrival $middle $feed_name]
+        } elseif {$arrival < $middle - $tolerance} {
+          puts [format "sram capture: %s at %.3f ns against %.3f ns, one pad" $clock_pin $arrival $middle]
+          clock_pad_input $input $master clkbuf_sram_pad 1
+          incr padded
+          incr edits
+        }
+      }
+    }
+    if {!$edits} break
+    global_connect
+    estimate_parasitics -placement
+  }
+
+  # the estimate after the edits
+  set worst 0.0
+  clock_no_derates {
+    dict for {clock_pin captures} $ports {
+      set arrival [get_property [get_pins $clock_pin] arrival_max_rise]
+      set arrivals [clock_arrivals $captures]
+      set distance [expr {max($arrival - [tcl::mathfunc::min {*}$arrivals], [tcl::mathfunc::max {*}$arrivals] - $arrival)}]
+      set worst [expr {max($worst, $distance)}]
+      puts [format "sram capture: %s at %.3f ns, capture registers %.3f to %.3f ns, worst %.3f ns" $clock_pin \
+        $arrival [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $distance]
+    }
+  }
+  puts [format "sram capture: %d own buffers fed higher, %d pads, worst %.3f ns (estimated)" $moved $padded $worst]
+}
+
+# The ECO split three leaves in txfb and two in txfb_monitor whose pins were
+# over 0.20 ns of slew once routed (run 33), and each split moved their
+# sinks. Leaves whose pins read over the given slew on the placement
+# estimate take the larger buffer here instead.
+proc size_slow_leaves {slew master gate_masters} {
+  set larger [[ord::get_db] findMaster $master]
+  set resized {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $slew} continue
+    set driver [clock_tree_driver [[sta::sta_to_db_pin $pin] getNet] $gate_masters]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] in $gate_masters || [$inst getMaster] eq $larger} continue
+    $inst swapMaster $larger
+    lappend resized [$inst getName]
+  }
+  puts "clock leaves: [llength $resized] leaves over $slew ns of slew resized to $master: $resized"
+}
