@@ -164,7 +164,8 @@ $(FLOW_BUILD)/5_0_grt.odb: $(FLOW_BUILD)/4_cts.odb \
   $(call settings,GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_STOP GRT_LAYER_ADJUSTMENTS)
 	$(FLOW_OPENROAD) flow/scripts/global_route.tcl > $(FLOW_LOGS)/5_0_grt.log 2>&1
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb $(call stamps,flow/scripts/global_route_repair.tcl flow/scripts/region_cells.tcl)
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb $(call stamps,flow/scripts/global_route_repair.tcl flow/scripts/region_cells.tcl) \
+  $(call stamps,flow/scripts/eco_targets.tcl flow/scripts/eco_split.tcl $(DESIGN_DIR)/clock.tcl)
 	$(FLOW_OPENROAD) flow/scripts/global_route_repair.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1
 
 ROUTE_THREADS ?= 12

@@ -384,7 +384,7 @@ proc eco_pad_port_hold {corner margin master count} {
 # path that it then fails on (22 in butterfly 0's adder in run 17, 2.3 ns);
 # runs of at least the given length on paths under the slack are taken out,
 # and the next round's repair rebuffers what needs it
-proc eco_remove_buffer_chains {slack length} {
+proc eco_buffer_chains {slack length} {
   set doomed {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $slack] {
     set run {}
@@ -404,9 +404,14 @@ proc eco_remove_buffer_chains {slack length} {
       set run {}
     }
   }
+  return [dict keys $doomed]
+}
+
+proc eco_remove_buffer_chains {slack length} {
+  set doomed [eco_buffer_chains $slack $length]
   set block [ord::get_db_block]
-  foreach name [dict keys $doomed] {
+  foreach name $doomed {
     eco_remove_buffer [$block findInst $name]
   }
-  puts "buffer chains: [dict size $doomed] buffers removed from runs of $length or more on paths under $slack ns"
+  puts "buffer chains: [llength $doomed] buffers removed from runs of $length or more on paths under $slack ns"
 }

@@ -9,6 +9,26 @@ set_propagated_clock [all_clocks]
 source $rc_script
 source flow/scripts/routing_layers.tcl
 
+# repair_timing can string dozens of rebuffers along one path and stop
+# on it, as in a trial of the tree on run 33's placement (42 of them ahead
+# of u_transform.analysed[4], -1.558 ns): runs of them on failing paths go
+# through the resizer, since the next repair crashed in its unbuffering
+# move after an odb removal, and the repair runs again without buffering.
+# Only runs of twelve or more go: taking out every run of four or more (44
+# buffers) lost 0.57 ns in txfb_monitor's trial.
+source flow/scripts/eco_targets.tcl
+set grt_chain_length 12
+proc repair_setup_without_chains {} {
+  repair_timing -setup -skip_pin_swap
+  if {[sta::worst_slack -max] >= 0.0} return
+  set chains [eco_buffer_chains 0.0 $::grt_chain_length]
+  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more on failing paths"
+  if {![llength $chains]} return
+  remove_buffers {*}$chains
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal
+}
+
 # nets that detour round the strips are long only once routed, so slew,
 # capacitance and timing are repaired again on the routed estimate
 estimate_parasitics -global_routing
@@ -18,7 +38,7 @@ global_route -start_incremental -allow_congestion
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
-repair_timing -setup -skip_pin_swap
+repair_setup_without_chains
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing -hold -hold_margin $hold_margin
@@ -40,7 +60,7 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   report_worst_slack -min -digits 3
   # not incrementally: the incremental route after a full one stopped
   # with GRT-0229 (an edge's usage at 65535), as GRT-0228 had in run 24
-  repair_timing -setup -skip_pin_swap
+  repair_setup_without_chains
   repair_timing -hold -hold_margin $hold_margin
   adopt_region_cells
   detailed_placement
