@@ -104,14 +104,8 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   # times a net that it buffers by wire-load models, and twice put a buf_1
   # on 0.32 pF of the routed reset tree (run 18, -1.25 and -1.85 ns). The
   # split above handles what is over its extracted limit.
-  # The antenna diodes of routing take some nets over the fanout limit,
-  # and the design repair buffers them by wire-load models: sg13g2_buf_1 on
-  # 164 and 206 fF of routed wire took run 33's first round from -0.136 to
-  # -0.984 ns in txfb. The two smallest buffers are barred for it.
   if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
-    set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-    unset_dont_use {sg13g2_buf_1 sg13g2_buf_2}
   }
   # no buffer removal or cloning, so that every change shows as a new or resized cell
   set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
