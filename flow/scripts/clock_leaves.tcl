@@ -147,6 +147,131 @@ proc clock_sta_pin {term} {
   return [sta::find_pin "[[$term getInst] getName]/[[$term getMTerm] getName]"]
 }
 
+# the gate above each clock net, or "free" for the ungated clock, walked
+# down from the gates' outputs and the trunks' taps through buffers
+proc clock_domains {gate_masters} {
+  set block [ord::get_db_block]
+  set domain_of [dict create]
+  set front {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getName] in $gate_masters} {
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net ne "NULL"} { lappend front [list $net $name] }
+    } elseif {[string match clkbuf_tap_* $name]} {
+      lappend front [list [[$inst findITerm X] getNet] free]
+    }
+  }
+  while {[llength $front]} {
+    set next {}
+    foreach item $front {
+      lassign $item net domain
+      if {[dict exists $domain_of [$net getName]]} continue
+      dict set domain_of [$net getName] $domain
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        if {[$output getNet] ne "NULL"} { lappend next [list [$output getNet] $domain] }
+      }
+    }
+    set front $next
+  }
+  return $domain_of
+}
+
+# the channel in front of an SRAM's pin edge, between it and the macro that
+# faces it, widened by the given margin along the strip
+proc sram_channel {sram margin} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$sram getBBox]
+  set own [[$sram findITerm A_CLK] getAvgXY]
+  set pin_y [lindex $own 2]
+  set below [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y}]
+  set core [$block getCoreArea]
+  set far [expr {$below ? [$core yMin] : [$core yMax]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || $inst eq $sram} continue
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] || [$other xMin] > [$box xMax]} continue
+    if {$below && [$other yMax] <= [$box yMin]} {
+      set far [expr {max($far, [$other yMax])}]
+    } elseif {!$below && [$other yMin] >= [$box yMax]} {
+      set far [expr {min($far, [$other yMin])}]
+    }
+  }
+  set widen [expr {round($margin * $dbu)}]
+  set y_low [expr {$below ? $far : [$box yMax]}]
+  set y_high [expr {$below ? [$box yMin] : $far}]
+  return [list [expr {[$box xMin] - $widen}] $y_low [expr {[$box xMax] + $widen}] $y_high]
+}
+
+proc clock_in_box {inst box} {
+  lassign [$inst getLocation] x y
+  lassign $box x_low y_low x_high y_high
+  return [expr {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high}]
+}
+
+# An SRAM's own buffer takes its clock from a net in its own channel and
+# gate domain that drives only buffers, with room under the fanout limit
+# and the arrival nearest the target. The tree builder had fed the SRAMs
+# of a pair or a column from one net across the strips: in txfb that net
+# fed coef0, coef1 and tail0 from channel C to D, and grew from 101 fF on
+# the placement estimate to 271 fF on the global routes, with tail0's pin
+# 0.37 ns later (trial on run 33's placement).
+proc sram_channel_feed {own target channel domain_of fanout gate_masters} {
+  set input [$own findITerm A]
+  set old_net [$input getNet]
+  if {$old_net eq "NULL"} {
+    error "sram feed: [$own getName] has no input net"
+  }
+  if {![dict exists $domain_of [$old_net getName]]} {
+    error "sram feed: [$own getName] is fed from [$old_net getName], outside the tree"
+  }
+  set domain [dict get $domain_of [$old_net getName]]
+  set delay [expr {[get_property [clock_sta_pin [$own findITerm X]] arrival_max_rise] - \
+    [get_property [clock_sta_pin $input] arrival_max_rise]}]
+  set best ""
+  set best_error 1e9
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![dict exists $domain_of [$net getName]] || [dict get $domain_of [$net getName]] ne $domain} continue
+    set driver [clock_fanout_driver $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[string match clkbuf_tap_* $name] || [string match clkbuf_fork_* $name]} continue
+    if {![clock_in_box $inst $channel]} continue
+    set loads 0
+    set leaf 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      incr loads
+      if {[clock_register_pin $term $gate_masters] || [[[$term getInst] getMaster] isBlock]} {
+        set leaf 1
+      }
+    }
+    if {$leaf || ($net ne $old_net && $loads >= $fanout)} continue
+    set arrival [get_property [clock_sta_pin $driver] arrival_max_rise]
+    set error [expr {abs($arrival + $delay - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best eq "" || $best eq $old_net} {
+    return 0
+  }
+  $input disconnect
+  $input connect $best
+  clock_drop_idle_buffers $old_net
+  puts [format "sram feed: %s now on %s beside %s, %.3f ns from its target" [$own getName] \
+    [$best getName] [[[clock_fanout_driver $best] getInst] getName] $best_error]
+  return 1
+}
+
 proc clock_no_derates {body} {
   foreach kind {-cell_delay -net_delay} {
     set_timing_derate -early 1.0 $kind
@@ -189,7 +314,7 @@ proc clock_arrivals {pins} {
 # puts the pin in the middle of its capture registers, stepping up the
 # tree or adding pads. Arrivals are read without derates, as the clock
 # report reads them.
-proc align_sram_capture {window lead tolerance step pad_master fanout gate_masters {passes 6}} {
+proc align_sram_capture {window lead tolerance step pad_master fanout gate_masters channel_margin {passes 6}} {
   set master [[ord::get_db] findMaster $pad_master]
   set ports [sram_ports]
   set ::clock_tree_pads 0
@@ -227,6 +352,46 @@ proc align_sram_capture {window lead tolerance step pad_master fanout gate_maste
     clock_pad_input [$leaf findITerm A] $master clkbuf_capture_pad $count
   }
   puts "sram capture: [dict size $counts] capture leaves padded with $::clock_tree_pads buffers"
+  estimate_parasitics -placement
+
+  # each SRAM's own buffer onto a feed in its channel, write-only ports
+  # beside their read port's
+  set domain_of [clock_domains $gate_masters]
+  set fed 0
+  set channels [dict create]
+  clock_no_derates {
+    dict for {clock_pin captures} $ports {
+      set pin [get_pins $clock_pin]
+      set term [sta::sta_to_db_pin $pin]
+      set sram [$term getInst]
+      set channel [sram_channel $sram $channel_margin]
+      dict set channels [$sram getName] $channel
+      set target [expr {[tcl::mathfunc::max {*}[clock_arrivals $captures]] - $lead}]
+      set own [[clock_fanout_driver [$term getNet]] getInst]
+      incr fed [sram_channel_feed $own $target $channel $domain_of $fanout $gate_masters]
+    }
+  }
+  foreach sram [[ord::get_db_block] getInsts] {
+    if {![[$sram getMaster] isBlock] || ![dict exists $channels [$sram getName]]} continue
+    set read_feed [[[clock_fanout_driver [[$sram findITerm A_CLK] getNet]] getInst] findITerm A]
+    foreach term [$sram getITerms] {
+      if {![string match *CLK [[$term getMTerm] getName]] || [[$term getMTerm] getName] eq "A_CLK"} continue
+      if {[$term getNet] eq "NULL"} continue
+      set driver [clock_fanout_driver [$term getNet]]
+      if {$driver eq "" || ![string match clkbuf_sram_* [[$driver getInst] getName]]} continue
+      set own [$driver getInst]
+      set input [$own findITerm A]
+      set old_net [$input getNet]
+      if {$old_net eq [$read_feed getNet] || [llength [[$read_feed getNet] getITerms]] > $fanout} continue
+      $input disconnect
+      $input connect [$read_feed getNet]
+      clock_drop_idle_buffers $old_net
+      incr fed
+      puts "sram feed: [$own getName] beside its read port's own buffer"
+    }
+  }
+  puts "sram feed: $fed own buffers moved"
+  global_connect
   estimate_parasitics -placement
 
   # each SRAM pin to the given lead ahead of its latest capture register,
@@ -274,6 +439,8 @@ proc align_sram_capture {window lead tolerance step pad_master fanout gate_maste
           set parent_driver [clock_fanout_driver $parent_net]
           if {$parent_driver eq "" || [string match clkbuf_tap_* [[$parent_driver getInst] getName]] ||
               [string match clkbuf_fork_* [[$parent_driver getInst] getName]]} continue
+          set sram [[sta::sta_to_db_pin $pin] getInst]
+          if {![clock_in_box [$parent_driver getInst] [dict get $channels [$sram getName]]]} continue
           set saved [expr {[get_property [clock_sta_pin $feed] arrival_max_rise] - \
             [get_property [clock_sta_pin $parent] arrival_max_rise]}]
           if {abs($arrival - $saved - $middle) >= abs($arrival - $middle)} continue

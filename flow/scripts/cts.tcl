@@ -52,7 +52,8 @@ trim_clock_padding clk $cts_trim_target 40
 pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4 $cts_pad_ceiling
 
 # SRAM clock pins just ahead of the registers that capture their read data
-align_sram_capture $cts_capture_window $cts_sram_lead $cts_sram_tolerance $cts_capture_step [lindex $cts_buffers 0] $cts_cluster_size $gate_masters
+align_sram_capture $cts_capture_window $cts_sram_lead $cts_sram_tolerance $cts_capture_step [lindex $cts_buffers 0] \
+  $cts_cluster_size $gate_masters $cts_sram_channel_margin
 
 check_clock_trunks clk u_gate_* $cts_cluster_size $gate_masters
 

@@ -46,6 +46,9 @@ set cts_capture_window 0.20
 set cts_capture_step 0.08
 set cts_sram_lead 0.12
 set cts_sram_tolerance 0.06
+# an SRAM's own buffer is fed from its channel, which reaches this far
+# beyond the strip's ends
+set cts_sram_channel_margin 100.0
 # the last ECO round splits clock leaves whose register pins' slew is over
 # this at the slow corner, which keeps them under 150 ps at the typical one
 set eco_clock_slew 0.20
