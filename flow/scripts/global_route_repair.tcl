@@ -10,19 +10,20 @@ source $rc_script
 source flow/scripts/routing_layers.tcl
 
 # repair_timing can string dozens of rebuffers along one path and stop
-# on it, as in a trial of the tree on run 33's placement (42 of them ahead
-# of u_transform.analysed[4], -1.558 ns): runs of them on failing paths go
-# through the resizer, since the next repair crashed in its unbuffering
-# move after an odb removal, and the repair runs again without buffering.
-# Only runs of twelve or more go: taking out every run of four or more (44
-# buffers) lost 0.57 ns in txfb_monitor's trial.
+# on it: in trials of the new tree on run 33's placement, 42 and 47 of them
+# ahead of u_transform.analysed[4] and [7] took txfb's global route to
+# -1.558 and -1.296 ns, the second after the chain had passed the setup
+# repair within its slack and the hold repair's changes had followed. Runs
+# of twelve or more on paths within 0.3 ns of failing go, through the
+# resizer, since the next repair crashed in its unbuffering move after an
+# odb removal, and the repair runs again without buffering.
 source flow/scripts/eco_targets.tcl
 set grt_chain_length 12
+set grt_chain_slack 0.3
 proc repair_setup_without_chains {} {
   repair_timing -setup -skip_pin_swap
-  if {[sta::worst_slack -max] >= 0.0} return
-  set chains [eco_buffer_chains 0.0 $::grt_chain_length]
-  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more on failing paths"
+  set chains [eco_buffer_chains $::grt_chain_slack $::grt_chain_length]
+  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more on paths under $::grt_chain_slack ns"
   if {![llength $chains]} return
   remove_buffers {*}$chains
   estimate_parasitics -global_routing
