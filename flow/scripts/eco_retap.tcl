@@ -169,8 +169,17 @@ proc eco_align_sram_clocks {limit low fanout share} {
         puts [format "sram clock: %s fed one level up (%.3f ns), %d SRAM clock pins below it, worst distance down by %.3f ns" \
           $best $delay [llength $below] $best_gain]
         set input [eco_db_input $inst]
+        set old_net [$input getNet]
         $input disconnect
         $input connect [$parent getNet]
+        # a pad that fed only this buffer is left without a load, and goes
+        if {[llength [$old_net getITerms]] == 1} {
+          set idle [[eco_db_output_of_net $old_net] getInst]
+          puts "sram clock: [$idle getName] drives nothing and goes"
+          dict unset candidates [$idle getName]
+          odb::dbInst_destroy $idle
+          odb::dbNet_destroy $old_net
+        }
       }
       # a move up the tree on a branch that has just changed no longer
       # holds: it is dropped
