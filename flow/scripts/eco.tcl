@@ -61,7 +61,12 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
-global_route -start_incremental
+# The global router keeps only a pointer to the report's name and reads it
+# when a pass is set up, so the name is given at the start and held in a
+# variable. Given on the closing pass, it was read after Tcl had freed it,
+# and the report went to a file named -droute_end_iter.
+set congestion_report $build/reports/congestion_eco.rpt
+global_route -start_incremental -congestion_report_file $congestion_report
 if {[info exists ::env(ECO_CLOCK_TRIM)] && $::env(ECO_CLOCK_TRIM)} {
   source flow/scripts/clock_trim.tcl
   trim_extracted_clock clk $eco_clock_skew $eco_clock_insertion 3
@@ -217,7 +222,7 @@ dict for {name net} $touched {
   }
 }
 global_connect
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_eco.rpt
+global_route -end_incremental -allow_congestion
 
 # The detailed router refuses to start while the global router's last
 # incremental route holds overflow (DRT-0352), which stopped run 29's
