@@ -384,7 +384,21 @@ proc eco_pad_port_hold {corner margin master count} {
 # path that it then fails on (22 in butterfly 0's adder in run 17, 2.3 ns);
 # runs of at least the given length on paths under the slack are taken out,
 # and the next round's repair rebuffers what needs it
-proc eco_buffer_chains {slack length} {
+proc eco_chain_span {names} {
+  set xs {}
+  set ys {}
+  set block [ord::get_db_block]
+  foreach name $names {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+proc eco_buffer_chains {slack length {pattern *} {span 1e9}} {
   set doomed {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $slack] {
     set run {}
@@ -394,11 +408,12 @@ proc eco_buffer_chains {slack length} {
       set cell [get_cells -of_objects $pin]
       set net [get_nets -of_objects $pin]
       set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
-      if {[get_property $cell is_buffer] && $fanout == 1 && ![sta::is_clock $pin]} {
+      if {[get_property $cell is_buffer] && $fanout == 1 && ![sta::is_clock $pin] &&
+          [string match $pattern [get_full_name $cell]]} {
         lappend run [get_full_name $cell]
         continue
       }
-      if {[llength $run] >= $length} {
+      if {[llength $run] >= $length && [eco_chain_span $run] <= $span} {
         foreach name $run { dict set doomed $name 1 }
       }
       set run {}

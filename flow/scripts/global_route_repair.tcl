@@ -14,16 +14,22 @@ source flow/scripts/routing_layers.tcl
 # ahead of u_transform.analysed[4] and [7] took txfb's global route to
 # -1.558 and -1.296 ns, the second after the chain had passed the setup
 # repair within its slack and the hold repair's changes had followed. Runs
-# of twelve or more on paths within 0.3 ns of failing go, through the
-# resizer, since the next repair crashed in its unbuffering move after an
-# odb removal, and the repair runs again without buffering.
+# of twelve or more rebuffers on paths within 0.3 ns of failing go, through
+# the resizer, since the next repair crashed in its unbuffering move after
+# an odb removal, and the repair runs again without buffering. Only runs
+# whose buffers stand within 60 um of each other go, since those delay and
+# carry no wire: with every run counted, 144 rebuffers came out of
+# txfb_monitor in the same trial, repeaters among them, and the stage read
+# -16.632 ns, which neither a setup repair with buffering nor a design
+# repair took back.
 source flow/scripts/eco_targets.tcl
 set grt_chain_length 12
 set grt_chain_slack 0.3
+set grt_chain_span 60.0
 proc repair_setup_without_chains {} {
   repair_timing -setup -skip_pin_swap
-  set chains [eco_buffer_chains $::grt_chain_slack $::grt_chain_length]
-  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more on paths under $::grt_chain_slack ns"
+  set chains [eco_buffer_chains $::grt_chain_slack $::grt_chain_length rebuffer* $::grt_chain_span]
+  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more within $::grt_chain_span um on paths under $::grt_chain_slack ns"
   if {![llength $chains]} return
   remove_buffers {*}$chains
   estimate_parasitics -global_routing
@@ -35,7 +41,11 @@ proc repair_setup_without_chains {} {
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-global_route -start_incremental -allow_congestion
+# the global router keeps only a pointer to the report's name and reads it
+# when a pass is set up, so each name is held in a variable and given at
+# the start (see flow/scripts/eco.tcl)
+set congestion_repair $build/reports/congestion_repair.rpt
+global_route -start_incremental -allow_congestion -congestion_report_file $congestion_repair
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
@@ -46,7 +56,7 @@ repair_timing -hold -hold_margin $hold_margin
 source flow/scripts/region_cells.tcl
 adopt_region_cells
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion
 # A revision whose global route may end with overflow routes every net
 # again once the repair has placed its buffers: on txfb_monitor the
 # incremental route left the repair's overflow in place, and the antenna
@@ -55,7 +65,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # timing is repaired once more on that route (-0.915 ns had become -2.040).
 if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $build/reports/congestion_repair.rpt -verbose
+    -congestion_report_file $congestion_repair -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
@@ -65,17 +75,19 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   repair_timing -hold -hold_margin $hold_margin
   adopt_region_cells
   detailed_placement
+  set congestion_repair2 $build/reports/congestion_repair2.rpt
   global_route -congestion_iterations 50 -allow_congestion \
-    -congestion_report_file $build/reports/congestion_repair2.rpt -verbose
+    -congestion_report_file $congestion_repair2 -verbose
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
 }
 
 # antenna diodes, routed at once so that the guides reach them
-global_route -start_incremental -allow_congestion
+set congestion_antennas $build/reports/congestion_antennas.rpt
+global_route -start_incremental -allow_congestion -congestion_report_file $congestion_antennas
 repair_antennas -iterations 5 -ratio_margin 30
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/congestion_antennas.rpt
+global_route -end_incremental -allow_congestion
 global_connect
 check_placement -verbose
 write_db $build/5_1_grt.odb
