@@ -387,3 +387,141 @@ or sign off. Its findings:
        reads it.
      - ``make clock-report`` on run 29
 
+
+Tree-stage leaves
+=================
+
+Release 1.1 (run 33) missed the clock report's skew in ``txfb`` and its
+SRAM budget in both revisions. A review of that release named two causes
+at the tree stage, F7 and F8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F7
+     - In ``txfb`` the earliest sinks (a polyphase multiplier lane and
+       ``u_transform.tf_done``) arrive at 1.687 ns and the latest (the
+       polyphase ``coef0_q`` registers) at 2.385 ns, 0.698 ns of skew
+       against 0.6. The early sinks hang from leaves that also drive
+       buffers, so a pad on such a leaf would delay the buffers' subtrees
+       too, and the ECO's clock pads leave them alone.
+     - high
+     - Every leaf drives sink pins only: a leaf that drives registers
+       beside buffers or gates hands its registers to a buffer of their
+       own, and the early leaves are padded at the tree stage against the
+       estimate, calibrated by run 33's growth from estimate to extraction
+       (``9421bfb``).
+     - ``make clock-report`` on the tree stage and on the extracted final
+       databases of run 37
+   * - F8
+     - The final drop's tree put the clock pins of banks 0, 1 and 3 on
+       one leaf with 0.316 pF of wire (0.523 ns of slew at bank 3). The
+       second ECO round split it and moved their pins from about 1.96 to
+       2.28 ns, their data pins under 0.03 ns of hold went from 18 to 136,
+       and the 308 hold buffers of the third round routed round the strips
+       (-8.737 ns). The base's coefficient capture registers arrive 0.66 ns
+       apart, so no SRAM clock time lies within 0.25 ns of all of them.
+     - high
+     - Each SRAM clock pin gets its own buffer beside the pin, the leaves
+       of one SRAM's capture registers are padded into a 0.20 ns window,
+       and the SRAM pin is brought to 0.12 ns ahead of the latest of them
+       (``9421bfb``).
+     - the clock report's SRAM section at the tree stage and extracted,
+       and the ECO rounds' figures, in run 37
+
+The change for F7 and F8 (``9421bfb``, ``8fb6626``, ``1bfe2a3``) was read
+against the requirements and the plan by a reviewer who had no part in
+it, on the code and on trial tree-stage and global-route databases built
+on run 33's placements. It found every net of a tree buffer driving only
+sinks or only buffers and gates (no mixed net, against 26 and 23 in run
+33), no clock net over a fanout of 8, each SRAM clock pin on a buffer of
+its own 10.7 to 31.4 um from the pin, every SRAM still behind its own
+gate, and no new buffer on the ungated clock. It did not route, extract
+or run the ECO rounds. Its findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - One net feeds the own buffers of coef0, coef1 and tail0 across the
+       strips between channels C and D in ``txfb``: 101 fF on the placement
+       estimate, 271 fF on the global routes, where tail0's pin arrives at
+       2.543 ns and the skew is 0.731 ns. In ``txfb_monitor`` one net
+       feeds banks 0, 1 and 3 across pairs A and B (123 to 335 fF, bank 3
+       0.348 ns from its capture registers). The tree was judged on the
+       placement estimate only.
+     - high
+     - Each own buffer takes its clock from a net in its own channel and
+       gate domain (``f38dc8a``); the tree is judged on the global routes
+       as well.
+     - global routes of the trial: ``txfb`` skew 0.580 ns, SRAMs within
+       0.209 ns; ``txfb_monitor`` 0.474 and 0.171 ns; the extracted clock
+       report of run 37
+   * - T2
+     - The capture registers of banks 0 to 3 hang from leaves at depths
+       10 and 13 and spread over 0.232 to 0.240 ns after the tree stage's
+       repair, against the 0.20 ns window, and the stage's own reading
+       (0.148 ns) comes before that repair (0.183 ns after it).
+     - medium
+     - Not made: read the window again after the repair and stop the
+       stage on a miss, or put the capture registers at the own buffer's
+       depth.
+     - the clock report's SRAM section of run 37
+   * - T3
+     - In the final drop the global-route stage's last full route and
+       hold repair come after the check for rebuffer runs, and its database
+       keeps runs of 26 and 24 buf_1 on failing paths (-0.496 ns).
+     - medium
+     - Partly made: the check now runs after each setup repair on paths
+       within 0.3 ns of failing (``bccd39a``), but not after the last route.
+     - run 37's global-route log
+   * - T4
+     - The chain finder never counts a run that ends at the endpoint (the
+       ``wire4326`` to ``wire4323`` run ahead of
+       ``u_transform.analysed[13]``), takes ``wire*`` buffers of long nets
+       for rebuffers, and no design repair follows a removal.
+     - medium
+     - Not made; the ECO's targeted round uses the same finder.
+     - none yet
+   * - T5
+     - The trial behind the chain limit of twelve had run with four.
+     - low
+     - The trial of ``f38dc8a`` and ``bccd39a`` ran with twelve (``txfb``
+       -0.065 ns at the end of global route).
+     - that trial
+   * - T6
+     - The ECO's trims and pads remove only ``clkbuf_pad_*`` and
+       ``delaybuf_*``, so the tree's capture and SRAM pads cannot be taken
+       back, and the SRAM round could leave a pad without a load after
+       feeding an own buffer one level up. The cell classes count the new
+       buffers as upper levels.
+     - low
+     - A pad left without a load now goes (``8fdbe21``); the name patterns
+       are not changed.
+     - run 37's SRAM round
+   * - T7
+     - Barring sg13g2_buf_1 and buf_2 in the ECO's design repair leaves its
+       cause, antenna diodes that take nets over the fanout limit, in
+       place, and it had not been tried in a round.
+     - low
+     - The bar was replayed on run 33's first round (-1.365 ns against
+       -0.984) and taken out again (``25ff04e``); the cause stays open.
+     - the replay
+   * - T8
+     - The floorplan document still gave one pad skew for both revisions
+       and did not describe the new leaves.
+     - low
+     - The document was brought to the new tree.
+     - reading

@@ -227,31 +227,67 @@ gate move behind the gate, where they stop with it in idle, so every unit
 gate stands within two buffers of the pin. Nets that the second level leaves over the
 fanout limit of 8 are split by position, leaves take sg13g2_buf_8, and a
 gate whose output still spans more than 100 um gets a buffer beside it
-(``flow/scripts/clock_fanout.tcl``). The delay buffers are trimmed
-towards 2.30 ns with the 5% derate until none is left on the latest
-branch (2.329 and 2.423 ns in run 28), leaf buffers whose sinks come more than
-0.45 ns before the latest sink get buffers ahead of them
-(``flow/scripts/clock_trim.tcl``), and the SRAM clock pins are brought
-towards the registers that capture their read data. The nets from the
-port to the unit gates have double spacing (the rule ``clock_trunk``).
+(``flow/scripts/clock_fanout.tcl``). The nets from the port to the unit
+gates have double spacing (the rule ``clock_trunk``).
 
-Hold is repaired at both corners, then setup, then hold once more. On run
-26's placed databases the tree's estimate reads as follows, with the fork
-of run 28 (built to the end in run 29) and the flow as it now stands (run
-30), from ``make clock-report`` on the tree stage (slow corner, without
-derates).
-The report fails ``txfb`` there on the ``u_coef1`` SRAM's clock pin,
-0.250 ns from a capture register against 0.25, which the ECO's SRAM round
-takes up again on the extracted tree.
+The leaves are then put in order (``flow/scripts/clock_leaves.tcl``):
 
-====================  ==========  ==========  ==========  ==========  ==========  ==========
-item                  ``txfb``    ``txfb``    ``txfb``    monitor     monitor     monitor
-                      run 26      run 28      run 30      run 26      run 28      run 30
-====================  ==========  ==========  ==========  ==========  ==========  ==========
-insertion (ns)        2.645       2.290       2.243       2.725       2.298       2.287
-skew (ns)             0.514       0.455       0.506       0.509       0.371       0.453
-tree buffers          1,733       1,351       1,288       1,917       1,871       1,594
-====================  ==========  ==========  ==========  ==========  ==========  ==========
+- Each SRAM clock pin gets an sg13g2_buf_8 of its own beside the pin, on
+  the macro's pin edge (``clkbuf_sram_<n>``), so no SRAM shares a leaf
+  or a long wire with another sink. The tree builder had put banks 0, 1
+  and 3 of ``txfb_monitor`` on one leaf over 0.316 pF of wire (run 33).
+- A leaf that drives registers beside buffers or gates hands its
+  registers to a buffer of their own (``clkbuf_leaf_split_<n>``), so that
+  every leaf drives sink pins only and can be padded without delaying a
+  subtree. There were 26 such leaves in ``txfb`` and 23 in
+  ``txfb_monitor``, most with one register.
+- A leaf whose pins read more than 0.15 ns of slew on the placement
+  estimate takes sg13g2_buf_16 (none in run 37).
+
+The delay buffers are trimmed towards 2.30 ns with the 5% derate until
+none is left on the latest branch (``flow/scripts/clock_trim.tcl``), and
+leaves whose sinks come more than 0.30 ns before the latest sink in
+``txfb``, 0.45 ns in ``txfb_monitor``, get sg13g2_buf_8 pads ahead of
+them. The two figures differ because routing added 0.13 ns to the base's
+skew over the tree stage's estimate and 0.01 ns to the final drop's (run
+33), and at 0.30 ns the final drop took 502 pads against 53.
+
+Last, the leaves of the registers that capture one SRAM's read data
+(through up to six levels of logic) are padded into a window of 0.20 ns
+below the latest of them. Each SRAM's own buffer then takes its clock
+from a net in its own channel (between its pin edge and the facing strip,
+and up to 100 um beyond the strips' ends) and its own gate domain, which
+drives only buffers and has room under the fanout limit, with the
+arrival that puts the pin nearest 0.12 ns ahead of that latest register.
+A write-only port's own buffer stands beside its read port's. Pads ahead
+of the own buffer, or a feed one level up within the channel, then bring
+the pin to within 0.06 ns of that point, one step at a time with the
+estimate taken again after each step. The tree builder had fed coef0,
+coef1 and tail0 from one net across the strips between channels C and D,
+whose wire grew from 101 fF on the placement estimate to 271 fF on the
+global routes (run 35's tree). The SRAM pin stands early in the window
+because the SRAMs' read paths bind, and because a late SRAM clock costs
+hold buffers at its data inputs: with the pin in the window's middle, the
+bank inputs had 229 hold misses at global route in a trial on run 33's
+placement.
+
+Hold is repaired at both corners, then setup, then hold once more. The
+tree's estimate at the tree stage, from ``make clock-report`` (slow
+corner, without derates), on run 26's placed databases with run 26's tree,
+the fork (run 28) and run 30's flow, and on run 37's:
+
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+item                  ``txfb``  ``txfb``  ``txfb``  ``txfb``  monitor   monitor   monitor   monitor
+                      run 26    run 28    run 30    run 37    run 26    run 28    run 30    run 37
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+insertion (ns)        2.645     2.290     2.243     2.239     2.725     2.298     2.287     2.287
+skew (ns)             0.514     0.455     0.506     0.397     0.509     0.371     0.453     0.452
+tree buffers          1,733     1,351     1,288     1,443     1,917     1,871     1,594     1,658
+SRAM to capture (ns)  -         -         0.250     0.173     -         -         -         0.179
+====================  ========  ========  ========  ========  ========  ========  ========  ========
+
+The SRAM row is the worst SRAM pin's distance from a register that
+captures its read data; a dash marks a figure that was not read.
 
 On the extracted final databases the fork reads 2.438 and 2.471 ns of
 insertion against 2.729 and 2.733 ns in run 26, and 0.690 and 0.686 ns of
@@ -259,9 +295,9 @@ skew, above the 0.6 ns limit (run 29, built before the changes of run 30,
 the final drop's from its seventh ECO round).
 With the changes of run 30, release 1.1 (run 33) reads 2.385 and
 2.179 ns of insertion and 0.698 and 0.485 ns of skew; the base's skew
-still misses, between a polyphase multiplier lane and
-``u_transform.tf_done`` at 1.687 ns and the polyphase ``coef0_q`` registers
-at 2.385 ns.
+missed between a polyphase multiplier lane and ``u_transform.tf_done`` at
+1.687 ns, on leaves that also drove buffers, and the polyphase
+``coef0_q`` registers at 2.385 ns.
 
 The tree's buffers by level (``flow/scripts/cell_classes.tcl``, count and
 um2), at the tree stage of run 26 and run 28 (the fork as run 29 built

@@ -34,7 +34,9 @@ checkout of both revisions; its row gives ``txfb_monitor``'s sign-off
 figures (``txfb`` passes, setup +0.124 ns and hold +0.075 ns). Run 33 is
 ``make signoff`` from a clean checkout of both revisions, release 1.1;
 its row gives ``txfb_monitor``'s figures (``txfb``: setup +0.130 ns, hold
-+0.070 ns).
++0.070 ns). Runs 34 to 36 are ``make signoff`` from clean checkouts,
+stopped while the tree stage's leaves were changed; run 35's row gives
+``txfb``'s figures at global route.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -72,4 +74,7 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 31   tree stage, trials       6bdb973  n/a       n/a       n/a        not routed   n/a    69,758           :doc:`31_monitor_registers`
 32   make signoff, clean      3548819  -0.041    -0.041    +0.084     0            0      783,984          :doc:`32_release_attempt`
 33   make signoff, release    f7b3c6c  +0.046    0         +0.100     0            0      783,748          :doc:`33_release`     
+34   detailed route, stopped  1bfe2a3  n/a       n/a       n/a        0            n/a    not taken        :doc:`34_tree_stage`
+35   first ECO round, stopped 25ff04e  -0.124    -0.532    +0.046     0            n/a    not taken        :doc:`34_tree_stage`
+36   tree stage, stopped      8fdbe21  n/a       n/a       n/a        not routed   n/a    not taken        :doc:`34_tree_stage`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

@@ -70,7 +70,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | command | does |
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state check and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, the gate-enable check, the bench checkers and their mutants, and the failing inputs of the clock, utilization and gate-enable checks |
-| `make signoff` | both revisions from a clean checkout at pinned thread counts (6, and 7 for routing): each layout to GDS, `signoff run --record` and the own checks on its final netlist and layout, logs in `build/signoff-<revision>.log`. It exits with an error while an own check fails. |
+| `make signoff` | both revisions from a clean checkout at pinned thread counts (6, and 7 for routing): each layout to GDS, `signoff run --record`, the own checks and the hand-off views (`make handoff`) on its final netlist and layout, logs in `build/signoff-<revision>.log`. It exits with an error while an own check fails. |
 | `make handoff REVISION=...` | the hand-off views of a revision's final database in `build/handoff/<revision>/` (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/<revision>/` (`REVISION=txfb` by default, or `txfb_monitor`). `eco` runs eight timing ECO rounds on the routed database (`flow/scripts/eco.tcl`), each on its own extraction, and `make final FINAL_FROM=5_2_route` skips them. |
