@@ -214,8 +214,8 @@ $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.slow.
 	ECO_IN=5_5_eco ECO_OUT=5_6_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_TARGETS=1 ECO_REPAIR=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_6_eco.log 2>&1
 
-$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_split.tcl) $(call settings,ECO_LATE_ARGS)
-	$(ECO_LATE_ARGS) ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 ECO_SPLIT_CLOCK=0 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 \
+$(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_split.tcl flow/scripts/eco_targets.tcl) $(call settings,ECO_LATE_ARGS)
+	$(ECO_LATE_ARGS) ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 ECO_SPLIT_CLOCK=0 ECO_SPLIT_STAGES=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_7_eco.log 2>&1
 
 # the last round repairs hold with 0.1 ns of margin against the wire-load
@@ -226,8 +226,8 @@ $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.slow.
 # txfb_monitor left its sixth round with 44 slew and 22 capacitance misses
 # and its seventh with 22 and 6, on hold buffers that its fifth round's
 # routes had taken round the west end of the bank strips.
-ECO_LATE_SPLIT := ECO_SPLIT=1 ECO_SPLIT_CLOCK=0
-$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_split.tcl) $(call settings,ECO_LATE_ARGS)
+ECO_LATE_SPLIT := ECO_SPLIT=1 ECO_SPLIT_CLOCK=0 ECO_SPLIT_STAGES=1
+$(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_split.tcl flow/scripts/eco_targets.tcl) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 $(ECO_LATE_SPLIT) ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_8_eco.log 2>&1
 

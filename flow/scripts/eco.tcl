@@ -80,6 +80,15 @@ if {[info exists ::env(ECO_SPLIT)] && $::env(ECO_SPLIT)} {
     set split_clock_slew 1e9
   }
   eco_split_violations $eco_split_buffer $eco_split_clock_buffer $split_clock_slew
+  # The late rounds repair setup without new buffers, so a weak driver on a
+  # long net stays: in run 37 an xor2_1 drove 133 fF at 1.70 ns of slew into
+  # u_butterfly1.diff_sum[14] of txfb_monitor, which sign-off read at
+  # -0.0017 ns. Such drivers on paths within the round's setup margin get a
+  # buffer beside them, as in the targeted round.
+  if {[info exists ::env(ECO_SPLIT_STAGES)] && $::env(ECO_SPLIT_STAGES)} {
+    source flow/scripts/eco_targets.tcl
+    eco_split_setup_stages $::env(ECO_SETUP_MARGIN) $eco_stage_slew $eco_stage_cap $eco_split_buffer
+  }
 }
 if {[info exists ::env(ECO_TARGETS)] && $::env(ECO_TARGETS)} {
   source flow/scripts/eco_targets.tcl
