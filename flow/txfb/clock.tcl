@@ -49,9 +49,11 @@ set cts_sram_tolerance 0.06
 # an SRAM's own buffer is fed from its channel, which reaches this far
 # beyond the strip's ends
 set cts_sram_channel_margin 100.0
-# the last ECO round splits clock leaves whose register pins' slew is over
-# this at the slow corner, which keeps them under 150 ps at the typical one
-set eco_clock_slew 0.20
+# the second ECO round splits clock leaves whose register pins' slew is
+# over this at the slow corner; at 0.20 it left run 37's u_peak.b_q leaf,
+# which read 0.188 ns there and 163.8 ps at sign-off's typical corner,
+# against 150
+set eco_clock_slew 0.17
 set eco_split_clock_buffer sg13g2_buf_16
 set eco_split_buffer sg13g2_buf_8
 # the clock targets on the extracted tree in the ECO, derates included
