@@ -101,7 +101,10 @@ several corners loaded, a fast model takes the slow corner's
 clock-to-output and hides hold misses at the top. The models are timed
 without the SDC's board driver, so that the top's own driver is not
 counted twice. The views are built from committed files and are not
-committed.
+committed. ``make signoff`` builds them for both revisions after the
+sign-off and the own checks, from the same final databases; the last such
+build is run 37's (``21bb042``), which is not a release. Release 1.1's
+views were not built from its own databases.
 
 Constraints
 ===========
@@ -117,13 +120,14 @@ block's parasitics before the SDC and read them again after it.
 What is not signed off
 ======================
 
-Both revisions pass the sign-off (SIGNOFF PASS, run 33, release 1.1).
+Both revisions of release 1.1 pass the sign-off (SIGNOFF PASS, run 33).
 Neither is signed off as a whole: the clock report misses its skew limit
-on ``txfb`` (0.698 ns against 0.6; insertion 2.385 ns passes) and the
-project's own budget of 0.25 ns between an SRAM's clock pin and its
-capture registers at four SRAMs of ``txfb`` (up to 0.363 ns at coef0) and
-at bank 3 of ``txfb_monitor`` (0.258 ns); the final drop's utilization is
-59.6% against 55%. The
+on ``txfb`` (0.698 ns against 0.6) and the project's own budget of 0.25 ns
+between an SRAM's clock pin and its capture registers (up to 0.363 ns),
+and the final drop's utilization is 59.6% against 55%. Run 37, after the
+release, passes the clock report in both revisions (skew 0.570 and
+0.492 ns, SRAMs within 0.142 and 0.200 ns) but misses the sign-off's
+clock-pin slew in ``txfb`` and setup in ``txfb_monitor`` by 0.0017 ns. The
 chip's clock insertion at ``clk`` should be taken from the timing views,
 which carry the block's own insertion. The README's targets table lists each target
 against its measured figure with the run that gave it, for both

@@ -10,7 +10,7 @@ pins on shared branches with long wires. These runs change the tree stage
 global route on run 33's placed databases, which the flow up to the tree
 stage rebuilds unchanged. Runs 34 to 36 are ``make signoff`` from clean
 checkouts, each stopped once a trial or a replay showed a fault in what
-it carried. Run 37 builds the result.
+it carried. Run 37 builds the result, in a record of its own.
 
 Calibration
 ===========

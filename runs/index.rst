@@ -36,7 +36,10 @@ figures (``txfb`` passes, setup +0.124 ns and hold +0.075 ns). Run 33 is
 its row gives ``txfb_monitor``'s figures (``txfb``: setup +0.130 ns, hold
 +0.070 ns). Runs 34 to 36 are ``make signoff`` from clean checkouts,
 stopped while the tree stage's leaves were changed; run 35's row gives
-``txfb``'s figures at global route.
+``txfb``'s figures at global route. Run 37 is ``make signoff`` from a clean
+checkout of both revisions; its row gives ``txfb_monitor``'s figures
+(``txfb``: setup +0.148 ns, hold +0.062 ns, clock-pin slew over its
+limit). Run 38 was stopped at its start.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -77,4 +80,6 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 34   detailed route, stopped  1bfe2a3  n/a       n/a       n/a        0            n/a    not taken        :doc:`34_tree_stage`
 35   first ECO round, stopped 25ff04e  -0.124    -0.532    +0.046     0            n/a    not taken        :doc:`34_tree_stage`
 36   tree stage, stopped      8fdbe21  n/a       n/a       n/a        not routed   n/a    not taken        :doc:`34_tree_stage`
+37   make signoff, clean      21bb042  -0.002    -0.002    +0.088     0            0      772,640          :doc:`37_release_attempt`
+38   synthesis, stopped       b2c03f2  n/a       n/a       n/a        not routed   n/a    not taken        :doc:`37_release_attempt`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

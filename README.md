@@ -20,44 +20,46 @@ frozen at `cc0288f` and synthesizes to the same netlist.
 | 1.1 | `f7b3c6c` | run 33, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
 
 Release 1.1 is current, and release 1.0 stays buildable from its commit.
-Both revisions pass `signoff` with 30 checks each. Of the project's own
-checks, scan shift, four-state and idle power pass in both revisions and
-utilization in `txfb`. The clock report fails in both and utilization in
-`txfb_monitor`, so neither revision is signed off as a whole (see "Open
-items").
+Run 37 (`make signoff` of `21bb042`, after release 1.1) changed the clock
+tree's leaves, and with it the project's clock report passes in both
+revisions, but neither revision passes `signoff` there: `txfb` misses the
+clock-pin slew at two registers and `txfb_monitor` setup at one endpoint
+by 0.0017 ns. Run 39, `make signoff` of `4897bb3` with the fixes for both,
+is the candidate for release 1.2 (see "Open items").
 
 ## Targets and results
 
-Every figure comes from run 33 (`make signoff` on a clean checkout of
-`f7b3c6c`, release 1.1). Runs are recorded in [runs/](runs/index.rst).
+Every figure comes from run 37 (`make signoff` on a clean checkout of
+`21bb042`); [runs/33_release.rst](runs/33_release.rst) gives release 1.1's.
+Runs are recorded in [runs/](runs/index.rst).
 
 | target | limit | `txfb` | `txfb_monitor` |
 |---|---|---|---|
 | symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 (exact, checked) | 1,065 |
 | DAC underflow, `bench_underflow_samples` | 0 | 0 | 0 |
 | bench on the RTL | all pass | 15 of 15 | 16 of 16 |
-| coverage | bars | pass, lines 99.3%, branches 99.0% | pass, lines 99.3%, branches 99.1% |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | 29 of 30, 18 of 20 |
+| coverage | bars | pass | pass |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (runs 26 and 33) | 29 of 30, 18 of 20 (runs 26 and 33) |
 | equivalence, RTL match | proved | pass, `scan_enable` at 0 | pass, `scan_enable` at 0 |
 | gate-level bench | all runs | 22 of 22 | 24 of 24 |
-| setup, all corners, extracted | 0 ns | +0.130 ns | +0.046 ns |
-| hold, all corners | 0 ns | +0.070 ns | +0.100 ns |
+| setup, all corners, extracted | 0 ns | +0.148 ns | -0.0017 ns (miss) |
+| hold, all corners | 0 ns | +0.062 ns | +0.088 ns |
 | slew, capacitance, fanout | none over | pass | pass |
 | port buffers | every port | pass | pass |
-| clock-pin slew, typical corner | 150 ps | 122.9 ps | 139.2 ps |
-| port register skew | 0.5 ns | 0.267 ns | 0.230 ns |
-| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.385 ns, 0.698 ns (miss) | 2.179 ns, 0.485 ns |
-| SRAM clock pin to its capture registers | 0.25 ns (own budget) | coef0 0.363, coef1 0.299, bank 3 0.279, bank 2 0.274 ns (miss), the rest at most 0.222 ns | bank 3 0.258 ns (miss), the rest at most 0.225 ns |
+| clock-pin slew, typical corner | 150 ps | 163.8 ps (miss) | 73.0 ps |
+| port register skew | 0.5 ns | 0.273 ns | 0.215 ns |
+| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.281 ns, 0.570 ns | 2.189 ns, 0.492 ns |
+| SRAM clock pin to its capture registers | 0.25 ns (own budget) | at most 0.142 ns | at most 0.200 ns |
 | routing | clean | 0 markers | 0 markers |
 | antennas | clean | pass | pass |
-| DRC, kit's deck | clean | 0 markers | 0 markers |
+| DRC, kit's deck | clean | pass | pass |
 | LVS | clean | pass | pass |
-| power, func workload | none | 49.39 mW | 57.01 mW |
-| static IR drop | 3% a rail | 0.247% | 0.148% |
-| idle over workload, standard cells | at most 15% | 10.0% | 13.0% |
-| scan, 8 chains within 10% | shift intact | pass, 603 to 607 | pass, 729 to 732 |
+| power, func workload | none | 49.23 mW | 57.10 mW |
+| static IR drop | 3% a rail | 0.159% | 0.148% |
+| idle over workload, standard cells | at most 15% | 9.8% | 12.9% |
+| scan, 8 chains within 10% | shift intact | pass | pass |
 | four-state from reset, RTL | no unknown control output | pass | pass |
-| utilization | 51% (base), about 55% (drop), 1 point either way | 50.5% | 59.6% (miss) |
+| utilization | 51% (base), about 55% (drop), 1 point either way | 50.1% | 58.8% (miss) |
 | die area | at most 1,899,600 um2 | 1,896,846 um2 | 1,896,846 um2, same outline |
 | synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 30,898 |
 
@@ -105,14 +107,16 @@ check (run 30).
 
 ## Open items
 
-- `txfb` clock skew, 0.698 ns against 0.6 (`clock_report`,
-  [runs/33_release.rst](runs/33_release.rst)).
-- SRAM clock pins over 0.25 ns from their capture registers, four in
-  `txfb` and bank 3 in `txfb_monitor` (`clock_report`,
-  [runs/33_release.rst](runs/33_release.rst)).
-- `txfb_monitor` utilization, 59.6% against 55% (`utilization`,
-  [runs/33_release.rst](runs/33_release.rst)).
-- `txfb_monitor`'s ECO rounds break where the second round splits the one
-  clock leaf of banks 0, 1 and 3, and the later rounds must mend it. The
-  cause lies at the tree stage, and since `signoff` passes it has no
-  pending row ([runs/33_release.rst](runs/33_release.rst)).
+- `txfb` clock-pin slew, 163.8 ps against 150 at two `u_peak.b_q`
+  registers in run 37; run 39 splits such leaves in the second ECO round
+  ([runs/37_release_attempt.rst](runs/37_release_attempt.rst)).
+- `txfb_monitor` setup, -0.0017 ns in run 37; run 39's late ECO rounds
+  buffer weak drivers on near-critical paths
+  ([runs/37_release_attempt.rst](runs/37_release_attempt.rst)).
+- `txfb_monitor` utilization, 58.8% against 55% (`utilization` in
+  `signoff/pending`, [runs/37_release_attempt.rst](runs/37_release_attempt.rst)).
+- The ECO's design repair sizes its buffers by wire-load models, which
+  cost 0.72 ns in `txfb_monitor`'s second round of run 37 and 0.85 ns in
+  run 33's first ([runs/34_tree_stage.rst](runs/34_tree_stage.rst)).
+- Findings T2, T3, T4 and T6 of the tree's review stand open
+  (`doc/design_review.rst`, "Tree-stage leaves").
