@@ -68,10 +68,10 @@ Power and IR drop
 
 The chip grid feeds ``VDD`` and ``VSS`` onto the TopMetal1 straps from
 TopMetal2, at every strap, and takes no other supply. Under the sign-off's
-workload power the block's own static drop is at most 0.247% of a rail
-for ``txfb`` (49.39 mW at the typical corner, run 33, release 1.1) and
-0.148% for ``txfb_monitor`` (57.01 mW, run 33), against the sign-off's bar
-of 3% a rail: the block takes about 0.25% and 0.15% of the chip's budget,
+workload power the block's own static drop is at most 0.159% of a rail
+for ``txfb`` (49.23 mW at the typical corner, run 39, release 1.2) and
+0.148% for ``txfb_monitor`` (57.10 mW, run 39), against the sign-off's bar
+of 3% a rail: the block takes about 0.16% and 0.15% of the chip's budget,
 with the straps fed as the sign-off feeds them.
 
 Hand-off views
@@ -102,9 +102,9 @@ clock-to-output and hides hold misses at the top. The models are timed
 without the SDC's board driver, so that the top's own driver is not
 counted twice. The views are built from committed files and are not
 committed. ``make signoff`` builds them for both revisions after the
-sign-off and the own checks, from the same final databases; the last such
-build is run 37's (``21bb042``), which is not a release. Release 1.1's
-views were not built from its own databases.
+sign-off and the own checks, from the same final databases. Release
+1.2's views are those of run 39 (``4897bb3``); release 1.1's were not
+built from its own databases.
 
 Constraints
 ===========
@@ -120,14 +120,11 @@ block's parasitics before the SDC and read them again after it.
 What is not signed off
 ======================
 
-Both revisions of release 1.1 pass the sign-off (SIGNOFF PASS, run 33).
-Neither is signed off as a whole: the clock report misses its skew limit
-on ``txfb`` (0.698 ns against 0.6) and the project's own budget of 0.25 ns
-between an SRAM's clock pin and its capture registers (up to 0.363 ns),
-and the final drop's utilization is 59.6% against 55%. Run 37, after the
-release, passes the clock report in both revisions (skew 0.570 and
-0.492 ns, SRAMs within 0.142 and 0.200 ns) but misses the sign-off's
-clock-pin slew in ``txfb`` and setup in ``txfb_monitor`` by 0.0017 ns. The
+Both revisions of release 1.2 pass the sign-off (SIGNOFF PASS, run 39),
+and the project's clock report passes in both (insertion 2.277 and
+2.190 ns, skew 0.535 and 0.492 ns, every SRAM within 0.198 ns of its
+capture registers). The final drop is not signed off as a whole: its
+utilization is 58.8% against 55%. The
 chip's clock insertion at ``clk`` should be taken from the timing views,
 which carry the block's own insertion. The README's targets table lists each target
 against its measured figure with the run that gave it, for both

@@ -39,7 +39,9 @@ stopped while the tree stage's leaves were changed; run 35's row gives
 ``txfb``'s figures at global route. Run 37 is ``make signoff`` from a clean
 checkout of both revisions; its row gives ``txfb_monitor``'s figures
 (``txfb``: setup +0.148 ns, hold +0.062 ns, clock-pin slew over its
-limit). Run 38 was stopped at its start.
+limit). Run 38 was stopped at its start. Run 39 is ``make signoff`` from a
+clean checkout of both revisions, release 1.2; its row gives
+``txfb_monitor``'s figures (``txfb``: setup +0.205 ns, hold +0.056 ns).
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -82,4 +84,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 36   tree stage, stopped      8fdbe21  n/a       n/a       n/a        not routed   n/a    not taken        :doc:`34_tree_stage`
 37   make signoff, clean      21bb042  -0.002    -0.002    +0.088     0            0      772,640          :doc:`37_release_attempt`
 38   synthesis, stopped       b2c03f2  n/a       n/a       n/a        not routed   n/a    not taken        :doc:`37_release_attempt`
+39   make signoff, release    4897bb3  +0.114    0         +0.100     0            0      772,962          :doc:`39_release`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

@@ -12,26 +12,25 @@ notch-depth monitor under the define `TXFB_NOTCH_MONITOR` in the same
 outline. With the define off, the base is proved equivalent to the RTL
 frozen at `cc0288f` and synthesizes to the same netlist.
 
-<img src="runs/33_route.png" width="260" alt="routed txfb, run 33, release 1.1">
+<img src="runs/39_route.png" width="260" alt="routed txfb, run 39, release 1.2">
 
 | release | commit | built by | `signoff` |
 |---|---|---|---|
 | 1.0 | `1ab4fca` | run 26, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
 | 1.1 | `f7b3c6c` | run 33, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
+| 1.2 | `4897bb3` | run 39, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
 
-Release 1.1 is current, and release 1.0 stays buildable from its commit.
-Run 37 (`make signoff` of `21bb042`, after release 1.1) changed the clock
-tree's leaves, and with it the project's clock report passes in both
-revisions, but neither revision passes `signoff` there: `txfb` misses the
-clock-pin slew at two registers and `txfb_monitor` setup at one endpoint
-by 0.0017 ns. Run 39, `make signoff` of `4897bb3` with the fixes for both,
-is the candidate for release 1.2 (see "Open items").
+Release 1.2 is current, and releases 1.0 and 1.1 stay buildable from
+their commits. Both revisions pass `signoff` with 30 checks each, and of
+the project's own checks, scan shift, four-state, idle power and the clock
+report pass in both. Utilization passes in `txfb` and misses in
+`txfb_monitor` (58.8% against 55%), so the final drop is not signed off
+as a whole (see "Open items").
 
 ## Targets and results
 
-Every figure comes from run 37 (`make signoff` on a clean checkout of
-`21bb042`); [runs/33_release.rst](runs/33_release.rst) gives release 1.1's.
-Runs are recorded in [runs/](runs/index.rst).
+Every figure comes from run 39 (`make signoff` on a clean checkout of
+`4897bb3`, release 1.2). Runs are recorded in [runs/](runs/index.rst).
 
 | target | limit | `txfb` | `txfb_monitor` |
 |---|---|---|---|
@@ -42,14 +41,14 @@ Runs are recorded in [runs/](runs/index.rst).
 | mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (runs 26 and 33) | 29 of 30, 18 of 20 (runs 26 and 33) |
 | equivalence, RTL match | proved | pass, `scan_enable` at 0 | pass, `scan_enable` at 0 |
 | gate-level bench | all runs | 22 of 22 | 24 of 24 |
-| setup, all corners, extracted | 0 ns | +0.148 ns | -0.0017 ns (miss) |
-| hold, all corners | 0 ns | +0.062 ns | +0.088 ns |
+| setup, all corners, extracted | 0 ns | +0.205 ns | +0.114 ns |
+| hold, all corners | 0 ns | +0.056 ns | +0.100 ns |
 | slew, capacitance, fanout | none over | pass | pass |
 | port buffers | every port | pass | pass |
-| clock-pin slew, typical corner | 150 ps | 163.8 ps (miss) | 73.0 ps |
-| port register skew | 0.5 ns | 0.273 ns | 0.215 ns |
-| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.281 ns, 0.570 ns | 2.189 ns, 0.492 ns |
-| SRAM clock pin to its capture registers | 0.25 ns (own budget) | at most 0.142 ns | at most 0.200 ns |
+| clock-pin slew, typical corner | 150 ps | 122.2 ps | 73.0 ps |
+| port register skew | 0.5 ns | 0.258 ns | 0.213 ns |
+| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.277 ns, 0.535 ns | 2.190 ns, 0.492 ns |
+| SRAM clock pin to its capture registers | 0.25 ns (own budget) | at most 0.172 ns | at most 0.198 ns |
 | routing | clean | 0 markers | 0 markers |
 | antennas | clean | pass | pass |
 | DRC, kit's deck | clean | pass | pass |
@@ -107,16 +106,13 @@ check (run 30).
 
 ## Open items
 
-- `txfb` clock-pin slew, 163.8 ps against 150 at two `u_peak.b_q`
-  registers in run 37; run 39 splits such leaves in the second ECO round
-  ([runs/37_release_attempt.rst](runs/37_release_attempt.rst)).
-- `txfb_monitor` setup, -0.0017 ns in run 37; run 39's late ECO rounds
-  buffer weak drivers on near-critical paths
-  ([runs/37_release_attempt.rst](runs/37_release_attempt.rst)).
 - `txfb_monitor` utilization, 58.8% against 55% (`utilization` in
-  `signoff/pending`, [runs/37_release_attempt.rst](runs/37_release_attempt.rst)).
+  `signoff/pending`, [runs/39_release.rst](runs/39_release.rst)).
 - The ECO's design repair sizes its buffers by wire-load models, which
-  cost 0.72 ns in `txfb_monitor`'s second round of run 37 and 0.85 ns in
-  run 33's first ([runs/34_tree_stage.rst](runs/34_tree_stage.rst)).
+  cost 0.72 ns in `txfb_monitor`'s second round of runs 37 and 39 and
+  0.85 ns in run 33's first ([runs/34_tree_stage.rst](runs/34_tree_stage.rst)).
 - Findings T2, T3, T4 and T6 of the tree's review stand open
   (`doc/design_review.rst`, "Tree-stage leaves").
+- The second ECO round splits one leaf of `clk` in `txfb` (`u_peak.b_q`,
+  a detoured route) and the `dac_clk` leaf of the scan lockup latch in
+  both revisions ([runs/39_release.rst](runs/39_release.rst)).
