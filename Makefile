@@ -26,6 +26,7 @@ include flow/own.mk
 include tb/scan/scan.mk
 include tb/power/power.mk
 include tb/checks/checks.mk
+include eco/eco.mk
 
 clean:
 	rm -rf build/*

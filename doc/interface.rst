@@ -123,8 +123,16 @@ with a type byte and ends with ``m_axis_tlast``.
 packet          type   bytes after the type
 ==============  =====  ==========================================================
 read response   0x01   four, the 32-bit read data, least significant byte first
-notch flag      0x02   one, bits 3:0 the bands whose depth fell below threshold
+notch flag      0x02   one, bits 3:0 the bands whose depth fell below threshold;
+                       bits 7:4 (``txfb_monitor_eco1``) the repeat flags, bit 4+b
+                       set when band b also failed in the window just before, in
+                       the same burst
 ==============  =====  ==========================================================
+
+In ``txfb_monitor`` bits 7:4 of a notch flag are zero. In
+``txfb_monitor_eco1`` they follow the rules of the repeat flags in
+:doc:`spec`, and they are always a subset of bits 3:0, also in a packet
+that merges two requests.
 
 Read responses return in request order, one for each read packet. A
 notch flag (``txfb_monitor`` only) is sent between packets, never within
@@ -140,7 +148,8 @@ returns zero. Writes to read-only or unlisted addresses are ignored.
 =======  ==================  ======  ==========  ===============================================
 address  name                access  reset       fields
 =======  ==================  ======  ==========  ===============================================
-0x00     ``ID``              RO      see text    0x54460001 (``txfb``), 0x54460101 (``txfb_monitor``)
+0x00     ``ID``              RO      see text    0x54460001 (``txfb``), 0x54460101 (``txfb_monitor``),
+                                                 0x54460201 (``txfb_monitor_eco1``)
 0x01     ``CTRL``            RW      0x00000001  bit 0 ``CORR_EN``: apply the clip correction
 0x02     ``CLIP_LEVEL``      RW      0x00007FFF  bits 14:0, clip level C
 0x03     ``BAND``            RW      0x00007F00  bits 6:0 low edge, bits 14:8 high edge (subbands)

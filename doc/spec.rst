@@ -14,7 +14,9 @@ built in IHP SG13G2 with a 137.5 MHz core clock.
 Two revisions are built from one RTL tree. ``txfb`` is the base revision.
 ``txfb_monitor`` adds the notch-depth monitor through the define
 ``TXFB_NOTCH_MONITOR`` in the same outline, pins and macro placement. Both
-have the top module ``txfb``.
+have the top module ``txfb``. ``txfb_monitor_eco1`` is ``txfb_monitor``
+with the repeat flags of the notch-depth monitor, made as an ECO on the
+final layout of ``txfb_monitor`` (see `Repeat flags`_).
 
 What is seen at the ports and registers is specified in :doc:`interface`,
 the floorplan in :doc:`floorplan`, and what the chip must provide in
@@ -309,7 +311,8 @@ of a window whose samples are all zero.
 MON_FAILSb counts every window in which band b fails and stays at 0xFFFF
 once it gets there. When at least one band of a window fails, a notch flag
 packet is requested whose data byte has bit b set for each failing band b
-and bits 7:4 clear. A window in which no band fails sends no packet. The
+and bits 7:4 clear (in ``txfb_monitor_eco1``, bits 7:4 carry the repeat
+flags). A window in which no band fails sends no packet. The
 request and the counts are made no later than 250 cycles of ``clk`` after
 the cycle in which the last sample of the window is written into the FIFO.
 The packet is sent in the first cycle in which no other response packet is
@@ -317,6 +320,48 @@ in flight, and a read response that becomes ready while the packet is
 being sent follows it. A request made while the previous flag packet is
 still waiting adds its bands to that packet, so a single packet reports
 both windows.
+
+Repeat flags
+------------
+
+In ``txfb_monitor_eco1`` bit 4+b of the notch flag packet's data byte is
+set when band b fails in the window and also failed in the window just
+before it in the same burst. The window just before is the one that ended
+with the sample before this window's first sample, whether it was
+evaluated or not. A band is followed by its index b, whatever its subband
+and threshold in either window. The following rules apply.
+
+* A window with no band enabled between two failing windows clears the
+  repeat of every band, because it is itself the window just before the
+  second one and is not evaluated.
+* A band that is disabled in a window does not fail in it, so its repeat
+  is clear in that window and in the next one.
+* The first window of a burst never sets bits 7:4. This holds after a gap
+  and when the next burst follows at once, also where the previous burst's
+  last window ended on its last flush sample and is still being evaluated
+  when the new window starts.
+* A window that the end of a burst leaves incomplete is discarded, and the
+  next window is the first of a burst.
+* A core reset clears the memory, so the first window after it sets no
+  repeat flag.
+* A request merged into a waiting packet takes the OR of both requests in
+  all eight bits, so bits 7:4 are a subset of bits 3:0 in every packet. A
+  request made in the cycle in which the waiting packet starts is sent in
+  a packet of its own, as in ``txfb_monitor``.
+
+The memory is kept at the window's last sample. Two registers hold it:
+``window_chained`` records whether the window in progress follows a
+complete, evaluated window of its own burst, and is cleared by a core
+reset, by the end of a window with no band enabled, and at every burst end.
+At the last sample of a complete window, ``repeat_memory`` takes the bands
+that failed in the last evaluated window if ``window_chained`` is set, and
+zero otherwise. That evaluation ended no later than 250 cycles after its
+window's last sample, and a window of W symbols takes at least
+``7 x 128 x 4`` cycles, so the result is always in place. The packet's bits
+7:4 are the failing bands of the window ANDed with ``repeat_memory``. The
+response unit's waiting and sending packet registers hold all eight bits.
+The ``ID`` register of ``txfb_monitor_eco1`` reads 0x54460201. Every other
+rule of the monitor, ``MON_FAILSb`` and the response stream is unchanged.
 
 Monitor registers
 -----------------
@@ -376,6 +421,15 @@ register                                   bits  count  total  function         
 ``product_digit``                          1     1      1      multiplier bit of the product          internal
 ``fail_valid``, ``fail_band``              3     1      3      failing band                           ``MON_FAILSb``
 ``flag_valid``, ``flag_bands``             5     1      5      failing bands of the window            notch flag packet
+=========================================  ====  =====  =====  =====================================  ===========================
+
+``txfb_monitor_eco1`` adds two registers, for 827 bits in all.
+
+=========================================  ====  =====  =====  =====================================  ===========================
+register                                   bits  count  total  function                               seen at
+=========================================  ====  =====  =====  =====================================  ===========================
+``window_chained``                         1     1      1      window follows an evaluated window     internal
+``repeat_memory``                          4     1      4      bands that failed in the window before notch flag packet bits 7:4
 =========================================  ====  =====  =====  =====================================  ===========================
 
 The widths follow from the limits of the arithmetic above. A window holds at

@@ -1,0 +1,107 @@
+{
+  "top": "txfb",
+  "files": [
+    "build/eco1/rtl/txfb_clock_control.v",
+    "build/eco1/rtl/txfb_clock_gate.v",
+    "build/eco1/rtl/txfb_config_regs.v",
+    "build/eco1/rtl/txfb_dac_fifo.v",
+    "build/eco1/rtl/txfb_mac_lane.v",
+    "build/eco1/rtl/txfb_notch_monitor.v",
+    "build/eco1/rtl/txfb_notch_multiplier.v",
+    "build/eco1/rtl/txfb_notch_table.v",
+    "build/eco1/rtl/txfb_peak.v",
+    "build/eco1/rtl/txfb_polyphase.v",
+    "build/eco1/rtl/txfb_reset_sync.v",
+    "build/eco1/rtl/txfb_response.v",
+    "build/eco1/rtl/txfb_sram_1p256x16.v",
+    "build/eco1/rtl/txfb_sram_1p64x64.v",
+    "build/eco1/rtl/txfb_sram_2p256x32.v",
+    "build/eco1/rtl/txfb_stream.v",
+    "build/eco1/rtl/txfb_sync.v",
+    "build/eco1/rtl/txfb_transform.v",
+    "build/eco1/rtl/txfb_transform_butterfly.v",
+    "build/eco1/rtl/txfb_transform_compressor.v",
+    "build/eco1/rtl/txfb_transform_multiplier.v",
+    "build/eco1/rtl/txfb_twiddle_rom.v",
+    "build/eco1/rtl/txfb.v"
+  ],
+  "inc": [],
+  "defines": [
+    "TXFB_NOTCH_MONITOR"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "dac_clk",
+      "period_ns": 64.0,
+      "target_ns": 64.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "dac_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "txfb_tb",
+    "files": [
+      "build/eco1/tb/txfb_tb.sv"
+    ],
+    "inc": [],
+    "defines": [
+      "TXFB_NOTCH_MONITOR"
+    ],
+    "data": [
+      "build/eco1/tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=registers",
+      "+test=tonemap",
+      "+test=coefficients",
+      "+test=tails +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=partial",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=stream +status_reads",
+      "+test=fifo +verilator+rand+reset+0",
+      "+test=monitor_bands",
+      "+test=monitor_windows"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco1/model/txfb_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "flow/sdc/txfb.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
