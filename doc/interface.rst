@@ -131,11 +131,15 @@ notch flag      0x02   one, bits 3:0 the bands whose depth fell below threshold;
 
 In ``txfb_monitor`` bits 7:4 of a notch flag are zero. In
 ``txfb_monitor_eco1`` they follow the rules of the repeat flags in
-:doc:`spec`, and they are always a subset of bits 3:0, also in a packet
-that merges two requests.
+:doc:`spec`. A packet that merges the requests of several windows carries
+the OR of their bytes in all eight bits, also where the windows belong to
+different bursts, so bits 7:4 are always a subset of bits 3:0.
+
+The monitor registers at 0x10 to 0x18 below exist in ``txfb_monitor`` and
+in ``txfb_monitor_eco1`` alike.
 
 Read responses return in request order, one for each read packet. A
-notch flag (``txfb_monitor`` only) is sent between packets, never within
+notch flag (``txfb_monitor`` and ``txfb_monitor_eco1``) is sent between packets, never within
 one. ``m_axis_tvalid`` is low during a core reset. A read request waits
 while the previous response is still being sent.
 

@@ -37,7 +37,7 @@ polyphase MAC array    ``u_polyphase``  ``u_coef0``, ``u_coef1`` (RM_IHPSG13_1P_
                                         ``u_tail0``, ``u_tail1`` (RM_IHPSG13_2P_256x32_c2_bm_bist)
 peak-reduction unit    ``u_peak``       none
 DAC FIFO               ``u_dac_fifo``   none
-notch-depth monitor    ``u_notch_monitor``  none (``txfb_monitor`` only)
+notch-depth monitor    ``u_notch_monitor``  none (``txfb_monitor`` and ``txfb_monitor_eco1``)
 =====================  ===============  ===============================================
 
 Every SRAM, clock gate and synchronizer is instantiated through a wrapper
@@ -221,7 +221,7 @@ in 17 bits and then saturated.
 Notch-depth monitor
 ===================
 
-The monitor (``txfb_monitor`` only) taps the samples that the drain writes
+The monitor (``txfb_monitor`` and ``txfb_monitor_eco1``) taps the samples that the drain writes
 into the FIFO. For each of up to four enabled bands b with centre subband
 k, it accumulates over a window of W symbols (``128 W`` samples)
 ``C = sum s[n] cos(2 pi (2k+1) n / 512)`` and

@@ -22,9 +22,6 @@ eco1-source:
 	rsync -rc --delete $(ECO_SOURCE).new/ $(ECO_SOURCE)/
 	rm -rf $(ECO_SOURCE).new
 
-ECO_STAMPED = $(ECO_RTL) flow/scripts/synth.tcl flow/txfb/setup.tcl
-$(call eco_stamps,$(ECO_STAMPED)): $(ECO_BUILD)/stamps/%.sha256: % FORCE
-	+$(call restamp,$@,file,$<)
 
 eco1-synth: eco1-source
 	$(MAKE) --no-print-directory $(ECO_BUILD)/1_synth.v
@@ -33,3 +30,64 @@ $(ECO_BUILD)/1_synth.v: $(call eco_stamps,$(ECO_RTL) flow/scripts/synth.tcl flow
 	mkdir -p $(ECO_BUILD)/logs
 	BUILD=$(ECO_BUILD) DEFINES=TXFB_NOTCH_MONITOR RTL="$(ECO_RTL)" \
 	  $(YOSYS) -q -l $(ECO_BUILD)/logs/1_synth.log -c flow/scripts/synth.tcl
+
+# The ECO runs on the frozen final database of txfb_monitor, which the
+# released scripts rebuild; its detailed routing is pinned to the release's
+# thread count, since a route repeats exactly only at the same count.
+ECO_OUT := 5_11_repeat_flags
+ECO_THREADS ?= 7
+ECO_INPUTS := $(ECO_FROZEN) $(ECO_FROZEN:.odb=.slow.spef) $(ECO_FROZEN:.odb=.fast.spef) eco/rtl.patch \
+  eco/repeat_flags.tcl flow/scripts/open.tcl flow/scripts/routing_layers.tcl flow/scripts/region_cells.tcl \
+  flow/txfb/setup.tcl flow/txfb/clock.tcl flow/txfb/parasitics.tcl flow/sdc/txfb.sdc
+# the own checks of the level read its folder as the flow's, whose rules
+# stamp the same files
+ifneq ($(abspath $(FLOW_BUILD)),$(abspath $(ECO_BUILD)))
+$(call eco_stamps,$(sort $(ECO_RTL) flow/scripts/synth.tcl $(ECO_INPUTS))): $(ECO_BUILD)/stamps/%.sha256: % FORCE
+	+$(call restamp,$@,file,$<)
+endif
+
+$(ECO_BUILD)/$(ECO_OUT).odb: $(call eco_stamps,$(ECO_INPUTS))
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	ECO_FROZEN=$(ECO_FROZEN:.odb=) ECO_OUT=$(ECO_OUT) BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) \
+	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) eco/repeat_flags.tcl > $(ECO_BUILD)/logs/$(ECO_OUT).log 2>&1
+
+# the level from a clean checkout: the frozen level first, then the patched
+# copy, its synthesis, the ECO, and fill, extraction and GDS by the
+# released final stage
+.PHONY: eco1 signoff-eco1
+ECO_FINAL := REVISION=txfb_monitor FLOW_BUILD=$(ECO_BUILD) FINAL_FROM=$(ECO_OUT)
+eco1: eco1-source
+	$(MAKE) --no-print-directory REVISION=txfb_monitor THREADS=$(RELEASE_THREADS) \
+	  ROUTE_THREADS=$(RELEASE_ROUTE_THREADS) final
+	$(MAKE) --no-print-directory $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/$(ECO_OUT).odb
+	$(MAKE) --no-print-directory $(ECO_FINAL) THREADS=$(RELEASE_THREADS) $(ECO_BUILD)/6_final.gds
+
+# The own checks take the patched RTL, bench and cases. The power bench is
+# the released one with the patched testbench in its sources.
+ECO_CHECK := REVISION=$(ECO_REVISION) DEFINES=TXFB_NOTCH_MONITOR FLOW_BUILD=$(ECO_BUILD) \
+  NETLIST=$(ECO_BUILD)/6_final.v SPEF=$(ECO_BUILD)/6_final.slow.spef CHECK_ODB=$(ECO_BUILD)/6_final.odb
+ECO_POWER_SOURCES = $(subst $(POWER_BUILD)/,build/power/$(ECO_REVISION)/,$(subst tb/txfb_tb.sv,$(ECO_SOURCE)/tb/txfb_tb.sv,$(POWER_SOURCES)))
+
+.PHONY: fourstate-eco1 idle-power-eco1
+fourstate-eco1:
+	FOURSTATE_DEFINES=TXFB_NOTCH_MONITOR sh tests/fourstate/run.sh $(ECO_SOURCE)/rtl build/fourstate/$(ECO_REVISION) 2>/dev/null
+
+idle-power-eco1:
+	$(MAKE) --no-print-directory idle-power $(ECO_CHECK) POWER_BUILD=build/power/$(ECO_REVISION) \
+	  'POWER_SOURCES=$(ECO_POWER_SOURCES)'
+
+signoff-eco1:
+	@status=0; \
+	$(SIGNOFF) run signoff/$(ECO_REVISION).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	for target in scan-shift clock-report utilization; do \
+	  echo "=== make $$target"; \
+	  if ! $(MAKE) --no-print-directory $$target $(ECO_CHECK); then echo "make $$target failed"; status=1; fi; \
+	done; \
+	for target in fourstate-eco1 idle-power-eco1; do \
+	  echo "=== make $$target"; \
+	  if ! $(MAKE) --no-print-directory $$target; then echo "make $$target failed"; status=1; fi; \
+	done; \
+	echo "=== make handoff"; \
+	if ! $(MAKE) --no-print-directory handoff $(ECO_FINAL) HANDOFF_DIR=build/handoff/$(ECO_REVISION); then \
+	  echo "make handoff failed"; status=1; fi; \
+	exit $$status

@@ -85,10 +85,6 @@ module = "txfb_dac_fifo"
 reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
 
 [[mutants.keep]]
-module = "txfb_mac_lane"
-reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
-
-[[mutants.keep]]
 module = "txfb_notch_multiplier"
 reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
 
@@ -113,33 +109,13 @@ module = "txfb_sram_1p256x16"
 reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
 
 [[mutants.keep]]
-module = "txfb_sram_1p64x64"
-reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
-
-[[mutants.keep]]
-module = "txfb_sram_2p256x32"
-reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
-
-[[mutants.keep]]
-module = "txfb_sync"
-reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
-
-[[mutants.keep]]
 module = "txfb_transform"
 reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
 
-[[mutants.keep]]
-module = "txfb_transform_butterfly"
-reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
+[[goal]]
+figure = "cells_added"
+max = 110
 
-[[mutants.keep]]
-module = "txfb_transform_compressor"
-reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
-
-[[mutants.keep]]
-module = "txfb_transform_multiplier"
-reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
-
-[[mutants.keep]]
-module = "txfb_twiddle_rom"
-reason = "unchanged from txfb_monitor, whose mutants ran at its own level"
+[[goal]]
+figure = "nets_rerouted"
+max = 270
