@@ -31,30 +31,37 @@ include eco/eco.mk
 clean:
 	rm -rf build/*
 
-# the whole sign-off of both revisions, side by side after the base's global
-# placement, which seeds the final drop's: each layout from a clean
-# checkout, then the command, the project's own checks and the hand-off
-# views on its final netlist and layout; the thread counts are pinned,
-# since a run repeats exactly only at the same count
+# The whole sign-off of the three levels: both revisions side by side
+# after the base's global placement, which seeds the final drop's, and the
+# late change's level on the final drop's frozen database once that is
+# built, beside the final drop's own sign-off. Each level gets the command,
+# the project's own checks and the hand-off views on its final netlist and
+# layout. The thread counts are pinned, since a run repeats exactly only at
+# the same count.
 OWN_CHECKS := scan-shift fourstate clock-report idle-power utilization
 REVISIONS := txfb txfb_monitor
+LEVELS := $(REVISIONS) $(ECO_REVISION)
 RELEASE_THREADS ?= 6
 RELEASE_ROUTE_THREADS ?= 7
 SIGNOFF_JOBS ?= 6
+RELEASE_LAYOUT = THREADS=$(RELEASE_THREADS) ROUTE_THREADS=$(RELEASE_ROUTE_THREADS) layout
 
 signoff:
 	@mkdir -p build; status=0; \
 	$(MAKE) --no-print-directory REVISION=txfb THREADS=$(RELEASE_THREADS) global-place \
 	  > build/signoff-seed.log 2>&1 || exit 1; \
-	for revision in $(REVISIONS); do \
-	  ( $(MAKE) --no-print-directory REVISION=$$revision THREADS=$(RELEASE_THREADS) \
-	      ROUTE_THREADS=$(RELEASE_ROUTE_THREADS) layout && \
-	    $(MAKE) --no-print-directory REVISION=$$revision signoff-revision ) \
-	    > build/signoff-$$revision.log 2>&1 & \
-	done; \
+	( $(MAKE) --no-print-directory REVISION=txfb $(RELEASE_LAYOUT) && \
+	  $(MAKE) --no-print-directory REVISION=txfb signoff-revision ) > build/signoff-txfb.log 2>&1 & \
+	( $(MAKE) --no-print-directory REVISION=txfb_monitor $(RELEASE_LAYOUT) > build/signoff-txfb_monitor.log 2>&1 || \
+	    { echo "no frozen database" > build/signoff-$(ECO_REVISION).log; exit 1; }; \
+	  $(MAKE) --no-print-directory REVISION=txfb_monitor signoff-revision >> build/signoff-txfb_monitor.log 2>&1 & \
+	  monitor=$$!; \
+	  ( $(MAKE) --no-print-directory eco1 && $(MAKE) --no-print-directory signoff-eco1 ) \
+	    > build/signoff-$(ECO_REVISION).log 2>&1; eco=$$?; \
+	  wait $$monitor && test $$eco -eq 0 ) & \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for revision in $(REVISIONS); do \
-	  echo "=== $$revision"; grep -E "^SIGNOFF|^=== make|failed$$" build/signoff-$$revision.log; \
+	for level in $(LEVELS); do \
+	  echo "=== $$level"; grep -E "^SIGNOFF|^=== make|failed$$" build/signoff-$$level.log; \
 	done; \
 	exit $$status
 
@@ -75,6 +82,11 @@ signoff-revision: $(FLOW_BUILD)/6_final.gds
 	if ! $(MAKE) --no-print-directory handoff; then echo "make handoff failed"; status=1; fi; \
 	exit $$status
 
+# the late change's level: its patches apply, and its bench and mutants run
+# on the patched copy
+ci-eco1: eco1-source
+	$(SIGNOFF) run signoff/$(ECO_REVISION).toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci-eco1
+
 ci-bench:
 	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff-ci-bench
 
@@ -82,7 +94,8 @@ ci-early: $(FLOW_BUILD)/3_2_place.odb
 	$(SIGNOFF) run signoff/$(REVISION).toml --early $(FLOW_BUILD)/3_2_place.odb --out build/signoff-ci-early
 
 CI_TARGETS := ci-bench fourstate fourstate-fails ci-flow ci-early ci-floorplan clock-report-fails \
-  utilization-fails gate-enables gate-enables-fails bench-checks bench-checks-fails
+  utilization-fails gate-enables gate-enables-fails bench-checks bench-checks-fails \
+  ci-eco1
 
 ci:
 	@passed=0; failed=0; \

@@ -525,3 +525,109 @@ or run the ECO rounds. Its findings:
      - low
      - The document was brought to the new tree.
      - reading
+
+Late change 1
+=============
+
+The plan's section on the repeat flags was read against the requirements,
+the released specification and the RTL before the change was specified
+(E1 to E4). The specification, the interface and the planned RTL were then
+given with the requirements to a reviewer who had no part in them, before
+the patch was written, who also worked cases through a unit bench of the
+patched monitor and response unit (E5 to E9). The trial named in the table
+is the ECO on release 1.2's database, signed off as run 41.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - W is 4 and band 0 fails every window. Burst A ends its third window
+       on its last flush sample and burst B follows at once. A's
+       evaluation writes the memory after B's first window has started,
+       so B's first window sends 0x11.
+     - medium
+     - The memory is taken at the window's own last sample, from the
+       flags of the last evaluated window, and only when
+       ``window_chained`` says that the window before was complete and in
+       the same burst. ``window_chained`` is cleared at every burst end, so
+       a late evaluation of A cannot reach B.
+     - case ``repeat_burst_joined``; the reviewer's unit bench (A's last
+       sample in cycle 12,308, B's first 9 cycles later, A's request 172
+       cycles after that)
+   * - E2
+     - Nearest-chain stitching puts a new ``clk`` flop between two
+       ``dac_clk`` flops beside the DAC pins, with no lockup latch, and
+       scan shift fails hold there by over 1 ns.
+     - medium
+     - The ECO takes only a hop between two flops whose clocks trace to
+       ``clk``, never one that starts or ends on a latch or a buffer.
+     - scan shift and ``scan_shift`` hold on the new level
+   * - E3
+     - The clock, scan-enable and reset nets stand at the fanout limit of
+       8, and the new flops load them once more.
+     - medium
+     - Every load is taken from the nearest copy of its signal with room,
+       and a copy's last free load feeds a new buffer. Clock leaves and tie
+       cells are chosen with room, and a new tie cell is added where none
+       within 40 um has room.
+     - ``electrical`` on the new level
+   * - E4
+     - ``ID`` stays 0x54460101, so firmware cannot tell the changed
+       revision from release 1.2's.
+     - low
+     - ``ID`` reads 0x54460201.
+     - case ``repeat_id``, run ``registers``
+   * - E5
+     - The bench, model and cases of the new level were not patched yet:
+       the released bench fails five runs on the patched RTL (flags with
+       bits 7:4 set, the new ``ID``), and nothing checks the repeat rules
+       at the top. The bench also pairs merged flags with windows by
+       value, so two equal requests that merge would read as a failure.
+     - high
+     - ``eco/model.patch``, ``eco/cases.patch`` and ``eco/bench.patch``
+       give the model's option, twelve directed cases and a bench that
+       checks all eight bits. The pairing by value is not changed, and no
+       case merges two equal requests.
+     - the level's bench runs; the pairing is an open weakness
+   * - E6
+     - A new flop hung on an ungated ``clk`` leaf with the synthesized
+       next state, which has no hold term, changes while its siblings
+       hold: the reviewer's bench saw packets of 0x33 for 0x03 and 0x52.
+     - medium
+     - Each new flop hangs on a leaf of its siblings' clock gate
+       (``repeat_memory`` on the gate of ``enable_eval``, the packet bits
+       on the response unit's two flag gates).
+     - ``equiv`` and the gate-level runs on the new level
+   * - E7
+     - The reset of ``window_chained`` cannot be seen at the ports, since
+       the same reset clears ``flag_bands`` and the first complete window
+       after it takes a clear memory either way.
+     - low
+     - Kept, since the specification states that a core reset clears the
+       memory. A mutant that drops it survives any bench.
+     - none; an equivalent mutant
+   * - E8
+     - The interface let a checker read a merged packet that spans two
+       bursts as the second burst's first window, and named only
+       ``txfb_monitor`` for the flag and the monitor registers.
+     - low
+     - The interface gives the OR over the merged windows, across bursts
+       too, and names both monitor revisions.
+     - reading
+   * - E9
+     - The level's configuration had no goals on the cells added and nets
+       rerouted, and did not carry ``txfb_monitor``'s planted fault. The
+       change adds 13 flops, not about 16, since ``flag_repeats`` is not a
+       register.
+     - low
+     - Goals of 110 cells and 550 nets (``doc/eco.rst``). The planted
+       fault edits the released RTL, which this level does not read, so
+       it is not carried. The specification's register table gives the
+       13 bits.
+     - ``goals`` on the new level

@@ -9,29 +9,29 @@ specified in :doc:`spec`.
 Ports
 =====
 
-=============================  =====  ==========  =========  ======  ======================
-port                           dir    clock       edge       reset   budget (``func``)
-=============================  =====  ==========  =========  ======  ======================
-``clk``                        in                 north
-``rst_n``                      in     async       west
-``s_axis_tdata[31:0]``         in     ``clk``     west               input 3.3 ns
-``s_axis_tvalid``              in     ``clk``     west               input 3.3 ns
-``s_axis_tlast``               in     ``clk``     west               input 3.3 ns
-``s_axis_tuser``               in     ``clk``     west               input 3.3 ns
-``s_axis_tready``              out    ``clk``     west       0       output 3.3 ns
-``m_axis_tdata[7:0]``          out    ``clk``     west               output 3.6 ns
-``m_axis_tvalid``              out    ``clk``     west       0       output 3.6 ns
-``m_axis_tlast``               out    ``clk``     west               output 3.6 ns
-``m_axis_tready``              in     ``clk``     west               input 3.6 ns
-``dac_clk``                    in                 east
-``dac_rst_n``                  in     async       east
-``dac_sample[11:0]``           out    ``dac_clk`` east       0       output 25.6 ns at the pin
-``dac_sample_valid``           out    ``dac_clk`` east       0       output 25.6 ns at the pin
-``scan_in[7:0]``               in     ``clk``     south              input 8 ns (``scan_shift``)
-``scan_enable``                in     static      south
-``test_mode``                  in     static      south
-``scan_out[7:0]``              out    ``clk``     south      0       output 8 ns (``scan_shift``)
-=============================  =====  ==========  =========  ======  ======================
+=============================  =====  ===========  =========  ======  ======================
+port                           dir    clock        edge       reset   budget (``func``)
+=============================  =====  ===========  =========  ======  ======================
+``clk``                        in                  north
+``rst_n``                      in     async        west
+``s_axis_tdata[31:0]``         in     ``clk``      west               input 3.3 ns
+``s_axis_tvalid``              in     ``clk``      west               input 3.3 ns
+``s_axis_tlast``               in     ``clk``      west               input 3.3 ns
+``s_axis_tuser``               in     ``clk``      west               input 3.3 ns
+``s_axis_tready``              out    ``clk``      west       0       output 3.3 ns
+``m_axis_tdata[7:0]``          out    ``clk``      west               output 3.6 ns
+``m_axis_tvalid``              out    ``clk``      west       0       output 3.6 ns
+``m_axis_tlast``               out    ``clk``      west               output 3.6 ns
+``m_axis_tready``              in     ``clk``      west               input 3.6 ns
+``dac_clk``                    in                  east
+``dac_rst_n``                  in     async        east
+``dac_sample[11:0]``           out    ``dac_clk``  east       0       output 25.6 ns at the pin
+``dac_sample_valid``           out    ``dac_clk``  east       0       output 25.6 ns at the pin
+``scan_in[7:0]``               in     ``clk``      south              input 8 ns (``scan_shift``)
+``scan_enable``                in     static       south
+``test_mode``                  in     static       south
+``scan_out[7:0]``              out    ``clk``      south      0       output 8 ns (``scan_shift``)
+=============================  =====  ===========  =========  ======  ======================
 
 ``scan_enable`` and ``test_mode`` are low in functional operation. Before
 scan insertion ``scan_out`` is driven low. After it each bit carries the
@@ -65,14 +65,14 @@ Configuration packets
 A configuration packet is a run of beats with ``s_axis_tuser`` high, ended
 by ``s_axis_tlast``. Its first beat is the header.
 
-==========  ===========================================
-header bits meaning
-==========  ===========================================
-31:28       operation: 1 write, 2 read, 3 page switch
-27:24       target: 0 registers, 1 tone map, 2 coefficients
-23:16       zero
-15:0        first address
-==========  ===========================================
+===========  ===========================================
+header bits  meaning
+===========  ===========================================
+31:28        operation: 1 write, 2 read, 3 page switch
+27:24        target: 0 registers, 1 tone map, 2 coefficients
+23:16        zero
+15:0         first address
+===========  ===========================================
 
 A write carries one or more data beats after the header, each written to
 the next address in turn: one 32-bit register, one tone-map entry

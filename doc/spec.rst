@@ -28,17 +28,17 @@ fixed in both.
 Units
 =====
 
-=====================  ===============  ===============================================
-unit                   instance         memories
-=====================  ===============  ===============================================
-stream unit            ``u_stream``     ``u_tonemap`` (RM_IHPSG13_1P_256x16_c2_bm_bist)
-transform engine       ``u_transform``  ``u_bank0`` to ``u_bank3`` (RM_IHPSG13_1P_64x64_c2_bm_bist)
-polyphase MAC array    ``u_polyphase``  ``u_coef0``, ``u_coef1`` (RM_IHPSG13_1P_64x64_c2_bm_bist),
-                                        ``u_tail0``, ``u_tail1`` (RM_IHPSG13_2P_256x32_c2_bm_bist)
-peak-reduction unit    ``u_peak``       none
-DAC FIFO               ``u_dac_fifo``   none
+=====================  ===================  ===============================================
+unit                   instance             memories
+=====================  ===================  ===============================================
+stream unit            ``u_stream``         ``u_tonemap`` (RM_IHPSG13_1P_256x16_c2_bm_bist)
+transform engine       ``u_transform``      ``u_bank0`` to ``u_bank3`` (RM_IHPSG13_1P_64x64_c2_bm_bist)
+polyphase MAC array    ``u_polyphase``      ``u_coef0``, ``u_coef1`` (RM_IHPSG13_1P_64x64_c2_bm_bist),
+                                            ``u_tail0``, ``u_tail1`` (RM_IHPSG13_2P_256x32_c2_bm_bist)
+peak-reduction unit    ``u_peak``           none
+DAC FIFO               ``u_dac_fifo``       none
 notch-depth monitor    ``u_notch_monitor``  none (``txfb_monitor`` and ``txfb_monitor_eco1``)
-=====================  ===============  ===============================================
+=====================  ===================  ===============================================
 
 Every SRAM, clock gate and synchronizer is instantiated through a wrapper
 module (``txfb_sram_1p64x64``, ``txfb_sram_1p256x16``, ``txfb_sram_2p256x32``,
@@ -429,7 +429,7 @@ register                                   bits  count  total  function         
 register                                   bits  count  total  function                               seen at
 =========================================  ====  =====  =====  =====================================  ===========================
 ``window_chained``                         1     1      1      window follows an evaluated window     internal
-``repeat_memory``                          4     1      4      bands that failed in the window before notch flag packet bits 7:4
+``repeat_memory``                          4     1      4      bands that failed the window before    notch flag packet bits 7:4
 =========================================  ====  =====  =====  =====================================  ===========================
 
 The widths follow from the limits of the arithmetic above. A window holds at

@@ -91,3 +91,10 @@ signoff-eco1:
 	if ! $(MAKE) --no-print-directory handoff $(ECO_FINAL) HANDOFF_DIR=build/handoff/$(ECO_REVISION); then \
 	  echo "make handoff failed"; status=1; fi; \
 	exit $$status
+
+# pictures of the new cells for the run record
+.PHONY: eco1-picture
+eco1-picture:
+	$(PYTHON_EXE) eco/picture.py $(ECO_BUILD)/6_final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef) -- \
+	  $(ECO_BUILD)/eco_monitor.png 1320 130 1460 310 $(ECO_BUILD)/eco_response.png 320 110 600 390
