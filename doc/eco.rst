@@ -111,7 +111,7 @@ Routing
 
 The nets whose pins change lose their wires and are routed again in one
 incremental global and detailed route, with the antenna check after it.
-These are about 136 nets: the new cells' nets and the existing nets that
+These are about 132 nets: the new cells' nets and the existing nets that
 gain or lose a load. The detailed router also reroutes neighbours where it
 repairs a spacing, which the trial on release 1.2's database (run 41)
 measured at about as many again: 272 nets in sign-off's count. The estimate

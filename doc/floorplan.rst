@@ -346,8 +346,8 @@ ports                                          edge   place
 =============================================  =====  ==========================
 ``clk``                                        north  middle, 20 um span
 ``rst_n``, ``s_axis_*``, ``m_axis_*``          west   mid-height, 300 um span
-``dac_clk``, ``dac_rst_n``, ``dac_sample*``     east   beside channel D
-``scan_*``, ``test_mode``                       south  between the tone map and pair D
+``dac_clk``, ``dac_rst_n``, ``dac_sample*``    east   beside channel D
+``scan_*``, ``test_mode``                      south  between the tone map and pair D
 =============================================  =====  ==========================
 
 Power grid

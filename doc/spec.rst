@@ -588,13 +588,13 @@ request starts only after ``cf_valid`` has been low for a cycle.
 Clocks and resets
 =================
 
-=========  =========  ==========  =========  =======================================
-clock      port       frequency   period     domain
-=========  =========  ==========  =========  =======================================
-core       ``clk``    137.5 MHz   7.2727 ns  every unit and the FIFO write side
-DAC        ``dac_clk``  15.625 MHz  64 ns    FIFO read side, from the AFE
-scan       both       25 MHz      40 ns      mode ``scan_shift``
-=========  =========  ==========  =========  =======================================
+=========  ===========  ==========  =========  =======================================
+clock      port         frequency   period     domain
+=========  ===========  ==========  =========  =======================================
+core       ``clk``      137.5 MHz   7.2727 ns  every unit and the FIFO write side
+DAC        ``dac_clk``  15.625 MHz  64 ns      FIFO read side, from the AFE
+scan       both         25 MHz      40 ns      mode ``scan_shift``
+=========  ===========  ==========  =========  =======================================
 
 ``clk`` and ``dac_clk`` are asynchronous. The only crossings are the FIFO's
 Gray pointers, the FIFO's storage, which the ``dac_clk`` output register
