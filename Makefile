@@ -82,10 +82,12 @@ signoff-revision: $(FLOW_BUILD)/6_final.gds
 	if ! $(MAKE) --no-print-directory handoff; then echo "make handoff failed"; status=1; fi; \
 	exit $$status
 
-# the late change's level: its patches apply, and its bench and mutants run
-# on the patched copy
-ci-eco1: eco1-source
+# the late change's level: its patches apply, its bench and mutants run on
+# the patched copy, and its constraints are held to the limits on its
+# synthesized netlist
+ci-eco1: eco1-synth
 	$(SIGNOFF) run signoff/$(ECO_REVISION).toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci-eco1
+	$(SIGNOFF) run signoff/$(ECO_REVISION).toml --early $(ECO_BUILD)/1_synth.v --out build/signoff-ci-eco1-early
 
 ci-bench:
 	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff-ci-bench

@@ -7,6 +7,8 @@ read_db $frozen.odb
 source $rc_script
 source flow/scripts/routing_layers.tcl
 
+# the wires are read ahead of the SDC, whose port budgets count from the
+# register nearest the mean clock arrival, and again after it
 read_spef -corner slow $frozen.slow.spef
 read_spef -corner fast $frozen.fast.spef
 set MODE func
