@@ -591,10 +591,16 @@ is the ECO on release 1.2's database, signed off as run 41.
        value, so two equal requests that merge would read as a failure.
      - high
      - ``eco/model.patch``, ``eco/cases.patch`` and ``eco/bench.patch``
-       give the model's option, twelve directed cases and a bench that
-       checks all eight bits. The pairing by value is not changed, and no
-       case merges two equal requests.
-     - the level's bench runs; the pairing is an open weakness
+       give the model's option, thirteen directed cases and a bench that
+       checks all eight bits. A packet takes every window whose request
+       must have been made when it started (the window's last sample left
+       the DAC over 260 cycles before), and by value only those in
+       between. Two equal requests that merge within 260 cycles of the
+       packet's start would still read as a failure, and an expected
+       window dropped beside an equal one is caught only by the count of
+       merged packets.
+     - case ``repeat_merge_equal`` (0x33 and 0x33 merged); the old pairing
+       fails it with 4 errors
    * - E6
      - A new flop hung on an ungated ``clk`` leaf with the synthesized
        next state, which has no hold term, changes while its siblings

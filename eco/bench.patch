@@ -80,11 +80,12 @@
    end
  
    // symbol stream driver
-@@ -276,8 +295,32 @@
+@@ -276,8 +295,33 @@
    bit packet_waited = 1'b0;
    logic [7:0] previous_type = 8'h00;
    realtime packet_start = 0.0;
 +  int packet_start_cycle = 0;
++  int packet_start_sample = 0;
 +  bit packet_stalled = 1'b0;
 +  bit previous_stalled = 1'b0;
    int flag_packets = 0;
@@ -113,7 +114,7 @@
  
    // monitor registers read as zero in txfb
    function automatic logic [31:0] expected_value(input logic [71:0] entry);
-@@ -338,6 +381,17 @@
+@@ -338,6 +382,17 @@
        packet_seen = 1'b0;
      end else begin
        response_cycle++;
@@ -131,15 +132,25 @@
        if (held) begin
          if (!m_axis_tvalid)
            fail("m_axis_tvalid fell before the transfer");
-@@ -350,6 +404,7 @@
+@@ -350,6 +405,8 @@
          packet_seen = 1'b1;
          packet_waited = response_cycle <= packet_end_cycle + 2;
          packet_start = $realtime;
 +        packet_start_cycle = response_cycle;
++        packet_start_sample = sample_index;
        end
        if (m_axis_tvalid && m_axis_tready) begin
          if (packet_length < 8)
-@@ -370,9 +425,13 @@
+@@ -360,7 +417,7 @@
+             if (packet_length != 2)
+               fail($sformatf("notch flag of %0d bytes", packet_length));
+             else
+-              check_flag(packet[1], packet_start);
++              check_flag(packet[1], packet_start, packet_start_sample);
+           end else if (packet[0] != 8'h01) begin
+             fail($sformatf("response packet of type 0x%02h", packet[0]));
+           end else if (packet_length != 5) begin
+@@ -370,9 +427,13 @@
            end else begin
              check_response({packet[4], packet[3], packet[2], packet[1]});
            end
@@ -153,7 +164,7 @@
            packet_length = 0;
            packet_seen = 1'b0;
            packet_end_cycle = response_cycle;
-@@ -387,41 +446,97 @@
+@@ -387,41 +448,117 @@
          end
        end
      end
@@ -164,18 +175,31 @@
 +      m_axis_tready <= stall_percent == 0 || $urandom_range(99) >= stall_percent;
    end
  
-   // Flags come in window order. A flag may stand for several windows when one waited
+-  // Flags come in window order. A flag may stand for several windows when one waited
 -  // for the next, so expected band sets are merged until they make up the packet.
-+  // for the next, so expected flags are merged in all eight bits until they make up the
-+  // packet. A flag that waited behind a stalled packet may leave well after its window.
-   task automatic check_flag(input logic [7:0] value, input realtime start);
+-  task automatic check_flag(input logic [7:0] value, input realtime start);
 -    logic [3:0] bands;
 -    logic [35:0] entry;
++  // Flags come in window order, and a flag stands for several windows when one waited
++  // for the next. Windows are paired with a packet by time, because two equal requests
++  // merge into the byte of one. A window whose last sample left the DAC more than
++  // FLAG_CYCLES before the packet started has made its request, so it goes into this
++  // packet unless an earlier one took it. A window whose last sample cannot have been
++  // written by then is left for a later packet. Only a window between the two is paired
++  // by its bands, so an equal request that merged in the last FLAG_CYCLES before the
++  // packet started is taken for the next packet and fails. A flag that waited behind a
++  // stalled packet may leave well after its window.
++  function automatic bit request_made(input int last, input realtime start);
++    return sample_times[last] > 0.0 && start - sample_times[last] > FLAG_CYCLES * period_ns;
++  endfunction
++
++  task automatic check_flag(input logic [7:0] value, input realtime start, input int start_sample);
 +    logic [7:0] bands;
 +    logic [39:0] entry;
      int last;
 +    int first_window;
 +    int windows;
++    int made;
      flag_packets++;
      if (!MONITOR) begin
        fail($sformatf("notch flag 0x%02h from txfb", value));
@@ -186,6 +210,13 @@
 -    bands = 4'd0;
 +    if ((value[7:4] & ~value[3:0]) != 4'd0)
 +      fail($sformatf("notch flag 0x%02h repeats a band that did not fail", value));
++
++    // a window whose last sample was lost goes with a later window that made its request
++    made = 1;
++    for (int i = 0; i < expected_flags.size(); i++)
++      if (request_made(int'(expected_flags[i][31:0]), start))
++        made = i + 1;
++
 +    first_window = segment_windows;
 +    windows = 0;
 +    bands = 8'd0;
@@ -206,16 +237,18 @@
 -      else if (stall_percent == 0 && sample_index > last && sample_times[last] > 0.0 &&
 -               start - sample_times[last] > FLAG_CYCLES * period_ns)
 +      else if (stall_percent == 0 && !(packet_waited && previous_stalled) && sample_index > last &&
-+               sample_times[last] > 0.0 && start - sample_times[last] > FLAG_CYCLES * period_ns)
++               request_made(last, start))
          fail($sformatf("notch flag 0x%02h %0.1f ns after the DAC sent the window's last sample %0d",
                         value, start - sample_times[last], last));
 -    end while (bands != value[3:0] && (bands & ~value[3:0]) == 4'd0);
 -    if (bands != value[3:0])
 -      fail($sformatf("notch flag 0x%02h, expected bands 0x%01h", value, bands));
-+    end while (bands != value && (bands & ~value) == 8'd0 && expected_flags.size() != 0 &&
-+               sample_index >= int'(expected_flags[0][31:0]) - FIFO_REACH);
++    end while (expected_flags.size() != 0 &&
++               (windows < made ||
++                (bands != value && (bands & ~value) == 8'd0 &&
++                 start_sample >= int'(expected_flags[0][31:0]) - FIFO_REACH)));
 +    if (bands != value)
-+      fail($sformatf("notch flag 0x%02h, expected 0x%02h", value, bands));
++      fail($sformatf("notch flag 0x%02h, expected 0x%02h from %0d windows", value, bands, windows));
 +    if (windows > 1)
 +      merged_packets++;
 +    if (timing_mode != 0)
@@ -264,7 +297,7 @@
    endtask
  
    // SYMBOL_CYCLES is read just before SYMBOL_COUNT, so a count of zero means that no
-@@ -721,7 +836,7 @@
+@@ -721,7 +858,7 @@
    // sequencer
    task automatic load_cases();
      string base;
@@ -273,7 +306,7 @@
      for (int i = 0; i < COMMANDS; i++)
        commands[i] = 40'd0;
      for (int i = 0; i < SAMPLES; i++) begin
-@@ -754,7 +869,7 @@
+@@ -754,7 +891,7 @@
  
      // notch flags stand after the sentinel of the read responses, each with its window's last sample
      for (int i = response_total + 1; i < RESPONSES && expected_responses[i][71:64] == FLAG_NOTCH; i++)
@@ -282,7 +315,7 @@
      if (!MONITOR)
        expected_flags.delete();
    endtask
-@@ -809,6 +924,15 @@
+@@ -809,6 +946,15 @@
            end
          end
          OP_SEGMENT: begin
@@ -298,7 +331,7 @@
            segment_start = sample_limit;
            sample_limit += int'(argument);
            if (sample_limit > sample_total)
-@@ -849,6 +973,23 @@
+@@ -849,6 +995,23 @@
            if (MONITOR && flags_met < int'(argument))
              fail($sformatf("%0d notch flags met a read response, at least %0d expected", flags_met,
                             argument));
@@ -322,7 +355,7 @@
          OP_DRAIN_SPACING: begin
            spacing_check = argument != 0;
            spacing_count = 0;
-@@ -868,16 +1009,51 @@
+@@ -868,16 +1031,51 @@
      end
    endtask
  
@@ -382,7 +415,7 @@
      rst_n = 1'b0;
      dac_rst_n = 1'b0;
      repeat (3) @(posedge dac_clk);
-@@ -893,6 +1069,15 @@
+@@ -893,6 +1091,15 @@
      #(period_ns / 3.0);
      core_quiet = 1'b0;
      rst_n = 1'b1;
@@ -398,7 +431,7 @@
  
      run_commands();
  
-@@ -902,11 +1087,33 @@
+@@ -902,11 +1109,33 @@
      wait_flags();
      if (reset_busy)
        fail("reset still armed at the end");
