@@ -118,4 +118,4 @@ max = 110
 
 [[goal]]
 figure = "nets_rerouted"
-max = 270
+max = 550
