@@ -78,7 +78,8 @@ Hand-off views
 ==============
 
 ``make handoff REVISION=txfb`` (or ``txfb_monitor``) writes, from the
-final database of that revision, into ``build/handoff/<revision>/``:
+final database of that revision, into ``build/handoff/<revision>/``, and
+``make signoff-eco1`` does so for ``txfb_monitor_eco1``:
 
 =========================  ==============================================
 file                       view
@@ -106,6 +107,27 @@ sign-off and the own checks, from the same final databases. Release
 1.2's views are those of run 39 (``4897bb3``); release 1.1's were not
 built from its own databases.
 
+Late change 1
+=============
+
+``txfb_monitor_eco1`` is ``txfb_monitor`` with the repeat flags, built as
+an ECO on its final layout (:doc:`eco`). Ports, pins, pin order, outline,
+supplies and every placed cell are those of ``txfb_monitor``, and the
+sign-off's ``frozen`` check holds them so. Two things change for the chip:
+
+* A notch flag packet's data byte carries the repeat flags in bits 7:4:
+  bit 4+b is set when band b also failed in the window just before, in the
+  same burst, and bits 7:4 are always within bits 3:0 (:doc:`interface`,
+  "Response stream"). Firmware written for ``txfb_monitor`` that masks the
+  byte with 0x0F reads the same bands as before.
+* ``ID`` reads 0x54460201, where ``txfb_monitor`` reads 0x54460101.
+
+``make signoff-eco1`` (and ``make signoff``) writes its hand-off views into
+``build/handoff/txfb_monitor_eco1/``, with the same files as the other two
+levels. Their timing models and parasitics are those of the ECO's final
+database (run 44): setup +0.114 ns and hold +0.090 ns at sign-off, 57.11 mW
+on the workload, and a static drop of 0.148% of a rail.
+
 Constraints
 ===========
 
@@ -120,11 +142,12 @@ block's parasitics before the SDC and read them again after it.
 What is not signed off
 ======================
 
-Both revisions of release 1.2 pass the sign-off (SIGNOFF PASS, run 39),
+The three levels of release 1.3 pass the sign-off (runs 39, 40 and 44),
 and the project's clock report passes in both (insertion 2.277 and
 2.190 ns, skew 0.535 and 0.492 ns, every SRAM within 0.198 ns of its
-capture registers). The final drop is not signed off as a whole: its
-utilization is 58.8% against 55%. The
+capture registers; 2.194 and 0.496 ns, within 0.196 ns, in
+``txfb_monitor_eco1``). The final drop and its ECO level are not signed
+off as a whole: their utilization is 58.8% and 58.9% against 55%. The
 chip's clock insertion at ``clk`` should be taken from the timing views,
 which carry the block's own insertion. The README's targets table lists each target
 against its measured figure with the run that gave it, for both

@@ -42,6 +42,12 @@ checkout of both revisions; its row gives ``txfb_monitor``'s figures
 limit). Run 38 was stopped at its start. Run 39 is ``make signoff`` from a
 clean checkout of both revisions, release 1.2; its row gives
 ``txfb_monitor``'s figures (``txfb``: setup +0.205 ns, hold +0.056 ns).
+Run 40 rebuilds release 1.2 from a clean checkout, byte for byte as run
+39; its row gives ``txfb_monitor``'s figures. Runs 41, 42 and 44 are the
+late change's level ``txfb_monitor_eco1``, whose rows they give: run 41
+the ECO on run 39's database, runs 42 and 44 ``make signoff`` of the late
+change in run 40's ``build/``. Run 43 is ``make signoff`` of the late
+change from a clean checkout, not ended when the records were written.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -80,9 +86,14 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 32   make signoff, clean      3548819  -0.041    -0.041    +0.084     0            0      783,984          :doc:`32_release_attempt`
 33   make signoff, release    f7b3c6c  +0.046    0         +0.100     0            0      783,748          :doc:`33_release`     
 34   detailed route, stopped  1bfe2a3  n/a       n/a       n/a        0            n/a    not taken        :doc:`34_tree_stage`
-35   first ECO round, stopped 25ff04e  -0.124    -0.532    +0.046     0            n/a    not taken        :doc:`34_tree_stage`
+35   ECO round 1, stopped     25ff04e  -0.124    -0.532    +0.046     0            n/a    not taken        :doc:`34_tree_stage`
 36   tree stage, stopped      8fdbe21  n/a       n/a       n/a        not routed   n/a    not taken        :doc:`34_tree_stage`
 37   make signoff, clean      21bb042  -0.002    -0.002    +0.088     0            0      772,640          :doc:`37_release_attempt`
 38   synthesis, stopped       b2c03f2  n/a       n/a       n/a        not routed   n/a    not taken        :doc:`37_release_attempt`
 39   make signoff, release    4897bb3  +0.114    0         +0.100     0            0      772,962          :doc:`39_release`
+40   make signoff, clean      9ec300a  +0.114    0         +0.100     0            0      772,962          :doc:`40_rebuild`
+41   ECO level, sign-off      3fdb729  +0.114    0         +0.090     0            0      774,319          :doc:`41_eco_trial`
+42   make signoff, ECO level  413f590  +0.114    0         +0.090     0            0      774,319          :doc:`42_late_change`
+43   make signoff, clean      413f590  not read  not read  not read   not read     n/a    not taken        :doc:`42_late_change`
+44   make signoff, release    553c570  +0.114    0         +0.090     0            0      774,319          :doc:`42_late_change`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

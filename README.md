@@ -10,7 +10,10 @@ FIFO. It has nine SRAMs and is flat, with no level below `txfb`. The base
 revision is `txfb`, and the final-drop revision `txfb_monitor` adds the
 notch-depth monitor under the define `TXFB_NOTCH_MONITOR` in the same
 outline. With the define off, the base is proved equivalent to the RTL
-frozen at `cc0288f` and synthesizes to the same netlist.
+frozen at `cc0288f` and synthesizes to the same netlist. The third level,
+`txfb_monitor_eco1`, is the final drop with late change 1 (repeat flags in
+bits 7:4 of the notch flag, `ID` 0x54460201), made as an ECO on the frozen
+final layout of `txfb_monitor` ([doc/eco.rst](doc/eco.rst)).
 
 <img src="runs/39_route.png" width="260" alt="routed txfb, run 39, release 1.2">
 
@@ -19,48 +22,61 @@ frozen at `cc0288f` and synthesizes to the same netlist.
 | 1.0 | `1ab4fca` | run 26, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
 | 1.1 | `f7b3c6c` | run 33, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
 | 1.2 | `4897bb3` | run 39, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
+| 1.3 | `553c570` | run 40 (the frozen levels from a clean checkout), then run 44, `make signoff` in run 40's build | PASS, 30 checks, all three levels |
 
-Release 1.2 is current, and releases 1.0 and 1.1 stay buildable from
-their commits. Both revisions pass `signoff` with 30 checks each, and of
-the project's own checks, scan shift, four-state, idle power and the clock
-report pass in both. Utilization passes in `txfb` and misses in
-`txfb_monitor` (58.8% against 55%), so the final drop is not signed off
-as a whole (see "Open items").
+Release 1.3 is current: release 1.2's two revisions, unchanged, and the
+new level `txfb_monitor_eco1` (`make eco1`, `make signoff-eco1`). Releases
+1.0 to 1.2 stay buildable from their commits. Run 40 rebuilt the frozen
+levels from a clean checkout of release 1.2's flow, byte for byte as run
+39 had, and runs 42 and 44 ran `make signoff` of the late change over that
+build: their content stamps and stage databases did not change, and only
+the new level was built. Run 43, the same `make signoff` from a clean
+checkout, had not ended when this was written. Of the project's own checks, scan
+shift, four-state, idle power and the clock report pass at every level.
+Utilization passes in `txfb` and misses in the final drop and its ECO
+level (58.8% and 58.9% against 55%), so neither is signed off as a whole
+(see "Open items").
 
 ## Targets and results
 
-Every figure comes from run 39 (`make signoff` on a clean checkout of
-`4897bb3`, release 1.2). Runs are recorded in [runs/](runs/index.rst).
+The figures of `txfb` and `txfb_monitor` come from run 39 (`make
+signoff` on a clean checkout of `4897bb3`, release 1.2), and came back
+exactly in runs 40, 42 and 44. Those of `txfb_monitor_eco1` come from run
+44 (`make signoff` of `553c570`), and run 42 read the same. Runs are
+recorded in [runs/](runs/index.rst).
 
-| target | limit | `txfb` | `txfb_monitor` |
-|---|---|---|---|
-| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 (exact, checked) | 1,065 |
-| DAC underflow, `bench_underflow_samples` | 0 | 0 | 0 |
-| bench on the RTL | all pass | 15 of 15 | 16 of 16 |
-| coverage | bars | pass | pass |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (runs 26 and 33) | 29 of 30, 18 of 20 (runs 26 and 33) |
-| equivalence, RTL match | proved | pass, `scan_enable` at 0 | pass, `scan_enable` at 0 |
-| gate-level bench | all runs | 22 of 22 | 24 of 24 |
-| setup, all corners, extracted | 0 ns | +0.205 ns | +0.114 ns |
-| hold, all corners | 0 ns | +0.056 ns | +0.100 ns |
-| slew, capacitance, fanout | none over | pass | pass |
-| port buffers | every port | pass | pass |
-| clock-pin slew, typical corner | 150 ps | 122.2 ps | 73.0 ps |
-| port register skew | 0.5 ns | 0.258 ns | 0.213 ns |
-| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.277 ns, 0.535 ns | 2.190 ns, 0.492 ns |
-| SRAM clock pin to its capture registers | 0.25 ns (own budget) | at most 0.172 ns | at most 0.198 ns |
-| routing | clean | 0 markers | 0 markers |
-| antennas | clean | pass | pass |
-| DRC, kit's deck | clean | pass | pass |
-| LVS | clean | pass | pass |
-| power, func workload | none | 49.23 mW | 57.10 mW |
-| static IR drop | 3% a rail | 0.159% | 0.148% |
-| idle over workload, standard cells | at most 15% | 9.8% | 12.9% |
-| scan, 8 chains within 10% | shift intact | pass | pass |
-| four-state from reset, RTL | no unknown control output | pass | pass |
-| utilization | 51% (base), about 55% (drop), 1 point either way | 50.1% | 58.8% (miss) |
-| die area | at most 1,899,600 um2 | 1,896,846 um2 | 1,896,846 um2, same outline |
-| synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 30,898 |
+| target | limit | `txfb` | `txfb_monitor` | `txfb_monitor_eco1` |
+|---|---|---|---|---|
+| symbol loop, `bench_symbol_cycles` | at most 1,126 | 1,065 (exact, checked) | 1,065 | 1,065 |
+| DAC underflow, `bench_underflow_samples` | 0 | 0 | 0 | 0 |
+| bench on the RTL | all pass | 15 of 15 | 16 of 16 | 16 of 16 (patched bench) |
+| coverage | bars | pass | pass | pass |
+| mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (runs 26 and 33) | 29 of 30, 18 of 20 (runs 26 and 33) | 28 of 30, 18 of 20 (changed modules) |
+| equivalence, RTL match | proved | pass, `scan_enable` at 0 | pass, `scan_enable` at 0 | pass, against the patched RTL |
+| gate-level bench | all runs | 22 of 22 | 24 of 24 | 24 of 24 |
+| setup, all corners, extracted | 0 ns | +0.205 ns | +0.114 ns | +0.114 ns |
+| hold, all corners | 0 ns | +0.056 ns | +0.100 ns | +0.090 ns |
+| slew, capacitance, fanout | none over | pass | pass | pass |
+| port buffers | every port | pass | pass | pass |
+| clock-pin slew, typical corner | 150 ps | 122.2 ps | 73.0 ps | 73.1 ps |
+| port register skew | 0.5 ns | 0.258 ns | 0.213 ns | 0.213 ns |
+| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.277 ns, 0.535 ns | 2.190 ns, 0.492 ns | 2.194 ns, 0.496 ns |
+| SRAM clock pin to its capture registers | 0.25 ns (own budget) | at most 0.172 ns | at most 0.198 ns | at most 0.196 ns |
+| routing | clean | 0 markers | 0 markers | 0 markers |
+| antennas | clean | pass | pass | pass |
+| DRC, kit's deck | clean | pass | pass | pass |
+| LVS | clean | pass | pass | pass |
+| power, func workload | none | 49.23 mW | 57.10 mW | 57.11 mW |
+| static IR drop | 3% a rail | 0.159% | 0.148% | 0.148% |
+| idle over workload, standard cells | at most 15% | 9.8% | 12.9% | 12.9% |
+| scan, 8 chains within 10% | shift intact | pass | pass | pass (729 to 745) |
+| four-state from reset, RTL | no unknown control output | pass | pass | pass |
+| utilization | 51% (base), about 55% (drop), 1 point either way | 50.1% | 58.8% (miss) | 58.9% (miss) |
+| die area | at most 1,899,600 um2 | 1,896,846 um2 | 1,896,846 um2, same outline | same outline |
+| synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 30,898 | 31,064 |
+| frozen ports, pins, pin order, outline, placement | kept | n/a | n/a | pass |
+| cells added, removed, resized, moved | 110 added at most | n/a | n/a | 56, 0, 0, 0 |
+| nets rerouted | 550 at most | n/a | n/a | 272 |
 
 ## Build and test
 
@@ -70,8 +86,9 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state check and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, the gate-enable check, the bench checkers and their mutants, and the failing inputs of the clock, utilization and gate-enable checks |
-| `make signoff` | both revisions from a clean checkout at pinned thread counts (6, and 7 for routing): each layout to GDS, `signoff run --record`, the own checks and the hand-off views (`make handoff`) on its final netlist and layout, logs in `build/signoff-<revision>.log`. It exits with an error while an own check fails. |
+| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state check and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, the gate-enable check, the bench checkers and their mutants, the failing inputs of the clock, utilization and gate-enable checks, and for `txfb_monitor_eco1` the patches, its bench and mutants, and `signoff --early` on its synthesized netlist |
+| `make signoff` | the three levels from a clean checkout at pinned thread counts (6, and 7 for routing and the late change's ECO): each revision's layout to GDS, then `txfb_monitor_eco1` on the frozen database of `txfb_monitor`; for each level `signoff run --record`, the own checks and the hand-off views on its final netlist and layout, logs in `build/signoff-<level>.log`. It exits with an error while an own check fails. |
+| `make eco1`, `make signoff-eco1` | the late change's level alone: the frozen level by the released scripts, the patched copy (`make eco1-source`, `build/eco1/`), its synthesis, the ECO (`eco/repeat_flags.tcl`) and the released final stage, into `build/txfb_monitor_eco1/`; then its sign-off, own checks and hand-off views (`build/handoff/txfb_monitor_eco1/`) |
 | `make handoff REVISION=...` | the hand-off views of a revision's final database in `build/handoff/<revision>/` (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/<revision>/` (`REVISION=txfb` by default, or `txfb_monitor`). `eco` runs eight timing ECO rounds on the routed database (`flow/scripts/eco.tcl`), each on its own extraction, and `make final FINAL_FROM=5_2_route` skips them. |
@@ -99,6 +116,8 @@ and that a stamp written for the first time takes its file's date.
 | cell classes | `flow/scripts/cell_classes.tcl` | cell area by class and unit | none, a report |
 | channel mouths | `make channel-mouths` | nets through each channel mouth at global route | none, a report |
 
+`make signoff-eco1` runs the same checks on `txfb_monitor_eco1`, with
+four-state on the patched RTL and idle power with the patched bench.
 Every check with a limit must fail on a bad input. The first seven have a
 `-fails` target (for example `make scan-shift-fails`), and
 `flow/scripts/spoil_clock_trunks.tcl` spoils a tree database for the shape
@@ -106,8 +125,14 @@ check (run 30).
 
 ## Open items
 
-- `txfb_monitor` utilization, 58.8% against 55% (`utilization` in
-  `signoff/pending`, [runs/39_release.rst](runs/39_release.rst)).
+- `txfb_monitor` utilization, 58.8% against 55%, and 58.9% in
+  `txfb_monitor_eco1` (`utilization` in `signoff/pending`,
+  [runs/39_release.rst](runs/39_release.rst),
+  [runs/42_late_change.rst](runs/42_late_change.rst)).
+- Late change 1: the reset of `window_chained` cannot be seen at the
+  ports (finding E7), and the bench still pairs by value two equal
+  requests that merge within 260 cycles of their packet's start (E5);
+  `doc/design_review.rst`, "Late change 1".
 - The ECO's design repair sizes its buffers by wire-load models, which
   cost 0.72 ns in `txfb_monitor`'s second round of runs 37 and 39 and
   0.85 ns in run 33's first ([runs/34_tree_stage.rst](runs/34_tree_stage.rst)).
