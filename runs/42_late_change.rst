@@ -121,6 +121,29 @@ the stream and response units (right, x 320 to 600 um):
 .. image:: 42_eco_response.png
    :width: 300
 
+Mutants
+=======
+
+The level's mutants are drawn only in the modules that the change touches
+(the others are under ``[[mutants.keep]]``). Run 44's draw caught 28 of 30
+and 18 of 20, with one more proved equivalent; three further draws
+(``--seed 3``, ``4`` and ``5``, on ``553c570``'s bench) caught 29, 28 and
+29 of 30 and 17, 18 and 17 of 20. Of the 200 mutants, three fall on the
+changed lines and all were caught (a merge select stuck, ``flag_pending``
+stuck, ``flag_start`` inverted). One survivor touches a changed block:
+seed 4's number 92 inverts ``sample_valid`` in the enable of the evaluation
+copy, which then copies in the cycles before the window's last sample
+instead of with it. Every value it copies is the same then, since
+``window_chained`` and ``flag_bands`` change only with a sample or at an
+evaluation that ended symbols earlier, so no test can catch it; the proof
+did not finish within its minute. The other survivors lie in the released
+logic of the monitor and stream units (for example ``slot == 3'd7`` stuck
+in the power window's enable, and ``tonemap_capture`` stuck), and are
+listed in the runs' ``mutants.csv``; they were not answered here. While
+the cases were written, 13 faults were planted in the changed lines of a
+scratch copy, and the cases caught all but the lost reset of
+``window_chained`` alone (finding E7).
+
 What failed or went unchecked
 =============================
 
