@@ -1,5 +1,5 @@
 ===================================================================
-Runs 42 and 44: make signoff with late change 1, release 1.3
+Runs 42 to 44: make signoff with late change 1, release 1.3
 ===================================================================
 
 Run 42 is ``make signoff`` of ``413f590`` in run 40's ``build/``, started at
@@ -28,6 +28,17 @@ signoff`` ends with an error.
 
 The change leaves the frozen levels alone
 =========================================
+
+Run 43 is ``make signoff`` from a clean checkout of ``413f590``, started
+at 02:50 at a lower priority beside runs 42 and 44, with ``553c570``
+(the configuration's goal alone) pulled into its checkout before its first
+sign-off. It built ``txfb_monitor`` byte for byte as runs 39 and 40, and
+then ``txfb_monitor_eco1`` byte for byte as run 42 (the synthesis, the
+ECO's database, the final database, netlist and DEF, compared with
+``cmp``), at 05:21. ``txfb`` had come through its seventh ECO round, each
+round equal to run 39's. The run was stopped then, with the final drop's
+sign-off under way, so that the release could land; run 44's sign-off
+stands for the same databases.
 
 Run 42 rebuilt nothing of ``txfb`` and ``txfb_monitor``. Their 172 content
 stamps read the same before and after it (``sha256sum`` of every file

@@ -47,7 +47,8 @@ Run 40 rebuilds release 1.2 from a clean checkout, byte for byte as run
 late change's level ``txfb_monitor_eco1``, whose rows they give: run 41
 the ECO on run 39's database, runs 42 and 44 ``make signoff`` of the late
 change in run 40's ``build/``. Run 43 is ``make signoff`` of the late
-change from a clean checkout, not ended when the records were written.
+change from a clean checkout, which built the final drop and the new level
+byte for byte as runs 40 and 42 and was stopped before its sign-off ended.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -94,6 +95,6 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 40   make signoff, clean      9ec300a  +0.114    0         +0.100     0            0      772,962          :doc:`40_rebuild`
 41   ECO level, sign-off      3fdb729  +0.114    0         +0.090     0            0      774,319          :doc:`41_eco_trial`
 42   make signoff, ECO level  413f590  +0.114    0         +0.090     0            0      774,319          :doc:`42_late_change`
-43   make signoff, clean      413f590  not read  not read  not read   not read     n/a    not taken        :doc:`42_late_change`
+43   ECO level, stopped       413f590  as 42     as 42     as 42      0            n/a    774,319          :doc:`42_late_change`
 44   make signoff, release    553c570  +0.114    0         +0.090     0            0      774,319          :doc:`42_late_change`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

@@ -31,7 +31,9 @@ levels from a clean checkout of release 1.2's flow, byte for byte as run
 39 had, and runs 42 and 44 ran `make signoff` of the late change over that
 build: their content stamps and stage databases did not change, and only
 the new level was built. Run 43, the same `make signoff` from a clean
-checkout, had not ended when this was written. Of the project's own checks, scan
+checkout, built `txfb_monitor` and `txfb_monitor_eco1` byte for byte as
+runs 40 and 42, and `txfb` so through its seventh ECO round, and was
+stopped there to land the release. Of the project's own checks, scan
 shift, four-state, idle power and the clock report pass at every level.
 Utilization passes in `txfb` and misses in the final drop and its ECO
 level (58.8% and 58.9% against 55%), so neither is signed off as a whole
