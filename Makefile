@@ -97,7 +97,7 @@ ci-early: $(FLOW_BUILD)/3_2_place.odb
 
 CI_TARGETS := ci-bench fourstate fourstate-fails ci-flow ci-early ci-floorplan clock-report-fails \
   utilization-fails gate-enables gate-enables-fails bench-checks bench-checks-fails \
-  ci-eco1
+  spare-check-fails spare-report-fails ci-eco1
 
 ci:
 	@passed=0; failed=0; \

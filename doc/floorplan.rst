@@ -359,6 +359,122 @@ Metal1 rails follow the rows. Vertical TopMetal1 straps, 2.2 um wide at a
 (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and join the TopMetal1 straps.
 TopMetal2 is left to the chip.
 
+Spare cells
+===========
+
+Spare-cell clusters are placed from release 1.4 on, so that a change after
+the base layers are frozen can be made in the metal layers alone. A cluster
+holds one cell of each kind that a small logic change needs:
+
+=========================  =====  =============================================
+cell                       count  use and connection
+=========================  =====  =============================================
+``sg13g2_sdfrbpq_1``       2      a register; D and SCD tied low, SCE on the
+                                  cluster's scan-enable copy, CLK on a leaf of
+                                  the neighbours' gate domain, RESET_B as the
+                                  neighbours' registers have it (tied high)
+``sg13g2_nand2_1``         2      enables and qualifiers
+``sg13g2_nor2_1``          2      enables and qualifiers
+``sg13g2_inv_1``           2      polarity
+``sg13g2_a21oi_1``         1      a term added to an existing condition
+``sg13g2_o21ai_1``         1      a term added to an existing condition
+``sg13g2_mux2_1``          1      a hold loop or a select
+``sg13g2_xor2_1``          1      a compare or parity
+``sg13g2_buf_4``           1      a repeater or a fanout split
+``sg13g2_dlygate4sd3_1``   1      hold delay on a new path or scan hop
+``sg13g2_buf_2``           1      scan-enable copy, driving the two flops' SCE
+``sg13g2_buf_2``           1      reset copy, input on ``core_rst_n``, output
+                                  open with eight free loads
+``sg13g2_tielo``           4      the cluster's own ties, eight loads each
+``sg13g2_tiehi``           1      the flops' RESET_B
+=========================  =====  =============================================
+
+A cluster is 26.9 um wide over three rows (303 um2). Every spare input is
+tied or on its planned net, and every output except the ties' and the
+scan-enable copy's is open.
+
+The spare flops are in no scan chain. A change that uses one stitches it
+into the nearest chain between two ``clk`` flops, with the cluster's delay
+cell where the hop needs hold. Because the core's registers take their
+reset synchronously through their D logic, a used flop needs a load on a
+reset copy and one on a scan-enable copy. The SCE pins are connected from
+the start, so shift loads nothing new, and the cluster's own reset copy has
+room for both flops and their logic. No net outside the cluster has to gain
+a load, which a metal-only change could not buffer.
+
+Each spare flop hangs on the clock net of the gate domain that holds most
+of the registers within 50 um of its cluster at global placement. The tree
+builder then treats it as one of those registers, so its clock arrives with
+theirs. A spare on the ungated clock next to SRAM capture registers would
+arrive up to 0.45 ns early, which a capture path with 1.38 ns of wire
+budget cannot lose. The clock report checks each spare flop against the
+registers within 50 um.
+
+Grid
+----
+
+The clusters stand on a grid of about 150 um. Each region below has its own
+origin and spreads its points evenly, with a point in the middle of each
+cell of the region's grid, because the regions' edges are not a whole
+number of pitches apart and one grid for the whole core leaves cells 165 um
+from a cluster:
+
+===========================  ==============================  ==============
+region                       extent                          pitch (x, y)
+===========================  ==============================  ==============
+west column                  core edge to the tail strips    167 um, 115 um
+east column                  above the monitor's place       167 um, 115 um
+drain lane                   beside pair D, west of the      one column,
+                             monitor's place                 95 um
+east strip                   east of the monitor's place     one column,
+                                                             95 um
+monitor's place              ``txfb_monitor`` only           167 um, 115 um
+channels A to D              one row along the middle        200 um
+===========================  ==============================  ==============
+
+The columns reach in to the tail strips' ends, so the cells beside pair D
+are in reach. A point on an SRAM or its halo (the tone map's corner) is left
+out. Each cluster is placed at the free place nearest its point, over three
+whole rows and clear of the monitor's place unless it belongs to it. The
+regions and places depend only on the outline, the SRAMs and the monitor's
+place, so every cluster outside the monitor's place has the same position
+in both revisions. ``txfb`` has 74 clusters and ``txfb_monitor`` 82.
+
+The limit on reach is a routed distance (x plus y) of 150 um from the
+centre of every standard cell to the centre of the nearest spare of each
+kind. The kinds lie up to 13 um from their cluster's centre, so the grid is
+set for about 137 um to the cluster centres. ``make spare-report`` gives the
+reach of each kind and, for each cluster, the free loads of the nearest
+reset copy and scan-enable copy (at least two).
+
+Placement status
+----------------
+
+The clusters are created by ``flow/scripts/spares.tcl`` at the end of the
+global placement, after the scan chains are stitched, and are FIRM from
+then on. Legalization, the tree stage's placements and every ECO round
+therefore place other cells round them. The gates and ties and the nets of
+the ties and the scan-enable copy are dont_touch. The flops cannot be,
+since a dont_touch flop stops the tree builder, and neither can the two
+copies, since a dont_touch load on the reset or scan-enable net stops the
+resizer from buffering that net. After every stage, ``make`` compares the
+spares with the place stage's database (``flow/scripts/check_spares.tcl``)
+and fails the stage on a spare that is missing, moved, resized or no longer
+FIRM, on an input that is open or off its planned net, and on an output
+that drives anything it did not drive at placement. ``make
+spare-check-fails`` and ``make spare-report-fails`` show both scripts
+failing on a placed database with a cluster removed, a flop moved, an input
+opened and a scan-enable copy loaded past its room.
+
+Area
+----
+
+The clusters take 22,400 um2 in ``txfb`` and 24,800 um2 in
+``txfb_monitor``, about 1.7 and 1.9 points of utilization, and count in it
+like every other cell. The re-spin wins the same area back from cells that
+serve no budget, first the clock tree's upper levels, whose buffers were
+``sg13g2_buf_16`` whatever their load.
+
 Scan
 ====
 

@@ -662,6 +662,19 @@ synchronizers. In scan shift both clocks run at 25 MHz. A chain that passes
 from ``dac_clk`` flip-flops to ``clk`` flip-flops has a lockup latch
 (``sg13g2_dllrq_1``). No chain ends on a synchronizer's first stage.
 
+Spare cells
+===========
+
+From release 1.4 on, both revisions carry clusters of spare cells for a
+later change in the metal layers alone. They are added by the layout flow,
+not by the RTL, and take no part in the function: every input is tied or
+held by its planned net, every output is open, and the spare flip-flops,
+which hang on the clock of the registers round them with their scan enable
+connected and their scan input tied low, are in no scan chain. The
+registers, the ports, the ``ID`` value and every behaviour in this document
+are unchanged by them. The clusters' contents and grid are given in the
+floorplan document ("Spare cells").
+
 RTL freeze
 ==========
 

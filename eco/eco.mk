@@ -50,12 +50,14 @@ $(ECO_BUILD)/$(ECO_OUT).odb: $(call eco_stamps,$(ECO_INPUTS))
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	ECO_FROZEN=$(ECO_FROZEN:.odb=) ECO_OUT=$(ECO_OUT) BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) eco/repeat_flags.tcl > $(ECO_BUILD)/logs/$(ECO_OUT).log 2>&1
+	$(call check_spares,$@,$(ECO_FROZEN:6_final.odb=3_2_place.odb))
 
 # the level from a clean checkout: the frozen level first, then the patched
 # copy, its synthesis, the ECO, and fill, extraction and GDS by the
 # released final stage
 .PHONY: eco1 signoff-eco1
-ECO_FINAL := REVISION=txfb_monitor FLOW_BUILD=$(ECO_BUILD) FINAL_FROM=$(ECO_OUT)
+ECO_FINAL := REVISION=txfb_monitor FLOW_BUILD=$(ECO_BUILD) FINAL_FROM=$(ECO_OUT) \
+  SPARE_REFERENCE=$(ECO_FROZEN:6_final.odb=3_2_place.odb)
 eco1: eco1-source
 	$(MAKE) --no-print-directory REVISION=txfb_monitor THREADS=$(RELEASE_THREADS) \
 	  ROUTE_THREADS=$(RELEASE_ROUTE_THREADS) final

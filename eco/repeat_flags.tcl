@@ -77,7 +77,8 @@ proc load_count {net} {
 }
 
 # A net that carries the same value as the given one, directly or through
-# buffers and delay cells, and whose driver lies nearest to the new load. A
+# buffers and delay cells other than the spares, and whose driver lies
+# nearest to the new load. A
 # copy's last free load goes to a new buffer rather than to the load, so that
 # every net stays within the fanout limit and has room for the next load.
 proc copies {net} {
@@ -88,7 +89,7 @@ proc copies {net} {
     set queue [lrange $queue 1 end]
     lappend nets $candidate
     foreach term [$candidate getITerms] {
-      if {[$term isOutputSignal]} continue
+      if {[$term isOutputSignal] || [string match spare_* [[$term getInst] getName]]} continue
       if {[regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} {
         lappend queue [pin_net [$term getInst] X]
       }
@@ -214,13 +215,14 @@ proc leaf_for {flop neighbour} {
   error "eco: no leaf of [$neighbour getName]'s clock domain has room"
 }
 
-# the asynchronous reset tied off by a tie cell within 40 um with room, or a new one
+# the asynchronous reset tied off by a tie cell within 40 um with room, or a
+# new one; a spare cluster's ties serve its own spares only
 set new_ties 0
 proc tie_for {flop} {
   global block new_ties dbu
   set ties {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_tiehi"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [string match spare_* [$inst getName]]} continue
     if {[distance [centre $inst] [centre $flop]] > 40 * $dbu} continue
     lappend ties [pin_net $inst L_HI]
   }

@@ -71,6 +71,14 @@ $(call settings,$(STAMPED_SETTINGS)): $(STAMPS)/settings/%: FORCE
 # no database or parasitics file is deleted as an intermediate
 .SECONDARY:
 
+# The spares against the place stage's database after every later stage. A
+# stage whose spares fail keeps its database only as .failed, so that make
+# builds it again.
+SPARE_REFERENCE ?= $(FLOW_BUILD)/3_2_place.odb
+check_spares = CHECK_ODB=$1 SPARE_REFERENCE=$2 $(OPENROAD) -exit -no_init flow/scripts/check_spares.tcl \
+  > $(FLOW_LOGS)/$(basename $(notdir $1))_spares.log 2>&1 || \
+  { grep -E "violation|spare check|Error" $(FLOW_LOGS)/$(basename $(notdir $1))_spares.log | head -20; mv $1 $1.failed; exit 1; }
+
 .PHONY: grt route eco final gds cts check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
 
 synth: $(FLOW_BUILD)/1_synth.v
@@ -93,7 +101,7 @@ $(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb $(call stamps,flow/scripts
 # the global placement also writes its flops' positions, which seed another
 # revision's
 $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb $(SEED_FILE) \
-  $(call stamps,flow/scripts/global_place.tcl flow/scripts/seed_place.tcl flow/scripts/scan_stitch.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl) \
+  $(call stamps,flow/scripts/global_place.tcl flow/scripts/seed_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl) \
   $(call settings,SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY)
 	$(FLOW_OPENROAD) flow/scripts/global_place.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1
 
@@ -108,6 +116,7 @@ endif
 
 $(FLOW_BUILD)/3_2_place.odb: $(FLOW_BUILD)/3_1_global.odb $(call stamps,flow/scripts/detail_place.tcl flow/scripts/region_cells.tcl)
 	$(FLOW_OPENROAD) flow/scripts/detail_place.tcl > $(FLOW_LOGS)/3_2_place.log 2>&1
+	$(call check_spares,$@,$(FLOW_BUILD)/3_1_global.odb)
 
 report-place: $(FLOW_BUILD)/3_2_place.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) flow/scripts/report.tcl > $(FLOW_LOGS)/report_place.log 2>&1
@@ -152,6 +161,7 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb \
   $(call stamps,flow/scripts/sram_capture.tcl flow/scripts/region_cells.tcl) \
   $(call settings,CTS_DELAY_DERATE)
 	$(FLOW_OPENROAD) flow/scripts/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 grt: $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_2_route.odb
@@ -163,10 +173,12 @@ $(FLOW_BUILD)/5_0_grt.odb: $(FLOW_BUILD)/4_cts.odb \
   $(call stamps,flow/scripts/global_route.tcl flow/scripts/routing_layers.tcl $(DESIGN_DIR)/clock.tcl) \
   $(call settings,GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_STOP GRT_LAYER_ADJUSTMENTS)
 	$(FLOW_OPENROAD) flow/scripts/global_route.tcl > $(FLOW_LOGS)/5_0_grt.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_0_grt.odb $(call stamps,flow/scripts/global_route_repair.tcl flow/scripts/region_cells.tcl) \
   $(call stamps,flow/scripts/eco_targets.tcl flow/scripts/eco_split.tcl $(DESIGN_DIR)/clock.tcl)
 	$(FLOW_OPENROAD) flow/scripts/global_route_repair.tcl > $(FLOW_LOGS)/5_1_grt.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 ROUTE_THREADS ?= 12
 
@@ -177,6 +189,7 @@ export DRT_ANTENNA_ROUNDS ?= 1
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call stamps,flow/scripts/detail_route.tcl flow/scripts/macro_edges.tcl) \
   $(call settings,DRT_END_ITER DRT_ANTENNA_ROUNDS)
 	THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/5_2_route.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 $(FLOW_BUILD)/%.slow.spef: $(FLOW_BUILD)/%.odb $(call stamps,flow/scripts/extract.tcl flow/scripts/corner_spef.tcl)
 	EXTRACT_IN=$* $(FLOW_OPENROAD) flow/scripts/extract.tcl > $(FLOW_LOGS)/$*_extract.log 2>&1
@@ -192,17 +205,20 @@ $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.s
   $(call settings,ECO_CLOCK_TRIM)
 	ECO_IN=5_2_route ECO_OUT=5_3_eco ECO_SRAM_NETS=1 ECO_SPLIT=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_3_eco.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 $(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_BUILD)/5_3_eco.slow.spef \
   $(call stamps,flow/scripts/eco.tcl flow/scripts/region_cells.tcl flow/scripts/eco_split.tcl)
 	ECO_IN=5_3_eco ECO_OUT=5_4_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_4_eco.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 # the third round repairs what the second one's new buffers moved, on
 # their extracted wires
 $(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco.odb $(FLOW_BUILD)/5_4_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/region_cells.tcl)
 	ECO_IN=5_4_eco ECO_OUT=5_5_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_5_eco.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 # the fourth round makes the targeted edits of flow/scripts/eco_targets.tcl
 # (clock window, clock sinks over their slew, weak drivers and buffer chains
@@ -213,10 +229,12 @@ $(FLOW_BUILD)/5_6_eco.odb: $(FLOW_BUILD)/5_5_eco.odb $(FLOW_BUILD)/5_5_eco.slow.
   $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_split.tcl)
 	ECO_IN=5_5_eco ECO_OUT=5_6_eco ECO_SRAM_NETS=0 ECO_SPLIT=0 ECO_TARGETS=1 ECO_REPAIR=0 THREADS=$(ROUTE_THREADS) \
 	  $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_6_eco.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 $(FLOW_BUILD)/5_7_eco.odb: $(FLOW_BUILD)/5_6_eco.odb $(FLOW_BUILD)/5_6_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_split.tcl flow/scripts/eco_targets.tcl) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_6_eco ECO_OUT=5_7_eco ECO_SRAM_NETS=0 ECO_SPLIT=1 ECO_SPLIT_CLOCK=0 ECO_SPLIT_STAGES=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_7_eco.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 # the last round repairs hold with 0.1 ns of margin against the wire-load
 # models that time its own hold buffers: run 18's came out 0.12 ns short at
@@ -230,6 +248,7 @@ ECO_LATE_SPLIT := ECO_SPLIT=1 ECO_SPLIT_CLOCK=0 ECO_SPLIT_STAGES=1
 $(FLOW_BUILD)/5_8_eco.odb: $(FLOW_BUILD)/5_7_eco.odb $(FLOW_BUILD)/5_7_eco.slow.spef $(call stamps,flow/scripts/eco.tcl flow/scripts/eco_split.tcl flow/scripts/eco_targets.tcl) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_7_eco ECO_OUT=5_8_eco ECO_SRAM_NETS=0 $(ECO_LATE_SPLIT) ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_8_eco.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 ECO_RETAP_SCRIPTS := flow/scripts/eco_retap.tcl flow/scripts/eco_targets.tcl flow/scripts/eco_split.tcl flow/scripts/sram_capture.tcl
 
@@ -239,6 +258,7 @@ $(FLOW_BUILD)/5_9_eco.odb: $(FLOW_BUILD)/5_8_eco.odb $(FLOW_BUILD)/5_8_eco.slow.
   $(call stamps,flow/scripts/eco.tcl $(ECO_RETAP_SCRIPTS)) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_8_eco ECO_OUT=5_9_eco ECO_SRAM_NETS=0 $(ECO_LATE_SPLIT) ECO_RETAP=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_9_eco.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 # the eighth brings the SRAMs' clock pins towards the registers that
 # capture their read data (flow/scripts/eco_retap.tcl), on the arrivals
@@ -247,12 +267,14 @@ $(FLOW_BUILD)/5_10_eco.odb: $(FLOW_BUILD)/5_9_eco.odb $(FLOW_BUILD)/5_9_eco.slow
   $(call stamps,flow/scripts/eco.tcl $(ECO_RETAP_SCRIPTS)) $(call settings,ECO_LATE_ARGS)
 	$(ECO_LATE_ARGS) ECO_IN=5_9_eco ECO_OUT=5_10_eco ECO_SRAM_NETS=0 $(ECO_LATE_SPLIT) ECO_SRAM_ALIGN=1 ECO_REPAIR_DESIGN=0 ECO_SETUP_MARGIN=0.1 ECO_HOLD_MARGIN=0.1 \
 	  THREADS=$(ROUTE_THREADS) $(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/scripts/eco.tcl > $(FLOW_LOGS)/5_10_eco.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 # FINAL_FROM=5_2_route takes the routed database without the ECO
 export FINAL_FROM ?= 5_10_eco
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(FINAL_FROM).odb $(call stamps,flow/scripts/final.tcl flow/scripts/corner_spef.tcl) \
   $(call settings,FINAL_FROM)
 	$(FLOW_OPENROAD) flow/scripts/final.tcl > $(FLOW_LOGS)/6_final.log 2>&1
+	$(call check_spares,$@,$(SPARE_REFERENCE))
 
 # the layer paths in the technology file count from the DEF's folder
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -276,7 +298,7 @@ HANDOFF_DIR ?= build/handoff/$(REVISION)
 HANDOFF_VIEWS := $(HANDOFF_DIR)/txfb.gds $(HANDOFF_DIR)/txfb.v $(HANDOFF_DIR)/txfb.lef \
   $(HANDOFF_DIR)/txfb_slow.lib $(HANDOFF_DIR)/txfb_fast.lib \
   $(HANDOFF_DIR)/txfb_slow.spef $(HANDOFF_DIR)/txfb_fast.spef \
-  $(HANDOFF_DIR)/txfb_func.sdc $(HANDOFF_DIR)/txfb_scan_shift.sdc
+  $(HANDOFF_DIR)/txfb_func.sdc $(HANDOFF_DIR)/txfb_scan_shift.sdc $(HANDOFF_DIR)/txfb_spares.csv
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 	ls -l $(HANDOFF_VIEWS)
@@ -294,6 +316,9 @@ $(HANDOFF_DIR)/txfb.lef: $(FLOW_BUILD)/6_final.odb $(call stamps,flow/scripts/ha
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=abstract $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_abstract.log 2>&1
 $(HANDOFF_DIR)/txfb_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef $(call stamps,flow/scripts/handoff.tcl flow/sdc/txfb.sdc)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=model HANDOFF_CORNER=$* $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_model_$*.log 2>&1
+$(HANDOFF_DIR)/txfb_spares.csv: $(FLOW_BUILD)/6_final.odb $(call stamps,flow/scripts/spare_map.tcl)
+	mkdir -p $(HANDOFF_DIR)
+	CHECK_ODB=$< SPARE_MAP=$@ $(FLOW_OPENROAD) flow/scripts/spare_map.tcl > $(FLOW_LOGS)/handoff_spares.log 2>&1
 $(HANDOFF_DIR)/txfb_func.sdc $(HANDOFF_DIR)/txfb_scan_shift.sdc: $(HANDOFF_DIR)/txfb_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.slow.spef $(call stamps,flow/scripts/handoff.tcl flow/sdc/txfb.sdc)
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_VIEW=sdc HANDOFF_MODE=$* $(FLOW_OPENROAD) flow/scripts/handoff.tcl > $(FLOW_LOGS)/handoff_sdc_$*.log 2>&1
 

@@ -100,3 +100,37 @@ rc-measure:
 	mkdir -p $(FLOW_BUILD)/rc $(FLOW_LOGS)
 	RC_OUT=$(FLOW_BUILD)/rc/structures.spef $(OPENROAD) -exit -no_init -threads 1 flow/scripts/rc_structures.tcl > $(FLOW_LOGS)/rc_structures.log 2>&1
 	$(PYTHON) flow/scripts/rc_table.py $(FLOW_BUILD)/rc/structures.spef
+
+# the spare cells against the place stage's database, and their reach and
+# room on a database
+SPARE_ODB ?= $(FLOW_BUILD)/6_final.odb
+SPOILED_SPARES := $(FLOW_BUILD)/spoiled_spares.odb
+.PHONY: spare-check spare-check-fails spare-report spare-report-fails
+spare-check:
+	mkdir -p $(FLOW_LOGS)
+	$(call check_spares,$(SPARE_ODB),$(SPARE_REFERENCE))
+	grep "^spare check" $(FLOW_LOGS)/$(basename $(notdir $(SPARE_ODB)))_spares.log
+
+spare-report:
+	mkdir -p $(FLOW_LOGS)
+	CHECK_ODB=$(SPARE_ODB) $(CHECK_OPENROAD) flow/scripts/spare_report.tcl > $(FLOW_LOGS)/spare_report.log 2>&1; \
+	  status=$$?; grep -vE "^\[|^OpenROAD|^Features|^This program|^Components" $(FLOW_LOGS)/spare_report.log; \
+	  test $$status -eq 0 && grep -q "spare report: limits.* 0 failures" $(FLOW_LOGS)/spare_report.log
+
+$(SPOILED_SPARES): $(PLACED_ODB) flow/scripts/spoil_spares.tcl
+	CHECK_ODB=$(PLACED_ODB) SPOILED_ODB=$@ $(CHECK_OPENROAD) flow/scripts/spoil_spares.tcl > $(FLOW_LOGS)/spoil_spares.log 2>&1
+
+spare-check-fails: $(SPOILED_SPARES)
+	CHECK_ODB=$(SPOILED_SPARES) SPARE_REFERENCE=$(PLACED_ODB) $(CHECK_OPENROAD) flow/scripts/check_spares.tcl \
+	  > $(FLOW_LOGS)/spare_check_fails.log 2>&1; \
+	  status=$$?; grep -E "violation|spare check|Error" $(FLOW_LOGS)/spare_check_fails.log | head -12; \
+	  test $$status -eq 1 && grep -q "violation: spare_b2_flop0 is missing" $(FLOW_LOGS)/spare_check_fails.log && \
+	  grep -q "violation: spare_c1_flop0 moved" $(FLOW_LOGS)/spare_check_fails.log && \
+	  grep -q "violation: spare_a2_nand0/A is open" $(FLOW_LOGS)/spare_check_fails.log && \
+	  grep -q "violation: spare_b1_xor/B is on spare_b1_se" $(FLOW_LOGS)/spare_check_fails.log
+
+spare-report-fails: $(SPOILED_SPARES)
+	CHECK_ODB=$(SPOILED_SPARES) $(CHECK_OPENROAD) flow/scripts/spare_report.tcl > $(FLOW_LOGS)/spare_report_fails.log 2>&1; \
+	  status=$$?; grep -E "over|^b1 |failures|Error" $(FLOW_LOGS)/spare_report_fails.log | head -20; \
+	  test $$status -eq 1 && grep -q "^flop .* over 150" $(FLOW_LOGS)/spare_report_fails.log && \
+	  grep -qE "^b1 .* spare_b1_secopy +1\*" $(FLOW_LOGS)/spare_report_fails.log

@@ -166,6 +166,59 @@ foreach sram [get_cells -filter "is_memory == 1"] {
   }
 }
 
+# A spare flop hangs on the gate domain of its neighbours and must arrive
+# with them, so that a change can use it without a penalty from the tree.
+set spare_neighbourhood 50.0
+set spare_tolerance 0.10
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set neighbours {}
+set spare_flops {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_memory]} continue
+  set inst [sta::sta_to_db_inst $cell]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [list [$inst getName] $x $y $arrival]
+  } else {
+    lappend neighbours [list $x $y $arrival]
+  }
+}
+if {[llength $spare_flops]} {
+  puts "\nspare flops against the registers within $spare_neighbourhood um"
+  puts [format "  %-24s %8s %8s %8s %6s %8s" flop arrival earliest latest count outside]
+  set worst_outside 0.0
+  foreach spare $spare_flops {
+    lassign $spare name x y arrival
+    set near {}
+    set ranked {}
+    foreach item $neighbours {
+      lassign $item nx ny narrival
+      set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+      if {$distance <= $spare_neighbourhood} { lappend near $narrival }
+      lappend ranked [list $distance $narrival]
+    }
+    if {![llength $near]} {
+      foreach item [lrange [lsort -real -index 0 $ranked] 0 7] { lappend near [lindex $item 1] }
+    }
+    set near [lsort -real $near]
+    set earliest [lindex $near 0]
+    set latest [lindex $near end]
+    set outside [expr {max(0.0, $earliest - $arrival, $arrival - $latest)}]
+    set worst_outside [expr {max($worst_outside, $outside)}]
+    puts [format "  %-24s %8.3f %8.3f %8.3f %6d %8.3f" $name $arrival $earliest $latest [llength $near] $outside]
+    if {$outside > $spare_tolerance} {
+      failure [format "spare %s arrives %.3f ns outside its neighbours' %.3f to %.3f ns" $name $outside $earliest $latest]
+    }
+  }
+  puts [format "  %d spare flops, worst %.3f ns outside their neighbours, limit %.2f ns" \
+    [llength $spare_flops] $worst_outside $spare_tolerance]
+}
+
 foreach pin $sram_clock_pins {
   if {$pin ni $sram_sinks} {
     failure "SRAM clock pin $pin is no sink of any clock"

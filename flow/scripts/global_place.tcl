@@ -64,4 +64,8 @@ write_seed_positions $build/3_1_global.seed
 # chains by location, now that the flops have places
 source flow/scripts/scan_stitch.tcl
 global_connect
+
+# spare clusters, in the monitor's place only where the monitor is built
+source flow/scripts/spares.tcl
+create_spare_clusters [expr {"TXFB_NOTCH_MONITOR" in $rtl_defines}]
 write_db $build/3_1_global.odb
