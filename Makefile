@@ -38,7 +38,7 @@ clean:
 # the project's own checks and the hand-off views on its final netlist and
 # layout. The thread counts are pinned, since a run repeats exactly only at
 # the same count.
-OWN_CHECKS := scan-shift fourstate clock-report idle-power utilization
+OWN_CHECKS := scan-shift fourstate clock-report idle-power utilization spare-report
 REVISIONS := txfb txfb_monitor
 LEVELS := $(REVISIONS) $(ECO_REVISION)
 RELEASE_THREADS ?= 6

@@ -363,16 +363,17 @@ Spare cells
 ===========
 
 Spare-cell clusters are placed from release 1.4 on, so that a change after
-the base layers are frozen can be made in the metal layers alone. A cluster
-holds one cell of each kind that a small logic change needs:
+the base layers are frozen can be made in the metal layers alone. Every
+cluster holds the same cells:
 
 =========================  =====  =============================================
 cell                       count  use and connection
 =========================  =====  =============================================
 ``sg13g2_sdfrbpq_1``       2      a register; D and SCD tied low, SCE on the
-                                  cluster's scan-enable copy, CLK on a leaf of
-                                  the neighbours' gate domain, RESET_B as the
-                                  neighbours' registers have it (tied high)
+                                  cluster's scan-enable copy, CLK on a leaf
+                                  straight below the unit gate of the
+                                  registers round it, RESET_B as those
+                                  registers have it (tied high)
 ``sg13g2_nand2_1``         2      enables and qualifiers
 ``sg13g2_nor2_1``          2      enables and qualifiers
 ``sg13g2_inv_1``           2      polarity
@@ -390,8 +391,8 @@ cell                       count  use and connection
 =========================  =====  =============================================
 
 A cluster is 26.9 um wide over three rows (303 um2). Every spare input is
-tied or on its planned net, and every output except the ties' and the
-scan-enable copy's is open.
+tied or on its planned net. The ties and the scan-enable copy drive the
+cluster's own spares, and every other output is open.
 
 The spare flops are in no scan chain. A change that uses one stitches it
 into the nearest chain between two ``clk`` flops, with the cluster's delay
@@ -402,13 +403,21 @@ the start, so shift loads nothing new, and the cluster's own reset copy has
 room for both flops and their logic. No net outside the cluster has to gain
 a load, which a metal-only change could not buffer.
 
-Each spare flop hangs on the clock net of the gate domain that holds most
-of the registers within 50 um of its cluster at global placement. The tree
-builder then treats it as one of those registers, so its clock arrives with
-theirs. A spare on the ungated clock next to SRAM capture registers would
-arrive up to 0.45 ns early, which a capture path with 1.38 ns of wire
-budget cannot lose. The clock report checks each spare flop against the
-registers within 50 um.
+Each spare flop is a register of ``clk``. It hangs on the unit domain
+(the unit gate ``u_gate_<unit>.u_gate``, or the free-running clock) that
+holds most of the registers within 50 um of its cluster at global
+placement, on the gate's own net and never behind one of the synthesis
+gates of a single enable, which would let it tick only with that enable.
+The ``dac_clk`` registers take no spare, since the cluster's reset copy and
+the chains serve ``clk``. The tree builder treats a spare as one more sink
+of that net. At the tree stage, a spare that arrives more than 0.10 ns from
+the median of its domain's registers within 50 um of the cluster moves to
+the leaf of that domain, straight below the unit gate, that arrives nearest
+that median and has room (``flow/scripts/spare_clocks.tcl``). A spare on an
+early leaf next to SRAM capture registers would otherwise arrive up to
+0.45 ns early, which a capture path with 1.38 ns of wire budget cannot lose.
+The clock report holds every spare flop to the same 0.10 ns on the
+extracted tree.
 
 Grid
 ----
@@ -422,13 +431,13 @@ from a cluster:
 ===========================  ==============================  ==============
 region                       extent                          pitch (x, y)
 ===========================  ==============================  ==============
-west column                  core edge to the tail strips    167 um, 115 um
-east column                  above the monitor's place       167 um, 115 um
+west column                  core edge to the tail strips    167 um, 105 um
+east column                  above the monitor's place       167 um, 105 um
 drain lane                   beside pair D, west of the      one column,
                              monitor's place                 95 um
 east strip                   east of the monitor's place     one column,
                                                              95 um
-monitor's place              ``txfb_monitor`` only           167 um, 115 um
+monitor's place              ``txfb_monitor`` only           167 um, 105 um
 channels A to D              one row along the middle        200 um
 ===========================  ==============================  ==============
 
@@ -438,12 +447,17 @@ out. Each cluster is placed at the free place nearest its point, over three
 whole rows and clear of the monitor's place unless it belongs to it. The
 regions and places depend only on the outline, the SRAMs and the monitor's
 place, so every cluster outside the monitor's place has the same position
-in both revisions. ``txfb`` has 74 clusters and ``txfb_monitor`` 82.
+in both revisions. ``txfb`` has 77 clusters and ``txfb_monitor`` 85.
+
+The clusters add about 2.5 points to each channel's fill (channel D
+reads 57.9% on the trial placement against 55.4% without them).
 
 The limit on reach is a routed distance (x plus y) of 150 um from the
 centre of every standard cell to the centre of the nearest spare of each
-kind. The kinds lie up to 13 um from their cluster's centre, so the grid is
-set for about 137 um to the cluster centres. ``make spare-report`` gives the
+kind. A kind can lie 17 um (x plus y) from its cluster's centre, so the grid
+is set for about 130 um to the cluster centres. The gates of one instance
+stand in the middle row, and the two instances of the other kinds at
+opposite ends of the outer rows. ``make spare-report`` gives the
 reach of each kind and, for each cluster, the free loads of the nearest
 reset copy and scan-enable copy (at least two).
 
@@ -459,20 +473,27 @@ since a dont_touch flop stops the tree builder, and neither can the two
 copies, since a dont_touch load on the reset or scan-enable net stops the
 resizer from buffering that net. After every stage, ``make`` compares the
 spares with the place stage's database (``flow/scripts/check_spares.tcl``)
-and fails the stage on a spare that is missing, moved, resized or no longer
-FIRM, on an input that is open or off its planned net, and on an output
-that drives anything it did not drive at placement. ``make
+and fails the stage on a cluster missing from the grid or far from its
+point, on a spare that is missing, moved, resized, no longer FIRM or no
+longer dont_touch, on an input that is open or off its planned net (a flop's
+clock outside its unit domain, or a copy's input off the reset or
+scan-enable tree, through buffers and clones), and on an output that drives
+anything it did not drive at placement. Antenna diodes on a spare's net are
+not counted as loads. ``make
 spare-check-fails`` and ``make spare-report-fails`` show both scripts
 failing on a placed database with a cluster removed, a flop moved, an input
-opened and a scan-enable copy loaded past its room.
+opened, a scan-enable copy loaded past its room and a gate no longer
+dont_touch.
 
 Area
 ----
 
-The clusters take 22,400 um2 in ``txfb`` and 24,800 um2 in
-``txfb_monitor``, about 1.7 and 1.9 points of utilization, and count in it
-like every other cell. The re-spin wins the same area back from cells that
-serve no budget, first the clock tree's upper levels, whose buffers were
+The clusters take 23,331 um2 in ``txfb`` and 25,756 um2 in
+``txfb_monitor``, 1.8 and 2.0 points of utilization, and count in it
+like every other cell. That is more than the plan's 18,000 um2, because the
+150 um reach is counted to each spare's own centre and the regions' edges
+need more points. The area is to be won back from cells that serve no
+budget, first the clock tree's upper levels, whose buffers were
 ``sg13g2_buf_16`` whatever their load.
 
 Scan

@@ -95,6 +95,9 @@ file                       view
 ``txfb_fast.spef``         parasitics at the fast corner factors
 ``txfb_func.sdc``          constraints of the functional mode
 ``txfb_scan_shift.sdc``    constraints of scan shift
+``txfb_spares.csv``        every spare cell with its cluster, master,
+                           position, orientation, clock net and driver,
+                           and the nets on its inputs
 =========================  ==============================================
 
 Each timing model is written in a session with its corner alone: with
@@ -106,6 +109,37 @@ committed. ``make signoff`` builds them for both revisions after the
 sign-off and the own checks, from the same final databases. Release
 1.2's views are those of run 39 (``4897bb3``); release 1.1's were not
 built from its own databases.
+
+Metal-only changes
+==================
+
+From release 1.4 on, both revisions carry spare-cell clusters on a grid of
+about 150 um (floorplan document, "Spare cells"), listed in
+``txfb_spares.csv``. A change after the base layers are frozen is made on
+the final database by a script, as late change 1 was, but it may only
+reconnect cells that are already placed, and its sign-off configuration
+keeps ``base_layers`` in its ``[frozen]`` table. The steps are:
+
+#. Pick the spares nearest the logic to change from the map. A cluster
+   offers two scan flops, two each of NAND2, NOR2 and inverter, one each of
+   AOI21, OAI21, MUX2, XOR2, a BUF4 and a hold delay cell.
+#. Clear the dont_touch of the spares and nets to be used, disconnect their
+   inputs from the cluster's ties, and connect them to the new logic. A flop
+   keeps its CLK, which is already on a leaf of the gate domain of the
+   registers round it, and its SCE, which is already on the cluster's
+   scan-enable copy.
+#. A register with reset takes ``core_rst_n`` through its D logic from the
+   cluster's reset copy (``spare_<cluster>_rstcopy``), whose output is open
+   with eight free loads. No net outside the cluster then gains a load.
+#. Stitch a used flop into the nearest chain between two ``clk`` flops,
+   through the cluster's delay cell where the hop needs hold.
+#. Route the touched nets incrementally and sign off the level as
+   ``txfb_monitor_eco1`` is signed off.
+
+The flow's spare check (``make spare-check``) holds every spare as placed
+and unused, so it fails on a used one. A metal-only level needs the check
+to take a list of the spares that it uses, which this release does not
+have.
 
 Late change 1
 =============

@@ -668,9 +668,10 @@ Spare cells
 From release 1.4 on, both revisions carry clusters of spare cells for a
 later change in the metal layers alone. They are added by the layout flow,
 not by the RTL, and take no part in the function: every input is tied or
-held by its planned net, every output is open, and the spare flip-flops,
-which hang on the clock of the registers round them with their scan enable
-connected and their scan input tied low, are in no scan chain. The
+held by its planned net, every output other than a cluster's ties and
+scan-enable copy is open, and the spare flip-flops, which hang on the clock
+of the registers round them with their scan enable connected and their
+data and scan inputs tied low, are in no scan chain. The
 registers, the ports, the ``ID`` value and every behaviour in this document
 are unchanged by them. The clusters' contents and grid are given in the
 floorplan document ("Spare cells").

@@ -81,7 +81,7 @@ idle-power-eco1:
 signoff-eco1:
 	@status=0; \
 	$(SIGNOFF) run signoff/$(ECO_REVISION).toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for target in scan-shift clock-report utilization; do \
+	for target in scan-shift clock-report utilization spare-report; do \
 	  echo "=== make $$target"; \
 	  if ! $(MAKE) --no-print-directory $$target $(ECO_CHECK); then echo "make $$target failed"; status=1; fi; \
 	done; \

@@ -75,9 +75,10 @@ $(call settings,$(STAMPED_SETTINGS)): $(STAMPS)/settings/%: FORCE
 # stage whose spares fail keeps its database only as .failed, so that make
 # builds it again.
 SPARE_REFERENCE ?= $(FLOW_BUILD)/3_2_place.odb
-check_spares = CHECK_ODB=$1 SPARE_REFERENCE=$2 $(OPENROAD) -exit -no_init flow/scripts/check_spares.tcl \
-  > $(FLOW_LOGS)/$(basename $(notdir $1))_spares.log 2>&1 || \
-  { grep -E "violation|spare check|Error" $(FLOW_LOGS)/$(basename $(notdir $1))_spares.log | head -20; mv $1 $1.failed; exit 1; }
+spare_check = CHECK_ODB=$1 SPARE_REFERENCE=$2 timeout 1800 $(OPENROAD) -exit -no_init -threads 2 \
+  flow/scripts/check_spares.tcl > $(dir $1)logs/$(basename $(notdir $1))_spares.log 2>&1
+check_spares = $(call spare_check,$1,$2) || \
+  { grep -E "violation|spare check|Error" $(dir $1)logs/$(basename $(notdir $1))_spares.log | head -20; mv $1 $1.failed; exit 1; }
 
 .PHONY: grt route eco final gds cts check-stage check-stage-fails synth floorplan pdn global-place place report-place ci-flow ci-floorplan check-floorplan check-floorplan-fails
 
@@ -158,7 +159,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb \
   $(call stamps,flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_leaves.tcl $(DESIGN_DIR)/clock.tcl) \
-  $(call stamps,flow/scripts/sram_capture.tcl flow/scripts/region_cells.tcl) \
+  $(call stamps,flow/scripts/sram_capture.tcl flow/scripts/region_cells.tcl flow/scripts/spares.tcl flow/scripts/spare_clocks.tcl) \
   $(call settings,CTS_DELAY_DERATE)
 	$(FLOW_OPENROAD) flow/scripts/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1
 	$(call check_spares,$@,$(SPARE_REFERENCE))

@@ -4,7 +4,7 @@ CHECK_OPENROAD = timeout 1800 $(OPENROAD) -exit -no_init -threads 2
 
 .PHONY: clock-report clock-report-fails utilization utilization-fails channel-mouths picture
 
-clock-report utilization: CHECK_ODB = $(FLOW_BUILD)/6_final.odb
+clock-report utilization spare-report: CHECK_ODB = $(FLOW_BUILD)/6_final.odb
 
 # insertion and skew of both clocks over their registers and SRAM clock pins
 clock-report:
@@ -107,13 +107,14 @@ SPARE_ODB ?= $(FLOW_BUILD)/6_final.odb
 SPOILED_SPARES := $(FLOW_BUILD)/spoiled_spares.odb
 .PHONY: spare-check spare-check-fails spare-report spare-report-fails
 spare-check:
-	mkdir -p $(FLOW_LOGS)
-	$(call check_spares,$(SPARE_ODB),$(SPARE_REFERENCE))
-	grep "^spare check" $(FLOW_LOGS)/$(basename $(notdir $(SPARE_ODB)))_spares.log
+	mkdir -p $(dir $(SPARE_ODB))logs
+	$(call spare_check,$(SPARE_ODB),$(SPARE_REFERENCE)); status=$$?; \
+	  grep -E "violation|spare check|Error" $(dir $(SPARE_ODB))logs/$(basename $(notdir $(SPARE_ODB)))_spares.log | head -20; \
+	  test $$status -eq 0
 
 spare-report:
 	mkdir -p $(FLOW_LOGS)
-	CHECK_ODB=$(SPARE_ODB) $(CHECK_OPENROAD) flow/scripts/spare_report.tcl > $(FLOW_LOGS)/spare_report.log 2>&1; \
+	CHECK_ODB=$(CHECK_ODB) $(CHECK_OPENROAD) flow/scripts/spare_report.tcl > $(FLOW_LOGS)/spare_report.log 2>&1; \
 	  status=$$?; grep -vE "^\[|^OpenROAD|^Features|^This program|^Components" $(FLOW_LOGS)/spare_report.log; \
 	  test $$status -eq 0 && grep -q "spare report: limits.* 0 failures" $(FLOW_LOGS)/spare_report.log
 
@@ -127,7 +128,9 @@ spare-check-fails: $(SPOILED_SPARES)
 	  test $$status -eq 1 && grep -q "violation: spare_b2_flop0 is missing" $(FLOW_LOGS)/spare_check_fails.log && \
 	  grep -q "violation: spare_c1_flop0 moved" $(FLOW_LOGS)/spare_check_fails.log && \
 	  grep -q "violation: spare_a2_nand0/A is open" $(FLOW_LOGS)/spare_check_fails.log && \
-	  grep -q "violation: spare_b1_xor/B is on spare_b1_se" $(FLOW_LOGS)/spare_check_fails.log
+	  grep -q "violation: spare_b1_xor/B is on spare_b1_se" $(FLOW_LOGS)/spare_check_fails.log && \
+	  grep -q "violation: spare_d1_xor is not dont_touch" $(FLOW_LOGS)/spare_check_fails.log && \
+	  grep -q "violation: cluster b2 of the grid is missing" $(FLOW_LOGS)/spare_check_fails.log
 
 spare-report-fails: $(SPOILED_SPARES)
 	CHECK_ODB=$(SPOILED_SPARES) $(CHECK_OPENROAD) flow/scripts/spare_report.tcl > $(FLOW_LOGS)/spare_report_fails.log 2>&1; \

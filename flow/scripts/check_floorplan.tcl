@@ -202,6 +202,7 @@ set cell_area 0.0
 set region_area [dict create]
 set plain_flops 0
 set scan_flops {}
+set spare_flops {}
 set in_halo {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -228,6 +229,8 @@ foreach inst [$block getInsts] {
   if {[$master isSequential] && [$inst findITerm CLK] ne "NULL" && [$inst findITerm GATE] eq "NULL"} {
     if {[$inst findITerm SCE] eq "NULL"} {
       incr plain_flops
+    } elseif {[regexp {^spare_.+_flop[0-9]+$} [$inst getName]]} {
+      lappend spare_flops $inst
     } else {
       lappend scan_flops $inst
     }
@@ -455,6 +458,22 @@ foreach flop $scan_flops {
   if {[[$flop findITerm SCD] getNet] ne "NULL"} {
     incr stitched
   }
+}
+# spare flops stay out of the chains, their scan input on their own
+# cluster's tie
+foreach flop $spare_flops {
+  regexp {^(spare_.+)_flop[0-9]+$} [$flop getName] -> cluster
+  set net [[$flop findITerm SCD] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  if {$driver eq "NULL" || ![string match ${cluster}_tielo* [[$driver getInst] getName]]} {
+    violation "[$flop getName] has its scan input off its cluster's tie"
+  }
+  if {[[$flop findITerm SCE] getNet] eq "NULL"} {
+    violation "[$flop getName] has its scan enable open"
+  }
+}
+if {[llength $spare_flops]} {
+  puts "scan chains: [llength $spare_flops] spare flip-flops outside the chains"
 }
 if {$stitched} {
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {

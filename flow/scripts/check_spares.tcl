@@ -1,3 +1,5 @@
+source $::env(DESIGN_DIR)/setup.tcl
+source flow/scripts/spares.tcl
 read_db $::env(CHECK_ODB)
 set reference [odb::dbDatabase_create]
 odb::read_db $reference $::env(SPARE_REFERENCE)
@@ -40,6 +42,25 @@ proc net_root {net} {
   return "too deep"
 }
 
+# a repair may clone a driver: the copy has the same master and inputs
+proc same_logic {root planned} {
+  set block [ord::get_db_block]
+  if {![regexp {^cell (.+)$} $root -> name] || ![regexp {^cell (.+)$} $planned -> planned_name]} {
+    return 0
+  }
+  set inst [$block findInst $name]
+  set original [$block findInst $planned_name]
+  if {$inst eq "NULL" || $original eq "NULL" || [$inst getMaster] ne [$original getMaster]} {
+    return 0
+  }
+  foreach term [$original getITerms] {
+    if {![$term isInputSignal]} continue
+    set copy [$inst findITerm [[$term getMTerm] getName]]
+    if {[$term getNet] ne [$copy getNet]} { return 0 }
+  }
+  return 1
+}
+
 proc spare_insts {block} {
   set insts [dict create]
   foreach inst [$block getInsts] {
@@ -63,6 +84,36 @@ set spares [spare_insts $block]
 if {![dict size $reference_spares]} {
   puts "spare check: no spare cell in $::env(SPARE_REFERENCE)"
   exit 1
+}
+
+# every cluster of the grid, near its point
+set with_monitor [expr {"TXFB_NOTCH_MONITOR" in $rtl_defines}]
+set clusters [dict create]
+dict for {name inst} $spares {
+  regexp {^spare_(.+)_[a-z]+[0-9]*$} $name -> cluster
+  lassign [$inst getLocation] x y
+  dict lappend clusters $cluster $x $y
+}
+set dbu [$block getDbUnitsPerMicron]
+set grid_count 0
+foreach point [spare_grid] {
+  lassign $point cluster x y
+  if {[string match m* $cluster] && !$with_monitor} continue
+  incr grid_count
+  if {![dict exists $clusters $cluster]} {
+    violation "cluster $cluster of the grid is missing"
+    continue
+  }
+  set positions [dict get $clusters $cluster]
+  set low_x [tcl::mathfunc::min {*}[lmap {px py} $positions {set px}]]
+  set low_y [tcl::mathfunc::min {*}[lmap {px py} $positions {set py}]]
+  set distance [expr {abs($low_x / double($dbu) + 13.4 - $x) + abs($low_y / double($dbu) + 5.7 - $y)}]
+  if {$distance > $spare_grid_slack} {
+    violation [format "cluster %s lies %.1f um from its grid point" $cluster $distance]
+  }
+}
+if {$grid_count != [dict size $clusters]} {
+  violation "[dict size $clusters] clusters against $grid_count points of the grid"
 }
 
 # count by master
@@ -113,12 +164,23 @@ dict for {name reference_inst} $reference_spares {
     }
     set planned [net_root $reference_net]
     set root [net_root $net]
+    if {$pin eq "CLK"} {
+      set planned [spare_unit_domain $reference_net]
+      set root [spare_unit_domain $net]
+      if {$planned ne "clk" && ![string match u_gate_* $planned]} {
+        violation "$name/$pin is planned on $planned, not under a unit gate or clk"
+      }
+      if {$root ne $planned} {
+        violation "$name/$pin is on [$net getName] in $root, planned in $planned"
+      }
+      continue
+    }
     if {[regexp {^cell spare_} $planned]} {
       set driver [driver_term $net]
       if {$driver eq "NULL" || [$net getName] ne [$reference_net getName] || "cell [[$driver getInst] getName]" ne $planned} {
         violation "$name/$pin is on [$net getName] ($root), not on its cluster's [$reference_net getName] ($planned)"
       }
-    } elseif {$root ne $planned} {
+    } elseif {$root ne $planned && ![same_logic $root $planned]} {
       violation "$name/$pin is on [$net getName] from $root, planned from $planned"
     }
   }
@@ -138,7 +200,8 @@ dict for {name reference_inst} $reference_spares {
     }
     set loads {}
     foreach load [$net getITerms] {
-      if {![$load isOutputSignal]} { lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+      if {[$load isOutputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
     }
     if {[lsort $loads] ne [lsort $planned] || [llength [$net getBTerms]]} {
       violation "$name drives [llength $loads] loads on [$net getName] against [llength $planned] planned"
@@ -146,5 +209,5 @@ dict for {name reference_inst} $reference_spares {
   }
 }
 
-puts "spare check: [dict size $reference_spares] spare cells of $::env(SPARE_REFERENCE) against $::env(CHECK_ODB), $violations violations"
+puts "spare check: $grid_count clusters, [dict size $reference_spares] spare cells of $::env(SPARE_REFERENCE) against $::env(CHECK_ODB), $violations violations"
 if {$violations} { exit 1 }

@@ -166,38 +166,64 @@ foreach sram [get_cells -filter "is_memory == 1"] {
   }
 }
 
-# A spare flop hangs on the gate domain of its neighbours and must arrive
-# with them, so that a change can use it without a penalty from the tree.
+# A spare flop hangs on the unit domain of the registers round its cluster
+# and must arrive with them, so that a change can use it without a penalty
+# from the tree: within the tolerance of the median of that domain's
+# registers within the neighbourhood of the cluster.
+source flow/scripts/spares.tcl
 set spare_neighbourhood 50.0
 set spare_tolerance 0.10
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set neighbours {}
 set spare_flops {}
+set domain_of [dict create]
 foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_memory]} continue
   set inst [sta::sta_to_db_inst $cell]
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $domain_of [$net getName]]} {
+    dict set domain_of [$net getName] [spare_unit_domain $net]
+  }
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set arrival [get_property $pin arrival_max_rise]
+  set item [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [get_property $pin arrival_max_rise] \
+    [dict get $domain_of [$net getName]]]
   if {[string match spare_* [$inst getName]]} {
-    lappend spare_flops [list [$inst getName] $x $y $arrival]
+    lappend spare_flops $item
   } else {
-    lappend neighbours [list $x $y $arrival]
+    lappend neighbours $item
   }
 }
 if {[llength $spare_flops]} {
-  puts "\nspare flops against the registers within $spare_neighbourhood um"
-  puts [format "  %-24s %8s %8s %8s %6s %8s" flop arrival earliest latest count outside]
-  set worst_outside 0.0
+  puts "\nspare flops against their domain's registers within $spare_neighbourhood um of the cluster"
+  puts [format "  %-22s %-26s %8s %8s %6s %8s" flop domain arrival median count off]
+  set middles [dict create]
   foreach spare $spare_flops {
-    lassign $spare name x y arrival
+    regsub {_flop[0-9]+$} [lindex $spare 0] {} cluster
+    dict lappend middles $cluster [lindex $spare 1] [lindex $spare 2]
+  }
+  set worst_off 0.0
+  foreach spare $spare_flops {
+    lassign $spare name x y arrival domain
+    regsub {_flop[0-9]+$} $name {} cluster
+    set positions [dict get $middles $cluster]
+    set x 0.0
+    set y 0.0
+    foreach {fx fy} $positions {
+      set x [expr {$x + $fx * 2.0 / [llength $positions]}]
+      set y [expr {$y + $fy * 2.0 / [llength $positions]}]
+    }
+    if {$domain ne "clk" && ![string match u_gate_* $domain]} {
+      failure "spare $name is on $domain, not under a unit gate or clk"
+      continue
+    }
     set near {}
     set ranked {}
     foreach item $neighbours {
-      lassign $item nx ny narrival
+      lassign $item other nx ny narrival ndomain
+      if {$ndomain ne $domain} continue
       set distance [expr {abs($nx - $x) + abs($ny - $y)}]
       if {$distance <= $spare_neighbourhood} { lappend near $narrival }
       lappend ranked [list $distance $narrival]
@@ -206,17 +232,16 @@ if {[llength $spare_flops]} {
       foreach item [lrange [lsort -real -index 0 $ranked] 0 7] { lappend near [lindex $item 1] }
     }
     set near [lsort -real $near]
-    set earliest [lindex $near 0]
-    set latest [lindex $near end]
-    set outside [expr {max(0.0, $earliest - $arrival, $arrival - $latest)}]
-    set worst_outside [expr {max($worst_outside, $outside)}]
-    puts [format "  %-24s %8.3f %8.3f %8.3f %6d %8.3f" $name $arrival $earliest $latest [llength $near] $outside]
-    if {$outside > $spare_tolerance} {
-      failure [format "spare %s arrives %.3f ns outside its neighbours' %.3f to %.3f ns" $name $outside $earliest $latest]
+    set median [lindex $near [expr {[llength $near] / 2}]]
+    set off [expr {abs($arrival - $median)}]
+    set worst_off [expr {max($worst_off, $off)}]
+    puts [format "  %-22s %-26s %8.3f %8.3f %6d %8.3f" $name $domain $arrival $median [llength $near] $off]
+    if {$off > $spare_tolerance} {
+      failure [format "spare %s arrives %.3f ns from its neighbours' median %.3f ns" $name $off $median]
     }
   }
-  puts [format "  %d spare flops, worst %.3f ns outside their neighbours, limit %.2f ns" \
-    [llength $spare_flops] $worst_outside $spare_tolerance]
+  puts [format "  %d spare flops, worst %.3f ns from their neighbours' median, limit %.2f ns" \
+    [llength $spare_flops] $worst_off $spare_tolerance]
 }
 
 foreach pin $sram_clock_pins {

@@ -55,6 +55,11 @@ pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4 $cts_
 align_sram_capture $cts_capture_window $cts_sram_lead $cts_sram_tolerance $cts_capture_step [lindex $cts_buffers 0] \
   $cts_cluster_size $gate_masters $cts_sram_channel_margin
 
+# spare flops onto their neighbours' leaves where the tree left them apart
+source flow/scripts/spares.tcl
+source flow/scripts/spare_clocks.tcl
+align_spare_clocks $cts_spare_tolerance $cts_spare_neighbourhood $cts_cluster_size
+
 check_clock_trunks clk u_gate_* $cts_cluster_size $gate_masters
 
 adopt_region_cells

@@ -36,6 +36,9 @@ set spare_pitch_row 105.0
 set spare_pitch_strip 95.0
 set spare_pitch_channel 200.0
 set spare_neighbourhood 50.0
+# a cluster stands this near its grid point (x plus y), apart from a point
+# pushed off an SRAM's halo
+set spare_grid_slack 60.0
 set spare_scan_enable scan_enable
 set spare_core_reset core_rst_n
 
@@ -247,8 +250,41 @@ proc spare_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The gate domain that holds most registers within reach of the point, and
-# what those registers do with their reset pin: a tie, or a reset net.
+# The unit domain of a clock net: the unit gate (u_gate_<unit>.u_gate) or the
+# clock port above it, through the tree's buffers and the synthesis gates of
+# single enables, which a spare must never hang on.
+proc spare_unit_domain {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    regsub {(_east)+$} [$inst getName] {} name
+    if {[regexp {^u_gate_[a-z]+\.u_gate$} $name]} { return $name }
+    if {[regexp {^sg13g2_(buf|dlygate|slgcp|lgcp)} $master]} {
+      set input [$inst findITerm [expr {[string match *gcp* $master] ? "CLK" : "A"}]]
+      set net [$input getNet]
+      if {$net eq "NULL"} { return "" }
+      continue
+    }
+    return ""
+  }
+  return ""
+}
+
+# the net right below a unit domain's gate, or the clock port's net
+proc spare_domain_net {domain} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $domain]
+  if {$port ne "NULL"} { return [$port getNet] }
+  return [[[$block findInst $domain] findITerm GCLK] getNet]
+}
+
+# The unit domain of clk that holds most registers within reach of the
+# point, and what those registers do with their reset pin: a tie, or a reset
+# net. The dac_clk registers take no spare, since the cluster's reset copy
+# and the chains serve clk.
 proc spare_domain {x y} {
   global spare_neighbourhood
   set block [ord::get_db_block]
@@ -256,34 +292,38 @@ proc spare_domain {x y} {
   set reach [expr {$spare_neighbourhood * $dbu}]
   set counts [dict create]
   set nearest {}
+  set domain_of [dict create]
   foreach inst [$block getInsts] {
     if {![spare_is_register $inst] || [string match spare_* [$inst getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {![dict exists $domain_of [$net getName]]} {
+      dict set domain_of [$net getName] [spare_unit_domain $net]
+    }
+    set domain [dict get $domain_of [$net getName]]
+    if {$domain ne "clk" && ![string match u_gate_* $domain]} continue
     lassign [spare_centre $inst] cx cy
     set distance [expr {abs($cx - $x * $dbu) + abs($cy - $y * $dbu)}]
-    lappend nearest [list $distance $inst]
+    lappend nearest [list $distance $inst $domain]
     if {$distance <= $reach} {
-      dict incr counts [[[$inst findITerm CLK] getNet] getName]
+      dict lappend counts $domain $inst
     }
   }
   if {![dict size $counts]} {
     foreach item [lrange [lsort -real -index 0 $nearest] 0 7] {
-      dict incr counts [[[[lindex $item 1] findITerm CLK] getNet] getName]
+      dict lappend counts [lindex $item 2] [lindex $item 1]
     }
   }
   set domain ""
   set most 0
   foreach name [lsort [dict keys $counts]] {
-    if {[dict get $counts $name] > $most} {
+    if {[llength [dict get $counts $name]] > $most} {
       set domain $name
-      set most [dict get $counts $name]
+      set most [llength [dict get $counts $name]]
     }
   }
-  set clock [$block findNet $domain]
   set tied 0
   set nets [dict create]
-  foreach term [$clock getITerms] {
-    set inst [$term getInst]
-    if {![spare_is_register $inst]} continue
+  foreach inst [dict get $counts $domain] {
     set reset [[$inst findITerm RESET_B] getNet]
     set driver [$reset getFirstOutput]
     if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tiehi"} {
@@ -300,7 +340,7 @@ proc spare_domain {x y} {
       set most [dict get $nets $name]
     }
   }
-  return [list $clock $reset]
+  return [list [spare_domain_net $domain] $reset]
 }
 
 proc spare_net {name} {

@@ -1,6 +1,6 @@
 # the spare check and report must fail on a placed database with one cluster
-# removed, one spare moved, one input left open and one scan-enable copy
-# loaded past its room
+# removed, one spare moved, one input left open, one scan-enable copy loaded
+# past its room and one gate no longer dont_touch
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
@@ -37,5 +37,15 @@ foreach {name pin} {inv0 A inv1 A xor A xor B mux S} {
   $term disconnect
   $term connect $se_net
 }
+
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![regexp {_(flop[0-9]+|secopy|rstcopy)$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} { $net setDoNotTouch 1 }
+}
+[spare spare_d1_xor] setDoNotTouch 0
 
 write_db $::env(SPOILED_ODB)
