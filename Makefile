@@ -82,11 +82,11 @@ signoff-revision: $(FLOW_BUILD)/6_final.gds
 	if ! $(MAKE) --no-print-directory handoff; then echo "make handoff failed"; status=1; fi; \
 	exit $$status
 
-# the late change's level: its patches apply, its bench and mutants run on
+# the late change's level: its patches apply, its bench, mutants and planted fault run on
 # the patched copy, and its constraints are held to the limits on its
 # synthesized netlist
 ci-eco1: eco1-synth
-	$(SIGNOFF) run signoff/$(ECO_REVISION).toml --only lock,design,bench,mutants -j 8 --out build/signoff-ci-eco1
+	$(SIGNOFF) run signoff/$(ECO_REVISION).toml --only lock,design,bench,mutants,faults -j 8 --out build/signoff-ci-eco1
 	$(SIGNOFF) run signoff/$(ECO_REVISION).toml --early $(ECO_BUILD)/1_synth.v --out build/signoff-ci-eco1-early
 
 ci-bench:

@@ -119,3 +119,8 @@ max = 110
 [[goal]]
 figure = "nets_rerouted"
 max = 550
+
+# the patched copy is made by make eco1-source, which the fault's copy of build/ holds
+[[fault]]
+patch = "tests/faults/eco1_chain_across_bursts.patch"
+fails = "bench"
