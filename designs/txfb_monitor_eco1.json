@@ -79,7 +79,7 @@
       "+test=fifo +verilator+rand+reset+0",
       "+test=monitor_bands",
       "+test=monitor_windows",
-      "+test=repeat_chain,repeat_pass_between,repeat_idle_window,repeat_band_off,repeat_burst_gap,repeat_burst_joined,repeat_incomplete,repeat_reset_between,repeat_reset_within,repeat_merge,repeat_merge_equal,repeat_meeting,repeat_id"
+      "+test=repeat_chain,repeat_pass_between,repeat_idle_window,repeat_band_off,repeat_burst_gap,repeat_burst_joined,repeat_incomplete,repeat_reset_between,repeat_reset_within,repeat_merge,repeat_merge_equal,repeat_merge_equal_late,repeat_meeting,repeat_id"
     ]
   },
   "spec": "doc/spec.rst",

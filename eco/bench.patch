@@ -164,7 +164,7 @@
            packet_length = 0;
            packet_seen = 1'b0;
            packet_end_cycle = response_cycle;
-@@ -387,41 +448,117 @@
+@@ -387,41 +448,168 @@
          end
        end
      end
@@ -185,21 +185,53 @@
 +  // merge into the byte of one. A window whose last sample left the DAC more than
 +  // FLAG_CYCLES before the packet started has made its request, so it goes into this
 +  // packet unless an earlier one took it. A window whose last sample cannot have been
-+  // written by then is left for a later packet. Only a window between the two is paired
-+  // by its bands, so an equal request that merged in the last FLAG_CYCLES before the
-+  // packet started is taken for the next packet and fails. A flag that waited behind a
-+  // stalled packet may leave well after its window.
++  // written by then is left for a later packet. A window between the two is paired by
++  // its bands. Once the packet's bands are complete, the windows after it whose bands it
++  // holds stay optional: the next packet decides whether this one carried them, since it
++  // cannot hold a window that it is too late for or whose bands it lacks. A flag that
++  // waited behind a stalled packet may leave well after its window.
++  int optional_windows = 0;
++
 +  function automatic bit request_made(input int last, input realtime start);
 +    return sample_times[last] > 0.0 && start - sample_times[last] > FLAG_CYCLES * period_ns;
++  endfunction
++
++  function automatic bit flag_late(input int last, input realtime start);
++    return stall_percent == 0 && !(packet_waited && previous_stalled) && sample_index > last &&
++           request_made(last, start);
++  endfunction
++
++  // whether the packet can be paired with the windows from queue position first on
++  function automatic bit pairing_fits(input int first, input logic [7:0] value, input realtime start,
++                                      input int start_sample, input int made);
++    logic [7:0] bands;
++    int position;
+     int last;
++    bands = 8'd0;
++    position = first;
++    do begin
++      if (position >= expected_flags.size())
++        return 1'b0;
++      last = int'(expected_flags[position][31:0]);
++      if (sample_index < last - FIFO_REACH || flag_late(last, start))
++        return 1'b0;
++      bands |= expected_flags[position][39:32];
++      position++;
++    end while (position < expected_flags.size() &&
++               (position < made ||
++                (bands != value && (bands & ~value) == 8'd0 &&
++                 start_sample >= int'(expected_flags[position][31:0]) - FIFO_REACH)));
++    return bands == value;
 +  endfunction
 +
 +  task automatic check_flag(input logic [7:0] value, input realtime start, input int start_sample);
 +    logic [7:0] bands;
 +    logic [39:0] entry;
-     int last;
++    int last;
 +    int first_window;
 +    int windows;
 +    int made;
++    int carried;
      flag_packets++;
      if (!MONITOR) begin
        fail($sformatf("notch flag 0x%02h from txfb", value));
@@ -216,6 +248,21 @@
 +    for (int i = 0; i < expected_flags.size(); i++)
 +      if (request_made(int'(expected_flags[i][31:0]), start))
 +        made = i + 1;
++
++    // optional windows that the last packet carried
++    carried = 0;
++    while (carried < optional_windows && !pairing_fits(carried, value, start, start_sample, made))
++      carried++;
++    if (!pairing_fits(carried, value, start, start_sample, made))
++      carried = 0;
++    if (carried != 0)
++      merged_packets++;
++    repeat (carried) begin
++      void'(expected_flags.pop_front());
++      segment_windows++;
++    end
++    made = made > carried ? made - carried : 1;
++    optional_windows = 0;
 +
 +    first_window = segment_windows;
 +    windows = 0;
@@ -236,8 +283,7 @@
                         value, sample_index, last));
 -      else if (stall_percent == 0 && sample_index > last && sample_times[last] > 0.0 &&
 -               start - sample_times[last] > FLAG_CYCLES * period_ns)
-+      else if (stall_percent == 0 && !(packet_waited && previous_stalled) && sample_index > last &&
-+               request_made(last, start))
++      else if (flag_late(last, start))
          fail($sformatf("notch flag 0x%02h %0.1f ns after the DAC sent the window's last sample %0d",
                         value, start - sample_times[last], last));
 -    end while (bands != value[3:0] && (bands & ~value[3:0]) == 4'd0);
@@ -249,6 +295,11 @@
 +                 start_sample >= int'(expected_flags[0][31:0]) - FIFO_REACH)));
 +    if (bands != value)
 +      fail($sformatf("notch flag 0x%02h, expected 0x%02h from %0d windows", value, bands, windows));
++    else
++      while (optional_windows < expected_flags.size() &&
++             (expected_flags[optional_windows][39:32] & ~value) == 8'd0 &&
++             start_sample >= int'(expected_flags[optional_windows][31:0]) - FIFO_REACH)
++        optional_windows++;
 +    if (windows > 1)
 +      merged_packets++;
 +    if (timing_mode != 0)
@@ -297,7 +348,26 @@
    endtask
  
    // SYMBOL_CYCLES is read just before SYMBOL_COUNT, so a count of zero means that no
-@@ -721,7 +858,7 @@
+@@ -698,13 +886,15 @@
+   task automatic wait_flags();
+     int still;
+     still = 0;
+-    while (expected_flags.size() != 0 && still <= RESPONSE_TIMEOUT) begin
++    while (expected_flags.size() > optional_windows && still <= RESPONSE_TIMEOUT) begin
+       @(posedge clk);
+       still++;
+     end
+-    if (expected_flags.size() != 0)
++    if (expected_flags.size() > optional_windows)
+       fail($sformatf("%0d notch flags missing, the first for the window ending at sample %0d",
+-                     expected_flags.size(), expected_flags[0][31:0]));
++                     expected_flags.size() - optional_windows, expected_flags[optional_windows][31:0]));
++    expected_flags.delete();
++    optional_windows = 0;
+   endtask
+ 
+   task automatic wait_responses(input int count);
+@@ -721,7 +911,7 @@
    // sequencer
    task automatic load_cases();
      string base;
@@ -306,7 +376,7 @@
      for (int i = 0; i < COMMANDS; i++)
        commands[i] = 40'd0;
      for (int i = 0; i < SAMPLES; i++) begin
-@@ -754,7 +891,7 @@
+@@ -754,7 +944,7 @@
  
      // notch flags stand after the sentinel of the read responses, each with its window's last sample
      for (int i = response_total + 1; i < RESPONSES && expected_responses[i][71:64] == FLAG_NOTCH; i++)
@@ -315,7 +385,7 @@
      if (!MONITOR)
        expected_flags.delete();
    endtask
-@@ -809,6 +946,15 @@
+@@ -809,6 +999,15 @@
            end
          end
          OP_SEGMENT: begin
@@ -331,7 +401,7 @@
            segment_start = sample_limit;
            sample_limit += int'(argument);
            if (sample_limit > sample_total)
-@@ -849,6 +995,23 @@
+@@ -849,6 +1048,23 @@
            if (MONITOR && flags_met < int'(argument))
              fail($sformatf("%0d notch flags met a read response, at least %0d expected", flags_met,
                             argument));
@@ -355,7 +425,7 @@
          OP_DRAIN_SPACING: begin
            spacing_check = argument != 0;
            spacing_count = 0;
-@@ -868,16 +1031,51 @@
+@@ -868,16 +1084,52 @@
      end
    endtask
  
@@ -378,6 +448,7 @@
 +    response_index = 0;
 +    responses_received = 0;
 +    expected_flags.delete();
++    optional_windows = 0;
 +    samples_lost = 0;
 +    measure_pending = 1'b0;
 +    measure_armed = 1'b0;
@@ -415,7 +486,7 @@
      rst_n = 1'b0;
      dac_rst_n = 1'b0;
      repeat (3) @(posedge dac_clk);
-@@ -893,6 +1091,15 @@
+@@ -893,6 +1145,15 @@
      #(period_ns / 3.0);
      core_quiet = 1'b0;
      rst_n = 1'b1;
@@ -431,7 +502,7 @@
  
      run_commands();
  
-@@ -902,11 +1109,33 @@
+@@ -902,11 +1163,33 @@
      wait_flags();
      if (reset_busy)
        fail("reset still armed at the end");
