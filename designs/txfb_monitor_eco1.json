@@ -69,7 +69,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle,registers,header_operations",
+      "+test=idle,registers,header_operations,config_behind_response",
       "+test=tonemap",
       "+test=coefficients",
       "+test=tails +verilator+rand+reset+2 +verilator+seed+6",
@@ -77,7 +77,7 @@
       "+test=resets +verilator+rand+reset+2 +verilator+seed+8",
       "+test=stream +status_reads",
       "+test=fifo +verilator+rand+reset+0",
-      "+test=monitor_bands",
+      "+test=monitor_bands,monitor_long_window,monitor_reset_window_end",
       "+test=monitor_windows",
       "+test=repeat_chain,repeat_pass_between,repeat_idle_window,repeat_band_off,repeat_burst_gap,repeat_burst_joined,repeat_incomplete,repeat_reset_between,repeat_reset_within,repeat_merge,repeat_merge_equal,repeat_merge_equal_late,repeat_meeting,repeat_id"
     ]
