@@ -8,11 +8,13 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
-CHECKERS = ["tb/checks/txfb_gate_checker.sv", "tb/checks/txfb_count_checker.sv"]
+CHECKERS = ["tb/checks/txfb_gate_checker.sv", "tb/checks/txfb_count_checker.sv",
+            "tb/checks/txfb_error_checker.sv"]
 SRAM_MODELS = ["RM_IHPSG13_1P_64x64_c2_bm_bist.v", "RM_IHPSG13_1P_256x16_c2_bm_bist.v",
                "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
                "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 WRAP_RUN = "+test=workload +count_wrap"
+ERROR_RUN = "+test=registers +error_wrap"
 FAIL_WORDS = ("BENCH FAIL", "%Error", "ERROR", "Assertion failed")
 
 
@@ -21,7 +23,7 @@ def arguments():
     parser.add_argument("revision")
     parser.add_argument("--rtl", default="rtl", help="folder that replaces rtl/ in the file list")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--runs", nargs="*", help="plusargs entries to run, default all and the wrap run")
+    parser.add_argument("--runs", nargs="*", help="plusargs entries to run, default all and the wrap runs")
     parser.add_argument("--jobs", type=int, default=4)
     return parser.parse_args()
 
@@ -68,6 +70,8 @@ def judge(text, plusargs):
             return f"'{word}' printed"
     if "+count_wrap" in plusargs.split() and not any(line.startswith("COUNT WRAP checked") for line in lines):
         return "the wrap check did not finish"
+    if "+error_wrap" in plusargs.split() and not any(line.startswith("CONFIG COUNT WRAP checked") for line in lines):
+        return "the error count check did not finish"
     return None
 
 
@@ -78,7 +82,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     program = build(design, Path(options.rtl).resolve(), out, options.jobs)
     period = design["clocks"][0]["period_ns"]
-    runs = options.runs or design["bench"]["plusargs"] + [WRAP_RUN]
+    runs = options.runs or design["bench"]["plusargs"] + [WRAP_RUN, ERROR_RUN]
     failed = 0
     for plusargs in runs:
         name = ",".join(word.lstrip("+") for word in plusargs.split())

@@ -13,6 +13,9 @@ cases=(
   "txfb_monitor;monitor_test_enable;+test=idle;monitor gate: test enable"
   "txfb_monitor;monitor_enable_open;+test=idle;monitor gate: enable"
   "txfb_monitor;count_carry_lost;+test=workload +count_wrap;SYMBOL_COUNT 0x00000000"
+  "txfb;config_count_bit15;+test=registers +error_wrap;CONFIG_ERRORS 0x0000 after 0x7fff"
+  "txfb_monitor;monitor_busy_product;+test=idle;monitor gate: enable"
+  "txfb_monitor;flag_waiting_inverted;+test=idle;monitor gate: enable"
 )
 
 status=0

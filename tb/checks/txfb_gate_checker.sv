@@ -36,7 +36,9 @@ module txfb_gate_checker (
   // A burst or its flush is taken to be in flight from its first data beat until its
   // last flush symbol has left the loop, and a monitor register access to be a write of
   // MON_CTRL or MON_BANDb, since MON_FAILSb is read from the configuration registers.
-  // A gate must be closed whenever none of its conditions holds.
+  // The window-end calculation and the waiting flag are read from the state of the
+  // monitor and the response unit, not from the busy and waiting outputs that drive the
+  // gate. A gate must be closed whenever none of its conditions holds.
   wire in_flight = burst_active | symbol_buffered | mapping | loop_busy;
   wire transform_open = in_flight;
   wire polyphase_open = in_flight | coefficient_pending | blocks_full;
@@ -101,8 +103,12 @@ endmodule
 
 bind txfb txfb_gate_checker u_gate_checker (
 `ifdef TXFB_NOTCH_MONITOR
-  .window_end_busy(u_notch_monitor.busy),
-  .flag_waiting(u_stream.monitor_flag_waiting),
+  .window_end_busy(u_notch_monitor.arrived | u_notch_monitor.running | u_notch_monitor.multiply_valid
+                   | u_notch_monitor.product_valid | (u_notch_monitor.extract_step != 3'd0)
+                   | (u_notch_monitor.eval_state != 3'd0) | u_notch_monitor.fail_valid
+                   | u_notch_monitor.flag_valid),
+  .flag_waiting(u_stream.u_response.flag_pending
+                | (u_stream.u_response.flag_packet & u_stream.u_response.packet_valid)),
   .monitor_access(u_stream.monitor_write),
   .monitor_enable(u_gate_monitor.enable),
   .monitor_test_enable(u_gate_monitor.test_enable),

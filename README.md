@@ -113,7 +113,7 @@ and that a stamp written for the first time takes its file's date.
 | idle power | `make idle-power` | idle over workload standard-cell power (Verilator, OpenSTA) | 15% |
 | utilization | `make utilization` | utilization as the plan defines it | 51% base, 55% drop, 1 point either way |
 | gate enables | `make gate-enables` | unit clock-gate enables and SRAM controls, synthesized netlist (the FIFO's word gates are listed, not judged) | none from an asynchronously reset flop |
-| bench checks | `make bench-checks` | unit gate enables against the specification's gate conditions, `SYMBOL_COUNT` across its half wrap (bound checkers, Verilator, RTL) | no checker error |
+| bench checks | `make bench-checks` | unit gate enables against the specification's gate conditions, `SYMBOL_COUNT` across its half wrap, `CONFIG_ERRORS` into bit 15 and at saturation (bound checkers, Verilator, RTL) | no checker error |
 | tree shape | part of `make cts` | the port drives the two fork buffers, each trunk only taps and unit gates | 8 loads a clock net |
 | cell classes | `flow/scripts/cell_classes.tcl` | cell area by class and unit | none, a report |
 | channel mouths | `make channel-mouths` | nets through each channel mouth at global route | none, a report |
