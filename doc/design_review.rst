@@ -594,13 +594,17 @@ is the ECO on release 1.2's database, signed off as run 41.
        give the model's option, thirteen directed cases and a bench that
        checks all eight bits. A packet takes every window whose request
        must have been made when it started (the window's last sample left
-       the DAC over 260 cycles before), and by value only those in
-       between. Two equal requests that merge within 260 cycles of the
-       packet's start would still read as a failure, and an expected
-       window dropped beside an equal one is caught only by the count of
-       merged packets.
-     - case ``repeat_merge_equal`` (0x33 and 0x33 merged); the old pairing
-       fails it with 4 errors
+       the DAC over 260 cycles before), and by value those in between.
+       The windows after a complete packet whose bands it holds stay
+       optional, and the next packet decides whether they were carried,
+       since it cannot hold a window that it lacks the bands of or is too
+       late for. An expected window dropped beside an equal one is still
+       caught only by the count of merged packets.
+     - cases ``repeat_merge_equal`` (0x33 and 0x33 merged), which the
+       pairing by value alone fails with 4 errors, and
+       ``repeat_merge_equal_late`` (the same within 260 cycles of the
+       packet's start), which the pairing by time of ``413f590`` fails
+       with 4 errors
    * - E6
      - A new flop hung on an ungated ``clk`` leaf with the synthesized
        next state, which has no hold term, changes while its siblings
@@ -634,6 +638,7 @@ is the ECO on release 1.2's database, signed off as run 41.
      - low
      - Goals of 110 cells and 550 nets (``doc/eco.rst``). The planted
        fault edits the released RTL, which this level does not read, so
-       it is not carried. The specification's register table gives the
-       13 bits.
-     - ``goals`` on the new level
+       the level has one of its own on the patched copy, a repeat chain
+       kept across a burst end. The specification's register table gives
+       the 13 bits.
+     - ``goals`` and ``faults`` on the new level

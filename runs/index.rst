@@ -49,6 +49,8 @@ the ECO on run 39's database, runs 42 and 44 ``make signoff`` of the late
 change in run 40's ``build/``. Run 43 is ``make signoff`` of the late
 change from a clean checkout, which built the final drop and the new level
 byte for byte as runs 40 and 42 and was stopped before its sign-off ended.
+Run 45 runs the benches, mutants and planted faults of the three levels on
+the RTL and builds no layout.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -97,4 +99,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 42   make signoff, ECO level  413f590  +0.114    0         +0.090     0            0      774,319          :doc:`42_late_change`
 43   ECO level, stopped       413f590  as 42     as 42     as 42      0            n/a    774,319          :doc:`42_late_change`
 44   make signoff, release    553c570  +0.114    0         +0.090     0            0      774,319          :doc:`42_late_change`
+45   RTL, mutants             bdfec53  n/a       n/a       n/a        not routed   n/a    n/a              :doc:`45_survivors`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
