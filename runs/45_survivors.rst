@@ -11,7 +11,10 @@ three further draws of run 42. The same seeds were run first on the
 released bench and cases, which gave run 42's figures and survivors. The
 mutants of a level take two to three and a half minutes at four cores.
 The own bench checks (``make bench-checks``, ``make bench-checks-fails``)
-ran on ``702cfeb`` and the proofs on ``58b190d``.
+ran on ``702cfeb`` and the proofs on ``58b190d``. The steps of ``make
+ci-eco1`` ran on ``5d01f2f`` at four cores instead of eight: ``make
+eco1-synth``, the same figures again, and ``--early`` on the synthesized
+netlist with 4 checks passed.
 
 The bench and cases of ``txfb`` and ``txfb_monitor`` are unchanged. The
 late change's level has a planted fault, a new pairing of merged notch
