@@ -249,4 +249,6 @@ What failed or went unchecked
   ``txfb_monitor`` has its twelve runs, and the stream and monitor logic
   that they test is the same there.
 - No layout was built, and coverage, gate-level simulation and the other
-  checks were not run.
+  checks were not run, nor the own checks that read a layout. Idle power
+  builds its bench from the patched testbench, whose pairing changed, and
+  was not built here.
