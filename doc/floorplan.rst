@@ -410,14 +410,17 @@ placement, on the gate's own net and never behind one of the synthesis
 gates of a single enable, which would let it tick only with that enable.
 The ``dac_clk`` registers take no spare, since the cluster's reset copy and
 the chains serve ``clk``. The tree builder treats a spare as one more sink
-of that net. At the tree stage, a spare that arrives more than 0.10 ns from
-the median of its domain's registers within 50 um of the cluster moves to
-the leaf of that domain, straight below the unit gate, that arrives nearest
-that median and has room (``flow/scripts/spare_clocks.tcl``). A spare on an
+of that net. At the tree stage, a cluster whose spares arrive more than 0.10 ns from
+the median of their domain's registers within 50 um of the cluster moves
+them to the leaf of that domain, straight below the unit gate, that arrives
+within 0.10 ns of that median and has room for both, or else gives them a
+leaf buffer of their own on the upper net of the domain that lands nearest
+the median, in up to four rounds (``flow/scripts/spare_clocks.tcl``). A spare on an
 early leaf next to SRAM capture registers would otherwise arrive up to
 0.45 ns early, which a capture path with 1.38 ns of wire budget cannot lose.
-The clock report holds every spare flop to the same 0.10 ns on the
-extracted tree.
+The clock report holds every spare flop to 0.15 ns of that median on the
+extracted tree, since a leaf moves arrivals in steps of about one pad
+(0.09 ns) and the tree stage works on the placement estimate.
 
 Grid
 ----

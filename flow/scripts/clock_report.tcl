@@ -169,10 +169,11 @@ foreach sram [get_cells -filter "is_memory == 1"] {
 # A spare flop hangs on the unit domain of the registers round its cluster
 # and must arrive with them, so that a change can use it without a penalty
 # from the tree: within the tolerance of the median of that domain's
-# registers within the neighbourhood of the cluster.
+# registers within the neighbourhood of the cluster. The tree stage aims at
+# 0.10 ns, and a leaf moves arrivals in steps of about one pad (0.09 ns).
 source flow/scripts/spares.tcl
 set spare_neighbourhood 50.0
-set spare_tolerance 0.10
+set spare_tolerance 0.15
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set neighbours {}
@@ -182,7 +183,7 @@ foreach pin [all_registers -clock_pins] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell is_memory]} continue
   set inst [sta::sta_to_db_inst $cell]
-  set net [[$inst findITerm CLK] getNet]
+  set net [[sta::sta_to_db_pin $pin] getNet]
   if {![dict exists $domain_of [$net getName]]} {
     dict set domain_of [$net getName] [spare_unit_domain $net]
   }

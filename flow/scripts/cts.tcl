@@ -58,7 +58,8 @@ align_sram_capture $cts_capture_window $cts_sram_lead $cts_sram_tolerance $cts_c
 # spare flops onto their neighbours' leaves where the tree left them apart
 source flow/scripts/spares.tcl
 source flow/scripts/spare_clocks.tcl
-align_spare_clocks $cts_spare_tolerance $cts_spare_neighbourhood $cts_cluster_size
+align_spare_clocks $cts_spare_tolerance $cts_spare_neighbourhood $cts_cluster_size \
+  [lindex $cts_buffers 0] $cts_spare_buffer_delay 4
 
 check_clock_trunks clk u_gate_* $cts_cluster_size $gate_masters
 

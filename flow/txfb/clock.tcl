@@ -53,6 +53,8 @@ set cts_sram_channel_margin 100.0
 # neighbourhood of its cluster (the clock report's spare section)
 set cts_spare_tolerance 0.10
 set cts_spare_neighbourhood 50.0
+# a spare pair's own leaf buffer with its short net, on the estimate
+set cts_spare_buffer_delay 0.08
 # the second ECO round splits clock leaves whose register pins' slew is
 # over this at the slow corner; at 0.20 it left run 37's u_peak.b_q leaf,
 # which read 0.188 ns there and 163.8 ps at sign-off's typical corner,
