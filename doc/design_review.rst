@@ -642,3 +642,156 @@ is the ECO on release 1.2's database, signed off as run 41.
        kept across a burst end. The specification's register table gives
        the 13 bits.
      - ``goals`` and ``faults`` on the new level
+
+Spare cells
+===========
+
+Release 1.4 adds spare-cell clusters to both revisions (floorplan document,
+"Spare cells"). The plan's section on them was read against the
+requirements, the flow and the records of runs 39 and 42 before any script
+was written, which gave S1 to S5 below (a reading of its own, apart from
+the first reading's S1 to S5 above). The first version of the scripts
+(``43fe200``), with the floorplan and specification sections, was then
+given with the requirements to a reviewer who had no part in it, who also
+ran its own scripts on the first placed and tree-stage databases of
+``txfb`` (N1 to N11). Those databases had been built to see the scripts
+run, and the trial placements and trees that the fixes were judged on
+(run 46) came after the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop on the ungated clock arrives up to 0.45 ns before the
+       SRAM capture registers beside it, so a change that uses it in
+       channel C loses that much of the 1.38 ns read budget.
+     - high
+     - Each spare flop hangs on the unit domain of most registers within
+       50 um of its cluster, and the tree stage moves a pair that arrives
+       more than 0.10 ns from its domain's median there (N2). Each cluster
+       holds a delay cell.
+     - the clock report's spare section, tree stage of run 46: worst
+       0.099 ns in ``txfb``, 0.096 ns in ``txfb_monitor``
+   * - S2
+     - Spares that are only PLACED are pushed aside by the later
+       legalizations round tree buffers and pads.
+     - medium
+     - The spares are FIRM from their creation, and every stage is
+       checked against the place stage's database.
+     - the spare check after each stage of run 46; ``make
+       spare-check-fails`` (a flop moved)
+   * - S3
+     - A used spare register needs a load on a reset copy and on a
+       scan-enable copy, and the copies near a cluster often stand at the
+       fanout limit.
+     - medium
+     - The flops' SCE is on the cluster's own scan-enable copy (six free
+       loads), SCD is tied, and the cluster holds its own reset copy with
+       eight free loads.
+     - ``make spare-report`` (room of both copies of every cluster);
+       ``make spare-report-fails`` (a copy loaded past its room)
+   * - S4
+     - The spares deepen the final drop's utilization miss by about 1.2
+       points.
+     - medium
+     - The area is to be won back from the tree's upper-level
+       ``sg13g2_buf_16`` and other cells that serve no budget.
+     - open: see the run record of the re-spin
+   * - S5
+     - One 150 um grid over the whole core leaves cells 165 um from a
+       cluster.
+     - low
+     - Each column, the drain lane, the strip east of the monitor's place,
+       that place and each channel has its own origin, and the reach is
+       counted to each spare's own centre.
+     - ``make spare-report`` on run 46's placements: at most 142.7 um;
+       ``make spare-report-fails`` (a cluster removed, 215 um)
+   * - N1
+     - The floorplan check counts the 154 spare flops as scan flops and
+       fails the chain count on every placed database.
+     - high
+     - Spare flops are counted apart, and each must have its scan input on
+       its own cluster's tie.
+     - ``make check-floorplan`` on run 46's placements
+   * - N2
+     - Channel C's spares arrive 0.19 to 0.21 ns before ``u_coef0``'s
+       capture registers, and the clock report passed them, since it took
+       the window of every register within 50 um of any domain.
+     - high
+     - The report and the tree stage compare a spare with the median of
+       its own unit domain's registers within 50 um of the cluster.
+     - the spare section of run 46
+   * - N3
+     - 24 spare flops hang on synthesis gates of single enables (the FIFO's
+       word gates, the stream unit's beat registers), so they would tick
+       only with that enable.
+     - high
+     - The vote walks each neighbour's clock up through the synthesis
+       gates to its unit gate or ``clk``, and the spare takes that net.
+       The spare check fails a flop outside a unit domain.
+     - the spare check and clock report of run 46
+   * - N4
+     - The clusters take 23,331 um2 in ``txfb`` (1.8 points), more than
+       the plan's 18,000 um2, and nothing won the area back, so the base
+       would end near 52% and the final drop near 60.8%.
+     - high
+     - The documents give the measured area. The win-back is the re-spin's
+       own work.
+     - open: see the run record of the re-spin
+   * - N5
+     - A cluster on ``dac_clk`` takes the core reset through its reset copy
+       and would be stitched into a ``clk`` segment.
+     - medium
+     - Spares are on ``clk`` only.
+     - the spare check (a flop's clock outside a unit domain of ``clk``)
+   * - N6
+     - The spare report ran only on a spoiled database, and the check
+       compared each stage only with spares that the place stage already
+       had, so a cluster lost at creation would pass.
+     - medium
+     - The report is one of the own checks of every level, and the check
+       holds the clusters to the grid computed afresh.
+     - ``make spare-check-fails`` (cluster b2 missing from the grid)
+   * - N7
+     - A clone of the reset synchronizer's output mux, or an antenna diode
+       on a spare net, would fail a good database. ``make spare-check``
+       renamed the final database on a miss, and the ECO's log went to the
+       wrong folder.
+     - low
+     - The check accepts a clone with the same master and inputs and
+       ignores antenna diodes. Only stage rules rename a database, the log
+       lies beside the database, and the check runs on two threads under a
+       time-out.
+     - reading; the stage checks of run 46
+   * - N8
+     - The documents gave an older pitch, cluster count and area, said
+       that every output is open, and understated how far a kind lies from
+       its cluster's centre.
+     - low
+     - The documents give the trial's figures.
+     - reading
+   * - N9
+     - The spoiled database cleared every dont_touch, so its failing run
+       showed 1,339 violations and no dont_touch miss alone.
+     - low
+     - The spoiled database keeps every other dont_touch and loses one.
+     - ``make spare-check-fails``
+   * - N10
+     - The reset copy's output is open, so no repair times its branch; on
+       the placement it arrives at 5.668 ns behind four ``sg13g2_buf_1``.
+     - low
+     - None yet. A change that uses a reset copy is timed by the sign-off
+       of its own level.
+     - none
+   * - N11
+     - Four clusters a channel raise channel D's fill from 55.4% to 57.9%.
+     - low
+     - Noted in the floorplan document; the channels route at global route
+       of run 46.
+     - run 46's global routes

@@ -384,13 +384,14 @@ cell                       count  use and connection
 ``sg13g2_buf_4``           1      a repeater or a fanout split
 ``sg13g2_dlygate4sd3_1``   1      hold delay on a new path or scan hop
 ``sg13g2_buf_2``           1      scan-enable copy, driving the two flops' SCE
-``sg13g2_buf_2``           1      reset copy, input on ``core_rst_n``, output
-                                  open with eight free loads
+``sg13g2_buf_2``           1      reset copy, input from ``core_rst_n``,
+                                  output open with eight free loads
 ``sg13g2_tielo``           4      the cluster's own ties, eight loads each
 ``sg13g2_tiehi``           1      the flops' RESET_B
 =========================  =====  =============================================
 
-A cluster is 26.9 um wide over three rows (303 um2). Every spare input is
+A cluster is 26.9 um wide over three rows (303 um2), and its two feed
+buffers (15 um2) stand beside it. Every spare input is
 tied or on its planned net. The ties and the scan-enable copy drive the
 cluster's own spares, and every other output is open.
 
@@ -470,11 +471,15 @@ Placement status
 The clusters are created by ``flow/scripts/spares.tcl`` at the end of the
 global placement, after the scan chains are stitched, and are FIRM from
 then on. Legalization, the tree stage's placements and every ECO round
-therefore place other cells round them. The gates and ties and the nets of
-the ties and the scan-enable copy are dont_touch. The flops cannot be,
-since a dont_touch flop stops the tree builder, and neither can the two
-copies, since a dont_touch load on the reset or scan-enable net stops the
-resizer from buffering that net. After every stage, ``make`` compares the
+therefore place other cells round them. The gates, ties and copies and the
+cluster's own nets are dont_touch. The flops cannot be, since a dont_touch
+flop stops the tree builder. Each copy takes its input through a feed
+buffer of its own (``feed_<cluster>_se``, ``feed_<cluster>_reset``,
+``sg13g2_buf_1``), which is no spare and which the repairs may size. A copy
+on the reset or scan-enable net itself would be a load that the resizer
+cannot leave alone: it refuses to buffer a net with a dont_touch load, and
+without dont_touch its sizing trials left two copies PLACED in the global
+route stage of the first trial. After every stage, ``make`` compares the
 spares with the place stage's database (``flow/scripts/check_spares.tcl``)
 and fails the stage on a cluster missing from the grid or far from its
 point, on a spare that is missing, moved, resized, no longer FIRM or no

@@ -149,7 +149,7 @@ dict for {name reference_inst} $reference_spares {
   if {[$inst getPlacementStatus] ne "FIRM"} {
     violation "$name is [$inst getPlacementStatus], not FIRM"
   }
-  if {![regexp {_(flop[0-9]+|secopy|rstcopy)$} $name] && ![$inst isDoNotTouch]} {
+  if {![regexp {_flop[0-9]+$} $name] && ![$inst isDoNotTouch]} {
     violation "$name is not dont_touch"
   }
 

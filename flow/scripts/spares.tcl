@@ -349,6 +349,22 @@ proc spare_net {name} {
   return $net
 }
 
+# A copy takes its input through a feed buffer of its own, which is no spare
+# and which the repairs may size. A copy on the reset or scan-enable net
+# itself would be a load that the resizer touches: it cannot buffer a net
+# with a dont_touch load, and without dont_touch its sizing moves left the
+# copies PLACED.
+proc spare_feed {cluster use source x y} {
+  set block [ord::get_db_block]
+  set feed [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] feed_${cluster}_$use]
+  set net [spare_net spare_${cluster}_${use}_feed]
+  [$feed findITerm A] connect $source
+  [$feed findITerm X] connect $net
+  $feed setLocation $x $y
+  $feed setPlacementStatus PLACED
+  return $net
+}
+
 proc spare_cluster {name x y box inside} {
   global spare_rows spare_scan_enable spare_core_reset
   set db [ord::get_db]
@@ -429,8 +445,8 @@ proc spare_cluster {name x y box inside} {
         se { set net $se_net }
         clock { set net $clock }
         reset { set net [$block findNet $reset] }
-        scan { set net [$block findNet $spare_scan_enable] }
-        core_reset { set net [$block findNet $spare_core_reset] }
+        scan { set net [spare_feed $name se [$block findNet $spare_scan_enable] $centre_x $centre_y] }
+        core_reset { set net [spare_feed $name reset [$block findNet $spare_core_reset] $centre_x $centre_y] }
       }
       if {$net eq "" || $net eq "NULL"} {
         error "spares: no net for [$inst getName]/$pin ($use)"
@@ -458,16 +474,15 @@ proc create_spare_clusters {with_monitor} {
   }
   puts "spares: $count clusters"
 
-  # The gates, ties and their nets are kept from every repair once their
-  # supplies are connected, since global_connect skips dont_touch cells. A
-  # dont_touch flop would stop the tree builder, and a dont_touch load on
-  # the reset or scan-enable tree stops the resizer from buffering it, so
-  # the flops and the two copies are held by their FIRM status alone.
+  # The gates, copies, ties and their nets are kept from every repair once
+  # their supplies are connected, since global_connect skips dont_touch
+  # cells. A dont_touch flop would stop the tree builder, so the flops are
+  # held by their FIRM status alone.
   global_connect
   set block [ord::get_db_block]
   foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]]} continue
-    if {![regexp {_(flop[0-9]+|secopy|rstcopy)$} [$inst getName]]} {
+    if {![regexp {_flop[0-9]+$} [$inst getName]]} {
       $inst setDoNotTouch 1
     }
   }

@@ -39,7 +39,7 @@ foreach {name pin} {inv0 A inv1 A xor A xor B mux S} {
 }
 
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && ![regexp {_(flop[0-9]+|secopy|rstcopy)$} [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && ![regexp {_flop[0-9]+$} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
