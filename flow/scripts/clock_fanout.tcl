@@ -415,17 +415,62 @@ proc strip_clock_trunks {port_name} {
 # The tree builder makes every buffer of the largest size it is given. A
 # leaf drives one cluster of at most eight sinks within 60 um, which the
 # smaller buffer carries within the slew limit, so leaves take that size.
-proc size_clock_leaves {master} {
+# A small subtree's level buffers (clkbuf_<level>_*) and a tap with a
+# single sink drive sink pins as well (408 in txfb and 571 in txfb_monitor,
+# release 1.3), and those within the given span take the smaller size too.
+# Wider ones keep the builder's size, since the placement estimate misses
+# their detours: u_peak.b_q's leaf spans 383 um and read 0.089 ns there
+# with sg13g2_buf_8 and 0.258 ns on the global routes.
+proc size_clock_leaves {master gate_masters span_um} {
   set block [ord::get_db_block]
   set smaller [[ord::get_db] findMaster $master]
   set resized 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match clkbuf_fork_* $name]} continue
     if {[$inst getMaster] eq $smaller} continue
+    if {![string match clkbuf_leaf_* $name]} {
+      if {![clock_drives_sinks_only $inst $gate_masters]} continue
+      if {[clock_net_span [[$inst findITerm X] getNet]] > $span_um} continue
+    }
     $inst swapMaster $smaller
     incr resized
   }
   puts "clock leaves: $resized resized to $master"
+}
+
+# half the perimeter of the box round a net's cells, in um
+proc clock_net_span {net} {
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [[$term getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+}
+
+proc clock_drives_sinks_only {inst gate_masters} {
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach term [[$output getNet] getITerms] {
+    if {[$term isOutputSignal]} continue
+    set master [[$term getInst] getMaster]
+    if {[$master getName] in $gate_masters} {
+      return 0
+    }
+    if {![$master isBlock] && [[$term getMTerm] getName] ni {CLK GATE_N}} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
 }
 
 # the tree's shape after every edit: the port drives the two fork buffers,

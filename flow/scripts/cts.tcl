@@ -32,7 +32,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 strip_clock_trunks clk
 move_gate_delays u_gate_*
 split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] $gate_masters
-size_clock_leaves [lindex $cts_buffers 0]
+size_clock_leaves [lindex $cts_buffers 0] $gate_masters $cts_leaf_span
 buffer_clock_gates $cts_root_buffer $gate_masters $cts_gate_span
 source flow/scripts/clock_leaves.tcl
 sram_clock_buffers [lindex $cts_buffers 0] $gate_masters

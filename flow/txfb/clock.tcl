@@ -11,6 +11,9 @@ set cts_buffer_distance 200
 # leaves whose pins read more slew than this on the placement estimate
 # take sg13g2_buf_16
 set cts_leaf_slew 0.15
+# leaves that the tree builder did not cluster take the smaller size only
+# within this span, twice the cluster diameter
+set cts_leaf_span 120.0
 set hold_margin 0.05
 set cts_delay_derate 1.0
 if {[info exists ::env(CTS_DELAY_DERATE)]} {
