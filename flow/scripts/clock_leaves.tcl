@@ -214,6 +214,23 @@ proc clock_in_box {inst box} {
   return [expr {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high}]
 }
 
+# A net that takes an SRAM's own buffer gets back the driver's size from
+# before the tree's sizing, since the own buffer's wire runs to the pin
+# edge: a chain of delay buffers at sg13g2_buf_8 that fed the tone map's
+# took u_stream.xl_valid_reg 0.1 ns past the latest sink (trial on
+# release 1.3's placement).
+set ::clock_sized [dict create]
+proc clock_restore_size {net} {
+  set driver [clock_fanout_driver $net]
+  if {$driver eq ""} return
+  set inst [$driver getInst]
+  if {![dict exists $::clock_sized [$inst getName]]} return
+  set master [[ord::get_db] findMaster [dict get $::clock_sized [$inst getName]]]
+  dict unset ::clock_sized [$inst getName]
+  clock_swap_master $inst $master
+  puts "sram feed: [$inst getName] back to [$master getName]"
+}
+
 # An SRAM's own buffer takes its clock from a net in its own channel and
 # gate domain that drives only buffers, with room under the fanout limit
 # and the arrival nearest the target. The tree builder had fed the SRAMs
@@ -266,6 +283,7 @@ proc sram_channel_feed {own target channel domain_of fanout gate_masters} {
   }
   $input disconnect
   $input connect $best
+  clock_restore_size $best
   clock_drop_idle_buffers $old_net
   puts [format "sram feed: %s now on %s beside %s, %.3f ns from its target" [$own getName] \
     [$best getName] [[[clock_fanout_driver $best] getInst] getName] $best_error]
@@ -385,6 +403,7 @@ proc align_sram_capture {window lead tolerance step pad_master fanout gate_maste
       if {$old_net eq [$read_feed getNet] || [llength [[$read_feed getNet] getITerms]] > $fanout} continue
       $input disconnect
       $input connect [$read_feed getNet]
+      clock_restore_size [$read_feed getNet]
       clock_drop_idle_buffers $old_net
       incr fed
       puts "sram feed: [$own getName] beside its read port's own buffer"
@@ -447,6 +466,7 @@ proc align_sram_capture {window lead tolerance step pad_master fanout gate_maste
           set old_net [$input getNet]
           $input disconnect
           $input connect $parent_net
+          clock_restore_size $parent_net
           clock_drop_idle_buffers $old_net
           incr moved
           incr edits
@@ -496,4 +516,240 @@ proc size_slow_leaves {slew master gate_masters} {
     lappend resized [$inst getName]
   }
   puts "clock leaves: [llength $resized] leaves over $slew ns of slew resized to $master: $resized"
+}
+
+# sink pins below a clock net, through buffers and gates
+proc clock_subtree_sinks {net gate_masters} {
+  set sinks {}
+  set front [list $net]
+  while {[llength $front]} {
+    set next {}
+    foreach front_net $front {
+      foreach term [$front_net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+          set output [$inst findITerm X]
+        } elseif {$master in $gate_masters} {
+          set output [$inst findITerm GCLK]
+        } else {
+          lappend sinks $term
+          continue
+        }
+        if {[$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return $sinks
+}
+
+# levels above the leaves: 0 for a buffer that drives no buffer or gate
+proc clock_buffer_height {inst gate_masters heights} {
+  upvar 1 $heights height_of
+  if {[info exists height_of($inst)]} {
+    return $height_of($inst)
+  }
+  set height 0
+  set net [[$inst findITerm X] getNet]
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set load [$term getInst]
+    set master [[$load getMaster] getName]
+    if {[string match sg13g2_buf_* $master]} {
+      set height [expr {max($height, [clock_buffer_height $load $gate_masters height_of] + 1)}]
+    } elseif {$master in $gate_masters} {
+      set below [[$load findITerm GCLK] getNet]
+      foreach gate_term [$below getITerms] {
+        if {[$gate_term isOutputSignal] || ![string match sg13g2_buf_* [[[$gate_term getInst] getMaster] getName]]} continue
+        set height [expr {max($height, [clock_buffer_height [$gate_term getInst] $gate_masters height_of] + 2)}]
+      }
+    }
+  }
+  set height_of($inst) $height
+  return $height
+}
+
+# the clock's falling edge arrives half a period later, so arrivals are
+# read on the rising edge alone
+proc clock_pin_worst {pins property} {
+  set edges [expr {$property eq "arrival" ? "rise" : "rise fall"}]
+  set worst -1e9
+  foreach pin $pins {
+    foreach edge $edges {
+      set worst [expr {max($worst, [get_property $pin ${property}_max_$edge])}]
+    }
+  }
+  return $worst
+}
+
+# a swap drops the estimated parasitics of the net on the cell's input, so
+# both of its nets are estimated again
+proc clock_swap_master {inst master} {
+  $inst swapMaster $master
+  foreach name {A X} {
+    est::estimate_parasitic_net [get_nets -of_objects [clock_sta_pin [$inst findITerm $name]]]
+  }
+}
+
+proc clock_later {pins limits} {
+  foreach pin $pins limit $limits {
+    if {[get_property $pin arrival_max_rise] > $limit + 0.001} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The tree builder gives every buffer the largest size in its list,
+# whatever it drives: most upper-level buffers drove one to four buffers at
+# 0.06 ns of slew (release 1.3). From the leaves up, each tree buffer steps
+# down the given masters while the slew at its loads stays within the
+# tree's limit (a leaf's within the tighter one), no sink below reads more
+# slew than the leaf limit or than it did, and no sink below comes later
+# than it was or than the latest sink of its clock less the margin. The
+# latest branch therefore keeps its sizes, and an early branch takes some
+# of the delay that its pads would have added. A buffer above part of an
+# SRAM's pins and capture registers keeps its size, as does a leaf that
+# drives an SRAM or spans more than the given span.
+proc size_tree_buffers {masters tree_slew leaf_slew leaf_size_slew leaf_span margin gate_masters} {
+  set block [ord::get_db_block]
+  set ceiling_of [dict create]
+  foreach clock [all_clocks] {
+    set pins [all_registers -clock $clock -clock_pins]
+    if {![llength $pins]} continue
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    foreach pin $pins {
+      dict set ceiling_of [sta::sta_to_db_pin $pin] [expr {$latest - $margin}]
+    }
+  }
+
+  # each SRAM's clock pins and capture registers, whose window and feeds
+  # are set later on the tree as it stands; a buffer above some of them but
+  # not all would move them apart
+  set group_of [dict create]
+  set group_size [dict create]
+  foreach sram [get_cells -filter "is_memory == 1"] {
+    set name [get_full_name $sram]
+    foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+      if {[sta::is_clock $pin]} {
+        dict set group_of [sta::sta_to_db_pin $pin] $name
+      }
+    }
+  }
+  dict for {clock_pin captures} [sram_ports] {
+    set name [get_full_name [get_cells -of_objects [get_pins $clock_pin]]]
+    foreach pin $captures {
+      dict set group_of [sta::sta_to_db_pin $pin] $name
+    }
+  }
+  dict for {term name} $group_of {
+    dict incr group_size $name
+  }
+
+  # tree buffers, leaves first
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] && ![string match delaybuf_* $name]} continue
+    if {[[$inst getMaster] getName] ni $masters || [$inst isDoNotTouch]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+    set loads [lmap term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set term
+    }]
+    set buffers_only 1
+    foreach term $loads {
+      set master [[$term getInst] getMaster]
+      if {![string match sg13g2_buf_* [$master getName]] && [$master getName] ni $gate_masters} {
+        set buffers_only 0
+        break
+      }
+    }
+    if {$buffers_only} {
+      set limit $tree_slew
+    } elseif {[clock_drives_sinks_only $inst $gate_masters] && [clock_net_span $net] <= $leaf_span &&
+              ![llength [lsearch -all -inline [lmap term $loads {[[$term getInst] getMaster] isBlock}] 1]]} {
+      set limit $leaf_size_slew
+    } else {
+      continue
+    }
+    lappend candidates [list $inst [clock_buffer_height $inst $gate_masters heights] $loads $limit]
+  }
+
+  set saved 0.0
+  set resized 0
+  set counts [dict create]
+  set stops [dict create]
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate inst height loads load_slew
+    set original [$inst getMaster]
+    set load_pins [lmap term $loads {clock_sta_pin $term}]
+    set sinks {}
+    set found [dict create]
+    foreach term [clock_subtree_sinks [[$inst findITerm X] getNet] $gate_masters] {
+      if {[dict exists $group_of $term]} {
+        dict incr found [dict get $group_of $term]
+      }
+      if {[dict exists $ceiling_of $term]} {
+        lappend sinks $term
+      }
+    }
+    set split 0
+    dict for {name count} [expr {$height ? $found : {}}] {
+      if {$count < [dict get $group_size $name]} {
+        set split 1
+      }
+    }
+    if {$split} {
+      dict incr stops "part of an SRAM's capture registers below"
+      continue
+    }
+    if {![llength $sinks]} continue
+    set sink_pins [lmap term $sinks {clock_sta_pin $term}]
+    set limits [lmap term $sinks pin $sink_pins {
+      expr {max([dict get $ceiling_of $term], [get_property $pin arrival_max_rise])}
+    }]
+    set sink_slew [expr {max($leaf_slew, [clock_pin_worst $sink_pins slew])}]
+
+    set kept $original
+    foreach name [lrange $masters [expr {[lsearch -exact $masters [$original getName]] + 1}] end] {
+      clock_swap_master $inst [[ord::get_db] findMaster $name]
+      set stop ""
+      if {[clock_pin_worst $load_pins slew] > $load_slew} {
+        set stop "slew at its loads"
+      } elseif {[clock_pin_worst $sink_pins slew] > $sink_slew} {
+        set stop "slew at its sinks"
+      } elseif {[clock_later $sink_pins $limits]} {
+        set stop "arrival"
+      }
+      if {$stop ne ""} {
+        dict incr stops $stop
+        break
+      }
+      set kept [$inst getMaster]
+    }
+    if {[$inst getMaster] ne $kept} {
+      clock_swap_master $inst $kept
+    }
+    if {$kept eq $original} continue
+    dict set ::clock_sized [$inst getName] [$original getName]
+    incr resized
+    dict incr counts [$kept getName]
+    set saved [expr {$saved + double([$original getWidth] * [$original getHeight] - \
+      [$kept getWidth] * [$kept getHeight]) / [$block getDbUnitsPerMicron] ** 2}]
+  }
+  estimate_parasitics -placement
+  dict for {name count} $counts {
+    puts "clock sizing: $count tree buffers down to $name"
+  }
+  dict for {stop count} $stops {
+    puts "clock sizing: $count kept a size for $stop"
+  }
+  puts [format "clock sizing: %d of %d tree buffers resized, %.0f um2 less" \
+    $resized [llength $candidates] $saved]
 }

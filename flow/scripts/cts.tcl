@@ -49,6 +49,8 @@ size_slow_leaves $cts_leaf_slew $cts_root_buffer $gate_masters
 
 source flow/scripts/clock_trim.tcl
 trim_clock_padding clk $cts_trim_target 40
+size_tree_buffers $cts_tree_masters $cts_tree_slew $cts_leaf_slew $cts_leaf_size_slew $cts_leaf_span \
+  $cts_size_margin $gate_masters
 pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4 $cts_pad_ceiling
 
 # SRAM clock pins just ahead of the registers that capture their read data

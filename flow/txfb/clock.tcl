@@ -14,6 +14,19 @@ set cts_leaf_slew 0.15
 # leaves that the tree builder did not cluster take the smaller size only
 # within this span, twice the cluster diameter
 set cts_leaf_span 120.0
+# Tree buffers step down this list while the slew at their loads stays
+# within the tree's limit (a leaf's within the tighter one) and no sink
+# below comes later than the margin before the latest sink (derates
+# included). The final drop wins back more than its spare cells at 0.10,
+# and at 0.05 its bank SRAMs read 0.234 ns from their capture registers on
+# the global routes (run 45).
+set cts_tree_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set cts_tree_slew 0.15
+set cts_leaf_size_slew 0.10
+set cts_size_margin 0.05
+if {[info exists ::env(DEFINES)] && [string match *TXFB_NOTCH_MONITOR* $::env(DEFINES)]} {
+  set cts_size_margin 0.10
+}
 set hold_margin 0.05
 set cts_delay_derate 1.0
 if {[info exists ::env(CTS_DELAY_DERATE)]} {
