@@ -227,8 +227,16 @@ gate move behind the gate, where they stop with it in idle, so every unit
 gate stands within two buffers of the pin. Nets that the second level leaves over the
 fanout limit of 8 are split by position, leaves take sg13g2_buf_8, and a
 gate whose output still spans more than 100 um gets a buffer beside it
-(``flow/scripts/clock_fanout.tcl``). The nets from the port to the unit
-gates have double spacing (the rule ``clock_trunk``).
+(``flow/scripts/clock_fanout.tcl``). A leaf is any tree buffer that
+drives sink pins only. Besides the builder's cluster leaves
+(``clkbuf_leaf_*``), the level buffers of a small subtree
+(``clkbuf_<level>_*``) and a tap with a single sink are leaves, and they
+take sg13g2_buf_8 when their net spans at most 120 um. Wider ones keep
+sg13g2_buf_16, since the placement estimate misses their detours.
+``u_peak.b_q``'s leaf spans 383 um and read 0.089 ns of slew on the
+estimate with sg13g2_buf_8 and 0.258 ns on the global routes (run 45).
+The nets from the port to the unit gates have double spacing (the rule
+``clock_trunk``).
 
 The leaves are then put in order (``flow/scripts/clock_leaves.tcl``):
 
@@ -252,6 +260,27 @@ them. The two figures differ because routing added 0.13 ns to the base's
 skew over the tree stage's estimate and 0.01 ns to the final drop's (run
 33), and at 0.30 ns the final drop took 502 pads against 53.
 
+Between the trim and the pads, every tree buffer is sized to its load
+(``size_tree_buffers``). From the leaves up, each buffer steps down from
+sg13g2_buf_16 through sg13g2_buf_8 to sg13g2_buf_4 while all of the
+following hold on the placement estimate:
+
+- the slew at its loads is at most 0.15 ns, or 0.10 ns at a leaf's
+  register pins;
+- no sink below reads more slew than 0.15 ns or than it did before;
+- no sink below comes later than it did before or than the latest sink of
+  its clock less a margin (0.05 ns in ``txfb``, 0.10 ns in
+  ``txfb_monitor``, derates included).
+
+The latest branch therefore keeps its sizes, and the early branches take
+in their buffers some of the delay that pads would have added. A buffer
+above part of an SRAM's clock pins and capture registers keeps its size,
+so that their window and the SRAM's feed are set on the tree as built, and
+so does a leaf that drives an SRAM or spans more than 120 um. The final
+drop keeps the larger margin because it wins back more area than it needs
+at 0.10 ns, and at 0.05 ns its bank SRAMs read 0.234 ns from their capture
+registers on the global routes (run 45).
+
 Last, the leaves of the registers that capture one SRAM's read data
 (through up to six levels of logic) are padded into a window of 0.20 ns
 below the latest of them. Each SRAM's own buffer then takes its clock
@@ -259,7 +288,11 @@ from a net in its own channel (between its pin edge and the facing strip,
 and up to 100 um beyond the strips' ends) and its own gate domain, which
 drives only buffers and has room under the fanout limit, with the
 arrival that puts the pin nearest 0.12 ns ahead of that latest register.
-A write-only port's own buffer stands beside its read port's. Pads ahead
+A write-only port's own buffer stands beside its read port's. A feed
+whose driver the sizing had made smaller gets its size back, since the
+own buffer's wire runs to the pin edge. A chain of delay buffers at
+sg13g2_buf_8 that fed the tone map's buffer had taken
+``u_stream.xl_valid_reg`` 0.1 ns past the latest sink (run 45). Pads ahead
 of the own buffer, or a feed one level up within the channel, then bring
 the pin to within 0.06 ns of that point, one step at a time with the
 estimate taken again after each step. The tree builder had fed coef0,
@@ -335,8 +368,26 @@ dummy loads              314, 5,093           none                 357, 5,291   
 total                    1,770, 66,543        1,700, 57,669        2,011, 76,919        1,897, 67,716
 =======================  ===================  ===================  ===================  ===================
 
-The upper levels, sg13g2_buf_16 throughout, are now the largest share.
-They were not resized for their loads.
+Until run 45 the upper levels were the largest share, sg13g2_buf_16 but
+for the SRAMs' own buffers and the capture pads, and 570 of the final
+drop's 882 sg13g2_buf_16 there drove registers directly. With the leaves
+of every kind and the sizing above, the tree stage on release 1.3's
+placed databases holds (run 45):
+
+=======================  ===================  ===================  ===================  ===================
+level                    ``txfb`` 1.3         ``txfb`` run 45      monitor 1.3          monitor run 45
+=======================  ===================  ===================  ===================  ===================
+fork and taps            8, 363               8, 363               10, 454              10, 410
+upper levels             802, 34,136          775, 20,020          945, 41,494          965, 21,426
+leaves                   506, 11,935          506, 9,585           529, 12,478          529, 7,751
+delay buffers            97, 4,400            97, 3,905            110, 4,990           101, 3,676
+padding                  33, 778              7, 165               53, 1,250            26, 613
+splits                   6, 272               6, 105               16, 726              16, 348
+gate buffers             6, 272               6, 176               8, 363               8, 258
+total                    1,458, 52,156        1,405, 34,319        1,671, 61,755        1,655, 34,482
+=======================  ===================  ===================  ===================  ===================
+
+The upper levels here include the capture pads (65 and 70 in run 45).
 
 Pins
 ====

@@ -49,6 +49,10 @@ the ECO on run 39's database, runs 42 and 44 ``make signoff`` of the late
 change in run 40's ``build/``. Run 43 is ``make signoff`` of the late
 change from a clean checkout, which built the final drop and the new level
 byte for byte as runs 40 and 42 and was stopped before its sign-off ended.
+Run 45 builds the tree stage and the global routes again on release 1.3's
+placed databases with the tree's buffers sized to their loads; its row
+gives ``txfb``'s figures at global route and its cell area at the tree
+stage.
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -97,4 +101,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 42   make signoff, ECO level  413f590  +0.114    0         +0.090     0            0      774,319          :doc:`42_late_change`
 43   ECO level, stopped       413f590  as 42     as 42     as 42      0            n/a    774,319          :doc:`42_late_change`
 44   make signoff, release    553c570  +0.114    0         +0.090     0            0      774,319          :doc:`42_late_change`
+45   global route, trials     2c24ca3  -0.169    -0.479    +0.051     0            n/a    621,080          :doc:`45_area`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
