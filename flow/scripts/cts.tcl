@@ -32,7 +32,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
 strip_clock_trunks clk
 move_gate_delays u_gate_*
 split_clock_fanout $cts_cluster_size [lindex $cts_buffers 0] $gate_masters
-size_clock_leaves [lindex $cts_buffers 0]
+size_clock_leaves [lindex $cts_buffers 0] $gate_masters $cts_leaf_span
 buffer_clock_gates $cts_root_buffer $gate_masters $cts_gate_span
 source flow/scripts/clock_leaves.tcl
 sram_clock_buffers [lindex $cts_buffers 0] $gate_masters
@@ -49,6 +49,8 @@ size_slow_leaves $cts_leaf_slew $cts_root_buffer $gate_masters
 
 source flow/scripts/clock_trim.tcl
 trim_clock_padding clk $cts_trim_target 40
+size_tree_buffers $cts_tree_masters $cts_tree_slew $cts_leaf_slew $cts_leaf_size_slew $cts_leaf_span \
+  $cts_size_margin $gate_masters
 pad_early_leaves clk $cts_pad_skew $cts_pad_step [lindex $cts_buffers 0] 4 $cts_pad_ceiling
 
 # SRAM clock pins just ahead of the registers that capture their read data
