@@ -375,7 +375,7 @@ of every kind and the sizing above, the tree stage on release 1.3's
 placed databases holds (run 47):
 
 =======================  ===================  ===================  ===================  ===================
-level                    ``txfb`` 1.3         ``txfb`` run 45      monitor 1.3          monitor run 45
+level                    ``txfb`` 1.3         ``txfb`` run 47      monitor 1.3          monitor run 47
 =======================  ===================  ===================  ===================  ===================
 fork and taps            8, 363               8, 363               10, 454              10, 410
 upper levels             802, 34,136          775, 20,020          945, 41,494          965, 21,426
@@ -387,7 +387,7 @@ gate buffers             6, 272               6, 176               8, 363       
 total                    1,458, 52,156        1,405, 34,319        1,671, 61,755        1,655, 34,482
 =======================  ===================  ===================  ===================  ===================
 
-The upper levels here include the capture pads (65 and 70 in run 45).
+The upper levels here include the capture pads (65 and 70 in run 47).
 
 Pins
 ====
