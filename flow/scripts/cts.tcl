@@ -69,6 +69,19 @@ repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 adopt_region_cells
 detailed_placement
+
+# capture windows on the repaired placement
+set window_args [list $cts_capture_window $cts_sram_lead $cts_sram_tolerance $cts_capture_step \
+  [lindex $cts_buffers 0] $gate_masters]
+if {[sram_capture_window {*}$window_args 1]} {
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal
+  repair_timing -hold -hold_margin $hold_margin
+  adopt_region_cells
+  detailed_placement
+  sram_capture_window {*}$window_args 0
+}
 global_connect
 check_placement -verbose
 write_db $build/4_cts.odb
