@@ -398,25 +398,45 @@ proc eco_chain_span {names} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
 }
 
-proc eco_buffer_chains {slack length {pattern *} {span 1e9}} {
+# Only the setup repair's own buffers (rebuffer*) make a run. The design
+# repair's buffers on long nets (wire*) carry their wire and end a run,
+# and spare cells are never taken.
+proc eco_chain_buffer {pin pattern} {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {![get_property $cell is_buffer] || [sta::is_clock $pin] || ![string match $pattern $name] ||
+      [string match wire* $name] || [string match spare_* $name]} {
+    return ""
+  }
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+    return ""
+  }
+  return $name
+}
+
+proc eco_buffer_chains {slack length {pattern rebuffer*} {span 1e9}} {
   set doomed {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $slack] {
+    set runs {}
     set run {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
-      set cell [get_cells -of_objects $pin]
-      set net [get_nets -of_objects $pin]
-      set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
-      if {[get_property $cell is_buffer] && $fanout == 1 && ![sta::is_clock $pin] &&
-          [string match $pattern [get_full_name $cell]]} {
-        lappend run [get_full_name $cell]
+      set name [eco_chain_buffer $pin $pattern]
+      if {$name ne ""} {
+        lappend run $name
         continue
       }
+      lappend runs $run
+      set run {}
+    }
+    # the run that ends on the endpoint
+    lappend runs $run
+    foreach run $runs {
       if {[llength $run] >= $length && [eco_chain_span $run] <= $span} {
         foreach name $run { dict set doomed $name 1 }
       }
-      set run {}
     }
   }
   return [dict keys $doomed]

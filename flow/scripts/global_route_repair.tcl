@@ -26,14 +26,26 @@ source flow/scripts/eco_targets.tcl
 set grt_chain_length 12
 set grt_chain_slack 0.3
 set grt_chain_span 60.0
-proc repair_setup_without_chains {} {
-  repair_timing -setup -skip_pin_swap
+proc rebuffer_runs {label} {
   set chains [eco_buffer_chains $::grt_chain_slack $::grt_chain_length rebuffer* $::grt_chain_span]
-  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more within $::grt_chain_span um on paths under $::grt_chain_slack ns"
-  if {![llength $chains]} return
+  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more within $::grt_chain_span um on paths under $::grt_chain_slack ns$label"
+  return $chains
+}
+# the nets that a removal merges can be over their slew and capacitance
+# limits, so the design repair comes before the setup repair
+proc remove_rebuffer_runs {chains} {
   remove_buffers {*}$chains
   estimate_parasitics -global_routing
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+  estimate_parasitics -global_routing
   repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal
+}
+proc repair_setup_without_chains {} {
+  repair_timing -setup -skip_pin_swap
+  set chains [rebuffer_runs ""]
+  if {[llength $chains]} {
+    remove_rebuffer_runs $chains
+  }
 }
 
 # nets that detour round the strips are long only once routed, so slew,
