@@ -119,6 +119,15 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   # on 0.32 pF of the routed reset tree (run 18, -1.25 and -1.85 ns). The
   # split above handles what is over its extracted limit.
   if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
+    # With no parasitics source set, the design repair timed the nets that
+    # it buffered by the kit's wire-load models, and txfb_monitor's second
+    # round lost 0.72 ns behind wire5845, an sg13g2_buf_1 on 0.103 pF of
+    # extracted wire (runs 37 and 39). The placement estimate, calibrated
+    # to the extraction, becomes the source: untouched nets keep their
+    # extracted parasitics, and the nets that the repairs make or change
+    # are estimated. The global routes that a routed database gives back
+    # stop the repair with RSZ-0074 (a route to 1 of 2 pins).
+    est::set_parasitics_src placement
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   }
   # no buffer removal or cloning, so that every change shows as a new or resized cell
