@@ -128,6 +128,9 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
     # are estimated. The global routes that a routed database gives back
     # stop the repair with RSZ-0074 (a route to 1 of 2 pins).
     est::set_parasitics_src placement
+    # nets that antenna diodes took over the kit's fanout limit of 8
+    source flow/scripts/eco_split.tcl
+    eco_split_diode_fanout 8 $eco_split_buffer
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
   }
   # no buffer removal or cloning, so that every change shows as a new or resized cell

@@ -101,3 +101,116 @@ proc eco_split_violations {master clock_master clock_slew} {
   global_connect
   puts "eco split: $split nets over their capacitance or slew limit and $clock_split clock leaves over $clock_slew ns split"
 }
+
+# Antenna diodes count as loads of their net. Those that the route stage's
+# and the rounds' antenna repairs place took signal nets over the kit's
+# fanout limit of 8 (5 nets in txfb and 10 in txfb_monitor on release
+# 1.3's routed databases), and the next round's design repair buffered
+# them: sg13g2_buf_1 on 164 and 206 fF of routed wire in run 33. Such a
+# net hands its loads farthest from the driver, each with the diodes
+# nearest to it, to a new driver at their centre, a buffer or a copy of
+# the tie cell, until both nets are within the limit. Clock nets are left,
+# since a split would move their sinks, and so are spare cells.
+proc eco_diode_groups {loads diodes} {
+  set groups [dict create]
+  foreach load $loads {
+    dict set groups $load [list $load]
+  }
+  foreach diode $diodes {
+    lassign [[$diode getInst] getLocation] x y
+    set nearest ""
+    set best 1e18
+    foreach load $loads {
+      lassign [[$load getInst] getLocation] load_x load_y
+      set distance [expr {abs($x - $load_x) + abs($y - $load_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $load
+      }
+    }
+    dict lappend groups $nearest $diode
+  }
+  return $groups
+}
+
+proc eco_split_diode_fanout {limit master} {
+  set block [ord::get_db_block]
+  set split 0
+  set left 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+    set driver ""
+    set loads {}
+    set diodes {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      } elseif {[[[$term getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes $term
+      } else {
+        lappend loads $term
+      }
+    }
+    if {$driver eq "" || ![llength $diodes] || [llength $loads] + [llength $diodes] <= $limit} continue
+    if {[sta::is_clock [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]} continue
+    set spare 0
+    foreach term [$net getITerms] {
+      if {[string match spare_* [[$term getInst] getName]]} { set spare 1 }
+    }
+    if {$spare} continue
+
+    # far loads first
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set order [lsort -real -decreasing -index 1 [lmap load $loads {
+      lassign [[$load getInst] getLocation] x y
+      list $load [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    }]]
+    set groups [eco_diode_groups $loads $diodes]
+    set remaining [expr {[llength $loads] + [llength $diodes] + 1}]
+    set moved {}
+    foreach item $order {
+      if {$remaining <= $limit} break
+      set group [dict get $groups [lindex $item 0]]
+      lappend moved {*}$group
+      incr remaining -[llength $group]
+    }
+    if {$remaining > $limit || [llength $moved] > $limit} {
+      incr left
+      puts "diode fanout: [$net getName] left, its [llength $loads] loads and [llength $diodes] diodes do not part within $limit"
+      continue
+    }
+
+    # the new driver at the moved pins' centre
+    set sum_x 0
+    set sum_y 0
+    foreach term $moved {
+      lassign [[$term getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set driver_master [[$driver getInst] getMaster]
+    set tie [expr {[$driver_master getName] in {sg13g2_tiehi sg13g2_tielo}}]
+    set name [eco_free_name eco_diode_split_$split]
+    set new_master [expr {$tie ? $driver_master : [[ord::get_db] findMaster $master]}]
+    set cell [odb::dbInst_create $block $new_master $name]
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType SIGNAL
+    foreach term $moved {
+      $term disconnect
+      $term connect $new_net
+    }
+    if {$tie} {
+      [$cell findITerm [[$driver getMTerm] getName]] connect $new_net
+    } else {
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $new_net
+    }
+    $cell setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $cell setPlacementStatus PLACED
+    incr split
+    puts [format "diode fanout: %s, %d loads and %d diodes, %d pins to %s" [$net getName] \
+      [llength $loads] [llength $diodes] [llength $moved] $name]
+  }
+  global_connect
+  puts "diode fanout: $split nets over $limit loads by their diodes split, $left left"
+}
