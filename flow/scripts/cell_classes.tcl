@@ -115,6 +115,8 @@ proc cell_class {name master} {
   global synthesized
   set added {
     clkbuf_pad_*       "clock padding"
+    clkbuf_capture_pad_* "clock padding"
+    clkbuf_sram_pad_*  "clock padding"
     eco_clock_pad_*    "clock padding"
     clkbuf_fanout_*    "clock splits"
     eco_clock_split_*  "clock splits"
@@ -123,6 +125,7 @@ proc cell_class {name master} {
     clkbuf_tap_*       "clock trunk"
     clkbuf_port_*      "clock trunk"
     clkbuf_leaf_*      "clock tree leaves"
+    clkbuf_sram_*      "clock tree leaves"
     clkbuf_*           "clock tree upper levels"
     clkload*           "clock tree dummy loads"
     delaybuf_*         "clock tree delay buffers"
@@ -135,6 +138,8 @@ proc cell_class {name master} {
     split*             "setup repair buffers"
     eco_split_*        "ECO split buffers"
     eco_setup_split_*  "ECO split buffers"
+    eco_diode_split_*  "ECO split buffers"
+    eco_diode_tie_*    "tie cells"
     input*             "port buffers"
     output*            "port buffers"
     tie_split_*        "tie cells"

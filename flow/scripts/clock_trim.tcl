@@ -4,6 +4,13 @@ source flow/scripts/clock_fanout.tcl
 # estimate of the gated branches' latency, and overshoots on the stream
 # unit's fine gates. The latest sink's branch loses its first delay buffer
 # until insertion reaches the target or no delay buffer is left on it.
+# The tree's delay buffers and its pads, the SRAM capture and SRAM pin
+# pads among them, can be taken back; spare cells never are.
+proc clock_tree_pad {name} {
+  return [expr {![string match spare_* $name] &&
+    [regexp {^(delaybuf_|clkbuf_pad_|clkbuf_capture_pad_|clkbuf_sram_pad_)} $name]}]
+}
+
 proc clock_path_delay_buffers {pin} {
   set found {}
   set net [$pin getNet]
@@ -15,7 +22,7 @@ proc clock_path_delay_buffers {pin} {
       }
     }
     if {$driver eq ""} break
-    if {[string match delaybuf_* [$driver getName]] || [string match clkbuf_pad_* [$driver getName]]} {
+    if {[clock_tree_pad [$driver getName]]} {
       lappend found $driver
     }
     set input ""

@@ -107,8 +107,7 @@ proc eco_align_sram_clocks {limit low fanout share} {
           }
         }
         set input [eco_db_input $inst]
-        if {[string match delaybuf_* $buffer] || [string match clkbuf_pad_* $buffer] || \
-            [string match eco_clock_pad_* $buffer]} {
+        if {[eco_tree_pad $buffer]} {
           set delay [expr {[eco_clock_arrival $driver] - [eco_clock_arrival $input]}]
           dict set candidates $buffer [list remove $inst $delay $below]
         } else {

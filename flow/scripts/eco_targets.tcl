@@ -129,6 +129,13 @@ proc eco_clock_floor {clock high spread} {
   return $floor
 }
 
+# the tree's delay buffers and pads, the SRAM capture and SRAM pin pads
+# among them, and the ECO's own pads; spare cells never
+proc eco_tree_pad {name} {
+  return [expr {![string match spare_* $name] &&
+    [regexp {^(delaybuf_|clkbuf_pad_|clkbuf_capture_pad_|clkbuf_sram_pad_|eco_clock_pad_)} $name]}]
+}
+
 proc eco_balance_clock {clock low high step pad_master setup_margin} {
   set block [ord::get_db_block]
   set removed 0
@@ -168,7 +175,7 @@ proc eco_balance_clock {clock low high step pad_master setup_margin} {
         set driver [eco_db_output_of_net $net]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
-        if {[string match clkbuf_pad_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
+        if {[eco_tree_pad [$inst getName]]} {
           if {![dict exists $planned [$inst getName]]} {
             set sinks [eco_clock_sinks [$driver getNet]]
             set arrivals [lmap sink $sinks {eco_clock_arrival $sink}]
