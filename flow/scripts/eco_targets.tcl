@@ -129,6 +129,13 @@ proc eco_clock_floor {clock high spread} {
   return $floor
 }
 
+# the tree's delay buffers and pads, the SRAM capture and SRAM pin pads
+# among them, and the ECO's own pads; spare cells never
+proc eco_tree_pad {name} {
+  return [expr {![string match spare_* $name] &&
+    [regexp {^(delaybuf_|clkbuf_pad_|clkbuf_capture_pad_|clkbuf_sram_pad_|eco_clock_pad_)} $name]}]
+}
+
 proc eco_balance_clock {clock low high step pad_master setup_margin} {
   set block [ord::get_db_block]
   set removed 0
@@ -168,7 +175,7 @@ proc eco_balance_clock {clock low high step pad_master setup_margin} {
         set driver [eco_db_output_of_net $net]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
-        if {[string match clkbuf_pad_* [$inst getName]] || [string match delaybuf_* [$inst getName]]} {
+        if {[eco_tree_pad [$inst getName]]} {
           if {![dict exists $planned [$inst getName]]} {
             set sinks [eco_clock_sinks [$driver getNet]]
             set arrivals [lmap sink $sinks {eco_clock_arrival $sink}]
@@ -398,25 +405,45 @@ proc eco_chain_span {names} {
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
 }
 
-proc eco_buffer_chains {slack length {pattern *} {span 1e9}} {
+# Only the setup repair's own buffers (rebuffer*) make a run. The design
+# repair's buffers on long nets (wire*) carry their wire and end a run,
+# and spare cells are never taken.
+proc eco_chain_buffer {pin pattern} {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {![get_property $cell is_buffer] || [sta::is_clock $pin] || ![string match $pattern $name] ||
+      [string match wire* $name] || [string match spare_* $name]} {
+    return ""
+  }
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} {
+    return ""
+  }
+  return $name
+}
+
+proc eco_buffer_chains {slack length {pattern rebuffer*} {span 1e9}} {
   set doomed {}
   foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $slack] {
+    set runs {}
     set run {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} continue
-      set cell [get_cells -of_objects $pin]
-      set net [get_nets -of_objects $pin]
-      set fanout [llength [get_pins -of_objects $net -filter "direction == input"]]
-      if {[get_property $cell is_buffer] && $fanout == 1 && ![sta::is_clock $pin] &&
-          [string match $pattern [get_full_name $cell]]} {
-        lappend run [get_full_name $cell]
+      set name [eco_chain_buffer $pin $pattern]
+      if {$name ne ""} {
+        lappend run $name
         continue
       }
+      lappend runs $run
+      set run {}
+    }
+    # the run that ends on the endpoint
+    lappend runs $run
+    foreach run $runs {
       if {[llength $run] >= $length && [eco_chain_span $run] <= $span} {
         foreach name $run { dict set doomed $name 1 }
       }
-      set run {}
     }
   }
   return [dict keys $doomed]

@@ -26,14 +26,26 @@ source flow/scripts/eco_targets.tcl
 set grt_chain_length 12
 set grt_chain_slack 0.3
 set grt_chain_span 60.0
-proc repair_setup_without_chains {} {
-  repair_timing -setup -skip_pin_swap
+proc rebuffer_runs {label} {
   set chains [eco_buffer_chains $::grt_chain_slack $::grt_chain_length rebuffer* $::grt_chain_span]
-  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more within $::grt_chain_span um on paths under $::grt_chain_slack ns"
-  if {![llength $chains]} return
+  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more within $::grt_chain_span um on paths under $::grt_chain_slack ns$label"
+  return $chains
+}
+# the nets that a removal merges can be over their slew and capacitance
+# limits, so the design repair comes before the setup repair
+proc remove_rebuffer_runs {chains} {
   remove_buffers {*}$chains
   estimate_parasitics -global_routing
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+  estimate_parasitics -global_routing
   repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal
+}
+proc repair_setup_without_chains {} {
+  repair_timing -setup -skip_pin_swap
+  set chains [rebuffer_runs ""]
+  if {[llength $chains]} {
+    remove_rebuffer_runs $chains
+  }
 }
 
 # nets that detour round the strips are long only once routed, so slew,
@@ -78,6 +90,33 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   set congestion_repair2 $build/reports/congestion_repair2.rpt
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $congestion_repair2 -verbose
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+}
+
+# The last route and hold repair above come after the last check for
+# rebuffer runs, and run 37's txfb_monitor kept runs of 26 and 24 of them on
+# failing paths (-0.496 ns). The runs are read again on the last route. Any
+# that are left go, and the setup repair after the removal places no
+# buffer, so no new run can form before the changed nets are routed again.
+estimate_parasitics -global_routing
+set chains [rebuffer_runs " on the last route"]
+if {[llength $chains]} {
+  set full_route [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)}]
+  set congestion_chains $build/reports/congestion_chains.rpt
+  if {!$full_route} {
+    global_route -start_incremental -allow_congestion -congestion_report_file $congestion_chains
+  }
+  remove_rebuffer_runs $chains
+  repair_timing -hold -hold_margin $hold_margin
+  adopt_region_cells
+  detailed_placement
+  if {$full_route} {
+    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_chains -verbose
+  } else {
+    global_route -end_incremental -allow_congestion
+  }
   estimate_parasitics -global_routing
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
