@@ -97,30 +97,14 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
 
 # The last route and hold repair above come after the last check for
 # rebuffer runs, and run 37's txfb_monitor kept runs of 26 and 24 of them on
-# failing paths (-0.496 ns). The runs are read again on the last route. Any
-# that are left go, and the setup repair after the removal places no
-# buffer, so no new run can form before the changed nets are routed again.
+# failing paths (-0.496 ns). The runs are read again on the last route and
+# reported for the ECO's targeted round, which takes them apart on
+# extracted wires. They stay here: removed, with a setup repair that places
+# no buffer so that no new run forms, a run of 20 ahead of
+# u_polyphase.w_data[67] in txfb left -2.068 ns where it had read -0.175
+# (run 48).
 estimate_parasitics -global_routing
-set chains [rebuffer_runs " on the last route"]
-if {[llength $chains]} {
-  set full_route [expr {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)}]
-  set congestion_chains $build/reports/congestion_chains.rpt
-  if {!$full_route} {
-    global_route -start_incremental -allow_congestion -congestion_report_file $congestion_chains
-  }
-  remove_rebuffer_runs $chains
-  repair_timing -hold -hold_margin $hold_margin
-  adopt_region_cells
-  detailed_placement
-  if {$full_route} {
-    global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion_chains -verbose
-  } else {
-    global_route -end_incremental -allow_congestion
-  }
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 3
-  report_worst_slack -min -digits 3
-}
+rebuffer_runs " on the last route, left to the ECO"
 
 # antenna diodes, routed at once so that the guides reach them
 set congestion_antennas $build/reports/congestion_antennas.rpt

@@ -47,11 +47,15 @@ proc sram_read_outputs {name port} {
 # read again on the repaired placement. With mend set, capture leaves more
 # than one step under their port's latest register get pads once more and
 # the count of pads is returned, so that the stage repairs hold and reads
-# again. Without it, a port that still misses stops the stage.
+# again. Without it, a port that still misses stops the stage if it is
+# beyond the clock report's budget; a port within it is left to the ECO's
+# SRAM round, since the mend pads only capture leaves and cannot delay an
+# early SRAM pin (banks 0 to 2 of txfb, 0.184 to 0.214 ns, run 48).
 proc sram_capture_window {window lead tolerance step pad_master gate_masters mend} {
   estimate_parasitics -placement
   set ports [sram_ports]
   set misses 0
+  set within_budget 0
   set counts [dict create]
   clock_no_derates {
     dict for {clock_pin captures} $ports {
@@ -63,7 +67,12 @@ proc sram_capture_window {window lead tolerance step pad_master gate_masters men
       set verdict ""
       if {$latest - $earliest > $window || $distance > $lead + $tolerance} {
         set verdict ", miss"
-        incr misses
+        if {$mend || $distance > $::sram_capture_budget} {
+          incr misses
+        } else {
+          incr within_budget
+          set verdict ", miss within the budget, left to the ECO's SRAM round"
+        }
       }
       puts [format "sram window: %s at %.3f ns, capture registers %.3f to %.3f ns, spread %.3f ns, worst %.3f ns%s" \
         $clock_pin $arrival $earliest $latest [expr {$latest - $earliest}] $distance $verdict]
@@ -90,7 +99,8 @@ proc sram_capture_window {window lead tolerance step pad_master gate_masters men
     }
   }
   if {!$misses} {
-    puts "sram window: every port within [format %.2f $window] ns and [format %.2f [expr {$lead + $tolerance}]] ns"
+    puts "sram window: every port within [format %.2f $window] ns and [format %.2f [expr {$lead + $tolerance}]] ns\
+      or, $within_budget of them, within the clock report's [format %.2f $::sram_capture_budget] ns"
     return 0
   }
   if {!$mend} {

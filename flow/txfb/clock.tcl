@@ -62,6 +62,8 @@ set cts_capture_window 0.20
 set cts_capture_step 0.08
 set cts_sram_lead 0.12
 set cts_sram_tolerance 0.06
+# the tree stage stops on a port beyond the clock report's budget
+set sram_capture_budget 0.25
 # an SRAM's own buffer is fed from its channel, which reaches this far
 # beyond the strip's ends
 set cts_sram_channel_margin 100.0

@@ -24,20 +24,16 @@ final layout of `txfb_monitor` ([doc/eco.rst](doc/eco.rst)).
 | 1.2 | `4897bb3` | run 39, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
 | 1.3 | `553c570` | run 40 (the frozen levels from a clean checkout), then run 44, `make signoff` in run 40's build | PASS, 30 checks, all three levels |
 
-Release 1.3 is current: release 1.2's two revisions, unchanged, and the
-new level `txfb_monitor_eco1` (`make eco1`, `make signoff-eco1`). Releases
-1.0 to 1.2 stay buildable from their commits. Run 40 rebuilt the frozen
-levels from a clean checkout of release 1.2's flow, byte for byte as run
-39 had, and runs 42 and 44 ran `make signoff` of the late change over that
-build: their content stamps and stage databases did not change, and only
-the new level was built. Run 43, the same `make signoff` from a clean
-checkout, built `txfb_monitor` and `txfb_monitor_eco1` byte for byte as
-runs 40 and 42, and `txfb` so through its seventh ECO round, and was
-stopped there to land the release. Of the project's own checks, scan
-shift, four-state, idle power and the clock report pass at every level.
-Utilization passes in `txfb` and misses in the final drop and its ECO
-level (58.8% and 58.9% against 55%), so neither is signed off as a whole
-(see "Open items").
+Release 1.3 is current. Release 1.4, a base-layer re-spin of both
+revisions with spare-cell clusters for metal-only changes, the clock
+tree's buffers sized to their loads and the flow's open review findings
+closed, is in progress on `main` and has not been built by `make signoff`
+yet (see "Open items"). Releases 1.0 to 1.3 stay buildable from their
+commits, and each release's runs are described in the
+[run index](runs/index.rst). Of the project's own checks, scan shift,
+four-state, idle power and the clock report pass at every level of release
+1.3. Utilization passes in `txfb` and misses in the final drop and its ECO
+level (58.8% and 58.9% against 55%), so neither is signed off as a whole.
 
 ## Targets and results
 
@@ -45,7 +41,9 @@ The figures of `txfb` and `txfb_monitor` come from run 39 (`make
 signoff` on a clean checkout of `4897bb3`, release 1.2), and came back
 exactly in runs 40, 42 and 44. Those of `txfb_monitor_eco1` come from run
 44 (`make signoff` of `553c570`), and run 42 read the same. Runs are
-recorded in [runs/](runs/index.rst).
+recorded in [runs/](runs/index.rst). The spare rows come from run 46, the
+trial placements and trees of release 1.4 (`3f0e4c5`), and no release has
+them yet.
 
 | target | limit | `txfb` | `txfb_monitor` | `txfb_monitor_eco1` |
 |---|---|---|---|---|
@@ -79,6 +77,9 @@ recorded in [runs/](runs/index.rst).
 | frozen ports, pins, pin order, outline, placement | kept | n/a | n/a | pass |
 | cells added, removed, resized, moved | 110 added at most | n/a | n/a | 56, 0, 0, 0 |
 | nets rerouted | 550 at most | n/a | n/a | 272 |
+| spare cells, reach to each kind (release 1.4 trial) | 150 um, x plus y | 142.6 um, 77 clusters | 142.7 um, 85 clusters | not built |
+| spare copies' free loads (release 1.4 trial) | at least 2 | 8 reset, 6 scan enable | 8, 6 | not built |
+| spare flops from their domain's median (release 1.4 trial) | 0.15 ns (own budget) | 0.099 ns, tree stage | 0.096 ns, tree stage | not built |
 
 ## Build and test
 
@@ -96,6 +97,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/<revision>/` (`REVISION=txfb` by default, or `txfb_monitor`). `eco` runs eight timing ECO rounds on the routed database (`flow/scripts/eco.tcl`), each on its own extraction, and `make final FINAL_FROM=5_2_route` skips them. |
 | `make rc-measure`, `make rc-compare` | the per-layer wire values behind `flow/txfb/parasitics.tcl`, and the global-route estimate against extraction |
 | `make bench` | the bench alone under `signoff` |
+| `make spare-check`, `make spare-report` | the spare cells of a database against the place stage's and the grid (`SPARE_ODB`), and their reach and free loads (`CHECK_ODB`); every stage of the flow runs the check on its own database |
 
 Each stage of the flow depends on content stamps of its scripts, RTL and
 settings in `build/<revision>/stamps/`, so it is redone only when the
@@ -109,9 +111,11 @@ and that a stamp written for the first time takes its file's date.
 |---|---|---|---|
 | scan shift | `make scan-shift` | shift through all eight chains, final netlist (Icarus) | chains within 10% |
 | four-state | `make fourstate` | simulation from reset, RTL (Icarus) | no unknown control output |
-| clock report | `make clock-report` | insertion and skew, SRAM clock pins against their capture registers | 2.7 ns, 0.6 ns, 0.25 ns |
+| clock report | `make clock-report` | insertion and skew, SRAM clock pins against their capture registers, spare flops against their domain's registers round the cluster | 2.7 ns, 0.6 ns, 0.25 ns, 0.15 ns |
 | idle power | `make idle-power` | idle over workload standard-cell power (Verilator, OpenSTA) | 15% |
 | utilization | `make utilization` | utilization as the plan defines it | 51% base, 55% drop, 1 point either way |
+| spare check | after every stage, `make spare-check` | clusters against the grid, spares against the place stage's database: master, place, FIRM, dont_touch, inputs on their planned nets, outputs unused | none missing, moved or used |
+| spare report | `make spare-report` | reach from every standard cell to each spare kind, free loads of each cluster's reset and scan-enable copies | 150 um, 2 loads |
 | gate enables | `make gate-enables` | unit clock-gate enables and SRAM controls, synthesized netlist (the FIFO's word gates are listed, not judged) | none from an asynchronously reset flop |
 | bench checks | `make bench-checks` | unit gate enables against the specification's gate conditions, `SYMBOL_COUNT` across its half wrap, `CONFIG_ERRORS` into bit 15 and at saturation (bound checkers, Verilator, RTL) | no checker error |
 | tree shape | part of `make cts` | the port drives the two fork buffers, each trunk only taps and unit gates | 8 loads a clock net |
@@ -120,7 +124,7 @@ and that a stamp written for the first time takes its file's date.
 
 `make signoff-eco1` runs the same checks on `txfb_monitor_eco1`, with
 four-state on the patched RTL and idle power with the patched bench.
-Every check with a limit must fail on a bad input. The first seven have a
+Every check with a limit must fail on a bad input. The first nine have a
 `-fails` target (for example `make scan-shift-fails`), and
 `flow/scripts/spoil_clock_trunks.tcl` spoils a tree database for the shape
 check (run 30).
