@@ -475,26 +475,48 @@ or run the ECO rounds. Its findings:
        repair, against the 0.20 ns window, and the stage's own reading
        (0.148 ns) comes before that repair (0.183 ns after it).
      - medium
-     - Not made: read the window again after the repair and stop the
-       stage on a miss, or put the capture registers at the own buffer's
-       depth.
-     - the clock report's SRAM section of run 37
+     - The stage reads the windows again on its repaired and legalized
+       placement. A port whose capture registers spread over 0.20 ns, or
+       whose pin lies over 0.18 ns from one of them, gets pads on its
+       early capture leaves and the hold, setup and hold repair once
+       more (``eed0e42``). A port that still misses stops the stage when
+       it is beyond the clock report's 0.25 ns, and is otherwise left to
+       the ECO's SRAM round, since the pads cannot delay an early SRAM pin
+       (``3a31ae9``).
+     - replay of release 1.3's tree stage (run 49): ``txfb``'s banks from
+       0.232 to 0.239 ns of spread down to 0.045 to 0.199 ns with 76 pads;
+       run 48, where the sized tree left banks 0 to 2 of ``txfb`` 0.184 to
+       0.214 ns from their pins and the first form stopped the stage
    * - T3
      - In the final drop the global-route stage's last full route and
        hold repair come after the check for rebuffer runs, and its database
        keeps runs of 26 and 24 buf_1 on failing paths (-0.496 ns).
      - medium
-     - Partly made: the check now runs after each setup repair on paths
-       within 0.3 ns of failing (``bccd39a``), but not after the last route.
-     - run 37's global-route log
+     - Partly made: the check runs after each setup repair on paths
+       within 0.3 ns of failing (``bccd39a``), and again on the last route
+       after the last hold repair, where it reports the runs for the ECO's
+       targeted round (``3a31ae9``). Removing them there, with a setup
+       repair that places no buffer, took release 1.3's ``txfb`` from
+       -0.065 to -0.097 ns (TNS -0.323 to -0.162 ns, run 49), but the
+       re-spin's ``txfb`` from -0.175 to -2.068 ns (run 48), so the
+       removal is not made.
+     - runs 48 and 49
    * - T4
      - The chain finder never counts a run that ends at the endpoint (the
        ``wire4326`` to ``wire4323`` run ahead of
        ``u_transform.analysed[13]``), takes ``wire*`` buffers of long nets
        for rebuffers, and no design repair follows a removal.
      - medium
-     - Not made; the ECO's targeted round uses the same finder.
-     - none yet
+     - The finder counts a run that ends on the endpoint and takes only
+       ``rebuffer*`` cells, never a spare cell (a ``wire*`` buffer ends a
+       run), in the global-route stage and the targeted round, and the
+       global-route stage repairs the design after each removal
+       (``085b0f5``).
+     - replay of release 1.3's global route (run 49): ``txfb_monitor``
+       -0.436 ns, hold +0.040 ns, TNS -1.941 ns against -0.427, +0.046 and
+       -2.252 ns; run 48, where the re-spin's ``txfb`` read -0.120 ns
+       after its first setup repair with no run found, against -0.912 ns
+       with the old finder
    * - T5
      - The trial behind the chain limit of twelve had run with four.
      - low
@@ -508,17 +530,30 @@ or run the ECO rounds. Its findings:
        feeding an own buffer one level up. The cell classes count the new
        buffers as upper levels.
      - low
-     - A pad left without a load now goes (``8fdbe21``); the name patterns
-       are not changed.
-     - run 37's SRAM round
+     - A pad left without a load goes (``8fdbe21``). The trims, the
+       targeted round's balance and the SRAM round take back
+       ``clkbuf_capture_pad_*`` and ``clkbuf_sram_pad_*`` too, never a
+       spare, and the cell classes count them as padding and the own
+       buffers as leaves (``fab5d4e``).
+     - probe of release 1.3's fifth-round databases (run 49): the trim
+       reaches 8 buffers in ``txfb`` (6 capture pads) against 3; no ECO
+       round with it has run on a release 1.4 database
    * - T7
      - Barring sg13g2_buf_1 and buf_2 in the ECO's design repair leaves its
        cause, antenna diodes that take nets over the fanout limit, in
        place, and it had not been tried in a round.
      - low
      - The bar was replayed on run 33's first round (-1.365 ns against
-       -0.984) and taken out again (``25ff04e``); the cause stays open.
-     - the replay
+       -0.984) and taken out again (``25ff04e``). Each round that repairs
+       the design first hands the far loads of a net that its diodes took
+       over the limit, with their diodes, to a buffer or tie cell of their
+       own (``e0d5a82``), and the design repair sizes its buffers on the
+       placement estimate with the extracted parasitics kept on untouched
+       nets, in place of wire-load models (``9316034``).
+     - replay of the final drop's second ECO round on release 1.3's
+       database (run 49): -0.274 ns after the round against -1.049 ns,
+       hold +0.023 ns against +0.007 ns; no ECO round with these fixes
+       has run on a release 1.4 database
    * - T8
      - The floorplan document still gave one pad skew for both revisions
        and did not describe the new leaves.

@@ -97,6 +97,8 @@ signoff-eco1:
 # pictures of the new cells for the run record
 .PHONY: eco1-picture
 eco1-picture:
-	$(PYTHON_EXE) eco/picture.py $(ECO_BUILD)/6_final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(PYTHON_EXE) flow/scripts/cell_picture.py \
+	  '^(repeat_|u_notch_monitor\.(window_chained|repeat_memory)|u_stream\.u_response\.flag_(pending|packet)_bands\\\[[4-7])' \
+	  $(ECO_BUILD)/6_final.def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	  $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef) -- \
 	  $(ECO_BUILD)/eco_monitor.png 1320 130 1460 310 $(ECO_BUILD)/eco_response.png 320 110 600 390

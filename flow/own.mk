@@ -137,3 +137,11 @@ spare-report-fails: $(SPOILED_SPARES)
 	  status=$$?; grep -E "over|^b1 |failures|Error" $(FLOW_LOGS)/spare_report_fails.log | head -20; \
 	  test $$status -eq 1 && grep -q "^flop .* over 150" $(FLOW_LOGS)/spare_report_fails.log && \
 	  grep -qE "^b1 .* spare_b1_secopy +1\*" $(FLOW_LOGS)/spare_report_fails.log
+
+# the routed layout with the spare clusters marked, for a run record
+SPARE_IMAGE ?= $(FLOW_BUILD)/spares.png
+.PHONY: spare-picture
+spare-picture:
+	$(PYTHON_EXE) flow/scripts/cell_picture.py '^spare_' $(FLOW_BUILD)/6_final.def \
+	  $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach master,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(master).lef) -- \
+	  $(SPARE_IMAGE) 0 0 1742.4 1088.64

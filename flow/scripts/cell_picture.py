@@ -4,10 +4,6 @@ import sys
 import klayout.db as kdb
 import klayout.lay as klay
 
-NEW_CELL = re.compile(r"^(repeat_|u_notch_monitor\.(window_chained|repeat_memory)"
-                      r"|u_stream\.u_response\.flag_(pending|packet)_bands\\\[[4-7])")
-
-
 def master_sizes(lef_files):
     sizes = {}
     for path in lef_files:
@@ -35,10 +31,11 @@ def placed_cells(def_file):
 
 def main():
     arguments = sys.argv[1:]
-    if "--" not in arguments:
-        sys.exit("usage: picture.py DEF LEF... -- IMAGE X0 Y0 X1 Y1 [IMAGE X0 Y0 X1 Y1 ...]")
+    if len(arguments) < 2 or "--" not in arguments:
+        sys.exit("usage: cell_picture.py PATTERN DEF LEF... -- IMAGE X0 Y0 X1 Y1 [IMAGE X0 Y0 X1 Y1 ...]")
     split = arguments.index("--")
-    def_file, lef_files = arguments[0], arguments[1:split]
+    marked = re.compile(arguments[0])
+    def_file, lef_files = arguments[1], arguments[2:split]
     windows = arguments[split + 1:]
     sizes = master_sizes(lef_files)
 
@@ -52,7 +49,7 @@ def main():
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        kind = "new" if NEW_CELL.match(name) else ("macro" if master.startswith("RM_") else "cell")
+        kind = "new" if marked.match(name) else ("macro" if master.startswith("RM_") else "cell")
         top.shapes(layers[kind]).insert(kdb.DBox(x, y, x + width, y + height))
 
     view = klay.LayoutView()
@@ -71,7 +68,7 @@ def main():
     for position in range(0, len(windows), 5):
         image, x0, y0, x1, y1 = windows[position:position + 5]
         view.zoom_box(kdb.DBox(float(x0), float(y0), float(x1), float(y1)))
-        width = 600
+        width = 600 if float(x1) - float(x0) < 1000 else 1200
         height = int(width * (float(y1) - float(y0)) / (float(x1) - float(x0)))
         view.save_image(image, width, height)
 

@@ -131,17 +131,33 @@ check (run 30).
 
 ## Open items
 
-- `txfb_monitor` utilization, 58.8% against 55%, and 58.9% in
-  `txfb_monitor_eco1` (`utilization` in `signoff/pending`,
-  [runs/39_release.rst](runs/39_release.rst),
-  [runs/42_late_change.rst](runs/42_late_change.rst)).
+- Release 1.4 is not built. Its spare clusters, checks and reports, the
+  tree's sizing and the flow findings' fixes are on `main`, and were taken
+  through the tree stage and global route (runs 46 to 48) and, for the
+  spares alone, through routing and the ECO rounds, but no `make signoff`
+  from a clean checkout has run on them (see the release record's
+  successor in the [run index](runs/index.rst)).
+- Utilization: release 1.3's `txfb_monitor` reads 58.8% and
+  `txfb_monitor_eco1` 58.9% against 55% (`utilization` in
+  `signoff/pending`). With the spares and the sized tree, run 48 reads
+  0.3 points (`txfb`) and 0.4 to 0.5 points (`txfb_monitor`) above run 39
+  at global route, an estimated 50.4% and 59.2% at the final databases,
+  so neither revision is yet back to release 1.3's figure. The hold cells
+  that stand well over their margin (about 4,700 um2 a revision, run 47)
+  and the scan-enable tree (about 1,400 um2) are not yet taken.
+- Finding T3: the rebuffer runs on the global-route stage's last route are
+  reported, not removed, since the removal cost 2 ns in run 48.
+- Findings T6, T7 and the ECO's sizing on estimated parasitics are made in
+  the flow (`doc/design_review.rst`, "Tree-stage leaves"), but no ECO round
+  with them has run on a release 1.4 database.
+- A metal-only change needs the spare check to take a list of the spares
+  that it uses (`doc/integration.rst`, "Metal-only changes"), and the
+  spares' reset paths are timed only by such a change's own sign-off
+  (finding N10).
 - Late change 1: the reset of `window_chained` cannot be seen at the
-  ports (finding E7); `doc/design_review.rst`, "Late change 1".
-- The ECO's design repair sizes its buffers by wire-load models, which
-  cost 0.72 ns in `txfb_monitor`'s second round of runs 37 and 39 and
-  0.85 ns in run 33's first ([runs/34_tree_stage.rst](runs/34_tree_stage.rst)).
-- Findings T2, T3, T4 and T6 of the tree's review stand open
-  (`doc/design_review.rst`, "Tree-stage leaves").
+  ports (finding E7); `doc/design_review.rst`, "Late change 1". Seven
+  mutant survivors are argued equivalent but not proved
+  ([runs/45_survivors.rst](runs/45_survivors.rst)).
 - The second ECO round splits one leaf of `clk` in `txfb` (`u_peak.b_q`,
   a detoured route) and the `dac_clk` leaf of the scan lockup latch in
   both revisions ([runs/39_release.rst](runs/39_release.rst)).
