@@ -79,9 +79,11 @@ and the repair after it, which places no buffer, left that path at
        0* |      40 |       0 |      202 |      0 |     0 |    +0.0% |   -2.068 | ...
 
 So the removal that closes finding T3 on release 1.3's database (run 49)
-costs 2 ns here. The stage was built once more for ``txfb`` with the runs
-on the last route reported and left in place: setup -0.175 ns, TNS
--0.619 ns and hold +0.052 ns, near run 39's. The flow keeps that form, and
+costs 2 ns here. Both revisions were built once more on ``3a31ae9``, which reports the
+runs on the last route and leaves them in place: ``txfb`` read -0.175 ns,
+TNS -0.619 ns and hold +0.052 ns at 49.8% (653,928 um2), near run 39's,
+and ``txfb_monitor`` the same as the second build (-0.898 ns, +0.039 ns,
+58.6%), since its last route held no run. The flow keeps that form, and
 T3 stays open (design review, "Tree-stage leaves"). In the final drop the
 findings' fixes left hold positive (+0.039 against -0.167 ns) and setup
 0.28 ns worse.

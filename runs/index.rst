@@ -112,6 +112,6 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 45   RTL, mutants             bdfec53  n/a       n/a       n/a        not routed   n/a    n/a              :doc:`45_survivors`
 46   global route, trials     3f0e4c5  -0.135    -0.400    +0.035     0            n/a    669,882          :doc:`46_spare_trial`
 47   global route, trials     2c24ca3  -0.169    -0.479    +0.051     0            n/a    621,080          :doc:`47_area`
-48   global route, trials     3a31ae9  -0.175    -0.619    +0.052     0            n/a    653,899          :doc:`48_respin_trial`
+48   global route, trials     3a31ae9  -0.175    -0.619    +0.052     0            n/a    653,928          :doc:`48_respin_trial`
 49   ECO round 2, replays     fab5d4e  -0.274    not read  +0.023     n/a          n/a    not taken        :doc:`49_findings`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
