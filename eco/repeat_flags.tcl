@@ -345,15 +345,16 @@ for {set band 0} {$band < 4} {incr band} {
 # packet on the clock gate of bits 3:0, and the data byte through the select
 # that puts bits 3:0 on m_axis_tdata.
 set r u_stream.u_response
+# the repairs may have sized the selects up, so any a21o serves
 set merge_gate [driver_of [pin_net [find_inst $r.flag_pending_bands[0]_reg] D]]
-if {[[$merge_gate getMaster] getName] ne "sg13g2_a21o_1" || \
+if {![regexp {^sg13g2_a21o_[0-9]+$} [[$merge_gate getMaster] getName]] || \
     [pin_net $merge_gate A1] ne [q $r.flag_pending_bands[0]]} {
   error "eco: flag_pending_bands\[0\] is not fed by an a21o of its own value"
 }
 set merge [pin_net $merge_gate A2]
 set output_buffer [driver_of [[$block findBTerm {m_axis_tdata[0]}] getNet]]
 set byte_gate [driver_of [pin_net $output_buffer A]]
-if {[[$byte_gate getMaster] getName] ne "sg13g2_a21o_1" || \
+if {![regexp {^sg13g2_a21o_[0-9]+$} [[$byte_gate getMaster] getName]] || \
     [pin_net $byte_gate A1] ne [q $r.flag_packet_bands[0]]} {
   error "eco: m_axis_tdata\[0\] is not fed by an a21o of flag_packet_bands\[0\]"
 }
