@@ -1,15 +1,15 @@
-==========================================================
-Run 46: spare clusters at placement, tree and global route
-==========================================================
+===============================================
+Run 46: spare clusters through the whole flow
+===============================================
 
 Run 46 places the spare-cell clusters of release 1.4 in both revisions and
-takes them through the tree stage and the global-route stage, on the flow
-of ``3f0e4c5`` (the spares, their checks and the tree-stage alignment)
-with release 1.3's synthesis and floorplan (the databases up to
-``2_4_pdn.odb`` of run 40). Nothing else of the re-spin was in it: the
-tree's buffers and the flow's open findings were as released. It was
-built at 4 to 6 threads in a clean clone, stage by stage with ``make
-place``, ``make cts`` and ``make grt``, and is compared with run 39 (release 1.2, whose databases run 40 rebuilt byte for byte).
+takes them through the whole flow, on ``3f0e4c5`` (the spares, their
+checks and the tree-stage alignment) with release 1.3's synthesis and
+floorplan (the databases up to ``2_4_pdn.odb`` of run 40). Nothing else of
+the re-spin was in it: the tree's buffers and the flow's open findings
+were as released. It was built at 3 to 6 threads in a clean clone, stage
+by stage with ``make place``, ``make cts``, ``make grt`` and ``make
+layout``, and is compared with run 39 (release 1.2, whose databases run 40 rebuilt byte for byte).
 
 Two earlier builds of the same stages (``43fe200`` and ``1521cda``) ran the
 scripts for the first time and gave the review's databases. Their findings
@@ -102,12 +102,59 @@ the ECO rounds of run 39 had more than taken back (+0.205 and +0.114 ns
 at sign-off). The final drop's 488 hold buffers at the tree stage, against
 406 in run 39, follow its larger tree.
 
+Routing, ECO rounds and sign-off
+================================
+
+The same databases were then taken on by ``make layout`` (three threads,
+four for routing) and ``make signoff-revision``, still on release 1.3's
+tree and flow apart from the spares. The spare check passed after the
+route, all eight ECO rounds and the final stage in both revisions, so no
+repair, round or legalization moved, sized, removed or used a spare.
+``txfb`` was signed off as a whole:
+
+::
+
+   SIGNOFF PASS txfb: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+===================================  ================  ================
+item (``txfb``)                      run 46            run 39
+===================================  ================  ================
+``signoff``                          PASS, 30          PASS, 30
+setup / hold (ns)                    +0.145 / +0.057   +0.205 / +0.056
+power, workload (mW)                 49.87             49.23
+static IR drop                       0.145%            0.159%
+clock-pin slew, typical (ps)         114.6             122.2
+port register skew (ns)              0.202             0.258
+clock insertion / skew (ns)          2.148 / 0.448     2.277 / 0.535
+worst SRAM to capture (ns)           0.273 (miss)      0.172
+spare flops from median (ns)         0.126             n/a
+spare reach (um)                     142.6             n/a
+idle over workload                   10.7%             9.8%
+utilization                          51.8%             50.1%
+===================================  ================  ================
+
+The equivalence, LVS, DRC, antenna and gate-level checks pass with the 154
+unchained spare flops and the open spare outputs, without an entry in the
+configuration. Of the project's own checks, scan shift, four-state, idle
+power, utilization (inside 50% to 52%) and the spare report pass. The
+clock report fails on one SRAM: ``u_transform.u_bank2`` reads 0.273 ns
+from a capture register against 0.25 ns, where run 39 read 0.172 ns, so
+the tree that the spares changed left the ECO's SRAM round short there.
+The hand-off views, the spare map among them, were written from the final
+database. The picture shows the routed ``txfb`` with its clusters in red.
+
+.. image:: 46_spares_txfb.png
+   :width: 600
+
+``txfb_monitor`` ended its layout at +0.116 ns and +0.100 ns on the
+flow's own reading.
+
 What failed or went unchecked
 =============================
 
 - The area was not won back in this run, so its utilization is above
   release 1.3's in both revisions.
-- The run ended at global route. Routing, the ECO rounds, the sign-off and
-  the late change's ECO on the new drop were not run on these databases.
+- The clock report of ``txfb`` fails on bank 2 (0.273 ns against
+  0.25 ns).
 - The channels' congestion maps were not drawn; the global route reports no
   overflow in either revision.

@@ -51,8 +51,8 @@ change from a clean checkout, which built the final drop and the new level
 byte for byte as runs 40 and 42 and was stopped before its sign-off ended.
 Run 45 runs the benches, mutants and planted faults of the three levels on
 the RTL and builds no layout. Run 46 places the spare clusters and builds
-the tree stage and the global routes of both revisions; its row gives
-``txfb``'s figures at global route and its cell area there. Run 47 builds
+both revisions through the whole flow on release 1.3's tree; its row gives
+``txfb``'s sign-off figures. Run 47 builds
 the tree stage and the global routes again on release 1.3's placed
 databases with the tree's buffers sized to their loads; its row gives
 ``txfb``'s figures at global route and its cell area at the tree stage.
@@ -110,7 +110,7 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 43   ECO level, stopped       413f590  as 42     as 42     as 42      0            n/a    774,319          :doc:`42_late_change`
 44   make signoff, release    553c570  +0.114    0         +0.090     0            0      774,319          :doc:`42_late_change`
 45   RTL, mutants             bdfec53  n/a       n/a       n/a        not routed   n/a    n/a              :doc:`45_survivors`
-46   global route, trials     3f0e4c5  -0.135    -0.400    +0.035     0            n/a    669,882          :doc:`46_spare_trial`
+46   make signoff-revision    3f0e4c5  +0.145    0         +0.057     0            0      681,171          :doc:`46_spare_trial`
 47   global route, trials     2c24ca3  -0.169    -0.479    +0.051     0            n/a    621,080          :doc:`47_area`
 48   global route, trials     3a31ae9  -0.175    -0.619    +0.052     0            n/a    653,928          :doc:`48_respin_trial`
 49   ECO round 2, replays     fab5d4e  -0.274    not read  +0.023     n/a          n/a    not taken        :doc:`49_findings`
