@@ -41,9 +41,11 @@ The figures of `txfb` and `txfb_monitor` come from run 39 (`make
 signoff` on a clean checkout of `4897bb3`, release 1.2), and came back
 exactly in runs 40, 42 and 44. Those of `txfb_monitor_eco1` come from run
 44 (`make signoff` of `553c570`), and run 42 read the same. Runs are
-recorded in [runs/](runs/index.rst). The spare rows come from run 46, the
-trial placements and trees of release 1.4 (`3f0e4c5`), and no release has
-them yet.
+recorded in [runs/](runs/index.rst). The spare rows come from run 46, which took
+the spares alone (`3f0e4c5`) through the whole flow on release 1.3's tree.
+Its `txfb` passed `signoff` with 30 checks and every own check but the
+clock report's SRAM section (bank 2 at 0.273 ns against 0.25 ns), and no
+release has the spares yet.
 
 | target | limit | `txfb` | `txfb_monitor` | `txfb_monitor_eco1` |
 |---|---|---|---|---|
@@ -77,9 +79,9 @@ them yet.
 | frozen ports, pins, pin order, outline, placement | kept | n/a | n/a | pass |
 | cells added, removed, resized, moved | 110 added at most | n/a | n/a | 56, 0, 0, 0 |
 | nets rerouted | 550 at most | n/a | n/a | 272 |
-| spare cells, reach to each kind (release 1.4 trial) | 150 um, x plus y | 142.6 um, 77 clusters | 142.7 um, 85 clusters | not built |
-| spare copies' free loads (release 1.4 trial) | at least 2 | 8 reset, 6 scan enable | 8, 6 | not built |
-| spare flops from their domain's median (release 1.4 trial) | 0.15 ns (own budget) | 0.099 ns, tree stage | 0.096 ns, tree stage | not built |
+| spare cells, reach to each kind (release 1.4 trial) | 150 um, x plus y | 142.6 um, 77 clusters, final | 142.7 um, 85 clusters, placed | not built |
+| spare copies' free loads (release 1.4 trial) | at least 2 | 8 reset, 6 scan enable, final | 8, 6, placed | not built |
+| spare flops from their domain's median (release 1.4 trial) | 0.15 ns (own budget) | 0.126 ns, extracted | 0.096 ns, tree stage | not built |
 
 ## Build and test
 
@@ -132,11 +134,10 @@ check (run 30).
 ## Open items
 
 - Release 1.4 is not built. Its spare clusters, checks and reports, the
-  tree's sizing and the flow findings' fixes are on `main`, and were taken
-  through the tree stage and global route (runs 46 to 48) and, for the
-  spares alone, through routing and the ECO rounds, but no `make signoff`
-  from a clean checkout has run on them (see the release record's
-  successor in the [run index](runs/index.rst)).
+  tree's sizing and the flow findings' fixes are on `main`. The spares
+  alone went through the whole flow (run 46), and all of them together to
+  global route (run 48), but no `make signoff` from a clean checkout has
+  run on them ([run index](runs/index.rst)).
 - Utilization: release 1.3's `txfb_monitor` reads 58.8% and
   `txfb_monitor_eco1` 58.9% against 55% (`utilization` in
   `signoff/pending`). With the spares and the sized tree, run 48 reads
