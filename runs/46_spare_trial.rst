@@ -146,14 +146,57 @@ database. The picture shows the routed ``txfb`` with its clusters in red.
 .. image:: 46_spares_txfb.png
    :width: 600
 
-``txfb_monitor`` ended its layout at +0.116 ns and +0.100 ns on the
-flow's own reading.
+``txfb_monitor`` was signed off as a whole too, and of its own checks
+only utilization fails, as in release 1.3:
+
+::
+
+   SIGNOFF PASS txfb_monitor: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+===================================  ================  ================
+item (``txfb_monitor``)              run 46            run 39
+===================================  ================  ================
+``signoff``                          PASS, 30          PASS, 30
+setup / hold (ns)                    +0.116 / +0.100   +0.114 / +0.100
+power, workload (mW)                 61.77             57.10
+static IR drop                       0.187%            0.148%
+clock-pin slew, typical (ps)         79.2              73.0
+port register skew (ns)              0.211             0.213
+clock insertion / skew (ns)          2.277 / 0.559     2.190 / 0.492
+worst SRAM to capture (ns)           0.214             0.198
+spare flops from median (ns)         0.107             n/a
+spare reach (um)                     142.7             n/a
+idle over workload                   13.5%             12.9%
+utilization                          61.8% (miss)      58.8% (miss)
+===================================  ================  ================
+
+The late change's ECO (``eco/repeat_flags.tcl``) then ran on this final
+drop. It first stopped on the response unit's byte select, which the
+repairs had sized to ``sg13g2_a21o_2`` where the script looked for
+``sg13g2_a21o_1``, and takes any a21o since ``0ea2654``. It then added 56
+cells and routed 131 nets again, as in release 1.3, and its spare check
+failed only on the grid, which it read as the base's since the ECO runs
+with the base's settings:
+
+::
+
+   violation: 85 clusters against 77 points of the grid
+
+The check now takes the monitor's place from the database's own region,
+and read on the same database it passes with none of the 1,785 spares
+used.
+
+The final drop's 4.7 mW more come with its larger tree (the pads on the
+spares' early leaves) and the 170 spare flops' clock pins, all on unit
+gates that the workload opens. Without the tree's sizing its utilization
+rose by 3.0 points.
 
 What failed or went unchecked
 =============================
 
 - The area was not won back in this run, so its utilization is above
-  release 1.3's in both revisions.
+  release 1.3's in both revisions (51.8% and 61.8% against 50.1% and
+  58.8%).
 - The clock report of ``txfb`` fails on bank 2 (0.273 ns against
   0.25 ns).
 - The channels' congestion maps were not drawn; the global route reports no

@@ -87,7 +87,10 @@ if {![dict size $reference_spares]} {
 }
 
 # every cluster of the grid, near its point
-set with_monitor [expr {"TXFB_NOTCH_MONITOR" in $rtl_defines}]
+# the monitor's place holds clusters where the monitor's region stands,
+# whatever revision the caller names (the late change's ECO runs as the
+# base)
+set with_monitor [expr {[$block findRegion monitor] ne "NULL"}]
 set clusters [dict create]
 dict for {name inst} $spares {
   regexp {^spare_(.+)_[a-z]+[0-9]*$} $name -> cluster
