@@ -43,9 +43,10 @@ exactly in runs 40, 42 and 44. Those of `txfb_monitor_eco1` come from run
 44 (`make signoff` of `553c570`), and run 42 read the same. Runs are
 recorded in [runs/](runs/index.rst). The spare rows come from run 46, which took
 the spares alone (`3f0e4c5`) through the whole flow on release 1.3's tree.
-Its `txfb` passed `signoff` with 30 checks and every own check but the
-clock report's SRAM section (bank 2 at 0.273 ns against 0.25 ns), and no
-release has the spares yet.
+Both revisions passed `signoff` with 30 checks. Of the own checks,
+`txfb` missed the clock report's SRAM section (bank 2 at 0.273 ns against
+0.25 ns) and `txfb_monitor` utilization (61.8%, the tree not yet sized).
+No release has the spares yet.
 
 | target | limit | `txfb` | `txfb_monitor` | `txfb_monitor_eco1` |
 |---|---|---|---|---|
@@ -79,9 +80,9 @@ release has the spares yet.
 | frozen ports, pins, pin order, outline, placement | kept | n/a | n/a | pass |
 | cells added, removed, resized, moved | 110 added at most | n/a | n/a | 56, 0, 0, 0 |
 | nets rerouted | 550 at most | n/a | n/a | 272 |
-| spare cells, reach to each kind (release 1.4 trial) | 150 um, x plus y | 142.6 um, 77 clusters, final | 142.7 um, 85 clusters, placed | not built |
-| spare copies' free loads (release 1.4 trial) | at least 2 | 8 reset, 6 scan enable, final | 8, 6, placed | not built |
-| spare flops from their domain's median (release 1.4 trial) | 0.15 ns (own budget) | 0.126 ns, extracted | 0.096 ns, tree stage | not built |
+| spare cells, reach to each kind (release 1.4 trial) | 150 um, x plus y | 142.6 um, 77 clusters | 142.7 um, 85 clusters | not built |
+| spare copies' free loads (release 1.4 trial) | at least 2 | 8 reset, 6 scan enable | 8, 6 | not built |
+| spare flops from their domain's median (release 1.4 trial) | 0.15 ns (own budget) | 0.126 ns | 0.107 ns | not built |
 
 ## Build and test
 
