@@ -528,13 +528,17 @@ global_route -start_incremental
 global_route -end_incremental -allow_congestion
 
 detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+# Rerouted nets can break the antenna rule again after each repair: on run
+# 46's final drop a net was left at a ratio of 240.68 after two rounds.
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
   repair_antennas
   global_connect
   global_route -start_incremental
   global_route -end_incremental -allow_congestion
   detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
 }
-check_antennas -report_file $build/reports/${eco_out}_antennas.rpt
+if {[check_antennas -report_file $build/reports/${eco_out}_antennas.rpt]} {
+  error "eco: antenna violations remain after the repair rounds"
+}
 check_placement -verbose
 write_db $build/$eco_out.odb
