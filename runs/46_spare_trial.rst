@@ -184,7 +184,21 @@ with the base's settings:
 
 The check now takes the monitor's place from the database's own region,
 and read on the same database it passes with none of the 1,785 spares
-used.
+used. The level's final stage and ``make signoff-eco1`` followed. Its
+``frozen`` check (ports, pins, pin order, outline, placement, the spares
+included), ``slack`` and ``lvs`` passed, and ``antenna`` failed on one
+net that the ECO's route had taken long and its two antenna rounds had
+left:
+
+::
+
+   FAIL  antenna      0 of 1 items passed, 68 s
+        fail nets: 1 nets break an antenna rule: b_data[54] on Metal3 at
+        u_polyphase.b_data[57]_reg/SCD (ratio 240.68, at most 200.00)
+
+The ECO now repairs antennas in up to four rounds and stops if one is
+left (``5a8d388``). The level was not built again on it before this
+record was written.
 
 The final drop's 4.7 mW more come with its larger tree (the pads on the
 spares' early leaves) and the 170 spare flops' clock pins, all on unit
@@ -194,6 +208,8 @@ rose by 3.0 points.
 What failed or went unchecked
 =============================
 
+- ``txfb_monitor_eco1`` failed ``signoff`` on one antenna net, and its
+  rebuild with four antenna rounds was not finished.
 - The area was not won back in this run, so its utilization is above
   release 1.3's in both revisions (51.8% and 61.8% against 50.1% and
   58.8%).
