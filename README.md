@@ -147,6 +147,10 @@ check (run 30).
   so neither revision is yet back to release 1.3's figure. The hold cells
   that stand well over their margin (about 4,700 um2 a revision, run 47)
   and the scan-enable tree (about 1,400 um2) are not yet taken.
+- On run 46's final drop the late change's ECO left one net over the
+  antenna ratio (240.68 against 200), which `signoff` failed. The ECO now
+  repairs antennas in up to four rounds and stops if one is left
+  (`5a8d388`), and the level has not been built again with it.
 - Finding T3: the rebuffer runs on the global-route stage's last route are
   reported, not removed, since the removal cost 2 ns in run 48.
 - Findings T6, T7 and the ECO's sizing on estimated parasitics are made in
