@@ -550,10 +550,13 @@ or run the ECO rounds. Its findings:
        own (``e0d5a82``), and the design repair sizes its buffers on the
        placement estimate with the extracted parasitics kept on untouched
        nets, in place of wire-load models (``9316034``).
-     - replay of the final drop's second ECO round on release 1.3's
-       database (run 49): -0.274 ns after the round against -1.049 ns,
-       hold +0.023 ns against +0.007 ns; no ECO round with these fixes
-       has run on a release 1.4 database
+     - replays on release 1.3's databases (run 49): the split alone left
+       the first rounds no fanout violation and read -0.133 and -0.240 ns
+       against -0.193 and -0.330 ns; with the estimate as the source and a
+       setup repair that only sizes, the final drop's second round read
+       -0.274 ns against -1.049 ns, at a cost of up to 0.06 ns of hold in
+       the first rounds; no ECO round with these fixes has run on a
+       release 1.4 database
    * - T8
      - The floorplan document still gave one pad skew for both revisions
        and did not describe the new leaves.

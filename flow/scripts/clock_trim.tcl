@@ -1,9 +1,5 @@
 source flow/scripts/clock_fanout.tcl
 
-# The tree builder pads the shallow branches with delay buffers up to an
-# estimate of the gated branches' latency, and overshoots on the stream
-# unit's fine gates. The latest sink's branch loses its first delay buffer
-# until insertion reaches the target or no delay buffer is left on it.
 # The tree's delay buffers and its pads, the SRAM capture and SRAM pin
 # pads among them, can be taken back; spare cells never are.
 proc clock_tree_pad {name} {
@@ -11,6 +7,10 @@ proc clock_tree_pad {name} {
     [regexp {^(delaybuf_|clkbuf_pad_|clkbuf_capture_pad_|clkbuf_sram_pad_)} $name]}]
 }
 
+# The tree builder pads the shallow branches with delay buffers up to an
+# estimate of the gated branches' latency, and overshoots on the stream
+# unit's fine gates. The latest sink's branch loses its first delay buffer
+# until insertion reaches the target or no delay buffer is left on it.
 proc clock_path_delay_buffers {pin} {
   set found {}
   set net [$pin getNet]

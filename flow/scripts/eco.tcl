@@ -118,23 +118,31 @@ if {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)} {
   # times a net that it buffers by wire-load models, and twice put a buf_1
   # on 0.32 pF of the routed reset tree (run 18, -1.25 and -1.85 ns). The
   # split above handles what is over its extracted limit.
+  # no buffer removal or cloning, so that every change shows as a new or resized cell
+  set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
   if {![info exists ::env(ECO_REPAIR_DESIGN)] || $::env(ECO_REPAIR_DESIGN)} {
     # With no parasitics source set, the design repair timed the nets that
     # it buffered by the kit's wire-load models, and txfb_monitor's second
     # round lost 0.72 ns behind wire5845, an sg13g2_buf_1 on 0.103 pF of
-    # extracted wire (runs 37 and 39). The placement estimate, calibrated
-    # to the extraction, becomes the source: untouched nets keep their
-    # extracted parasitics, and the nets that the repairs make or change
-    # are estimated. The global routes that a routed database gives back
-    # stop the repair with RSZ-0074 (a route to 1 of 2 pins).
+    # extracted wire (runs 37 and 39). The placement estimate becomes the
+    # source: untouched nets keep their extracted parasitics, and the nets
+    # that the repairs make or change are estimated. The global routes that
+    # a routed database gives back stop the repair with RSZ-0074. The source
+    # cannot be set back, and the hold repair after it reads a net that it
+    # splits over its extracted load (u_polyphase.b_data[49] at 0.178 pF
+    # against 0.105 pF), so these rounds can end up to 0.06 ns short of
+    # hold (run 45); the late rounds repair hold with 0.1 ns of margin.
     est::set_parasitics_src placement
     # nets that antenna diodes took over the kit's fanout limit of 8
     source flow/scripts/eco_split.tcl
     eco_split_diode_fanout 8 $eco_split_buffer
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    # Without a source the setup repair never placed a buffer on extracted
+    # wires (RSZ-0075). With one it strung 35 rebuffers ahead of
+    # u_butterfly0.diff_sum[3] in the replay of txfb_monitor's second
+    # round (-1.082 ns), so it keeps to sizing.
+    lappend eco_skip -skip_buffering
   }
-  # no buffer removal or cloning, so that every change shows as a new or resized cell
-  set eco_skip {-skip_pin_swap -skip_buffer_removal -skip_gate_cloning}
   # A round may leave the setup repair's buffering out: on extracted wires
   # it found no tree to build on (RSZ-0075 on every driver it tried, no
   # buffer placed in any round of run 25), and in txfb_monitor's fifth round it stopped on a net whose

@@ -189,8 +189,8 @@ proc eco_split_diode_fanout {limit master} {
       incr sum_y $y
     }
     set driver_master [[$driver getInst] getMaster]
-    set tie [expr {[$driver_master getName] in {sg13g2_tiehi sg13g2_tielo}}]
-    set name [eco_free_name eco_diode_split_$split]
+    set tie [expr {[$driver_master getName] in [list [lindex $::tie_high 0] [lindex $::tie_low 0]]}]
+    set name [eco_free_name [expr {$tie ? "eco_diode_tie_$split" : "eco_diode_split_$split"}]]
     set new_master [expr {$tie ? $driver_master : [[ord::get_db] findMaster $master]}]
     set cell [odb::dbInst_create $block $new_master $name]
     set new_net [odb::dbNet_create $block ${name}_net]

@@ -46,14 +46,17 @@ proc sram_read_outputs {name port} {
 # 0.232 to 0.240 ns against the 0.20 ns window. The window is therefore
 # read again on the repaired placement. With mend set, capture leaves more
 # than one step under their port's latest register get pads once more and
-# the count of pads is returned, so that the stage repairs hold and reads
-# again. Without it, a port that still misses stops the stage if it is
+# the count of pads is returned, so that the stage repairs timing and
+# reads again. Without it, a port that still misses stops the stage if it is
 # beyond the clock report's budget; a port within it is left to the ECO's
 # SRAM round, since the mend pads only capture leaves and cannot delay an
 # early SRAM pin (banks 0 to 2 of txfb, 0.184 to 0.214 ns, run 48).
 proc sram_capture_window {window lead tolerance step pad_master gate_masters mend} {
   estimate_parasitics -placement
   set ports [sram_ports]
+  if {![dict size $ports]} {
+    error "sram window: no SRAM port with capture registers to read"
+  }
   set misses 0
   set within_budget 0
   set counts [dict create]
