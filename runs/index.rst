@@ -113,5 +113,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 46   make signoff-revision    3f0e4c5  +0.145    0         +0.057     0            0      681,171          :doc:`46_spare_trial`
 47   global route, trials     2c24ca3  -0.169    -0.479    +0.051     0            n/a    621,080          :doc:`47_area`
 48   global route, trials     3a31ae9  -0.175    -0.619    +0.052     0            n/a    653,928          :doc:`48_respin_trial`
-49   ECO round 2, replays     fab5d4e  -0.274    not read  +0.023     n/a          n/a    not taken        :doc:`49_findings`
+49   ECO round 2, replays     f919493  -0.274    not read  +0.023     n/a          n/a    not taken        :doc:`49_findings`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
