@@ -197,8 +197,17 @@ left:
         u_polyphase.b_data[57]_reg/SCD (ratio 240.68, at most 200.00)
 
 The ECO now repairs antennas in up to four rounds and stops if one is
-left (``5a8d388``). The level was not built again on it before this
-record was written.
+left (``5a8d388``). Built again on it (at eight threads, not the release's
+seven), the ECO cleared its last antenna net in its third round, and the
+level was signed off:
+
+::
+
+   SIGNOFF PASS txfb_monitor_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+with setup +0.116 ns, hold +0.096 ns, 56 cells added, none removed,
+resized or moved, and 328 nets rerouted against the goal of 550. Its own
+checks were not read for this record.
 
 The final drop's 4.7 mW more come with its larger tree (the pads on the
 spares' early leaves) and the 170 spare flops' clock pins, all on unit
@@ -208,8 +217,8 @@ rose by 3.0 points.
 What failed or went unchecked
 =============================
 
-- ``txfb_monitor_eco1`` failed ``signoff`` on one antenna net, and its
-  rebuild with four antenna rounds was not finished.
+- ``txfb_monitor_eco1`` failed ``signoff`` on one antenna net, and passed
+  once rebuilt with four antenna rounds; its own checks were not read.
 - The area was not won back in this run, so its utilization is above
   release 1.3's in both revisions (51.8% and 61.8% against 50.1% and
   58.8%).

@@ -43,7 +43,9 @@ exactly in runs 40, 42 and 44. Those of `txfb_monitor_eco1` come from run
 44 (`make signoff` of `553c570`), and run 42 read the same. Runs are
 recorded in [runs/](runs/index.rst). The spare rows come from run 46, which took
 the spares alone (`3f0e4c5`) through the whole flow on release 1.3's tree.
-Both revisions passed `signoff` with 30 checks. Of the own checks,
+Both revisions passed `signoff` with 30 checks, and the late change's
+level on its final drop with 31 once its ECO repaired antennas in more
+rounds (`5a8d388`). Of the own checks,
 `txfb` missed the clock report's SRAM section (bank 2 at 0.273 ns against
 0.25 ns) and `txfb_monitor` utilization (61.8%, the tree not yet sized).
 No release has the spares yet.
@@ -147,10 +149,6 @@ check (run 30).
   so neither revision is yet back to release 1.3's figure. The hold cells
   that stand well over their margin (about 4,700 um2 a revision, run 47)
   and the scan-enable tree (about 1,400 um2) are not yet taken.
-- On run 46's final drop the late change's ECO left one net over the
-  antenna ratio (240.68 against 200), which `signoff` failed. The ECO now
-  repairs antennas in up to four rounds and stops if one is left
-  (`5a8d388`), and the level has not been built again with it.
 - Finding T3: the rebuffer runs on the global-route stage's last route are
   reported, not removed, since the removal cost 2 ns in run 48.
 - Findings T6, T7 and the ECO's sizing on estimated parasitics are made in
