@@ -169,13 +169,13 @@ module txfb_stream (
   // packet state
   reg  [2:0]  state;
   reg  [1:0]  packet_target;
-  reg  [15:0] packet_address;
+  reg  [16:0] packet_address;   // bit 16: the write has run past 0xFFFF
   reg         packet_last;
   reg         packet_read;
 
-  wire write_in_range = packet_target == TARGET_REGISTERS[1:0]
-                     || (packet_target == TARGET_TONEMAP[1:0] && packet_address[15:7] == 9'd0)
-                     || (packet_target == TARGET_COEFFICIENTS[1:0] && packet_address[15:9] == 7'd0);
+  wire write_in_range = (packet_target == TARGET_REGISTERS[1:0] && !packet_address[16])
+                     || (packet_target == TARGET_TONEMAP[1:0] && packet_address[16:7] == 10'd0)
+                     || (packet_target == TARGET_COEFFICIENTS[1:0] && packet_address[16:9] == 8'd0);
 
   // symbol and loop state
   reg  [31:0] raw [0:15];
@@ -233,7 +233,7 @@ module txfb_stream (
     endcase
   end
 
-  wire register_write = write_beat && packet_target == TARGET_REGISTERS[1:0];
+  wire register_write = write_beat && packet_target == TARGET_REGISTERS[1:0] && write_in_range;
   wire tonemap_write = write_beat && packet_target == TARGET_TONEMAP[1:0] && write_in_range;
   wire coefficient_write = write_beat && packet_target == TARGET_COEFFICIENTS[1:0] && write_in_range;
   wire tonemap_read = header_accept && header_tonemap_read;
@@ -290,9 +290,9 @@ module txfb_stream (
     .clk(clk),
     .rst_n(rst_n),
     .write_enable(register_write),
-    .write_address(packet_address),
+    .write_address(packet_address[15:0]),
     .write_data(head_data),
-    .read_address(packet_address),
+    .read_address(packet_address[15:0]),
     .read_data(register_data),
     .stream_error(stream_error),
     .config_error(config_error),
@@ -339,7 +339,7 @@ module txfb_stream (
     if (!rst_n) begin
       state <= STATE_IDLE;
       packet_target <= 2'd0;
-      packet_address <= 16'd0;
+      packet_address <= 17'd0;
       packet_last <= 1'b0;
       packet_read <= 1'b0;
       active_page <= 1'b0;
@@ -353,7 +353,7 @@ module txfb_stream (
         STATE_IDLE: begin
           if (header_accept) begin
             packet_target <= header_target[1:0];
-            packet_address <= header_address;
+            packet_address <= {1'b0, header_address};
             packet_last <= head_last;
             packet_read <= header_read;
             if (page_switch) begin
@@ -375,7 +375,7 @@ module txfb_stream (
         end
         STATE_WRITE: begin
           if (write_beat) begin
-            packet_address <= packet_address + 16'd1;
+            packet_address <= packet_address + 17'd1;
             packet_last <= head_last;
             if (coefficient_write) begin
               state <= STATE_COEFFICIENT;
