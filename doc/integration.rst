@@ -38,7 +38,7 @@ clock. The two clocks are asynchronous, and the block holds every crossing.
 both clocks running. The chip needs no reset synchronizer of its own.
 Either order of release works: the core reset is released through two
 ``clk`` stages, the DAC side's through two ``dac_clk`` stages, and the
-core reset also clears the DAC side at once. Each reset pin fans out
+core reset also clears the DAC side. Each reset pin fans out
 inside the block under a bound of 7.0 ns from the pin
 (``set_max_delay -ignore_clock_latency``), so the chip need not time it.
 

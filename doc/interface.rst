@@ -55,7 +55,8 @@ within a symbol, ends that symbol there: its missing subbands are mapped to zero
 that ends a symbol so is then taken as the header of a configuration
 packet.
 
-The block accepts a symbol's beats while its raw-symbol buffer is free.
+Every beat is taken into a two-beat input buffer, and a data beat moves on
+from it into the raw-symbol buffer while that is free.
 ``s_axis_tready`` is low during a core reset and in the cycles after it
 until the synchronized reset is released.
 
@@ -63,7 +64,8 @@ Configuration packets
 =====================
 
 A configuration packet is a run of beats with ``s_axis_tuser`` high, ended
-by ``s_axis_tlast``. Its first beat is the header.
+by ``s_axis_tlast``. Its first beat is the header. ``s_axis_tuser`` must
+stay high on every beat of a configuration packet.
 
 ===========  ===========================================
 header bits  meaning
@@ -83,11 +85,13 @@ or a page switch, is counted in ``CONFIG_ERRORS``. Its remaining beats are
 taken and dropped.
 
 Every packet but a register read waits until no symbol is buffered,
-mapped or in the loop and any flush has ended. Its header is taken into
-the two-beat input buffer, and ``s_axis_tready`` then stays low until the
-packet can proceed. A register read is served at once, so status can be
-read during a burst, but it waits while the previous response is still
-being sent. Packets take effect in arrival order.
+mapped or in the loop and any flush has ended. Its header and the beat
+after it are taken into the input buffer, and ``s_axis_tready`` then stays
+low until the packet can proceed. A register read does not wait for the
+loop, so status can be read during a burst. It is served once the beats
+ahead of it have left the input buffer. Every read header, also one in
+error, waits while the previous response is still being sent. Packets take
+effect in arrival order.
 
 A TUSER-high beat at a symbol boundary does not end the burst. A
 configuration packet there waits until the symbols before it have left the
@@ -96,11 +100,12 @@ and coefficients included.
 
 A packet whose header is in error has no effect and gets no response.
 Beats before an error take effect. A read or page switch with extra beats
-is carried out and counted once. A write header with TLAST and no data
-beats has no effect and is not counted. Bits 23:16 of the header are
-ignored, every register address from 0 to 0xFFFF is in range, and a page
-switch needs target 1 and ignores the address. Tone-map and coefficient
-read data are zero-extended to 32 bits. A multi-beat write that runs past
+is carried out and counted once, and a read of ``CONFIG_ERRORS`` with extra
+beats returns the count before its own error. A write header with TLAST
+and no data beats has no effect and is not counted. Bits 23:16 of the
+header are ignored, every register address from 0 to 0xFFFF is in range,
+and a page switch needs target 1 and ignores the address. Tone-map and
+coefficient read data are zero-extended to 32 bits. A multi-beat write that runs past
 the last address writes the beats up to it, and the first beat beyond it
 is counted as the error. The subbands that a partial symbol misses take
 the usual correction-mask rule.
@@ -140,14 +145,15 @@ in ``txfb_monitor_eco1`` alike.
 
 Read responses return in request order, one for each read packet. A
 notch flag (``txfb_monitor`` and ``txfb_monitor_eco1``) is sent between packets, never within
-one. ``m_axis_tvalid`` is low during a core reset. A read request waits
-while the previous response is still being sent.
+one. ``m_axis_tvalid`` is low during a core reset.
 
 Registers
 =========
 
 Register addresses are word addresses. A read of an unlisted address
-returns zero. Writes to read-only or unlisted addresses are ignored.
+returns zero. Writes to read-only or unlisted addresses are ignored. Bits
+outside the listed fields of a register are ignored on a write and read as
+zero.
 
 =======  ==================  ======  ==========  ===============================================
 address  name                access  reset       fields
@@ -157,11 +163,14 @@ address  name                access  reset       fields
 0x01     ``CTRL``            RW      0x00000001  bit 0 ``CORR_EN``: apply the clip correction
 0x02     ``CLIP_LEVEL``      RW      0x00007FFF  bits 14:0, clip level C
 0x03     ``BAND``            RW      0x00007F00  bits 6:0 low edge, bits 14:8 high edge (subbands)
-0x04     ``STATUS``          RO      0           bit 0 loop busy, bit 1 active page, bit 2 drain busy
+0x04     ``STATUS``          RO      0           bit 0 burst busy, high from the first data beat of a
+                                                 burst until its last flush symbol has left the loop,
+                                                 bit 1 active page, bit 2 drain busy
 0x05     ``STREAM_ERRORS``   RO      0           bits 15:0, saturating
 0x06     ``CONFIG_ERRORS``   RO      0           bits 15:0, saturating
 0x07     ``SYMBOL_CYCLES``   RO      0           bits 15:0, largest step 1 to step 5 count
-0x08     ``SYMBOL_COUNT``    RO      0           bits 31:0, symbols through the loop, flush included
+0x08     ``SYMBOL_COUNT``    RO      0           bits 31:0, symbols through the loop, flush included,
+                                                 wrapping
 0x10     ``MON_CTRL``        RW      0           ``txfb_monitor``: bits 3:0 band enables (bit b
                                                  for band b), bits 15:8 window W in symbols
 0x11     ``MON_BAND0``       RW      0           ``txfb_monitor``: bits 6:0 subband k,
@@ -174,10 +183,9 @@ address  name                access  reset       fields
 
 In ``txfb`` the addresses 0x10 to 0x18 are unlisted. A write of
 ``MON_CTRL`` whose window is not a multiple of four symbols, or is zero,
-is refused, counted once in ``CONFIG_ERRORS``, and leaves the register
-unchanged. W is therefore 4 to 252 once ``MON_CTRL`` has been written.
-Bits outside the listed fields of ``MON_CTRL`` and ``MON_BANDb`` are
-ignored on a write and read as zero. A write to ``MON_CTRL`` or
+is refused, counted once in ``CONFIG_ERRORS`` and leaves the register
+unchanged, and the packet goes on with the next address. W is therefore 4
+to 252 once ``MON_CTRL`` has been written. A write to ``MON_CTRL`` or
 ``MON_BANDb`` acts from the next monitor window, as the notch-depth
 monitor section of :doc:`spec` specifies. ``MON_FAILSb`` is cleared by a
 core reset alone.
@@ -203,10 +211,14 @@ event           outcome
 ``rst_n`` low   core state, registers, counters and tails cleared; tone map and
                 coefficients kept; FIFO flushed; ``dac_sample_valid`` low within
                 three ``dac_clk`` cycles; the DAC domain keeps its clock
-``dac_rst_n``   FIFO emptied; ``dac_sample_valid`` low within three ``dac_clk``
-low             cycles; the loop stalls on a full FIFO until the reset ends;
-                the core keeps running and accepts configuration
+``dac_rst_n``   FIFO emptied, at most 16 samples lost; ``dac_sample_valid`` low
+low             within three ``dac_clk`` cycles; the loop stalls on a full FIFO
+                until the reset ends; the core keeps running and accepts
+                configuration
 ==============  ==================================================================
+
+A core reset ends a packet in progress. At most the last three beats taken
+are lost, and every earlier beat has taken effect.
 
 Each reset must stay low for at least 8 ``dac_clk`` periods (512 ns) with
 both clocks running. After a core reset the FIFO's write side shows full

@@ -184,7 +184,8 @@ above the high band edge, and every subband of a symbol without correction
 Pass B forms, for r = 0 to 127 and from u':
 ``out[r] = sat16(T1[r] + p[r])``, ``T1'[r] = sat16(T2[r] + p[128+r])``,
 ``T2'[r] = sat16(T3[r] + p[256+r])`` and ``T3'[r] = p[384+r]``. The DAC
-receives ``out[r] >> 4`` in the order r = 0 to 127.
+receives ``out[r] >> 4`` in the order r = 0 to 127. The clip-and-refilter
+pass lowers the clip error but bounds no sample.
 
 The symbol's mapping, its 128 notch bits and its correction mask are
 latched when it is mapped and travel with it, so a later tone-map change
@@ -259,11 +260,13 @@ sums below are exact, and nothing in them is truncated or saturated.
 The settings of a window are the contents of ``MON_CTRL`` and ``MON_BAND0``
 to ``MON_BAND3`` at the time its first sample is written into the FIFO. A
 write to these registers therefore acts from the next window that starts
-after it, and the window in progress keeps its own settings. A window with
-at least one band enabled is W symbols long. A window with no band enabled
-is one symbol long and is not evaluated. Every window starts with the first
-sample of a burst or with the sample after the last one of the previous
-window. A window is complete when its ``128 W``-th sample has been written,
+after it, and the window in progress keeps its own settings. A write at a
+symbol boundary within a burst takes effect for every window that starts
+with a symbol after it, and a window that starts with the last symbol
+ahead of it may take either settings. A window with at least one band
+enabled is W symbols long. A window with no band enabled is one symbol
+long and is not evaluated. Every window starts with the first sample of a
+burst or with the sample after the last one of the previous window. A window is complete when its ``128 W``-th sample has been written,
 and a window that the last flush sample of a burst leaves incomplete is
 discarded.
 
@@ -316,10 +319,11 @@ flags). A window in which no band fails sends no packet. The
 request and the counts are made no later than 250 cycles of ``clk`` after
 the cycle in which the last sample of the window is written into the FIFO.
 The packet is sent in the first cycle in which no other response packet is
-in flight, and a read response that becomes ready while the packet is
-being sent follows it. A request made while the previous flag packet is
-still waiting adds its bands to that packet, so a single packet reports
-both windows.
+in flight. A read response that becomes ready in the cycle in which the
+flag packet could start goes first, and one that becomes ready while the
+packet is being sent follows it. A request made while the previous flag
+packet is still waiting adds its bands to that packet, so a single packet
+reports both windows.
 
 Repeat flags
 ------------
