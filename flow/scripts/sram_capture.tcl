@@ -47,10 +47,11 @@ proc sram_read_outputs {name port} {
 # read again on the repaired placement. With mend set, capture leaves more
 # than one step under their port's latest register get pads once more and
 # the count of pads is returned, so that the stage repairs timing and
-# reads again. Without it, a port that still misses stops the stage if it is
-# beyond the clock report's budget; a port within it is left to the ECO's
-# SRAM round, since the mend pads only capture leaves and cannot delay an
-# early SRAM pin (banks 0 to 2 of txfb, 0.184 to 0.214 ns, run 48).
+# reads again. Without it, or with no capture leaf to pad, a port that still
+# misses stops the stage if it is beyond the clock report's budget; a port
+# within it is left to the ECO's SRAM round, since the mend pads only
+# capture leaves and cannot delay an early SRAM pin (banks 0 to 2 of txfb,
+# 0.184 to 0.214 ns, run 48).
 proc sram_capture_window {window lead tolerance step pad_master gate_masters mend} {
   estimate_parasitics -placement
   set ports [sram_ports]
@@ -58,6 +59,7 @@ proc sram_capture_window {window lead tolerance step pad_master gate_masters men
     error "sram window: no SRAM port with capture registers to read"
   }
   set misses 0
+  set beyond_budget 0
   set within_budget 0
   set counts [dict create]
   clock_no_derates {
@@ -70,6 +72,9 @@ proc sram_capture_window {window lead tolerance step pad_master gate_masters men
       set verdict ""
       if {$latest - $earliest > $window || $distance > $lead + $tolerance} {
         set verdict ", miss"
+        if {$distance > $::sram_capture_budget} {
+          incr beyond_budget
+        }
         if {$mend || $distance > $::sram_capture_budget} {
           incr misses
         } else {
@@ -116,8 +121,13 @@ proc sram_capture_window {window lead tolerance step pad_master gate_masters men
     incr added $count
   }
   puts "sram window: $misses ports miss, [dict size $counts] capture leaves padded with $added buffers"
+  if {!$added && $beyond_budget} {
+    error "sram window: $beyond_budget SRAM ports miss beyond the budget and no capture leaf can be padded"
+  }
   if {!$added} {
-    error "sram window: $misses SRAM ports miss their capture window and no capture leaf can be padded"
+    puts "sram window: no capture leaf to pad, the $misses ports that miss are within the clock report's\
+      [format %.2f $::sram_capture_budget] ns and left to the ECO's SRAM round"
+    return 0
   }
   global_connect
   return $added
