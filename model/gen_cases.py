@@ -394,6 +394,13 @@ def case_registers():
         case.read(1, address)
     for address in (0, 300, 301, 510):
         case.read(2, address)
+
+    # writes past 0xFFFF: the first beat beyond is the error and the rest are dropped
+    errored([0x1000FFFF, 0x11, 0x22, 0x7000])
+    case.read_register(0x01)
+    errored([0x1000FFFF, 0x11] + [0x2460] * 24)
+    for address in (0x01, 0x02, 0x03, CTRL, BAND, BAND + 3):
+        case.read_register(address)
     case.wait_responses()
     return case
 
