@@ -3,7 +3,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 REVISION ?= txfb
 
-.PHONY: all cases lint bench mutants ci ci-bench ci-early fourstate fourstate-fails signoff clean
+.PHONY: all cases lint bench mutants ci ci-bench ci-early ci-early-monitor fourstate fourstate-fails \
+  fourstate-monitor fourstate-monitor-fails signoff clean
 
 all: bench
 
@@ -95,9 +96,15 @@ ci-bench:
 ci-early: $(FLOW_BUILD)/3_2_place.odb
 	$(SIGNOFF) run signoff/$(REVISION).toml --early $(FLOW_BUILD)/3_2_place.odb --out build/signoff-ci-early
 
-CI_TARGETS := ci-bench fourstate fourstate-fails ci-flow ci-early ci-floorplan clock-report-fails \
-  utilization-fails gate-enables gate-enables-fails bench-checks bench-checks-fails \
-  spare-check-fails spare-report-fails ci-eco1
+# the final drop's constraints on its own placed database, whose global
+# placement is seeded from the base's
+ci-early-monitor:
+	$(MAKE) --no-print-directory REVISION=txfb_monitor build/txfb_monitor/3_2_place.odb
+	$(SIGNOFF) run signoff/txfb_monitor.toml --early build/txfb_monitor/3_2_place.odb --out build/signoff-ci-early-monitor
+
+CI_TARGETS := ci-bench fourstate fourstate-fails fourstate-monitor fourstate-monitor-fails ci-flow \
+  ci-early ci-early-monitor ci-floorplan clock-report-fails utilization-fails gate-enables \
+  gate-enables-fails bench-checks bench-checks-fails spare-check-fails spare-report-fails ci-eco1
 
 ci:
 	@passed=0; failed=0; \
@@ -111,6 +118,20 @@ ci:
 
 fourstate:
 	FOURSTATE_DEFINES="$(DEFINES)" sh tests/fourstate/run.sh rtl build/fourstate/$(REVISION) 2>/dev/null
+
+fourstate-monitor:
+	FOURSTATE_DEFINES=TXFB_NOTCH_MONITOR sh tests/fourstate/run.sh rtl build/fourstate/txfb_monitor 2>/dev/null
+
+# The monitor's response unit has a reset branch of its own, which the base's
+# bad copy leaves intact, so the final drop's run is held to a copy of its own.
+fourstate-monitor-fails:
+	rm -rf build/fourstate-monitor-bad
+	mkdir -p build/fourstate-monitor-bad
+	cp -r rtl build/fourstate-monitor-bad/rtl
+	patch -d build/fourstate-monitor-bad -p1 < tests/fourstate/unreset_tvalid_monitor.patch
+	! FOURSTATE_DEFINES=TXFB_NOTCH_MONITOR sh tests/fourstate/run.sh build/fourstate-monitor-bad/rtl \
+	  build/fourstate-monitor-bad 2>/dev/null
+	grep -q "samples with an unknown control output" build/fourstate-monitor-bad/sim.log
 
 # the four-state check must fail on a copy whose response valid has no reset
 fourstate-fails:
