@@ -58,7 +58,7 @@ restamp = $(if $(shell sh flow/stamp.sh $1 $2 '$(subst ','\'',$3)' && echo writt
 # stamps had changed.
 RTL_FILES = $(wildcard rtl/*.v)
 STAMPED_FILES := $(RTL_FILES) $(wildcard flow/scripts/*.tcl flow/sdc/*.sdc $(DESIGN_DIR)/*.tcl)
-STAMPED_SETTINGS := RTL_FILES DEFINES SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY CTS_DELAY_DERATE \
+STAMPED_SETTINGS := RTL_FILES DEFINES SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY PLACE_CHANNEL_DENSITY CTS_DELAY_DERATE \
   GRT_ALLOW_CONGESTION GRT_ITERATIONS GRT_STOP GRT_LAYER_ADJUSTMENTS DRT_END_ITER DRT_ANTENNA_ROUNDS \
   ECO_CLOCK_TRIM ECO_LATE_ARGS FINAL_FROM
 .PHONY: FORCE
@@ -103,7 +103,7 @@ $(FLOW_BUILD)/2_4_pdn.odb: $(FLOW_BUILD)/2_3_pins.odb $(call stamps,flow/scripts
 # revision's
 $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/2_4_pdn.odb $(SEED_FILE) \
   $(call stamps,flow/scripts/global_place.tcl flow/scripts/seed_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/sdc/txfb.sdc $(DESIGN_DIR)/parasitics.tcl) \
-  $(call settings,SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY)
+  $(call settings,SEED_FILE SEED_MODE PLACE_MOUTH_DENSITY PLACE_CHANNEL_DENSITY)
 	$(FLOW_OPENROAD) flow/scripts/global_place.tcl > $(FLOW_LOGS)/3_1_global.log 2>&1
 
 ifneq ($(SEED_FILE),)

@@ -55,6 +55,23 @@ if {[info exists place_mouths]} {
       [expr {[$low yMax] / double($dbu)}] [expr {[$high yMin] / double($dbu)}]]
   }
 }
+# and may hold a whole channel under a fill of its own
+if {[info exists place_channels]} {
+  set channel_density $place_channel_density
+  if {[info exists ::env(PLACE_CHANNEL_DENSITY)]} { set channel_density $::env(PLACE_CHANNEL_DENSITY) }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {channel_name below above} $place_channels {
+    set low [[$block findInst $below] getBBox]
+    set high [[$block findInst $above] getBBox]
+    set blockage [odb::dbBlockage_create $block [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
+    $blockage setMaxDensity $channel_density
+    lappend mouth_blockages $blockage
+    puts [format "global placement: channel %s at most %s%% from x %.1f to %.1f, y %.1f to %.1f" \
+      $channel_name $channel_density [expr {[$low xMin] / double($dbu)}] [expr {[$low xMax] / double($dbu)}] \
+      [expr {[$low yMax] / double($dbu)}] [expr {[$high yMin] / double($dbu)}]]
+  }
+}
 global_placement {*}$place_args
 foreach blockage $mouth_blockages {
   odb::dbBlockage_destroy $blockage

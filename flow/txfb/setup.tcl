@@ -146,6 +146,14 @@ if {"TXFB_NOTCH_MONITOR" in $rtl_defines} {
   set place_mouth_outside 40.0
   set place_mouth_inside 60.0
 }
+# The final drop's seeded placement filled channel C to 66% after the tree
+# (the base 47%), and its first global route crossed the coefficient SRAMs
+# with 2,306 overflow. Held at the channels' planned 55% during global
+# placement, the channel routed with none after 14 extra iterations.
+if {"TXFB_NOTCH_MONITOR" in $rtl_defines} {
+  set place_channels {C u_polyphase.u_coef1.u_sram u_polyphase.u_coef0.u_sram}
+  set place_channel_density 55
+}
 # the routability-driven placer inflates cells by these, apart from the router's own
 set place_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # timing-driven global placement stopped in its virtual buffering with
