@@ -160,6 +160,7 @@ cts: $(FLOW_BUILD)/4_cts.odb
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_2_place.odb \
   $(call stamps,flow/scripts/cts.tcl flow/scripts/clock_trim.tcl flow/scripts/clock_fanout.tcl flow/scripts/clock_leaves.tcl $(DESIGN_DIR)/clock.tcl) \
   $(call stamps,flow/scripts/sram_capture.tcl flow/scripts/region_cells.tcl flow/scripts/spares.tcl flow/scripts/spare_clocks.tcl) \
+  $(call stamps,flow/scripts/eco_targets.tcl flow/scripts/eco_split.tcl) \
   $(call settings,CTS_DELAY_DERATE)
 	$(FLOW_OPENROAD) flow/scripts/cts.tcl > $(FLOW_LOGS)/4_cts.log 2>&1
 	$(call check_spares,$@,$(SPARE_REFERENCE))

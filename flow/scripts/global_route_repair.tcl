@@ -29,7 +29,7 @@ proc rebuffer_runs {label} {
   return $chains
 }
 proc repair_setup_reporting_chains {} {
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -skip_buffer_removal
   rebuffer_runs ", left to the ECO"
 }
 

@@ -94,7 +94,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state check and its failing copy, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database, the gate-enable check, the bench checkers and their mutants, the failing inputs of the clock, utilization and gate-enable checks, and for `txfb_monitor_eco1` the patches, its bench, mutants and planted fault, and `signoff --early` on its synthesized netlist |
+| `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state check and its failing copy for both revisions, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database of each revision, the gate-enable check, the bench checkers and their mutants, the failing inputs of the clock, utilization and gate-enable checks, and for `txfb_monitor_eco1` the patches, its bench, mutants and planted fault, and `signoff --early` on its synthesized netlist |
 | `make signoff` | the three levels from a clean checkout at pinned thread counts (6, and 7 for routing and the late change's ECO): each revision's layout to GDS, then `txfb_monitor_eco1` on the frozen database of `txfb_monitor`; for each level `signoff run --record`, the own checks and the hand-off views on its final netlist and layout, logs in `build/signoff-<level>.log`. It exits with an error while an own check fails. |
 | `make eco1`, `make signoff-eco1` | the late change's level alone: the frozen level by the released scripts, the patched copy (`make eco1-source`, `build/eco1/`), its synthesis, the ECO (`eco/repeat_flags.tcl`) and the released final stage, into `build/txfb_monitor_eco1/`; then its sign-off, own checks and hand-off views (`build/handoff/txfb_monitor_eco1/`) |
 | `make handoff REVISION=...` | the hand-off views of a revision's final database in `build/handoff/<revision>/` (see `doc/integration.rst`) |
