@@ -500,7 +500,7 @@ or run the ECO rounds. Its findings:
        -0.065 to -0.097 ns (TNS -0.323 to -0.162 ns, run 49), but the
        re-spin's ``txfb`` from -0.175 to -2.068 ns (run 48), so the
        removal is not made.
-     - runs 48 and 49
+     - runs 48, 49 and 50
    * - T4
      - The chain finder never counts a run that ends at the endpoint (the
        ``wire4326`` to ``wire4323`` run ahead of
@@ -511,12 +511,16 @@ or run the ECO rounds. Its findings:
        ``rebuffer*`` cells, never a spare cell (a ``wire*`` buffer ends a
        run), in the global-route stage and the targeted round, and the
        global-route stage repairs the design after each removal
-       (``085b0f5``).
+       (``085b0f5``). The global-route stage no longer removes runs
+       (``cb8159d``): inside its incremental route the removal read
+       -10.6 to -40.1 ns on the re-spin's ``txfb_monitor`` and the route
+       stopped with GRT-0228 or GRT-0229, so runs are reported there and
+       taken apart by the ECO's targeted round.
      - replay of release 1.3's global route (run 49): ``txfb_monitor``
        -0.436 ns, hold +0.040 ns, TNS -1.941 ns against -0.427, +0.046 and
        -2.252 ns; run 48, where the re-spin's ``txfb`` read -0.120 ns
        after its first setup repair with no run found, against -0.912 ns
-       with the old finder
+       with the old finder; run 50, the removal's failures
    * - T5
      - The trial behind the chain limit of twelve had run with four.
      - low

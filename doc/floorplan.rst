@@ -188,6 +188,16 @@ The west column holds the stream unit, the tone map and the west halves of
 the engine and the MAC array, and the clock tree and hold buffers of the
 channels spill into it; the east column keeps the monitor's place free.
 
+In the final drop, whose placement is seeded from the base's, the
+monitor's place pushes the polyphase unit's cells into channel C. Its
+global placement therefore holds channel C at 55% with a partial
+blockage over the whole channel, and the west mouths of channels A and B
+at 30%. The blockages are removed before legalization
+(``place_channels`` and ``place_mouths`` in ``flow/txfb/setup.tcl``).
+Without the cap, the re-spin's channel C read 66% after the tree and its
+first global route crossed the coefficient SRAMs with 2,306 overflow
+(run 50).
+
 Clock tree
 ==========
 

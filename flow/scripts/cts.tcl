@@ -92,15 +92,16 @@ if {[sram_capture_window {*}$window_args 1]} {
 }
 
 # The setup repairs above can string dozens of rebuffers along one path (a
-# run of 30 sg13g2_buf_1 ahead of u_transform.u_butterfly1.diff_sum[7] in
-# the re-spin's final drop, -0.897 ns). Runs of twelve or more within
-# 60 um, on paths within 0.3 ns of failing, are removed here, while no
-# global route is held: removed inside the global-route stage's incremental
-# route they stopped it with GRT-0228 and GRT-0229.
+# run of 30 sg13g2_buf_1 within 64 um, half-perimeter, ahead of
+# u_transform.u_butterfly1.diff_sum[7] in the re-spin's final drop,
+# -0.897 ns). Runs of twelve or more within 100 um, on paths within 0.3 ns
+# of failing, are removed here, while no global route is held: removed
+# inside the global-route stage's incremental route they stopped it with
+# GRT-0228 and GRT-0229. Twelve repeaters would stand farther apart.
 source flow/scripts/eco_targets.tcl
 estimate_parasitics -placement
-set chains [eco_buffer_chains 0.3 12 rebuffer* 60.0]
-puts "buffer chains: [llength $chains] buffers in runs of 12 or more within 60 um on paths under 0.3 ns"
+set chains [eco_buffer_chains 0.3 12 rebuffer* 100.0]
+puts "buffer chains: [llength $chains] buffers in runs of 12 or more within 100 um on paths under 0.3 ns"
 if {[llength $chains]} {
   remove_buffers {*}$chains
   estimate_parasitics -placement
@@ -109,7 +110,7 @@ if {[llength $chains]} {
   repair_timing -hold -hold_margin $hold_margin
   adopt_region_cells
   detailed_placement
-  puts "buffer chains: [llength [eco_buffer_chains 0.3 12 rebuffer* 60.0]] buffers in runs left"
+  puts "buffer chains: [llength [eco_buffer_chains 0.3 12 rebuffer* 100.0]] buffers in runs left"
 }
 global_connect
 check_placement -verbose
