@@ -13,12 +13,12 @@ source flow/scripts/routing_layers.tcl
 # of the new tree on run 33's placement, 42 and 47 of them ahead of
 # u_transform.analysed[4] and [7] took txfb's global route to -1.558 and
 # -1.296 ns. Runs of twelve or more rebuffers within 60 um of each other on
-# paths within 0.3 ns of failing are reported after each setup repair and
-# left to the ECO's targeted round, which takes them apart on extracted
-# wires. They are not removed here. On the re-spin's txfb_monitor the
-# removal of 14 to 165 of them inside the incremental route read -10.6 to
-# -40.1 ns on the merged nets, and the route then stopped with edge usage
-# at 65534 or 65535 (GRT-0228, GRT-0229).
+# paths within 0.3 ns of failing are reported after each setup repair.
+# They are never removed inside the incremental route: on the re-spin's
+# txfb_monitor the removal of 14 to 165 of them there read -10.6 to -40.1 ns
+# on the merged nets, and the route then stopped with edge usage at 65534
+# or 65535 (GRT-0228, GRT-0229). Runs left on the last route go to the
+# ECO's targeted round, which takes them apart on extracted wires.
 source flow/scripts/eco_targets.tcl
 set grt_chain_length 12
 set grt_chain_slack 0.3
@@ -31,6 +31,24 @@ proc rebuffer_runs {label} {
 proc repair_setup_reporting_chains {} {
   repair_timing -setup -skip_pin_swap -skip_buffer_removal
   rebuffer_runs ", left to the ECO"
+}
+# Between a repair and a full route no route is held, so the runs can go
+# there as at the tree stage, on the placement estimate, and the full route
+# then routes the merged nets. The route's repairs spread a run wider than
+# the tree stage's (16 buffers within 114 um, half-perimeter, ahead of
+# u_transform.u_butterfly1.diff_sum[17] in the re-spin's final drop); twelve
+# repeaters would still stand farther apart than 200 um.
+proc remove_runs_before_route {} {
+  estimate_parasitics -placement
+  set chains [eco_buffer_chains $::grt_chain_slack $::grt_chain_length rebuffer* 200.0]
+  puts "buffer chains: [llength $chains] buffers in runs of $::grt_chain_length or more within 200 um on paths under $::grt_chain_slack ns, removed ahead of the full route"
+  if {![llength $chains]} return
+  remove_buffers {*}$chains
+  estimate_parasitics -placement
+  repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+  repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal
+  adopt_region_cells
+  detailed_placement
 }
 
 # nets that detour round the strips are long only once routed, so slew,
@@ -61,6 +79,7 @@ global_route -end_incremental -allow_congestion
 # Its nets then detour further than the incremental route had them, so
 # timing is repaired once more on that route (-0.915 ns had become -2.040).
 if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  remove_runs_before_route
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $congestion_repair -verbose
   estimate_parasitics -global_routing
@@ -72,6 +91,7 @@ if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   repair_timing -hold -hold_margin $hold_margin
   adopt_region_cells
   detailed_placement
+  remove_runs_before_route
   set congestion_repair2 $build/reports/congestion_repair2.rpt
   global_route -congestion_iterations 50 -allow_congestion \
     -congestion_report_file $congestion_repair2 -verbose
