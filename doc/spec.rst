@@ -5,8 +5,8 @@ bridgton-txfb transmit filter bank
 bridgton-txfb is the transmit filter bank of an HD-PLC IoT modem. It takes
 PAM symbols from the MAC on a 32-bit AXI4-Stream, maps every subband through
 a tone map, synthesizes a real 15.625 Msps line signal over 128 subbands with
-a cosine-modulated filter bank, reduces its peaks by one clip-and-refilter
-pass per symbol, and hands 12-bit samples to the DAC through an asynchronous
+a cosine-modulated filter bank, lowers its clip error by one
+clip-and-refilter pass per symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. Configuration arrives in-band on the same stream, marked by TUSER, and
 read data and monitor flags return on an 8-bit AXI4-Stream. The block is
 built in IHP SG13G2 with a 137.5 MHz core clock.

@@ -4,8 +4,8 @@ bridgton-txfb is the transmit filter bank of an HD-PLC IoT modem in IHP
 SG13G2 at 137.5 MHz. It maps PAM symbols from the MAC through a tone map,
 synthesizes a real 15.625 Msps line signal over 128 subbands with a
 cosine-modulated filter bank (a 128-point DCT-IV through a 64-point FFT and
-a 512-tap polyphase prototype), reduces its peaks by one clip-and-refilter
-pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
+a 512-tap polyphase prototype), lowers its clip error by one
+clip-and-refilter pass a symbol, and hands 12-bit samples to the DAC through an asynchronous
 FIFO. It has nine SRAMs and is flat, with no level below `txfb`. The base
 revision is `txfb`, and the final-drop revision `txfb_monitor` adds the
 notch-depth monitor under the define `TXFB_NOTCH_MONITOR` in the same
