@@ -37,7 +37,8 @@ $(ECO_BUILD)/1_synth.v: $(call eco_stamps,$(ECO_RTL) flow/scripts/synth.tcl flow
 ECO_OUT := 5_11_repeat_flags
 ECO_THREADS ?= 7
 ECO_INPUTS := $(ECO_FROZEN) $(ECO_FROZEN:.odb=.slow.spef) $(ECO_FROZEN:.odb=.fast.spef) eco/rtl.patch \
-  eco/repeat_flags.tcl flow/scripts/open.tcl flow/scripts/routing_layers.tcl flow/scripts/region_cells.tcl \
+  eco/repeat_flags.tcl eco/route_changed.tcl eco/splice_routes.tcl eco/wire_shapes.tcl eco/check_wires.tcl \
+  flow/scripts/open.tcl flow/scripts/routing_layers.tcl flow/scripts/region_cells.tcl \
   flow/txfb/setup.tcl flow/txfb/clock.tcl flow/txfb/parasitics.tcl flow/sdc/txfb.sdc
 # the own checks of the level read its folder as the flow's, whose rules
 # stamp the same files
@@ -46,11 +47,46 @@ $(call eco_stamps,$(sort $(ECO_RTL) flow/scripts/synth.tcl $(ECO_INPUTS))): $(EC
 	+$(call restamp,$@,file,$<)
 endif
 
+# The edits and placement, the changed nets' route in a scratch session
+# that holds every other net, and the copy of that route into the database.
+# A scratch session that has to release held nets stops with status 3, and
+# the next one routes them with the changed nets.
+ECO_RUN = ECO_FROZEN=$(ECO_FROZEN:.odb=) ECO_OUT=$(ECO_OUT) BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) \
+  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS)
 $(ECO_BUILD)/$(ECO_OUT).odb: $(call eco_stamps,$(ECO_INPUTS))
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	ECO_FROZEN=$(ECO_FROZEN:.odb=) ECO_OUT=$(ECO_OUT) BUILD=$(ECO_BUILD) THREADS=$(ECO_THREADS) \
-	  $(OPENROAD) -exit -no_init -threads $(ECO_THREADS) eco/repeat_flags.tcl > $(ECO_BUILD)/logs/$(ECO_OUT).log 2>&1
+	$(ECO_RUN) eco/repeat_flags.tcl > $(ECO_BUILD)/logs/$(ECO_OUT).log 2>&1
+	rm -f $(ECO_BUILD)/reports/$(ECO_OUT)_released.txt
+	for session in 1 2 3 4; do \
+	  $(ECO_RUN) eco/route_changed.tcl > $(ECO_BUILD)/logs/$(ECO_OUT)_route_$$session.log 2>&1; status=$$?; \
+	  test $$status -eq 3 || break; \
+	done; test $$status -eq 0
+	$(ECO_RUN) eco/splice_routes.tcl > $(ECO_BUILD)/logs/$(ECO_OUT)_splice.log 2>&1
 	$(call check_spares,$@,$(ECO_FROZEN:6_final.odb=3_2_place.odb))
+	$(call check_wires,$@)
+
+# Every net's wires against the frozen database: only the nets that the
+# scratch session routed may differ.
+ECO_ROUTED := $(ECO_BUILD)/reports/$(ECO_OUT)_routed.txt
+wire_check = CHECK_ODB=$1 WIRE_REFERENCE=$(ECO_FROZEN) ROUTED_NETS=$(ECO_ROUTED) timeout 1800 \
+  $(OPENROAD) -exit -no_init -threads 2 eco/check_wires.tcl > $(dir $1)logs/$(basename $(notdir $1))_wires.log 2>&1
+check_wires = $(call wire_check,$1) || \
+  { grep -E "violation|wire check|Error" $(dir $1)logs/$(basename $(notdir $1))_wires.log | head -20; mv $1 $1.failed; exit 1; }
+
+.PHONY: eco1-wires eco1-wires-fails
+eco1-wires:
+	$(call wire_check,$(ECO_BUILD)/6_final.odb); status=$$?; \
+	  grep -E "violation|wire check|Error" $(ECO_BUILD)/logs/6_final_wires.log | head -20; \
+	  test $$status -eq 0
+
+# the check must stop on a net that the ECO did not route
+eco1-wires-fails: $(ECO_BUILD)/$(ECO_OUT).odb eco/spoil_wires.tcl
+	CHECK_ODB=$< ROUTED_NETS=$(ECO_ROUTED) SPOILED_ODB=$(ECO_BUILD)/spoiled_wires.odb \
+	  $(OPENROAD) -exit -no_init eco/spoil_wires.tcl > $(ECO_BUILD)/logs/spoil_wires.log 2>&1
+	$(call wire_check,$(ECO_BUILD)/spoiled_wires.odb); status=$$?; \
+	  grep -E "violation|wire check|Error" $(ECO_BUILD)/logs/spoiled_wires_wires.log | head -5; \
+	  net=$$(sed -n 's/^spoiled: //p' $(ECO_BUILD)/logs/spoil_wires.log); \
+	  test $$status -eq 1 && test -n "$$net" && grep -qF "violation: $$net: wires differ" $(ECO_BUILD)/logs/spoiled_wires_wires.log
 
 # the level from a clean checkout: the frozen level first, then the patched
 # copy, its synthesis, the ECO, and fill, extraction and GDS by the
@@ -85,7 +121,7 @@ signoff-eco1:
 	  echo "=== make $$target"; \
 	  if ! $(MAKE) --no-print-directory $$target $(ECO_CHECK); then echo "make $$target failed"; status=1; fi; \
 	done; \
-	for target in fourstate-eco1 idle-power-eco1; do \
+	for target in fourstate-eco1 idle-power-eco1 eco1-wires; do \
 	  echo "=== make $$target"; \
 	  if ! $(MAKE) --no-print-directory $$target; then echo "make $$target failed"; status=1; fi; \
 	done; \

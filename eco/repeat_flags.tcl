@@ -293,9 +293,6 @@ foreach inst [$block getInsts] {
   if {![string match sg13g2_fill_* [[$inst getMaster] getName]]} { lappend cells_before [$inst getName] }
 }
 
-set congestion_report $build/reports/congestion_repeat_flags.rpt
-global_route -start_incremental -congestion_report_file $congestion_report
-
 # window_chained: set at the end of a complete window that does not end its
 # burst, cleared at every other window end and by the core reset
 set m u_notch_monitor
@@ -515,30 +512,20 @@ foreach name $cells_before {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
 puts "eco: [llength $new_cells] cells added, $removed removed, [llength $touched] nets to route again"
+set nets_file [open $build/reports/${eco_out}_nets.txt w]
 foreach net $touched {
   puts "eco: route again [$net getName]"
+  puts $nets_file [$net getName]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+close $nets_file
 global_connect
-global_route -end_incremental -allow_congestion
-global_route -start_incremental
-global_route -end_incremental -allow_congestion
 
-detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
-# Rerouted nets can break the antenna rule again after each repair: on run
-# 46's final drop a net was left at a ratio of 240.68 after two rounds.
-for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
-  repair_antennas
-  global_connect
-  global_route -start_incremental
-  global_route -end_incremental -allow_congestion
-  detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_drc.rpt -verbose 1
-}
-if {[check_antennas -report_file $build/reports/${eco_out}_antennas.rpt]} {
-  error "eco: antenna violations remain after the repair rounds"
-}
-check_placement -verbose
-write_db $build/$eco_out.odb
+# These nets are routed in a scratch session from the DEF, every other net
+# held as it lies (eco/route_changed.tcl), and their wires and diodes are
+# then copied in (eco/splice_routes.tcl).
+write_db $build/${eco_out}_placed.odb
+write_def $build/${eco_out}_placed.def

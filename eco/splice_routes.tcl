@@ -1,0 +1,100 @@
+source $::env(DESIGN_DIR)/setup.tcl
+set_thread_count $threads
+set eco_out $::env(ECO_OUT)
+read_db $build/${eco_out}_placed.odb
+set db [ord::get_db]
+set tech [$db getTech]
+set block [ord::get_db_block]
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build/${eco_out}_routed.odb
+set routed_block [[$routed getChip] getBlock]
+
+# diodes of the antenna repair and their signal pins, the supplies by
+# global_connect
+set diodes 0
+foreach inst [$routed_block getInsts] {
+  if {[$block findInst [$inst getName]] ne "NULL"} continue
+  set copy [odb::dbInst_create $block [$db findMaster [[$inst getMaster] getName]] [$inst getName]]
+  $copy setOrient [$inst getOrient]
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus [$inst getPlacementStatus]
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    [$copy findITerm [[$term getMTerm] getName]] connect [$block findNet [$net getName]]
+  }
+  incr diodes
+}
+global_connect
+
+# The routed nets' wires are copied path by path. Layers, vias and pins are
+# found by name, and each junction is mapped to the copy's own. The decoder
+# gives a patch's offsets only through arguments that Tcl cannot pass, so
+# they are read from the wire's data, where the patch starts.
+proc copy_wire {from to} {
+  global tech block
+  set wire [$to getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  set decoder [odb::dbWireDecoder]
+  set encoder [odb::dbWireEncoder]
+  $decoder begin [$from getWire]
+  $encoder begin [odb::dbWire_create $to]
+  set junctions [dict create]
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+    switch $opcode \
+      $odb::dbWireDecoder_PATH {
+        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } $odb::dbWireDecoder_JUNCTION {
+        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+      } $odb::dbWireDecoder_SHORT {
+        $encoder newPathShort [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } $odb::dbWireDecoder_VWIRE {
+        $encoder newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+      } $odb::dbWireDecoder_POINT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
+      } $odb::dbWireDecoder_POINT_EXT {
+        dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint_ext] 0]
+      } $odb::dbWireDecoder_VIA {
+        set via [$block findVia [[$decoder getVia] getName]]
+        if {$via eq "NULL"} { error "eco: no via [[$decoder getVia] getName] for [$to getName]" }
+        dict set junctions [$decoder getJunctionId] [$encoder addVia $via]
+      } $odb::dbWireDecoder_TECH_VIA {
+        dict set junctions [$decoder getJunctionId] [$encoder addTechVia [$tech findVia [[$decoder getTechVia] getName]]]
+      } $odb::dbWireDecoder_RECT {
+        set start [$decoder getJunctionId]
+        set wire [$from getWire]
+        $encoder addRect [$wire getData $start] [$wire getData [expr {$start + 1}]] \
+          [$wire getData [expr {$start + 2}]] [$wire getData [expr {$start + 3}]]
+      } $odb::dbWireDecoder_ITERM {
+        set term [$decoder getITerm]
+        $encoder addITerm [[$block findInst [[$term getInst] getName]] findITerm [[$term getMTerm] getName]]
+      } $odb::dbWireDecoder_BTERM {
+        $encoder addBTerm [$block findBTerm [[$decoder getBTerm] getName]]
+      } default {
+        error "eco: [$to getName] holds a wire opcode ($opcode) that the copy does not take"
+      }
+  }
+  $encoder end
+}
+
+source eco/wire_shapes.tcl
+set copied 0
+foreach net [$routed_block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set target [$block findNet [$net getName]]
+  if {$target eq "NULL"} { error "eco: [$net getName] is not in the database" }
+  copy_wire $net $target
+  if {[wire_shapes $target] ne [wire_shapes $net]} { error "eco: the copy of [$net getName] differs from its route" }
+  incr copied
+}
+puts "eco: $copied routed nets and $diodes diodes taken from the scratch session"
+
+if {[check_antennas -report_file $build/reports/${eco_out}_antennas.rpt]} {
+  error "eco: antenna violations remain after the repair rounds"
+}
+check_placement -verbose
+write_db $build/$eco_out.odb
