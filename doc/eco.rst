@@ -17,6 +17,9 @@ file                       contents
 ``eco/cases.patch``        the generator with the option on, and the cases it writes
 ``eco/bench.patch``        the testbench of the new level
 ``eco/repeat_flags.tcl``   the layout change, on a copy of the frozen final database
+``eco/route_changed.tcl``  the route of the changed nets, in a scratch session from the DEF
+``eco/splice_routes.tcl``  the copy of that route and its diodes into the database
+``eco/check_wires.tcl``    the check that no other net's wires differ from the frozen database
 ``eco/eco.mk``             the make targets of the level
 =========================  ==================================================================
 
@@ -109,14 +112,40 @@ the synchronized reset, keeps the fanout limit of 8.
 Routing
 =======
 
-The nets whose pins change lose their wires and are routed again in one
-incremental global and detailed route, with the antenna check after it.
-These are about 132 nets: the new cells' nets and the existing nets that
-gain or lose a load. The detailed router also reroutes neighbours where it
-repairs a spacing, which the trial on release 1.2's database (run 41)
-measured at about as many again: 272 nets in sign-off's count. The estimate
-is therefore 280 nets, and the level's goals bound the change at about
-twice the estimates: 110 cells added and 550 nets rerouted.
+The nets whose pins change are routed again, and every other net keeps its
+wires. These are about 132 nets: the new cells' nets and the existing nets
+that gain or lose a load. On the database itself the detailed router also
+rips up and reroutes neighbours and clock trunks where it repairs a
+spacing, whatever their wire type, so the route is made in a scratch
+session:
+
+1. ``eco/repeat_flags.tcl`` takes the changed nets' wires out and writes
+   the placed database, its DEF and the list of changed nets.
+2. ``eco/route_changed.tcl`` reads the LEFs and the DEF and holds every
+   other net: the net is made special, and its wires become special wires.
+   The detailed router extends a special wire at both ends by half its
+   width, so each segment is written that much shorter. The global and
+   detailed routers route the changed nets around the held shapes, and up
+   to four rounds of antenna repair follow. The session stops if a marker
+   remains.
+3. A held net that a marker still names after ten iterations, such as a
+   held wire over the pin of a new cell or diode, is released. The session
+   then stops with status 3, and make starts a new one that routes that net
+   with the changed ones, up to four sessions in all.
+4. ``eco/splice_routes.tcl`` copies the diodes and the routed wires into the
+   placed database path by path, compares each copy with its route, and
+   stops if ``check_antennas`` finds a violation.
+
+Read from the ``.odb`` rather than the DEF, the scratch session's detailed
+router crashed. After the stage, ``eco/check_wires.tcl`` compares every
+net's wire segments and vias with the frozen database and fails the stage
+if a net that the scratch session did not route differs. ``make
+eco1-wires`` runs it on the final database, and ``make eco1-wires-fails``
+shows it failing on a copy in which one held net has lost its wires.
+
+The estimate is therefore the changed nets and any released ones, about
+140, and the level's goals bound the change at about twice the estimates:
+110 cells added and 270 nets rerouted.
 
 Build and sign-off
 ==================
@@ -129,4 +158,5 @@ released final stage (fill, extraction, GDS) in
 ``txfb_monitor`` and a ``[frozen]`` table against the frozen final database
 (ports, pins, pin order, outline and placement), and then the project's
 own checks on the new level: scan shift, four-state on the patched RTL, the
-clock report, idle power with the patched bench, and utilization.
+clock report, idle power with the patched bench, utilization and the wire
+check.

@@ -107,6 +107,9 @@ proc route_changed {} {
     set file [open $build/reports/${eco_out}_released.txt a]
     puts $file [join $released \n]
     close $file
+    set file [open $build/reports/${eco_out}_released_drc.rpt a]
+    puts -nonewline $file $markers
+    close $file
     puts "eco: [llength $released] held nets released: [join $released {, }]"
     exit 3
   }

@@ -118,7 +118,7 @@ max = 110
 
 [[goal]]
 figure = "nets_rerouted"
-max = 550
+max = 270
 
 # the patched copy is made by make eco1-source, which the fault's copy of build/ holds
 [[fault]]
