@@ -678,7 +678,7 @@ is the ECO on release 1.2's database, signed off as run 41.
        change adds 13 flops, not about 16, since ``flag_repeats`` is not a
        register.
      - low
-     - Goals of 110 cells and 550 nets (``doc/eco.rst``). The planted
+     - Goals of 110 cells and 270 nets (``doc/eco.rst``). The planted
        fault edits the released RTL, which this level does not read, so
        the level has one of its own on the patched copy, a repeat chain
        kept across a burst end. The specification's register table gives

@@ -59,19 +59,22 @@ group                                     cells  where
                                                  response unit
 waiting and sending packet, bits 7:4      12     beside the response unit's flag registers
                                                  (x 400 to 570 um, y 120 to 280 um)
-data byte, bits 7:4                       4      an a21o between each bit's read-data gate and
-                                                 its output buffer
+data byte, bits 7:4                       7      an a21o between each bit's read-data gate and
+                                                 its output buffer, and three select gates
+                                                 beside ``flag_packet``
 ``ID``                                    9      beside the stream unit's address register and
                                                  ``packet[16]`` and ``packet[17]``
 tie cells and copy buffers                5      where no existing one has room
 ========================================  =====  ==================================================
 
-The estimate is 56 cells. The next state of ``window_chained`` is built
+The estimate is 59 cells. The next state of ``window_chained`` is built
 from the registers that hold the sample index, the symbols left in the
 window, the burst-end queue and the window's band enables, with the FIFO
 write as the sample strobe. The waiting packet's bits 7:4 use the merge
-select of bits 3:0, the data byte uses the select that puts bits 3:0 on
-``m_axis_tdata``, and the ``ID`` gates clear bit 8 and set bit 9 of the
+select of bits 3:0. The data byte takes them through three new gates
+(sg13g2_nor2b_1) that select a flag packet's bands byte, ``flag_packet``
+with ``bytes_left`` other than 2, since synthesis merges that select into
+the gates of bits 3:0. The ``ID`` gates clear bit 8 and set bit 9 of the
 read data as the response unit takes it, for a register read of address 0.
 The stream unit's state register is one-hot in the netlist (state 1 is the
 tone-map read, state 4 the coefficient read), which the gates read.
@@ -107,31 +110,37 @@ Every load that the script adds is taken from the signal's net or from a
 buffered copy of it, whichever has room and lies nearest. A copy's last
 free load goes to a new buffer (sg13g2_buf_2) that feeds the new loads, so
 that every net that gains a load, a clock leaf, the scan enable, a tie or
-the synchronized reset, keeps the fanout limit of 8.
+the synchronized reset, keeps the fanout limit of 8. Where every copy is
+full, the new buffer takes the place of the copy's load that lies nearest
+to the new cell and drives it too. A spare cluster's feed buffer and its
+net serve that cluster's spares only and are never taken as a copy.
 
 Routing
 =======
 
-The nets whose pins change are routed again, and every other net keeps its
-wires. These are about 132 nets: the new cells' nets and the existing nets
-that gain or lose a load. On the database itself the detailed router also
-rips up and reroutes neighbours and clock trunks where it repairs a
-spacing, whatever their wire type, so the route is made in a scratch
-session:
+The nets whose pins change are routed again, with the nets whose wires
+stand where a new cell now is, and every other net keeps its wires. On the
+database itself the detailed router also rips up and reroutes neighbours
+and clock trunks where it repairs a spacing, whatever their wire type, so
+the route is made in a scratch session:
 
-1. ``eco/repeat_flags.tcl`` takes the changed nets' wires out and writes
-   the placed database, its DEF and the list of changed nets.
+1. ``eco/repeat_flags.tcl`` takes out the wires of the nets whose pins
+   changed, and of every net whose wires cross a new cell's outline on
+   Metal1 or one of its pins on Metal2, since the new cells stand on free
+   sites that the frozen routes ran over. It writes the placed database,
+   its DEF and the list of these nets.
 2. ``eco/route_changed.tcl`` reads the LEFs and the DEF and holds every
    other net: the net is made special, and its wires become special wires.
    The detailed router extends a special wire at both ends by half its
    width, so each segment is written that much shorter. The global and
-   detailed routers route the changed nets around the held shapes, and up
+   detailed routers route the listed nets around the held shapes, and up
    to four rounds of antenna repair follow. The session stops if a marker
    remains.
-3. A held net that a marker still names after ten iterations, such as a
-   held wire over the pin of a new cell or diode, is released. The session
-   then stops with status 3, and make starts a new one that routes that net
-   with the changed ones, up to four sessions in all.
+3. A held net that a marker still names after ten iterations is released;
+   where the markers name no held net, the held nets with a shape on
+   Metal1 to Metal3 within 1 um of a marker are. The session then stops
+   with status 3, and make starts a new one that routes the released nets
+   anew with the listed ones, up to four sessions in all.
 4. ``eco/splice_routes.tcl`` copies the diodes and the routed wires into the
    placed database path by path, compares each copy with its route, and
    stops if ``check_antennas`` finds a violation.
@@ -143,9 +152,10 @@ if a net that the scratch session did not route differs. ``make
 eco1-wires`` runs it on the final database, and ``make eco1-wires-fails``
 shows it failing on a copy in which one held net has lost its wires.
 
-The estimate is therefore the changed nets and any released ones, about
-140, and the level's goals bound the change at about twice the estimates:
-110 cells added and 270 nets rerouted.
+The estimate is about 135 nets whose pins change and about 70 whose wires
+cross a new cell, about 205 in all. The level's goals bound the change at
+110 cells added, about twice the 59 estimated, and 270 nets rerouted,
+twice the nets whose pins change.
 
 Build and sign-off
 ==================

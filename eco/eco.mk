@@ -56,7 +56,8 @@ ECO_RUN = ECO_FROZEN=$(ECO_FROZEN:.odb=) ECO_OUT=$(ECO_OUT) BUILD=$(ECO_BUILD) T
 $(ECO_BUILD)/$(ECO_OUT).odb: $(call eco_stamps,$(ECO_INPUTS))
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(ECO_RUN) eco/repeat_flags.tcl > $(ECO_BUILD)/logs/$(ECO_OUT).log 2>&1
-	rm -f $(ECO_BUILD)/reports/$(ECO_OUT)_released.txt $(ECO_BUILD)/reports/$(ECO_OUT)_released_drc.rpt
+	rm -f $(ECO_BUILD)/reports/$(ECO_OUT)_released.txt $(ECO_BUILD)/reports/$(ECO_OUT)_released_drc.rpt \
+	  $(ECO_BUILD)/logs/$(ECO_OUT)_route_*.log
 	for session in 1 2 3 4; do \
 	  $(ECO_RUN) eco/route_changed.tcl > $(ECO_BUILD)/logs/$(ECO_OUT)_route_$$session.log 2>&1; status=$$?; \
 	  test $$status -eq 3 || break; \

@@ -77,8 +77,9 @@ proc load_count {net} {
 }
 
 # A net that carries the same value as the given one, directly or through
-# buffers and delay cells other than the spares, and whose driver lies
-# nearest to the new load. A
+# buffers and delay cells other than the spares and their feeds, and whose
+# driver lies nearest to the new load. A spare cluster's feed buffer drives a
+# dont_touch net that serves its own spares only. A
 # copy's last free load goes to a new buffer rather than to the load, so that
 # every net stays within the fanout limit and has room for the next load.
 proc copies {net} {
@@ -91,7 +92,8 @@ proc copies {net} {
     foreach term [$candidate getITerms] {
       if {[$term isOutputSignal] || [string match spare_* [[$term getInst] getName]]} continue
       if {[regexp {^sg13g2_(buf|dlygate)} [[[$term getInst] getMaster] getName]]} {
-        lappend queue [pin_net [$term getInst] X]
+        set output [pin_net [$term getInst] X]
+        if {![$output isDoNotTouch]} { lappend queue $output }
       }
     }
   }
@@ -121,10 +123,27 @@ proc copy_with_room {net near} {
   set copy [nearest_with_room [copies $net] $near 2]
   if {$copy ne "NULL"} { return $copy }
   set copy [nearest_with_room [copies $net] $near 1]
-  if {$copy eq "NULL"} { error "eco: no copy of [$net getName] has room for a load" }
   set buffer [add_cell repeat_copy_$copy_buffers sg13g2_buf_2 $near]
   set output [add_net repeat_copy_${copy_buffers}_net]
   incr copy_buffers
+  if {$copy eq "NULL"} {
+    # Every copy is full: the new buffer takes the place of the load of the
+    # nearest copy that lies nearest to the new cell, and drives that load.
+    set copy [nearest_with_room [copies $net] $near 0]
+    if {$copy eq "NULL"} { error "eco: no copy of [$net getName] is within the fanout limit" }
+    set moved NULL
+    foreach term [$copy getITerms] {
+      if {[$term isOutputSignal] || [string match spare_* [[$term getInst] getName]]} continue
+      set distance [distance [centre [$term getInst]] $near]
+      if {$moved eq "NULL" || $distance < $moved_distance} {
+        set moved $term
+        set moved_distance $distance
+      }
+    }
+    if {$moved eq "NULL"} { error "eco: no load of [$copy getName] can move to a buffer" }
+    connect [$moved getInst] [[$moved getMTerm] getName] $output
+    puts "eco: [$buffer getName] also drives [[$moved getInst] getName]/[[$moved getMTerm] getName] of [$copy getName]"
+  }
   connect $buffer A $copy
   connect $buffer X $output
   puts "eco: [$buffer getName] copies [$net getName] from [$copy getName]"
@@ -338,9 +357,11 @@ for {set band 0} {$band < 4} {incr band} {
 }
 
 # The response unit's flag registers take bits 7:4 as they take bits 3:0:
-# the waiting packet through the merge select that bits 3:0 use, the sending
-# packet on the clock gate of bits 3:0, and the data byte through the select
-# that puts bits 3:0 on m_axis_tdata.
+# the waiting packet through the merge select that bits 3:0 use, and the
+# sending packet on the clock gate of bits 3:0. The data byte takes them
+# while a flag packet sends its bands byte (bytes_left other than 2), when
+# bits 7:4 read zero; synthesis merges that select into the gates of bits
+# 3:0, so it is built anew.
 set r u_stream.u_response
 # the repairs may have sized the selects up, so any a21o serves
 set merge_gate [driver_of [pin_net [find_inst $r.flag_pending_bands[0]_reg] D]]
@@ -349,13 +370,12 @@ if {![regexp {^sg13g2_a21o_[0-9]+$} [[$merge_gate getMaster] getName]] || \
   error "eco: flag_pending_bands\[0\] is not fed by an a21o of its own value"
 }
 set merge [pin_net $merge_gate A2]
-set output_buffer [driver_of [[$block findBTerm {m_axis_tdata[0]}] getNet]]
-set byte_gate [driver_of [pin_net $output_buffer A]]
-if {![regexp {^sg13g2_a21o_[0-9]+$} [[$byte_gate getMaster] getName]] || \
-    [pin_net $byte_gate A1] ne [q $r.flag_packet_bands[0]]} {
-  error "eco: m_axis_tdata\[0\] is not fed by an a21o of flag_packet_bands\[0\]"
-}
-set byte_select [pin_net $byte_gate A2]
+set second_byte [add_gate repeat_second_byte sg13g2_nor2b_1 $r.flag_packet_reg [list \
+  A [q $r.bytes_left[0]] B_N [q $r.bytes_left[1]] Y output]]
+set type_byte [add_gate repeat_type_byte sg13g2_nor2b_1 $r.flag_packet_reg [list \
+  A [q $r.bytes_left[2]] B_N $second_byte Y output]]
+set byte_select [add_gate repeat_bands_byte sg13g2_nor2b_1 $r.flag_packet_reg [list \
+  A $type_byte B_N [q $r.flag_packet] Y output]]
 for {set band 0} {$band < 4} {incr band} {
   set bit [expr {$band + 4}]
   set pending [add_flop $r.flag_pending_bands[$bit] $r.flag_pending_bands[$band]]
@@ -507,11 +527,49 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
+# A new cell stands where the frozen routes ran over free sites: a net whose
+# wires cross its outline on Metal1, or one of its pins on Metal2, must
+# move, and is routed again too. The frozen wires' shapes are read as the
+# wire check reads them.
+source eco/wire_shapes.tcl
+set outlines {}
+set pin_boxes {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    set box [$term getBBox]
+    lappend pin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc overlaps {boxes x1 y1 x2 y2} {
+  foreach box $boxes {
+    lassign $box a b c d
+    if {$x1 < $c && $x2 > $a && $y1 < $d && $y2 > $b} { return 1 }
+  }
+  return 0
+}
+set crossing 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch $touched $net] >= 0} continue
+  foreach shape [wire_shapes $net] {
+    lassign $shape layer x1 y1 x2 y2
+    if {($layer eq "Metal1" && [overlaps $outlines $x1 $y1 $x2 $y2]) || \
+        ($layer eq "Metal2" && [overlaps $pin_boxes $x1 $y1 $x2 $y2])} {
+      lappend touched $net
+      incr crossing
+      break
+    }
+  }
+}
+puts "eco: $crossing nets cross a new cell on Metal1 or its pins on Metal2"
+
 set removed 0
 foreach name $cells_before {
   if {[$block findInst $name] eq "NULL"} { incr removed }
 }
-puts "eco: [llength $new_cells] cells added, $removed removed, [llength $touched] nets to route again"
+puts "eco: [llength $new_cells] cells added, $removed removed, [llength $touched] nets to route again ($crossing of them for their wires)"
 set nets_file [open $build/reports/${eco_out}_nets.txt w]
 foreach net $touched {
   puts "eco: route again [$net getName]"

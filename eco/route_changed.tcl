@@ -14,13 +14,19 @@ read_def $build/${eco_out}_placed.def
 set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_signal_layer-$top_signal_layer
 source flow/scripts/routing_layers.tcl
 
-# the changed nets, and the held nets that an earlier session released
+# the changed nets, and the held nets that an earlier session released; a
+# released net is routed anew, since its frozen wires are what stood in the
+# way
 set changed [dict create]
 foreach list [list $build/reports/${eco_out}_nets.txt $build/reports/${eco_out}_released.txt] {
   if {![file exists $list]} continue
   set file [open $list]
   foreach name [split [string trim [read $file]] \n] {
     dict set changed $name 1
+    if {[string match *_released.txt $list]} {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
   }
   close $file
 }
@@ -82,6 +88,43 @@ if {[dict size $changed]} {
 }
 puts "eco: $held nets held"
 
+# the held signal nets with a shape on Metal1 to Metal3 within the margin
+# (um) of a marker's box
+proc held_near {markers margin} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round($margin * $dbu)}]
+  set boxes {}
+  foreach {all x1 y1 x2 y2} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $markers] {
+    lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+      [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
+  }
+  if {![llength $boxes]} { error "eco: no marker box could be read from the report" }
+  set near {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set found 0
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} continue
+        set layer [$sbox getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ni {Metal1 Metal2 Metal3}} continue
+        foreach box $boxes {
+          lassign $box a b c d
+          if {[$sbox xMin] < $c && [$sbox xMax] > $a && [$sbox yMin] < $d && [$sbox yMax] > $b} {
+            set found 1
+            break
+          }
+        }
+        if {$found} break
+      }
+      if {$found} break
+    }
+    if {$found} { lappend near [$net getName] }
+  }
+  return $near
+}
+
 # A held net that a marker still names after ten iterations is released:
 # the router cannot move its shapes, and such a marker would stand to the
 # end of the iterations, at about half a minute each. The session then
@@ -102,6 +145,12 @@ proc route_changed {} {
     if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
       lappend released [$net getName]
     }
+  }
+  # A marker that names no held net is one that the held wires round it
+  # leave no way out of: the held nets with a shape within a micron of such
+  # a marker are released.
+  if {![llength $released] && [string length $markers]} {
+    set released [held_near $markers 1.0]
   }
   if {[llength $released]} {
     set file [open $build/reports/${eco_out}_released.txt a]

@@ -31,6 +31,30 @@ global_connect
 # found by name, and each junction is mapped to the copy's own. The decoder
 # gives a patch's offsets only through arguments that Tcl cannot pass, so
 # they are read from the wire's data, where the patch starts.
+# A path's non-default rule follows its opcode (RULE), so each path is
+# begun only once the next opcode shows whether it has one.
+proc copy_rule {rule} {
+  global tech block
+  set name [[$rule getNonDefaultRule] getName]
+  set ndr [$block findNonDefaultRule $name]
+  if {$ndr eq "NULL"} { set ndr [$tech findNonDefaultRule $name] }
+  if {$ndr eq "NULL"} { error "eco: no non-default rule $name in the database" }
+  set copy [$ndr getLayerRule [$tech findLayer [[$rule getLayer] getName]]]
+  if {$copy eq "NULL"} { error "eco: rule $name has no layer [[$rule getLayer] getName] in the database" }
+  return $copy
+}
+
+proc begin_path {encoder path rule} {
+  lassign $path kind junction layer type
+  set extra [expr {$rule eq "" ? {} : [list $rule]}]
+  switch $kind {
+    path { $encoder newPath $layer $type {*}$extra }
+    junction { $encoder newPath $junction $type {*}$extra }
+    short { $encoder newPathShort $junction $layer $type {*}$extra }
+    vwire { $encoder newPathVirtualWire $junction $layer $type {*}$extra }
+  }
+}
+
 proc copy_wire {from to} {
   global tech block
   set wire [$to getWire]
@@ -40,20 +64,31 @@ proc copy_wire {from to} {
   $decoder begin [$from getWire]
   $encoder begin [odb::dbWire_create $to]
   set junctions [dict create]
+  set pending {}
   while {1} {
     set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_RULE} {
+      if {![llength $pending]} { error "eco: [$to getName] has a rule with no path before it" }
+      begin_path $encoder $pending [copy_rule [$decoder getRule]]
+      set pending {}
+      continue
+    }
+    if {[llength $pending]} {
+      begin_path $encoder $pending ""
+      set pending {}
+    }
     if {$opcode == $odb::dbWireDecoder_END_DECODE} break
     switch $opcode \
       $odb::dbWireDecoder_PATH {
-        $encoder newPath [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+        set pending [list path {} [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
       } $odb::dbWireDecoder_JUNCTION {
-        $encoder newPath [dict get $junctions [$decoder getJunctionValue]] [$decoder getWireType]
+        set pending [list junction [dict get $junctions [$decoder getJunctionValue]] {} [$decoder getWireType]]
       } $odb::dbWireDecoder_SHORT {
-        $encoder newPathShort [dict get $junctions [$decoder getJunctionValue]] \
-          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+        set pending [list short [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
       } $odb::dbWireDecoder_VWIRE {
-        $encoder newPathVirtualWire [dict get $junctions [$decoder getJunctionValue]] \
-          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]
+        set pending [list vwire [dict get $junctions [$decoder getJunctionValue]] \
+          [$tech findLayer [[$decoder getLayer] getName]] [$decoder getWireType]]
       } $odb::dbWireDecoder_POINT {
         dict set junctions [$decoder getJunctionId] [$encoder addPoint {*}[$decoder getPoint]]
       } $odb::dbWireDecoder_POINT_EXT {

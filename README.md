@@ -96,7 +96,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 |---|---|
 | `make ci` | the test command: bench, coverage, mutants and planted faults under `signoff`, the four-state check and its failing copy for both revisions, the flow through placement with its stage and floorplan checks, `signoff --early` on the placed database of each revision, the gate-enable check, the bench checkers and their mutants, the failing inputs of the clock, utilization and gate-enable checks, and for `txfb_monitor_eco1` the patches, its bench, mutants and planted fault, and `signoff --early` on its synthesized netlist |
 | `make signoff` | the three levels from a clean checkout at pinned thread counts (6, and 7 for routing and the late change's ECO): each revision's layout to GDS, then `txfb_monitor_eco1` on the frozen database of `txfb_monitor`; for each level `signoff run --record`, the own checks and the hand-off views on its final netlist and layout, logs in `build/signoff-<level>.log`. It exits with an error while an own check fails. |
-| `make eco1`, `make signoff-eco1` | the late change's level alone: the frozen level by the released scripts, the patched copy (`make eco1-source`, `build/eco1/`), its synthesis, the ECO (`eco/repeat_flags.tcl`) and the released final stage, into `build/txfb_monitor_eco1/`; then its sign-off, own checks and hand-off views (`build/handoff/txfb_monitor_eco1/`) |
+| `make eco1`, `make signoff-eco1` | the late change's level alone: the frozen level by the released scripts, the patched copy (`make eco1-source`, `build/eco1/`), its synthesis, the ECO (`eco/repeat_flags.tcl`: the edits and their placement; `eco/route_changed.tcl`: the changed nets' route in a scratch session that holds every other net; `eco/splice_routes.tcl`: that route copied into the database) and the released final stage, into `build/txfb_monitor_eco1/`; then its sign-off, own checks and hand-off views (`build/handoff/txfb_monitor_eco1/`) |
 | `make handoff REVISION=...` | the hand-off views of a revision's final database in `build/handoff/<revision>/` (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow by stage in `build/<revision>/` (`REVISION=txfb` by default, or `txfb_monitor`). `eco` runs eight timing ECO rounds on the routed database (`flow/scripts/eco.tcl`), each on its own extraction, and `make final FINAL_FROM=5_2_route` skips them. |
@@ -126,11 +126,13 @@ and that a stamp written for the first time takes its file's date.
 | tree shape | part of `make cts` | the port drives the two fork buffers, each trunk only taps and unit gates | 8 loads a clock net |
 | cell classes | `flow/scripts/cell_classes.tcl` | cell area by class and unit | none, a report |
 | channel mouths | `make channel-mouths` | nets through each channel mouth at global route | none, a report |
+| wire check | `make eco1-wires`, and after the ECO stage | every net's wires in `txfb_monitor_eco1` against the frozen database | only the nets that the ECO routed differ |
 
 `make signoff-eco1` runs the same checks on `txfb_monitor_eco1`, with
-four-state on the patched RTL and idle power with the patched bench.
-Every check with a limit must fail on a bad input. The first nine have a
-`-fails` target (for example `make scan-shift-fails`), and
+four-state on the patched RTL, idle power with the patched bench, and the
+wire check. Every check with a limit must fail on a bad input. The first
+nine have a `-fails` target (for example `make scan-shift-fails`), the
+wire check has `make eco1-wires-fails` (a held net's wires taken out), and
 `flow/scripts/spoil_clock_trunks.tcl` spoils a tree database for the shape
 check (run 30).
 
