@@ -128,6 +128,66 @@ foreach net [$routed_block getNets] {
 }
 puts "eco: $copied routed nets and $diodes diodes taken from the scratch session"
 
+# The scratch session's router reads the held wires by the rules of special
+# nets, and came too near some held vias and wire ends: run 50's first
+# splice left 37 Metal2 spacing markers and 5 shorts at sign-off, each
+# between a held net and a routed one. A detailed route on the database
+# repairs them with every rule, ripping up only nets at a marker. Each
+# routed net is touched within the incremental global route, so that its
+# guides follow its new pins. The nets whose wires the repair changes join
+# the routed list, which the wire check reads.
+set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_signal_layer-$top_signal_layer
+source flow/scripts/routing_layers.tcl
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [wire_shapes $net]
+}
+proc repair_route {} {
+  global build eco_out
+  detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_repair_drc.rpt -verbose 1
+}
+global_route -start_incremental
+foreach net [$routed_block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set target [$block findNet [$net getName]]
+  foreach term [$target getITerms] {
+    $term disconnect
+    $term connect $target
+    break
+  }
+}
+global_route -end_incremental -allow_congestion
+repair_route
+for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
+  repair_antennas
+  global_connect
+  global_route -start_incremental
+  global_route -end_incremental -allow_congestion
+  repair_route
+}
+set report $build/reports/${eco_out}_repair_drc.rpt
+if {[file exists $report] && [file size $report]} {
+  error "eco: the repair route left violations, see ${eco_out}_repair_drc.rpt"
+}
+set file [open $build/reports/${eco_out}_routed.txt]
+set routed_names [dict create]
+foreach name [split [string trim [read $file]] \n] { dict set routed_names $name 1 }
+close $file
+set repaired {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $routed_names [$net getName]]} continue
+  if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [wire_shapes $net]} {
+    lappend repaired [$net getName]
+  }
+}
+if {[llength $repaired]} {
+  set file [open $build/reports/${eco_out}_routed.txt a]
+  puts $file [join $repaired \n]
+  close $file
+}
+puts "eco: the repair route changed [llength $repaired] more nets: [join $repaired {, }]"
+
 if {[check_antennas -report_file $build/reports/${eco_out}_antennas.rpt]} {
   error "eco: antenna violations remain after the repair rounds"
 }
