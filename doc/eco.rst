@@ -142,8 +142,14 @@ the route is made in a scratch session:
    with status 3, and make starts a new one that routes the released nets
    anew with the listed ones, up to four sessions in all.
 4. ``eco/splice_routes.tcl`` copies the diodes and the routed wires into the
-   placed database path by path, compares each copy with its route, and
-   stops if ``check_antennas`` finds a violation.
+   placed database path by path and compares each copy with its route.
+   The scratch session's router reads the held wires by the rules of
+   special nets and comes too near some held vias and wire ends, so a
+   detailed route on the database, on the routed nets' guides copied from
+   the scratch session, repairs those places with every rule; it rips up
+   only nets at a marker, and the nets whose wires it changes join the
+   routed list. The stage stops if a marker or an antenna violation
+   remains, or if a routed net has no wires.
 
 Read from the ``.odb`` rather than the DEF, the scratch session's detailed
 router crashed. After the stage, ``eco/check_wires.tcl`` compares every
@@ -152,10 +158,11 @@ if a net that the scratch session did not route differs. ``make
 eco1-wires`` runs it on the final database, and ``make eco1-wires-fails``
 shows it failing on a copy in which one held net has lost its wires.
 
-The estimate is about 135 nets whose pins change and about 70 whose wires
-cross a new cell, about 205 in all. The level's goals bound the change at
-110 cells added, about twice the 59 estimated, and 270 nets rerouted,
-twice the nets whose pins change.
+The estimate is about 135 nets whose pins change, about 70 whose wires
+cross a new cell and about 40 that the repair route moves, about 245 in
+all. The level's goals bound the change at 110 cells added, about twice
+the 59 estimated, and 270 nets rerouted, twice the nets whose pins
+change.
 
 Build and sign-off
 ==================

@@ -116,6 +116,20 @@ proc copy_wire {from to} {
   $encoder end
 }
 
+# a routed net's guides, which the repair route below reads
+proc copy_guides {from to} {
+  global tech
+  $to clearGuides
+  foreach guide [$from getGuides] {
+    set via_layer [$guide getViaLayer]
+    if {$via_layer ne "NULL"} { set via_layer [$tech findLayer [$via_layer getName]] }
+    set copy [odb::dbGuide_create $to [$tech findLayer [[$guide getLayer] getName]] $via_layer \
+      [$guide getBox] [$guide isCongested]]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    $copy setIsJumper [$guide isJumper]
+  }
+}
+
 source eco/wire_shapes.tcl
 set copied 0
 foreach net [$routed_block getNets] {
@@ -123,6 +137,7 @@ foreach net [$routed_block getNets] {
   set target [$block findNet [$net getName]]
   if {$target eq "NULL"} { error "eco: [$net getName] is not in the database" }
   copy_wire $net $target
+  copy_guides $net $target
   if {[wire_shapes $target] ne [wire_shapes $net]} { error "eco: the copy of [$net getName] differs from its route" }
   incr copied
 }
@@ -132,10 +147,11 @@ puts "eco: $copied routed nets and $diodes diodes taken from the scratch session
 # nets, and came too near some held vias and wire ends: run 50's first
 # splice left 37 Metal2 spacing markers and 5 shorts at sign-off, each
 # between a held net and a routed one. A detailed route on the database
-# repairs them with every rule, ripping up only nets at a marker. Each
-# routed net is touched within the incremental global route, so that its
-# guides follow its new pins. The nets whose wires the repair changes join
-# the routed list, which the wire check reads.
+# repairs them with every rule, ripping up only nets at a marker, on the
+# routed nets' guides from the scratch session. An incremental global
+# route ahead of it would take the wires of every net whose pins it sees
+# change, and leave the new nets unrouted (run 50). The nets whose wires
+# the repair changes join the routed list, which the wire check reads.
 set_routing_layers -signal $min_signal_layer-$top_signal_layer -clock $min_signal_layer-$top_signal_layer
 source flow/scripts/routing_layers.tcl
 set before [dict create]
@@ -147,17 +163,6 @@ proc repair_route {} {
   global build eco_out
   detailed_route -droute_end_iter $::env(DRT_END_ITER) -output_drc $build/reports/${eco_out}_repair_drc.rpt -verbose 1
 }
-global_route -start_incremental
-foreach net [$routed_block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set target [$block findNet [$net getName]]
-  foreach term [$target getITerms] {
-    $term disconnect
-    $term connect $target
-    break
-  }
-}
-global_route -end_incremental -allow_congestion
 repair_route
 for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
   repair_antennas
@@ -169,6 +174,12 @@ for {set round 0} {$round < 4 && [check_antennas]} {incr round} {
 set report $build/reports/${eco_out}_repair_drc.rpt
 if {[file exists $report] && [file size $report]} {
   error "eco: the repair route left violations, see ${eco_out}_repair_drc.rpt"
+}
+foreach net [$routed_block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[[$block findNet [$net getName]] getWire] eq "NULL"} {
+    error "eco: [$net getName] has no wires after the repair route"
+  }
 }
 set file [open $build/reports/${eco_out}_routed.txt]
 set routed_names [dict create]
