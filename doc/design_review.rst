@@ -540,8 +540,8 @@ or run the ECO rounds. Its findings:
        spare, and the cell classes count them as padding and the own
        buffers as leaves (``fab5d4e``).
      - probe of release 1.3's fifth-round databases (run 49): the trim
-       reaches 8 buffers in ``txfb`` (6 capture pads) against 3; no ECO
-       round with it has run on a release 1.4 database
+       reaches 8 buffers in ``txfb`` (6 capture pads) against 3; release
+       1.4 (run 50) ran every ECO round with it
    * - T7
      - Barring sg13g2_buf_1 and buf_2 in the ECO's design repair leaves its
        cause, antenna diodes that take nets over the fanout limit, in
@@ -559,8 +559,8 @@ or run the ECO rounds. Its findings:
        against -0.193 and -0.330 ns; with the estimate as the source and a
        setup repair that only sizes, the final drop's second round read
        -0.274 ns against -1.049 ns, at a cost of up to 0.06 ns of hold in
-       the first rounds; no ECO round with these fixes has run on a
-       release 1.4 database
+       the first rounds; in release 1.4 (run 50) the final drop's second
+       round read -0.738 ns after -0.734 ns in the first
    * - T8
      - The floorplan document still gave one pad skew for both revisions
        and did not describe the new leaves.

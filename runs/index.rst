@@ -60,7 +60,11 @@ Run 48 builds run 46's placements to global route with the sized tree,
 and with the flow findings' fixes on top; its row gives ``txfb``'s figures
 with both, the removal on the last route left out. Run 49 replays each
 finding's fix on release 1.3's databases at the stage where it acts; its
-row gives ``txfb_monitor``'s second ECO round.
+row gives ``txfb_monitor``'s second ECO round. Run 50 is release 1.4:
+both revisions by ``make signoff``'s commands from a clean checkout, and
+the late change's level by ``make eco1`` and ``make signoff-eco1`` on its
+build; its row gives ``txfb_monitor``'s figures (``txfb``: setup +0.164
+ns, hold +0.088 ns; ``txfb_monitor_eco1`` in its record).
 
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================
 run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow     DRC    cell area (um2)  record
@@ -114,4 +118,5 @@ run  stage reached            commit   WNS (ns)  TNS (ns)  hold (ns)  overflow  
 47   global route, trials     2c24ca3  -0.169    -0.479    +0.051     0            n/a    621,080          :doc:`47_area`
 48   global route, trials     3a31ae9  -0.175    -0.619    +0.052     0            n/a    653,928          :doc:`48_respin_trial`
 49   ECO round 2, replays     f919493  -0.274    not read  +0.023     n/a          n/a    not taken        :doc:`49_findings`
+50   make signoff, release    75a79ad  +0.093    0         +0.101     0            0      791,265          :doc:`50_release`
 ===  =======================  =======  ========  ========  =========  ===========  =====  ===============  ===============================

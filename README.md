@@ -15,7 +15,7 @@ frozen at `cc0288f` and synthesizes to the same netlist. The third level,
 bits 7:4 of the notch flag, `ID` 0x54460201), made as an ECO on the frozen
 final layout of `txfb_monitor` ([doc/eco.rst](doc/eco.rst)).
 
-<img src="runs/39_route.png" width="260" alt="routed txfb, run 39, release 1.2">
+<img src="runs/50_route.png" width="260" alt="routed txfb, run 50, release 1.4">
 
 | release | commit | built by | `signoff` |
 |---|---|---|---|
@@ -23,32 +23,27 @@ final layout of `txfb_monitor` ([doc/eco.rst](doc/eco.rst)).
 | 1.1 | `f7b3c6c` | run 33, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
 | 1.2 | `4897bb3` | run 39, `make signoff` from a clean checkout | PASS, 30 checks, both revisions |
 | 1.3 | `553c570` | run 40 (the frozen levels from a clean checkout), then run 44, `make signoff` in run 40's build | PASS, 30 checks, all three levels |
+| 1.4 | `3527069` | run 50: both revisions by `make signoff`'s commands from a clean checkout of `75a79ad` (the same flow), then `make eco1` and `make signoff-eco1` at `3527069` on that build | PASS, 30 checks for each revision and 31 for the late change's level |
 
-Release 1.3 is current. Release 1.4, a base-layer re-spin of both
-revisions with spare-cell clusters for metal-only changes, the clock
-tree's buffers sized to their loads and the flow's open review findings
-closed, is in progress on `main` and has not been built by `make signoff`
-yet (see "Open items"). Releases 1.0 to 1.3 stay buildable from their
-commits, and each release's runs are described in the
-[run index](runs/index.rst). Of the project's own checks, scan shift,
-four-state, idle power and the clock report pass at every level of release
-1.3. Utilization passes in `txfb` and misses in the final drop and its ECO
-level (58.8% and 58.9% against 55%), so neither is signed off as a whole.
+Release 1.4 is current: both revisions laid out again with spare-cell
+clusters for metal-only changes, the clock tree's buffers sized to their
+loads, the flow's review findings and the register-address mend
+(interface, "Configuration packets"), and the late change made again as an
+ECO on the new final drop. Releases 1.0 to 1.3 stay buildable from their
+commits; release 1.3's late change (an ECO whose detailed route was free
+to reroute neighbours) runs at `553c570`. Each release's runs are
+described in the [run index](runs/index.rst). Of the project's own checks
+on release 1.4, scan shift, four-state, idle power and the spare report
+pass at every level; the clock report misses in every level (see "Open
+items"), and utilization passes in `txfb` and misses in the final drop and
+its ECO level, so no level is signed off as a whole by the own checks.
 
 ## Targets and results
 
-The figures of `txfb` and `txfb_monitor` come from run 39 (`make
-signoff` on a clean checkout of `4897bb3`, release 1.2), and came back
-exactly in runs 40, 42 and 44. Those of `txfb_monitor_eco1` come from run
-44 (`make signoff` of `553c570`), and run 42 read the same. Runs are
-recorded in [runs/](runs/index.rst). The spare rows come from run 46, which took
-the spares alone (`3f0e4c5`) through the whole flow on release 1.3's tree.
-Both revisions passed `signoff` with 30 checks, and the late change's
-level on its final drop with 31 once its ECO repaired antennas in more
-rounds (`5a8d388`). Of the own checks,
-`txfb` missed the clock report's SRAM section (bank 2 at 0.273 ns against
-0.25 ns) and `txfb_monitor` utilization (61.8%, the tree not yet sized).
-No release has the spares yet.
+The figures come from run 50: those of `txfb` and `txfb_monitor` from its
+build of `75a79ad`, and those of `txfb_monitor_eco1` from `make eco1` and
+`make signoff-eco1` at `3527069` on that build, whose flow is the same.
+Runs are recorded in [runs/](runs/index.rst).
 
 | target | limit | `txfb` | `txfb_monitor` | `txfb_monitor_eco1` |
 |---|---|---|---|---|
@@ -56,35 +51,36 @@ No release has the spares yet.
 | DAC underflow, `bench_underflow_samples` | 0 | 0 | 0 | 0 |
 | bench on the RTL | all pass | 15 of 15 | 16 of 16 | 16 of 16 (patched bench) |
 | coverage | bars | pass | pass | pass |
-| mutants | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 (runs 26 and 33) | 29 of 30, 18 of 20 (runs 26 and 33) | 28 of 30, 18 of 20 (changed modules) |
+| mutants | 85% of 30, 70% of 20 | 29 of 30, 16 of 20 | 29 of 30, 18 of 20 | 28 of 30, 18 of 20 (changed modules) |
 | equivalence, RTL match | proved | pass, `scan_enable` at 0 | pass, `scan_enable` at 0 | pass, against the patched RTL |
 | gate-level bench | all runs | 22 of 22 | 24 of 24 | 24 of 24 |
-| setup, all corners, extracted | 0 ns | +0.205 ns | +0.114 ns | +0.114 ns |
-| hold, all corners | 0 ns | +0.056 ns | +0.100 ns | +0.090 ns |
+| setup, all corners, extracted | 0 ns | +0.164 ns | +0.093 ns | +0.109 ns |
+| hold, all corners | 0 ns | +0.088 ns | +0.101 ns | +0.086 ns |
 | slew, capacitance, fanout | none over | pass | pass | pass |
 | port buffers | every port | pass | pass | pass |
-| clock-pin slew, typical corner | 150 ps | 122.2 ps | 73.0 ps | 73.1 ps |
-| port register skew | 0.5 ns | 0.258 ns | 0.213 ns | 0.213 ns |
-| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.277 ns, 0.535 ns | 2.190 ns, 0.492 ns | 2.194 ns, 0.496 ns |
-| SRAM clock pin to its capture registers | 0.25 ns (own budget) | at most 0.172 ns | at most 0.198 ns | at most 0.196 ns |
+| clock-pin slew, typical corner | 150 ps | 122.9 ps | 86.0 ps | 83.2 ps |
+| port register skew | 0.5 ns | 0.111 ns | 0.437 ns | 0.441 ns |
+| clock insertion, skew (extracted, slow) | 2.7 ns, 0.6 ns | 2.187 ns, 0.548 ns | 2.440 ns, 0.545 ns | 2.442 ns, 0.566 ns |
+| SRAM clock pin to its capture registers | 0.25 ns (own budget) | at most 0.217 ns | 0.488 ns (miss, five SRAMs) | 0.488 ns (miss, five SRAMs) |
+| spare flops from their domain's median | 0.15 ns (own budget) | 0.176 ns (miss, two of 154) | 0.090 ns | 0.090 ns |
 | routing | clean | 0 markers | 0 markers | 0 markers |
 | antennas | clean | pass | pass | pass |
 | DRC, kit's deck | clean | pass | pass | pass |
 | LVS | clean | pass | pass | pass |
-| power, func workload | none | 49.23 mW | 57.10 mW | 57.11 mW |
-| static IR drop | 3% a rail | 0.159% | 0.148% | 0.148% |
-| idle over workload, standard cells | at most 15% | 9.8% | 12.9% | 12.9% |
-| scan, 8 chains within 10% | shift intact | pass | pass | pass (729 to 745) |
-| four-state from reset, RTL | no unknown control output | pass | pass | pass |
-| utilization | 51% (base), about 55% (drop), 1 point either way | 50.1% | 58.8% (miss) | 58.9% (miss) |
+| power, func workload | none | 47.25 mW | 56.37 mW | 56.38 mW |
+| static IR drop | 3% a rail | 0.125% | 0.141% | 0.141% |
+| idle over workload, standard cells | at most 15% | 10.2% | 13.0% | 13.0% (patched bench) |
+| scan, 8 chains within 10% | shift intact | pass | pass | pass (730 to 745) |
+| four-state from reset, RTL | no unknown control output | pass | pass | pass (patched RTL) |
+| utilization | 51% (base), about 55% (drop), 1 point either way | 50.6% | 60.2% (miss) | 60.3% (miss) |
 | die area | at most 1,899,600 um2 | 1,896,846 um2 | 1,896,846 um2, same outline | same outline |
-| synthesized cells | 61,000 (base), 66,000 (drop) | 26,256 | 30,898 | 31,064 |
+| synthesized cells | 61,000 (base), 66,000 (drop) | 26,242 | 30,877 | 31,032 |
 | frozen ports, pins, pin order, outline, placement | kept | n/a | n/a | pass |
-| cells added, removed, resized, moved | 110 added at most | n/a | n/a | 56, 0, 0, 0 |
-| nets rerouted | 550 at most | n/a | n/a | 272 |
-| spare cells, reach to each kind (release 1.4 trial) | 150 um, x plus y | 142.6 um, 77 clusters | 142.7 um, 85 clusters | not built |
-| spare copies' free loads (release 1.4 trial) | at least 2 | 8 reset, 6 scan enable | 8, 6 | not built |
-| spare flops from their domain's median (release 1.4 trial) | 0.15 ns (own budget) | 0.126 ns | 0.107 ns | not built |
+| cells added, removed, resized, moved | 110 added at most | n/a | n/a | 60, 0, 0, 0 |
+| nets rerouted | 270 at most | n/a | n/a | 265 |
+| wire check: only the ECO's nets differ from the frozen database | own check | n/a | n/a | pass, 265 changed (fails on a spoiled copy, `make eco1-wires-fails`) |
+| spare cells, reach to each kind | 150 um, x plus y | 142.8 um, 77 clusters | 143.0 um, 85 clusters | 143.0 um, 85 clusters |
+| spare copies' free loads | at least 2 | 8 reset, 6 scan enable (fewest) | 8, 6 | 8, 6 |
 
 ## Build and test
 
@@ -138,32 +134,40 @@ check (run 30).
 
 ## Open items
 
-- Release 1.4 is not built. Its spare clusters, checks and reports, the
-  tree's sizing and the flow findings' fixes are on `main`. The spares
-  alone went through the whole flow (run 46), and all of them together to
-  global route (run 48), but no `make signoff` from a clean checkout has
-  run on them ([run index](runs/index.rst)).
-- Utilization: release 1.3's `txfb_monitor` reads 58.8% and
-  `txfb_monitor_eco1` 58.9% against 55% (`utilization` in
-  `signoff/pending`). With the spares and the sized tree, run 48 reads
-  0.3 points (`txfb`) and 0.4 to 0.5 points (`txfb_monitor`) above run 39
-  at global route, an estimated 50.4% and 59.2% at the final databases,
-  so neither revision is yet back to release 1.3's figure. The hold cells
-  that stand well over their margin (about 4,700 um2 a revision, run 47)
-  and the scan-enable tree (about 1,400 um2) are not yet taken.
-- Finding T3: the rebuffer runs on the global-route stage's last route are
-  reported, not removed, since the removal cost 2 ns in run 48.
-- Findings T6, T7 and the ECO's sizing on estimated parasitics are made in
-  the flow (`doc/design_review.rst`, "Tree-stage leaves"), but no ECO round
-  with them has run on a release 1.4 database.
+- Clock report, own budgets: in `txfb` two of 154 spare flops stand 0.176
+  and 0.154 ns from their neighbours' median (0.15 ns); in `txfb_monitor`
+  the capture registers of five SRAMs arrive up to 0.488 ns after the
+  SRAM's clock pin (0.25 ns), with the tree's insertion at 2.440 ns
+  against 2.190 ns in release 1.2; in `txfb_monitor_eco1` the same five SRAMs read up to 0.488 ns. Sign-off's timing passes
+  at every level. The cause of the late capture leaves was not traced
+  ([runs/50_release.rst](runs/50_release.rst)).
+- Utilization: `txfb_monitor` reads 60.2% and `txfb_monitor_eco1`
+  60.3% against 55% (`utilization` in `signoff/pending`); `txfb`
+  passes at 50.6% (run 50). The spare clusters, the targeted ECO round's
+  clock pads and the late rounds' cells were not measured apart.
+- Late change 1: its 265 rerouted nets meet the goal of 270 with five to spare (run 50). The route is made in a scratch session
+  that holds every other net, copied into the database and repaired there
+  by a detailed route, which moved 63 held nets in run 50
+  ([doc/eco.rst](doc/eco.rst), "Routing"). The reset of `window_chained`
+  cannot be seen at the ports (finding E7; `doc/design_review.rst`, "Late
+  change 1"). Seven mutant survivors are argued equivalent but not proved
+  ([runs/45_survivors.rst](runs/45_survivors.rst)). The four-state check
+  of the patched RTL (`make fourstate-eco1`) has no failing copy and runs
+  only in `make signoff-eco1`.
+- The four-state check watches the top-level control outputs only: with
+  the reset of the monitor's `eval_state` taken out it still passes, so an
+  unreset register that reaches no output within the run goes unseen.
+- Finding T3: the tree stage removes runs of twelve or more rebuffers
+  within 100 um, and the global-route stage runs within 200 um ahead of
+  each full route; both spans come from single observations (run 50's
+  record). Runs that the global-route stage's last repair strings inside
+  its incremental route are reported, not removed, since removing them
+  there stopped the route (GRT-0228, GRT-0229).
 - A metal-only change needs the spare check to take a list of the spares
   that it uses (`doc/integration.rst`, "Metal-only changes"), and the
   spares' reset paths are timed only by such a change's own sign-off
   (finding N10).
-- Late change 1: the reset of `window_chained` cannot be seen at the
-  ports (finding E7); `doc/design_review.rst`, "Late change 1". Seven
-  mutant survivors are argued equivalent but not proved
-  ([runs/45_survivors.rst](runs/45_survivors.rst)).
-- The second ECO round splits one leaf of `clk` in `txfb` (`u_peak.b_q`,
-  a detoured route) and the `dac_clk` leaf of the scan lockup latch in
-  both revisions ([runs/39_release.rst](runs/39_release.rst)).
+- In run 39 the second ECO round split one leaf of `clk` in `txfb`
+  (`u_peak.b_q`, a detoured route) and the `dac_clk` leaf of the scan
+  lockup latch in both revisions ([runs/39_release.rst](runs/39_release.rst));
+  run 50's rounds were not read for it.
