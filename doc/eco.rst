@@ -158,11 +158,11 @@ if a net that the scratch session did not route differs. ``make
 eco1-wires`` runs it on the final database, and ``make eco1-wires-fails``
 shows it failing on a copy in which one held net has lost its wires.
 
-The estimate is about 135 nets whose pins change, about 70 whose wires
-cross a new cell and about 40 that the repair route moves, about 245 in
-all. The level's goals bound the change at 110 cells added, about twice
-the 59 estimated, and 270 nets rerouted, twice the nets whose pins
-change.
+In run 50 these were 135 nets whose pins change, 65 whose wires cross a
+new cell, 2 held nets released round a marker and 63 that the repair
+route moved: 265 in all, which is sign-off's count too. The level's goals
+bound the change at 110 cells added, about twice the 59 estimated (60
+were added), and 270 nets rerouted, twice the nets whose pins change.
 
 Build and sign-off
 ==================
