@@ -197,7 +197,10 @@ iterations (73 markers at the start) and changed 63 more nets, 265 in
 all, and the wire check found exactly those 265 changed. The stage ran
 by hand in the same build with the committed scripts (splice, spare check
 and wire check, as ``eco/eco.mk`` runs them), and ``make eco1`` then took
-it as up to date and ran the final stage and ``make signoff-eco1``.
+it as up to date and ran the final stage and ``make signoff-eco1``. A
+whole ``make eco1`` from a fresh checkout of ``ecb036a``, on the same
+frozen databases, then wrote the same routed list and the same
+``6_final.def`` and ``6_final.v``, byte for byte.
 
 
 The level's figures, from ``make signoff-eco1`` at ``3527069``:
